@@ -232,7 +232,11 @@ low or a ``tkeep`` other than the ``length mod 64`` lowest lanes (all lanes when
 are sent. Every later segment of the super-packet is dropped, and the beats up
 to and including the next ``in_tlast`` are accepted and dropped.
 A pass-whole frame with a mismatch is sent up to and including the mismatch
-beat, with ``out_tlast`` on that beat, its own keep, and poisoned parity.
+beat, with ``out_tlast`` on that beat, its own keep, and poisoned parity; it
+counts in ``PASS_WHOLE``, ``DESC_ERR``, ``SEG_OUT`` and ``POISONED``. A
+segmented super-packet with a mismatch poisons nothing. ``DESC_ERR`` counts
+once per super-packet. A field error drops the super-packet whole, so the
+mismatch rule does not apply to it.
 
 Segmentation
 ------------
@@ -318,10 +322,15 @@ Parity errors
      - that segment and every later one of the super-packet are poisoned
      - ``PAR_TMPL``
 
-``PAR_IN`` counts accepted beats with at least one failing lane. ``PAR_BANK``
+Header bytes that failed on ingress leave with parity generated afresh, and
+only the poisoned last beats show the error. ``PAR_IN`` counts accepted beats
+with at least one failing lane, those of dropped super-packets included. ``PAR_BANK``
 counts rows read from a bank with at least one failing lane among the lanes
 that the row sends as payload, whatever the cause. ``PAR_TMPL`` counts segments
-whose template rows or record failed a check. A poisoned segment is sent whole,
+whose template rows or record failed a check; every segment reads them again,
+so a stored error counts once for each segment sent after it. A payload byte
+that failed on ingress counts in ``PAR_IN`` and again in ``PAR_BANK`` when its
+row is read. A poisoned segment is sent whole,
 with the parity of every lane of its last beat inverted, so that all 64 lanes
 of that beat fail their check, and it is counted in ``POISONED``.
 

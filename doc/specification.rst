@@ -116,7 +116,8 @@ A super-packet passes whole when any of these holds:
 - an inner IPv4 header has IHL below 5, the More Fragments flag, or a nonzero
   fragment offset, or a TCP header has a data offset below 5,
 - a header ends beyond ``HDR_BYTES`` or beyond ``length``, or ends exactly at
-  ``length`` (no payload),
+  ``length`` (no payload); when ``in_tlast`` comes early (a length mismatch),
+  the bytes received take the place of ``length`` here,
 - the chain has more than ``HDR_BYTES`` / 16 headers,
 - ``CTRL.PASS_ALL`` is set.
 
@@ -131,6 +132,17 @@ outer IPv6 header, and for the inner checksum when it follows the inner one.
 Otherwise the destination is the IPv6 header's own (bytes 24 to 39). An inner
 IPv4 header's options are not parsed, so a source-routed inner IPv4 packet must
 not be offered for segmentation.
+
+The walk stops at the first header that ends it. For each header the checks
+are made in this order: the depth (a header beyond ``HDR_BYTES`` / 16 passes
+whole), the bounds (the header ends beyond ``HDR_BYTES``, or at or beyond
+``length``), the Jumbo Payload option, and then the header's own fields and
+next type. Bytes beyond ``length`` or beyond the window therefore never change
+the outcome. Extension headers are accepted at any position and in any order.
+A Jumbo Payload option on any hop-by-hop header that the walk reaches, outer or
+inner, is a descriptor error, also with ``CTRL.PASS_ALL`` set. Where one side
+has several routing headers with a nonzero Segments Left, the last gives the
+final destination.
 
 The walk depth counts every header, VLAN tags and extension headers included.
 The reference chain (outer Ethernet, outer IPv6, UDP, VXLAN, inner Ethernet,
@@ -158,9 +170,12 @@ the walk ends, and adds the per-segment fields to them:
   the transport header less the rewritten words, the transport length, the
   rewritten words, and the payload sum of the segment.
 
-A rewritten inner IPv4 header sums to 0xFFFF, which adds nothing to the outer
-sum. The outer sum relies on a correct inner checksum, which is why
-``csum_outer`` without ``csum_inner`` is a descriptor error.
+With ``csum_ipv4`` set, the rewritten inner IPv4 header sums to 0xFFFF and adds
+nothing to the outer sum. With ``csum_ipv4`` clear, the header keeps the
+template's checksum and its words are added as sent. The outer sum relies on a
+correct inner transport checksum, which is why ``csum_outer`` without
+``csum_inner`` is a descriptor error. A TCP or IPv4 checksum that computes to 0
+is sent as 0x0000; only UDP sends 0xFFFF for it.
 
 Resets
 ------

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a failing case that they
+worked through, with its severity, the fix taken into the plan, and the test
+or run that covers it. A second reading of the plan added the findings
+R2-1 to R2-6. Bench runs are named by their plusargs (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Back-to-back single-segment 1,500-byte frames: the aligner waits for
+       the header length, ``in_tready`` falls for about 11 cycles and each
+       frame takes 34 to 35 cycles.
+     - serious
+     - Payload is stored at its egress lanes; segment k is rotated by
+       ``(k * mss) mod 64`` from the descriptor; segment 0 is written during
+       the walk and its sum is its rows' sum less the header bytes' sum.
+     - ``test=workload`` (``segment_cycles``, boundaries and single-segment
+       frames included)
+   * - DR-2
+     - The 8-cycle header latency fails for short first segments, MSS 536,
+       deep chains, steady state behind a predecessor, and MSS 8,960.
+     - serious
+     - The last payload beat of a segment is accepted only when its header can
+       leave within 8 cycles; slot rows are written as header beats arrive;
+       the outer UDP checksum comes from header fields.
+     - ``test=workload`` (``header_latency``), ``test=short``
+   * - DR-3
+     - An 8-byte read cannot resolve Ethernet, IPv4 or TCP in one step.
+     - serious
+     - Each step reads bytes 0 to 13 of the header; a VLAN tag is its own
+       header; the bytes read are listed per type.
+     - ``test=chains``; assertion in the walker that every step takes two
+       cycles
+   * - DR-4
+     - A core reset in mid-traffic leaves the ports handshaking, misses gated
+       counters and loses framing.
+     - serious
+     - Non-scan reset synchronizers bypassed by ``test_mode``; ports idle from
+       the cycle of assertion; clock-gate enables include the reset; the DMA
+       and MAC stream sides are reset with ``rst_n`` (see R2-3).
+     - ``test=core_reset``
+   * - DR-5
+     - The register port acknowledges reset data across a core reset and then
+       replays the access.
+     - serious
+     - The core side of the crossing is reset by ``reg_rst_n``; ``reg_ack``
+       stays low while the core is in reset; every access is performed once.
+     - ``test=reg_cross``, ``test=reg_reset``
+   * - DR-6
+     - Parity errors that feed a rewrite are hidden, and the parse record has
+       no parity.
+     - serious
+     - The record carries parity; errors that feed a rewrite, a checksum or
+       the record poison the segment and are counted; payload bytes keep their
+       bad parity.
+     - ``test=parity`` (ingress, bank, template and record injection)
+   * - DR-7
+     - Two rotators spread along the band need about 2.5 times the tracks at
+       mid-die.
+     - serious
+     - The align shifter is a compact block at the west end; one
+       column-ordered row runs east to the write registers and one back to the
+       merger, which needs no rotation in base.
+     - first placed run: congestion at the mid-band cut (runs/)
+   * - DR-8
+     - At 48% overall the band runs at 72 to 81%.
+     - serious
+     - Channels of about 11 um, the walker window at the west end of the
+       column row, template macros R270 at the south edge; band density held
+       to 62% (base) and 68% (final).
+     - floorplan check in CI (band density)
+   * - DR-9
+     - Port registers at opposite ends of the die fail the port-arrival rule,
+       worst at the fast corner.
+     - serious
+     - Both port groups fed from one tap near mid-die through matched
+       branches, held within 40 ps of the mean at SS and FF.
+     - clock script and sign-off clocks check, at SS and FF (after the clock
+       tree is built)
+   * - DR-10
+     - ``4096 / HDR_BYTES`` is not an integer at 192 or 320 bytes.
+     - minor
+     - floor(64 / (``HDR_BYTES`` / 64)) slots: 21, 16 or 12.
+     - ``test=random`` fills every slot
+   * - DR-11
+     - The register port has 79 signal pins, not 80.
+     - minor
+     - Corrected.
+     - pin placement script and the floorplan check
+   * - DR-12
+     - Base would segment a jumbogram when the reserved flag is set.
+     - minor
+     - A set jumbo flag, a length above base's limit and a Jumbo Payload
+       option are descriptor errors in base.
+     - ``test=descerr``
+   * - DR-13
+     - A packet shorter than its chain is walked on stale window bytes.
+     - minor
+     - The walk is bounded by ``length``; a chain that passes it, or ends
+       exactly at it, passes whole.
+     - ``test=passwhole`` (truncated chains)
+   * - DR-14
+     - The egress skid buffer is smaller than the bank read-ahead.
+     - minor
+     - The egress buffer covers every beat in flight.
+     - ``test=random`` (random ``out_tready``)
+   * - DR-15
+     - Null lanes of the last beat raise false parity errors.
+     - minor
+     - Ingress gives null lanes good parity; checks are masked by each row's
+       byte count.
+     - ``test=parity`` (bad parity beyond ``in_tkeep``)
+   * - DR-16
+     - The column read registers never hold a lane with its parity.
+     - minor
+     - The payload check is at the merger, where a whole row meets.
+     - ``test=parity`` (bank injection)
+   * - DR-17
+     - ``segment_cycles`` is right only for 24-beat segments.
+     - minor
+     - The figure is taken over 1,500-byte segments.
+     - ``test=workload``
+   * - R2-1
+     - A short last segment ending in its predecessor's closing beat: the
+       acceptance rule waits on a predecessor that waits on that beat.
+     - serious
+     - The first segment that a beat closes decides acceptance; the remainder
+       waits in the carry register; its latency counts from its
+       predecessor's last beat.
+     - ``test=short`` (1,364-byte payload at MSS 1,344)
+   * - R2-2
+     - The inner UDP length was not among the rewritten fields.
+     - serious
+     - Added, and used in the checksum.
+     - ``test=chains`` (inner UDP)
+   * - R2-3
+     - The first super-packet after every core reset was dropped.
+     - serious
+     - The drop rule is removed; the DMA's stream side is reset with
+       ``rst_n``, and the first beat after reset opens a super-packet.
+     - ``test=core_reset`` (beat offered in the first cycle after reset)
+   * - R2-4
+     - Pass-whole packets lost the beats already written to a bank.
+     - serious
+     - Pass-whole packets travel through both banks in pieces of whole rows,
+       starting with the rows already written.
+     - ``test=passwhole`` (ESP deep in the chain, a 40,000-byte frame)
+   * - R2-5
+     - An asynchronously asserted reset reaches synchronous logic in different
+       cycles.
+     - serious
+     - Each synchronizer's output passes two plain flops before any
+       synchronous reset or gate enable; the ports are forced idle at once.
+     - ``test=reg_reset``, ``test=core_reset``; crossings check at sign-off
+   * - R2-6
+     - A routing header with Segments Left breaks the pseudo-header.
+     - serious
+     - Routing types 2 and 4 give the final destination; other types with a
+       nonzero Segments Left pass whole.
+     - ``test=chains``, ``test=passwhole``
+
+Not taken: locking sign-off's clock latency and skew figures as goals, because
+they count registers only; the project's clock script measures the largest
+insertion delay and the skew over every sink, SRAM clock pins included.
