@@ -463,8 +463,9 @@ cycles after ``rst_n`` rises.
 The register port is reset by ``reg_rst_n`` alone. An access whose core part
 was done before ``rst_n`` fell completes once with that result. An access
 raised while ``rst_n`` is low waits, and is served on the registers' reset
-values after ``rst_n`` rises. ``reg_ack`` does not rise while the core is in
-reset.
+values after ``rst_n`` rises. Apart from the acknowledge of such a completed
+access, which can still rise up to three ``reg_clk`` cycles after ``rst_n``
+falls, ``reg_ack`` does not rise while the core is in reset.
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low, and an access in flight is
 abandoned, whether or not its write has reached the core. The core keeps
