@@ -484,6 +484,14 @@ segment is 1,500 bytes. Two figures are measured with ``out_tready`` high:
 - ``header_latency``: the cycles from the acceptance of a segment's last
   payload beat to its first beat on egress, at most 8.
 
-A short last segment whose payload ends in the beat that also closes its
-predecessor cannot leave before that predecessor. For such a segment the count
-starts at the cycle in which the predecessor's last beat is sent.
+The 8-cycle bound holds for every segment, with out_tready high, not only
+for the reference traffic, with two exceptions that no design can meet:
+
+- A short last segment whose payload ends in the beat that also closes its
+  predecessor cannot leave before that predecessor. For such a segment the
+  count starts at the cycle in which the predecessor's last beat is sent.
+- A single-segment super-packet whose last payload byte lies in a beat that
+  also holds header bytes (beat ``(H - 1) / 64`` or earlier) needs that beat
+  for its walk. Its first beat leaves within ``2 * n + 12`` cycles of the
+  acceptance of the super-packet's first beat, where ``n`` is the number of
+  headers walked.

@@ -116,8 +116,7 @@ A super-packet passes whole when any of these holds:
 - an inner IPv4 header has IHL below 5, the More Fragments flag, or a nonzero
   fragment offset, or a TCP header has a data offset below 5,
 - a header ends beyond ``HDR_BYTES`` or beyond ``length``, or ends exactly at
-  ``length`` (no payload); when ``in_tlast`` comes early (a length mismatch),
-  the bytes received take the place of ``length`` here,
+  ``length`` (no payload),
 - the chain has more than ``HDR_BYTES`` / 16 headers,
 - ``CTRL.PASS_ALL`` is set.
 
@@ -138,7 +137,8 @@ are made in this order: the depth (a header beyond ``HDR_BYTES`` / 16 passes
 whole), the bounds (the header ends beyond ``HDR_BYTES``, or at or beyond
 ``length``), the Jumbo Payload option, and then the header's own fields and
 next type. Bytes beyond ``length`` or beyond the window therefore never change
-the outcome. Extension headers are accepted at any position and in any order.
+the outcome. When ``in_tlast`` comes early (a length mismatch), the window
+bytes after the last byte received read as zero in the walk. Extension headers are accepted at any position and in any order.
 A Jumbo Payload option on any hop-by-hop header that the walk reaches, outer or
 inner, is a descriptor error, also with ``CTRL.PASS_ALL`` set. Where one side
 has several routing headers with a nonzero Segments Left, the last gives the
@@ -191,3 +191,461 @@ held idle.
 The core side of the register crossing is reset by ``reg_rst_n``, brought into
 the ``clk`` domain by its own synchronizer, so that a core reset neither
 repeats nor drops an access.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - ``gso_ingress``
+     - ``u_ingress``
+     - registered ``in_tready``, two-entry skid queue, lane parity check,
+       descriptor check, framing and length check, acceptance pacing
+   * - ``gso_walker``
+     - ``u_walker``
+     - header window, header walk, class sums of the header, template row
+       writes, parse record queue, template slot ring
+   * - ``gso_template``
+     - ``u_template``
+     - template macros with their pin and read registers
+   * - ``gso_aligner``
+     - ``u_aligner``
+     - align shifter, carry row, bank writes, payload sums, bank ownership,
+       segment and piece entries for the reader
+   * - ``gso_payload``
+     - ``u_payload``
+     - the two banks of nine macros with their pin and read registers
+   * - ``gso_segmenter``
+     - ``u_segmenter``
+     - per-segment field preparation, read issue, rewrite of the header row,
+       template and record checks
+   * - ``gso_merger``
+     - ``u_merger``
+     - payload row register and its parity check, lane select, keep, poison
+   * - ``gso_egress``
+     - ``u_egress``
+     - output register, skid entry and the registered stall
+   * - ``gso_regs``
+     - ``u_regs``
+     - register port, crossing, configuration and counters
+
+An accepted beat enters the ingress skid queue, and in the same cycle a beat
+among the first ``HDR_BYTES`` / 64 of a super-packet is written into the
+header window. The aligner takes beats from the head of the queue, rotates
+them to their egress lanes and writes them into a payload bank. The walker
+walks the window, and when the super-packet segments it writes the header rows
+into a template slot and pushes a parse record. The segmenter prepares the
+fields of each segment from the record, and once the aligner closes a segment
+it reads the template rows and the bank rows in egress order. The merger puts
+header and payload lanes together, and the egress stage sends the beat.
+
+Ingress and descriptor check
+----------------------------
+
+``in_tready`` is a flop. It is set for the next cycle when the skid queue will
+have a free entry and the next beat may be taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - next beat
+     - taken when
+   * - first beat of a super-packet
+     - the walker is idle, so that the header window is free
+   * - beat of a dropped super-packet
+     - always
+   * - beat before the walk has ended
+     - its last byte lies below the current header offset plus ``mss`` and
+       it is not beat ``E - 1``, or the walker waits for it
+   * - beat that closes a segment, after the walk
+     - at most five rows of earlier segments are left to read, the fields of
+       the segment are ready or will be within two cycles, and the queue will
+       hand the beat to the aligner in the next cycle
+   * - any other beat
+     - always
+
+The closing beat of segment ``k`` is the beat that holds byte
+``min(H + (k + 1) * mss, length) - 1``. A beat that closes two segments is
+taken on the first segment's terms. Before the walk has ended, a beat below
+the current header offset plus ``mss`` cannot close segment 0, because the
+header is longer than that offset.
+
+The descriptor check of the interface document is made on the first beat. A
+super-packet with a descriptor error found there is taken at the full rate
+and dropped, without a walk. The length check runs on every beat, and the
+mismatch beat is marked for the aligner. ``DESC_ERR`` counts a super-packet
+once, at the first of its errors, whether found on the first beat, at the
+mismatch beat or by the walk.
+
+Header walker
+~~~~~~~~~~~~~
+
+The window holds ``HDR_BYTES`` bytes in flops, masked by ``in_tkeep``, with
+the result of each byte's ingress parity check. A walk step reads bytes 0 to
+13 of the current header through a shifter of 16-bit words, which takes one
+cycle, and decodes them in the next. A step starts once the bytes it reads
+have arrived. Bytes after the end of a super-packet that ended early read as
+zero.
+
+A routing header with a nonzero Segments Left sets the pseudo-header
+destination. When a chain holds several, the last one before the transport
+header is used. ``CTRL.PASS_ALL`` and ``TCP_FLAGS`` are read when the first
+beat of a super-packet is taken. With ``CTRL.PASS_ALL`` set the walk still
+runs, so that a Jumbo Payload option is a descriptor error, and every other
+walk passes whole.
+
+A first beat is taken only when the walker is idle. A super-packet shorter
+than its walk therefore holds ingress for the walk and the header pass that
+follows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - walk of ``n`` headers
+     - ``2 * n``
+   * - result and record
+     - 1
+   * - header pass of ``ceil(H / 64)`` rows
+     - ``ceil(H / 64) + 3``
+   * - sums into the record
+     - 1
+   * - next first beat taken
+     - 1
+
+For the reference chain (7 headers, 3 header rows) this is 23 cycles, so
+back-to-back reference super-packets shorter than 23 beats (1,472 bytes) are
+bound by the walker, at one super-packet every 23 cycles.
+
+Template store
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HDR_BYTES``
+     - rows per slot
+     - slots
+     - rows used
+   * - 192
+     - 3
+     - 21
+     - 63
+   * - 256
+     - 4
+     - 16
+     - 64
+   * - 320
+     - 5
+     - 12
+     - 60
+
+Row ``r`` of slot ``s`` is at address ``s * HDR_BYTES / 64 + r`` in all three
+macros. A row holds 64 header bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - contents
+   * - ``u_data_lo``
+     - 255:0
+     - bytes 0 to 31, byte ``i`` in bits ``8*i+7:8*i``
+   * - ``u_data_hi``
+     - 255:0
+     - bytes 32 to 63
+   * - ``u_parity``
+     - 15:0
+     - odd parity of each 32-bit word, bit ``i`` over bytes ``4*i`` to
+       ``4*i+3``
+   * - ``u_parity``
+     - 27:16
+     - spare, written 0
+
+A slot is taken when the parse record is pushed and freed when the last
+segment of the super-packet, or its end entry, has been read. Only the rows
+that hold header bytes, ``ceil(H / 64)``, are written and read. The walker
+writes them from the window after the walk, and a template read always has
+the port before a write.
+
+Parse record
+~~~~~~~~~~~~
+
+The parse record does not fit in the twelve spare bits of a row at
+``HDR_BYTES`` = 192 (33 bits for three rows), so it is kept in flops: a queue
+of two records between the walker and the segmenter, each with one parity bit
+that makes the whole record even. The walk fields are pushed when the walk
+ends, and the sums follow when the header pass has ended. The segmenter checks
+the parity each time it prepares a segment from the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - contents
+   * - ``h``
+     - 9
+     - header length ``H``
+   * - ``o6``, ``ou``, ``ip``, ``l4``
+     - 9 each
+     - offsets of the outer IPv6, outer UDP, inner IP and transport headers
+   * - ``v4``, ``udp``
+     - 1 each
+     - inner IPv4, inner UDP
+   * - ``csum``
+     - 3
+     - ``csum_ipv4``, ``csum_inner``, ``csum_outer``
+   * - ``id``, ``ipsum``
+     - 16 each
+     - inner IPv4 identification and header checksum of the template
+   * - ``seq``, ``b12``, ``b13``
+     - 32, 8, 8
+     - TCP sequence number, bytes 12 and 13 of the TCP header
+   * - ``mss``, ``pay``
+     - 14, 17
+     - ``mss`` and the payload length ``length - H``
+   * - ``flags``
+     - 24
+     - ``TCP_FLAGS`` of the super-packet
+   * - ``slot``
+     - 5
+     - template slot
+   * - ``sa``, ``sb``, ``sd``, ``se``, ``sh``
+     - 16 each
+     - class sums, see below
+   * - ``herr``
+     - 1
+     - an ingress parity error in the first ``H`` bytes
+   * - parity
+     - 1
+     - even parity of the record
+
+The header pass sums the header words in five classes, each a one's
+complement sum of the big-endian words. The rewritten words are those of the
+table of rewritten fields, in their template values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - words
+   * - ``sa``
+     - outer source address, outer pseudo-header destination, and the words
+       from the outer UDP header to the inner IP header less the outer UDP
+       length and checksum
+   * - ``sb``
+     - the inner IP header and its extension headers, less the rewritten words
+       and the inner IPv4 header checksum
+   * - ``sd``
+     - inner source address and pseudo-header destination
+   * - ``se``
+     - the transport header less its rewritten words
+   * - ``sh``
+     - the first ``H`` bytes
+
+Payload banks and the align shifter
+-----------------------------------
+
+A bank row is 576 bits: data lanes 0 to 63, lane ``i`` in column ``i / 8``,
+and the 64 stored parity bits in column 8. Row ``r`` of a bank holds egress
+beat ``r`` of its segment, so a segment's rows below ``H / 64`` are never
+written except by segment 0, whose rows are its ingress beats. A bank holds
+one segment or one piece of a pass-whole frame. The aligner takes a bank for a
+new segment once the reader has issued the last read of the bank's previous
+segment and that read has left the macro.
+
+Segment ``k`` is rotated by ``R = (k * mss) mod 64`` lanes: input lane
+``i`` goes to output lane ``(i - R) mod 64``. Lanes below ``R`` complete the
+row held in the carry register, and the others start the next row, which the
+carry holds until the next beat. With ``R`` = 0 a beat is a whole row and the
+carry stays empty. A beat that closes segment ``k`` and starts segment ``k +
+1`` passes the shifter twice. A third step writes the carry first when the
+closing segment's last bytes are in it.
+
+Segment 0 needs no rotation and is written from the first beat while the walk
+runs. The aligner adds up every row of a segment as it is written, and segment
+0's payload sum is that sum less ``sh``. A row's sum is carried into the
+segment's sum with its end-around carry at every row.
+
+Segment pipeline
+----------------
+
+Cycle ``A`` is the cycle in which the last payload beat of a segment is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - aligner
+     - reader
+   * - ``A``
+     - beat into the skid queue
+     -
+   * - ``A + 1``
+     - rotation
+     -
+   * - ``A + 2``
+     - merge with the carry, bank write registers, row sum partials, entry
+       into the reader's queue
+     -
+   * - ``A + 3``
+     - bank written, payload sum of the segment
+     - row 0 issued to the template and bank pins
+   * - ``A + 4``
+     -
+     - macro read, inner checksum: field sum plus payload sum
+   * - ``A + 5``
+     -
+     - read registers, inner checksum folded and complemented
+   * - ``A + 6``
+     -
+     - header fields rewritten, payload parity checked
+   * - ``A + 7``
+     -
+     - header and payload lanes selected into the egress register
+   * - ``A + 8``
+     -
+     - first header beat valid on egress
+
+The tail is the same for every header length, because only the inner TCP or
+UDP checksum waits for the payload sum, and it lies in row 1 or later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``H``
+     - header rows
+     - checksum row
+     - checksum rewritten
+   * - Ethernet, IPv6, UDP, VXLAN, Ethernet, IPv4, UDP
+     - 112
+     - 2
+     - 1 (byte 110)
+     - ``A + 7``
+   * - reference
+     - 156
+     - 3
+     - 2 (byte 140)
+     - ``A + 8``
+   * - longest
+     - ``HDR_BYTES``
+     - ``HDR_BYTES`` / 64
+     - 1 or later
+     - ``A + 7`` or later
+
+The checksum is in its register at the end of ``A + 5``. Every other field of
+a segment is prepared ahead in one of two field sets, in five steps: payload
+length, lengths, partial sums, the IPv4 and pseudo-header sums with the class
+sums, and the outer UDP checksum. Only the fourth step waits for the class
+sums. Row ``r + 1`` is issued in the cycle after row ``r``, so the segment's
+beats follow each other, and the next segment's row 0 follows its
+predecessor's last row by one cycle. With ``out_tready`` high the reference
+workload gives ``segment_cycles`` = 25 and ``header_latency`` = 8.
+
+The 8-cycle bound needs the segment's fields and its predecessor's end in
+time. It is not held when the closing beat is needed by the walk (segment 0
+with an ``mss`` close to the header length), when a super-packet shorter than
+its walk arrives after idle, or when the beat closes a segment whose
+predecessor is the short last segment of the same beat; the interface document
+states how that last case is counted.
+
+Egress buffer
+-------------
+
+The read pipeline holds four beats between the issue and the egress register:
+the pin registers, the macro outputs, the read registers and the rewrite
+registers. The egress stage holds two beats, the output register and one skid
+entry. A stall flop is set when both will be full. While it is set, no stage
+of the read pipeline moves, the macros are not enabled, so that their outputs
+hold, and no read is issued. A beat that moves in the cycle the stall flop is
+set lands in the skid entry. A bank is handed to the writer only once its last
+read has left the pins and, when the pipeline is stalled, the macro output.
+
+Pass-whole path
+---------------
+
+A pass-whole super-packet is written into the banks as whole rows, one beat a
+row, starting with the rows already written as segment 0. The rows so far are
+handed to the reader as one piece when the other bank is free and the reader
+is idle, when a bank is full, or at the last beat. Pieces are read in order
+into one frame, with ``out_tlast`` on the last row of the last piece. Bytes
+keep their ingress parity. A frame with a length mismatch ends with the
+mismatch beat, poisoned, and counts in ``PASS_WHOLE`` and ``DESC_ERR``.
+
+Parity actions
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where
+     - action
+   * - ingress lanes, ``in_tkeep`` high
+     - ``u_ingress``, on taking the beat
+     - ``PAR_IN``; a failing byte keeps its parity into the bank; a failing
+       payload byte poisons its segment, and a failing byte among the first
+       ``H`` poisons every segment
+   * - template row, 16 word parities
+     - ``u_segmenter``, on each header row read
+     - poisons the segment and the later segments of the super-packet,
+       ``PAR_TMPL`` once per segment
+   * - parse record
+     - ``u_segmenter``, each time a segment is prepared
+     - the same
+   * - bank row, payload lanes of the row
+     - ``u_merger``
+     - ``PAR_BANK`` once per row; the failing bytes are sent as stored
+
+A poisoned segment's last beat is sent with the inverse of the correct parity
+on every lane, null lanes included. ``INJECT[0]`` is applied as the row is
+read: it inverts the stored parity of every lane of the first bank row read
+that holds a payload byte. For a super-packet sent after the bit is set, this
+is the row that the interface document describes. ``INJECT[1]`` inverts word
+0 of the parity of the next template row written, and ``INJECT[2]`` the parity
+bit of the next record pushed.
+
+Clock gating
+------------
+
+Each group below is clocked through a ``gso_icg`` whose enable is the load
+condition ORed with the inverted synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - enable
+   * - ``u_ingress``
+     - skid entries 0 and 1
+     - entry loaded
+   * - ``u_walker``
+     - each window row
+     - beat of that row taken
+   * - ``u_aligner``
+     - rotated step register
+     - step taken into the merge stage
+   * - ``u_template``
+     - write data, read register
+     - row write, read captured
+   * - ``u_payload``
+     - write data, read register
+     - bank write, read captured
+   * - ``u_segmenter``
+     - rewritten header row
+     - template row moves on
+   * - ``u_merger``
+     - payload row and its check
+     - bank row moves on
+   * - ``u_egress``
+     - output register, skid entry
+     - entry loaded

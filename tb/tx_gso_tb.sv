@@ -1,0 +1,1184 @@
+module tx_gso_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int INGRESS_DEPTH = 32768;
+  localparam int EGRESS_DEPTH = 65536;
+  localparam int FRAME_DEPTH = 32768;
+  localparam int STALL_LIMIT = 20000;
+  localparam int REG_WAIT_LIMIT = 64;
+  localparam int IDLE_POLL_LIMIT = 64;
+
+  localparam realtime REG_PERIOD = 10ns;
+
+  // register port inputs change this long after a reg_clk edge, well inside its input budget
+  localparam realtime REG_HOLD = 1ns;
+
+  // register map
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_TCP_FLAGS = 10'h002;
+  localparam logic [9:0] ADDR_INJECT = 10'h003;
+  localparam logic [9:0] ADDR_STATUS = 10'h004;
+  localparam logic [9:0] ADDR_SCRATCH = 10'h005;
+  localparam logic [9:0] ADDR_COUNTERS = 10'h010;
+
+  localparam logic [31:0] ID_VALUE = 32'h6750_1001;
+  localparam logic [31:0] TCP_FLAGS_RESET = 32'h007F_76F6;
+  localparam logic [31:0] TCP_FLAGS_TEST = 32'h00A5_C3F0;
+
+  localparam string COUNTER_NAMES [8] = '{"SP_IN", "SEG_OUT", "PASS_WHOLE", "DESC_ERR",
+                                          "PAR_IN", "PAR_BANK", "PAR_TMPL", "POISONED"};
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic [511:0] in_tdata = '0;
+  logic [63:0]  in_tpar = '0;
+  logic [63:0]  in_tkeep = '0;
+  logic         in_tlast = 1'b0;
+  logic         in_tvalid = 1'b0;
+  logic         in_tready;
+  logic [63:0]  in_tdesc = '0;
+  logic [511:0] out_tdata;
+  logic [63:0]  out_tpar;
+  logic [63:0]  out_tkeep;
+  logic         out_tlast;
+  logic         out_tvalid;
+  logic         out_tready = 1'b1;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b1;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [9:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  tx_gso dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_tdata   (in_tdata),
+    .in_tpar    (in_tpar),
+    .in_tkeep   (in_tkeep),
+    .in_tlast   (in_tlast),
+    .in_tvalid  (in_tvalid),
+    .in_tready  (in_tready),
+    .in_tdesc   (in_tdesc),
+    .out_tdata  (out_tdata),
+    .out_tpar   (out_tpar),
+    .out_tkeep  (out_tkeep),
+    .out_tlast  (out_tlast),
+    .out_tvalid (out_tvalid),
+    .out_tready (out_tready),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  string case_root = "tests/cases";
+  int    seed = 1;
+  real   period_ns = 1.0;
+  bit    use_gaps = 1'b0;
+  bit    ready_random = 1'b0;
+  string ready_mode = "high";
+  int    max_failures = 1;
+  int    failures = 0;
+
+  // vectors of the current case
+  logic [719:0] ingress_mem [INGRESS_DEPTH];
+  logic [647:0] egress_mem [EGRESS_DEPTH];
+  logic [63:0]  frame_mem [FRAME_DEPTH];
+  logic [31:0]  counter_mem [8];
+  string        case_name = "";
+  int           ingress_count = 0;
+  int           egress_count = 0;
+  int           frame_count = 0;
+
+  // ingress driver state
+  bit           ingress_active = 1'b0;
+  bit           ingress_done = 1'b0;
+  int           ingress_index = 0;
+  int           gap_left = 0;
+  int           accept_cycle [INGRESS_DEPTH];
+
+  // egress checker state
+  bit           egress_armed = 1'b0;
+  int           egress_index = 0;
+  int           frames_started = 0;
+  int           frames_done = 0;
+  int           frame_beat = 0;
+  int           frame_first_cycle [FRAME_DEPTH];
+  int           frame_last_cycle [FRAME_DEPTH];
+
+  // port and run supervision
+  int           cycle = 0;
+  int           last_progress = 0;
+  int           cycle_budget = 100000;
+  bit           reset_seen = 1'b0;
+  int           since_release = -1;
+  logic [31:0]  random_state = 32'h1;
+  int           ready_left = 0;
+  int           ready_percent = 100;
+
+  // register port supervision
+  bit           access_open = 1'b0;
+  bit           access_abandoned = 1'b0;
+  int           access_rises = 0;
+  logic         ack_seen = 1'b0;
+  int           reg_reset_edges = 0;
+  realtime      access_start_time = 0;
+  realtime      access_ack_time = 0;
+  realtime      access_rise_time = 0;
+  int           core_reset_edges = 0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // reg_clk runs at 100 MHz with an offset that keeps its edges off the clk edges
+  initial begin
+    #(3.37ns);
+    forever begin
+      #(REG_PERIOD / 2);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // +max_failures=N lets a debugging run go on past the first failure
+  task automatic fail(input string reason);
+    failures++;
+    $display("BENCH FAIL %s: %s (case %s, cycle %0d)", test_name, reason, case_name, cycle);
+    if (failures >= max_failures) begin
+      $fatal(1, "%s", reason);
+    end
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // case loading
+
+  function automatic string case_file(input string name, input string file);
+    return {case_root, "/", name, "/", file};
+  endfunction
+
+  task automatic require_file(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      fail($sformatf("cannot open %s", path));
+    end
+    $fclose(descriptor);
+  endtask
+
+  task automatic load_case(input string name);
+    int first_flags;
+    int gap_sum;
+
+    case_name = name;
+    require_file(case_file(name, "ingress.hex"));
+    require_file(case_file(name, "egress.hex"));
+    require_file(case_file(name, "frames.hex"));
+    require_file(case_file(name, "counters.hex"));
+    $readmemh(case_file(name, "ingress.hex"), ingress_mem);
+    $readmemh(case_file(name, "egress.hex"), egress_mem);
+    $readmemh(case_file(name, "frames.hex"), frame_mem);
+    $readmemh(case_file(name, "counters.hex"), counter_mem);
+
+    ingress_count = -1;
+    gap_sum = 0;
+    for (int i = 0; i < INGRESS_DEPTH; i++) begin
+      if (ingress_mem[i][647] === 1'b1) begin
+        ingress_count = i;
+        break;
+      end
+      gap_sum += int'(ingress_mem[i][719:712]);
+    end
+    if (ingress_count < 0) begin
+      fail($sformatf("ingress.hex of %s has no end line within %0d lines", name, INGRESS_DEPTH));
+    end
+
+    egress_count = -1;
+    first_flags = 0;
+    for (int i = 0; i < EGRESS_DEPTH; i++) begin
+      if (egress_mem[i][647] === 1'b1) begin
+        egress_count = i;
+        break;
+      end
+      if (egress_mem[i][641] === 1'b1) begin
+        first_flags++;
+      end
+    end
+    if (egress_count < 0) begin
+      fail($sformatf("egress.hex of %s has no end line within %0d lines", name, EGRESS_DEPTH));
+    end
+
+    frame_count = -1;
+    for (int i = 0; i < FRAME_DEPTH; i++) begin
+      if (frame_mem[i][63:62] === 2'b11) begin
+        frame_count = i;
+        break;
+      end
+    end
+    if (frame_count < 0) begin
+      fail($sformatf("frames.hex of %s has no end line within %0d lines", name, FRAME_DEPTH));
+    end
+    if (frame_count != first_flags) begin
+      fail($sformatf("vectors of %s disagree: frames.hex lists %0d frames, egress.hex starts %0d",
+                     name, frame_count, first_flags));
+    end
+
+    if (!use_gaps) begin
+      gap_sum = 0;
+    end
+    cycle_budget += 4 * (ingress_count + gap_sum + egress_count) + 20000;
+    $display("case %s: %0d ingress beats, %0d egress beats, %0d frames",
+             name, ingress_count, egress_count, frame_count);
+  endtask
+
+  // ingress driver, called once per clk edge
+
+  task automatic drive_ingress();
+    logic [719:0] line;
+
+    if (in_tvalid && in_tready === 1'b1) begin
+      accept_cycle[ingress_index] = cycle;
+      ingress_index++;
+      gap_left = use_gaps ? int'(ingress_mem[ingress_index][719:712]) : 0;
+      last_progress = cycle;
+    end
+
+    if (!rst_n || !ingress_active) begin
+      in_tvalid <= 1'b0;
+      ingress_active = ingress_active && rst_n;
+    end else if (in_tvalid && in_tready !== 1'b1) begin
+      // the offered beat holds until it is taken
+    end else if (ingress_index >= ingress_count) begin
+      in_tvalid <= 1'b0;
+      ingress_active = 1'b0;
+      ingress_done = 1'b1;
+    end else if (gap_left > 0) begin
+      in_tvalid <= 1'b0;
+      gap_left--;
+    end else begin
+      line = ingress_mem[ingress_index];
+      in_tvalid <= 1'b1;
+      in_tdesc <= line[711:648];
+      in_tlast <= line[640];
+      in_tkeep <= line[639:576];
+      in_tpar <= line[575:512];
+      in_tdata <= line[511:0];
+    end
+  endtask
+
+  task automatic start_ingress();
+    ingress_index = 0;
+    ingress_done = 1'b0;
+    gap_left = use_gaps ? int'(ingress_mem[0][719:712]) : 0;
+    ingress_active = 1'b1;
+  endtask
+
+  // egress checker, called once per clk edge
+
+  function automatic int bad_parity_lanes(input logic [575:0] beat);
+    int count;
+    count = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (^{beat[512 + i], beat[8 * i +: 8]} !== 1'b1) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic report_beat_mismatch(input logic [647:0] expected);
+    int lane;
+
+    $display("mismatch at egress beat %0d of %s (frame %0d, beat %0d of the frame)",
+             egress_index, case_name, frames_started - (expected[641] ? 0 : 1),
+             expected[641] ? 0 : frame_beat);
+    lane = -1;
+    for (int i = 0; i < 64; i++) begin
+      if (lane < 0 && out_tdata[8 * i +: 8] !== expected[8 * i +: 8]) begin
+        lane = i;
+      end
+    end
+    if (lane >= 0) begin
+      $display("  data: first differing lane %0d, expected %02h got %02h", lane,
+               expected[8 * lane +: 8], out_tdata[8 * lane +: 8]);
+      $display("  data expected %0128h", expected[511:0]);
+      $display("  data got      %0128h", out_tdata);
+    end
+    if (out_tpar !== expected[575:512]) begin
+      $display("  par  expected %016h got %016h", expected[575:512], out_tpar);
+    end
+    if (out_tpar !== expected[575:512]) begin
+      $display("  lanes failing odd parity: expected %0d, got %0d", bad_parity_lanes(expected[575:0]),
+               bad_parity_lanes({out_tpar, out_tdata}));
+    end
+    if (out_tkeep !== expected[639:576]) begin
+      $display("  keep expected %016h got %016h", expected[639:576], out_tkeep);
+    end
+    if (out_tlast !== expected[640]) begin
+      $display("  last expected %0b got %0b", expected[640], out_tlast);
+    end
+  endtask
+
+  task automatic check_egress();
+    logic [647:0] expected;
+    string field;
+
+    if (reset_seen && rst_n && $isunknown(out_tvalid)) begin
+      fail("out_tvalid is unknown");
+    end
+    if (!(out_tvalid === 1'b1 && out_tready)) begin
+      return;
+    end
+
+    last_progress = cycle;
+    if (!egress_armed || egress_index >= egress_count) begin
+      fail($sformatf("egress beat beyond the expected %0d beats", egress_count));
+      return;
+    end
+    expected = egress_mem[egress_index];
+    if (out_tdata !== expected[511:0] || out_tpar !== expected[575:512] ||
+        out_tkeep !== expected[639:576] || out_tlast !== expected[640]) begin
+      report_beat_mismatch(expected);
+      field = (out_tdata !== expected[511:0]) ? "data" :
+              (out_tpar !== expected[575:512]) ? "parity" :
+              (out_tkeep !== expected[639:576]) ? "keep" : "last";
+      fail($sformatf("egress beat %0d differs in %s", egress_index, field));
+    end
+
+    if (expected[641]) begin
+      frame_first_cycle[frames_started] = cycle;
+      frames_started++;
+      frame_beat = 0;
+    end
+    frame_beat++;
+    if (expected[640]) begin
+      frame_last_cycle[frames_started - 1] = cycle;
+      frames_done++;
+    end
+    egress_index++;
+  endtask
+
+  task automatic arm_egress();
+    egress_index = 0;
+    frames_started = 0;
+    frames_done = 0;
+    frame_beat = 0;
+    egress_armed = 1'b1;
+  endtask
+
+  // egress back-pressure
+
+  task automatic drive_out_ready();
+    if (!ready_random) begin
+      out_tready <= 1'b1;
+      return;
+    end
+    if (ready_left == 0) begin
+      ready_left = 1 + int'(next_random() % 64);
+      case (next_random() % 6)
+        0: ready_percent = 100;
+        1: ready_percent = 100;
+        2: ready_percent = 75;
+        3: ready_percent = 50;
+        4: ready_percent = 10;
+        default: ready_percent = 0;
+      endcase
+    end
+    ready_left--;
+    out_tready <= int'(next_random() % 100) < ready_percent;
+  endtask
+
+  // reset rules at the ports, watchdog and budget
+
+  task automatic watch_ports();
+    if (!rst_n) begin
+      if (reset_seen && (in_tready !== 1'b0 || out_tvalid !== 1'b0)) begin
+        fail($sformatf("in_tready %b and out_tvalid %b while rst_n is low", in_tready, out_tvalid));
+      end
+    end else if (since_release >= 0) begin
+      since_release++;
+      if (in_tready === 1'b1) begin
+        since_release = -1;
+      end else if (since_release >= 9) begin
+        fail("in_tready did not rise within 8 cycles after rst_n rose");
+      end
+    end
+    if (reset_seen && rst_n && $isunknown(in_tready)) begin
+      fail("in_tready is unknown");
+    end
+
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("nothing moved for %0d cycles (ingress beat %0d of %0d, egress beat %0d of %0d)",
+                     STALL_LIMIT, ingress_index, ingress_count, egress_index, egress_count));
+    end
+    if (cycle > cycle_budget) begin
+      fail($sformatf("run passed its budget of %0d cycles", cycle_budget));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    watch_ports();
+    check_egress();
+    drive_ingress();
+    drive_out_ready();
+  end
+
+  // register port monitor
+
+  always @(posedge reg_clk) begin
+    if (reg_ack !== ack_seen) begin
+      last_progress = cycle;
+    end
+    // a rise seen now took place at the previous edge
+    if (reg_ack === 1'b1 && ack_seen !== 1'b1) begin
+      access_rises++;
+      access_rise_time = $realtime - REG_PERIOD;
+      if (access_abandoned) begin
+        fail("an access interrupted by reg_rst_n completed");
+      end else if (reg_rst_n && !access_open) begin
+        fail("reg_ack rose with no access open");
+      end else if (reg_rst_n && access_rises > 1) begin
+        fail("reg_ack rose twice for one access");
+      end else if (core_reset_edges > 3) begin
+        fail("reg_ack rose while the core is in reset");
+      end
+    end
+    ack_seen = reg_ack;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+
+    // reg_ack comes from a flop behind the reg_rst_n synchronizer, three edges deep
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+      if (reg_reset_edges > 3 && reg_ack !== 1'b0) begin
+        fail("reg_ack is high while reg_rst_n is low");
+      end
+    end else begin
+      reg_reset_edges = 0;
+    end
+  end
+
+  // register access
+
+  task automatic reg_begin(input logic write, input logic [9:0] address, input logic [31:0] data);
+    @(posedge reg_clk);
+    access_start_time = $realtime;
+    #(REG_HOLD);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    access_open = 1'b1;
+    access_rises = 0;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] data);
+    int waited;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      if (rst_n) begin
+        waited++;
+      end
+      if (waited > REG_WAIT_LIMIT) begin
+        fail($sformatf("no reg_ack within %0d reg_clk cycles (address %03h)", REG_WAIT_LIMIT, reg_addr));
+      end
+    end while (reg_ack !== 1'b1);
+    data = reg_rdata;
+    access_ack_time = $realtime;
+    #(REG_HOLD);
+    reg_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_WAIT_LIMIT) begin
+        fail("reg_ack stays high after reg_req fell");
+      end
+    end while (reg_ack !== 1'b0);
+    if (access_rises != 1) begin
+      fail($sformatf("reg_ack rose %0d times for one access", access_rises));
+    end
+    access_open = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] data);
+    reg_begin(1'b0, address, 32'h0);
+    reg_finish(data);
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_begin(1'b1, address, data);
+    reg_finish(unused);
+  endtask
+
+  task automatic reg_expect(input logic [9:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)",
+                     what, address, value, expected, mask));
+    end
+  endtask
+
+  // resets
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    reset_seen = 1'b1;
+    last_progress = cycle;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b1;
+    since_release = 0;
+    last_progress = cycle;
+  endtask
+
+  task automatic core_reset(input int hold_cycles);
+    core_reset_assert();
+    repeat (hold_cycles) @(posedge clk);
+    core_reset_release();
+    wait (since_release < 0);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic power_on_reset();
+    #(0.1ns);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_seen = 1'b1;
+    #(60ns);
+    reg_rst_n = 1'b1;
+    core_reset_release();
+    wait (since_release < 0);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // case sequence
+
+  task automatic configure(input logic [31:0] ctrl, input logic [31:0] tcp_flags,
+                           input logic [31:0] inject);
+    if (ctrl != 32'h0) begin
+      reg_write(ADDR_CTRL, ctrl);
+      reg_expect(ADDR_CTRL, ctrl, 32'hFFFF_FFFF, "CTRL after write");
+    end
+    if (tcp_flags != TCP_FLAGS_RESET) begin
+      reg_write(ADDR_TCP_FLAGS, tcp_flags);
+      reg_expect(ADDR_TCP_FLAGS, tcp_flags, 32'hFFFF_FFFF, "TCP_FLAGS after write");
+    end
+    if (inject != 32'h0) begin
+      reg_write(ADDR_INJECT, inject);
+      reg_expect(ADDR_INJECT, inject, 32'h0000_0007, "INJECT held while idle");
+    end
+  endtask
+
+  task automatic start_case();
+    arm_egress();
+    start_ingress();
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int poll = 0; poll < IDLE_POLL_LIMIT; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[0] === 1'b1) begin
+        return;
+      end
+      repeat (50) @(posedge clk);
+    end
+    fail("STATUS.idle stays 0 after the case drained");
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value [8];
+    bit mismatch;
+
+    for (int i = 0; i < 8; i++) begin
+      reg_read(ADDR_COUNTERS + 10'(i), value[i]);
+    end
+    mismatch = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (value[i] !== counter_mem[i]) begin
+        $display("  counter %s expected %0d got %0d", COUNTER_NAMES[i], counter_mem[i], value[i]);
+        mismatch = 1'b1;
+      end
+    end
+    if (mismatch) begin
+      fail("counters differ from counters.hex");
+    end else begin
+      $display("case %s: counters match", case_name);
+    end
+  endtask
+
+  task automatic finish_case();
+    wait (ingress_done && egress_index >= egress_count);
+    wait_idle();
+    repeat (16) @(posedge clk);
+    egress_armed = 1'b0;
+    $display("case %s: %0d frames checked", case_name, frames_done);
+    check_counters();
+  endtask
+
+  task automatic run_case(input string name, input logic [31:0] ctrl, input logic [31:0] tcp_flags,
+                          input logic [31:0] inject);
+    core_reset(6);
+    load_case(name);
+    configure(ctrl, tcp_flags, inject);
+    start_case();
+    finish_case();
+    if (inject != 32'h0) begin
+      reg_expect(ADDR_INJECT, 32'h0, 32'h0000_0007, "INJECT after its injection");
+    end
+    report_latency();
+  endtask
+
+  // figures
+
+  function automatic bit gaps_between(input int first, input int last);
+    if (!use_gaps) begin
+      return 1'b0;
+    end
+    for (int i = first; i <= last; i++) begin
+      if (ingress_mem[i][719:712] != 8'h0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  int segment_worst_frame = 0;
+  int latency_worst_frame = 0;
+
+  task automatic measure(output int segment_max, output int segment_pairs,
+                         output int latency_max, output int latency_frames);
+    int latency;
+    int span;
+    logic [63:0] entry;
+    logic [63:0] next_entry;
+
+    segment_max = 0;
+    segment_worst_frame = 0;
+    latency_worst_frame = 0;
+    segment_pairs = 0;
+    latency_max = 0;
+    latency_frames = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      entry = frame_mem[f];
+      if (entry[62]) begin
+        continue;
+      end
+
+      if (entry[63] && f == 0) begin
+        fail("frames.hex marks its first frame as a short last segment");
+      end
+      latency = frame_latency(f);
+      if (latency_frames == 0 || latency > latency_max) begin
+        latency_max = latency;
+        latency_worst_frame = f;
+      end
+      latency_frames++;
+
+      // a next frame starved by ingress gaps says nothing about the block
+      if (entry[39:20] == 20'd1500 && f + 1 < frame_count) begin
+        next_entry = frame_mem[f + 1];
+        if (!gaps_between(int'(entry[19:0]) + 1, int'(next_entry[19:0]))) begin
+          span = frame_first_cycle[f + 1] - frame_first_cycle[f];
+          if (span > segment_max) begin
+            segment_max = span;
+            segment_worst_frame = f;
+          end
+          segment_pairs++;
+        end
+      end
+    end
+  endtask
+
+  function automatic int frame_latency(input int f);
+    logic [63:0] entry;
+    entry = frame_mem[f];
+    if (entry[63] && f > 0) begin
+      return frame_first_cycle[f] - frame_last_cycle[f - 1];
+    end
+    return frame_first_cycle[f] - accept_cycle[int'(entry[19:0])];
+  endfunction
+
+  task automatic list_slow_segments(input int bound);
+    int listed;
+    listed = 0;
+    for (int f = 0; f < frame_count && listed < 10; f++) begin
+      if (!frame_mem[f][62] && frame_latency(f) > bound) begin
+        $display("  frame %0d (%0d bytes): header latency %0d", f, frame_mem[f][39:20], frame_latency(f));
+        listed++;
+      end
+    end
+  endtask
+
+  task automatic report_latency();
+    int segment_max;
+    int segment_pairs;
+    int latency_max;
+    int latency_frames;
+    if (ready_random) begin
+      return;
+    end
+    measure(segment_max, segment_pairs, latency_max, latency_frames);
+    $display("case %s: header latency at most %0d over %0d segments (frame %0d)", case_name,
+             latency_max, latency_frames, latency_worst_frame);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int segment_max;
+    int segment_pairs;
+    int latency_max;
+    int latency_frames;
+
+    use_gaps = 1'b1;
+    ready_random = 1'b0;
+    run_case("workload", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    measure(segment_max, segment_pairs, latency_max, latency_frames);
+    $display("segment_cycles over %0d pairs, largest after frame %0d", segment_pairs,
+             segment_worst_frame);
+    $display("header_latency over %0d segments, largest at frame %0d", latency_frames,
+             latency_worst_frame);
+    $display("FIGURE segment_cycles %0d", segment_max);
+    $display("FIGURE header_latency %0d", latency_max);
+    if (segment_pairs == 0 || latency_frames == 0) begin
+      fail("the workload has no 1,500-byte segments to measure");
+    end
+    if (segment_max > 25) begin
+      fail($sformatf("segment_cycles %0d is above 25", segment_max));
+    end
+    if (latency_max > 8) begin
+      list_slow_segments(8);
+      fail($sformatf("header_latency %0d is above 8", latency_max));
+    end
+  endtask
+
+  task automatic run_short();
+    int segment_max;
+    int segment_pairs;
+    int latency_max;
+    int latency_frames;
+
+    use_gaps = 1'b1;
+    run_case("short", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    measure(segment_max, segment_pairs, latency_max, latency_frames);
+    if (!ready_random && latency_max > 8) begin
+      list_slow_segments(8);
+      fail($sformatf("header latency %0d is above 8", latency_max));
+    end
+  endtask
+
+  task automatic run_random();
+    use_gaps = 1'b1;
+    ready_random = 1'b1;
+    run_case("random", 32'h0, TCP_FLAGS_RESET, 32'h0);
+  endtask
+
+  task automatic run_parity();
+    run_case("parity", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_case("inject_bank", 32'h0, TCP_FLAGS_RESET, 32'h1);
+    run_case("inject_tmpl", 32'h0, TCP_FLAGS_RESET, 32'h2);
+    run_case("inject_rec", 32'h0, TCP_FLAGS_RESET, 32'h4);
+  endtask
+
+  task automatic check_register_resets();
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID reset value");
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset value");
+    reg_expect(ADDR_TCP_FLAGS, TCP_FLAGS_RESET, 32'hFFFF_FFFF, "TCP_FLAGS reset value");
+    reg_expect(ADDR_INJECT, 32'h0, 32'hFFFF_FFFF, "INJECT reset value");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.idle after reset");
+    reg_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH reset value");
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(ADDR_COUNTERS + 10'(i), 32'h0, 32'hFFFF_FFFF, {COUNTER_NAMES[i], " reset value"});
+    end
+  endtask
+
+  task automatic check_access_types();
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID is read-only");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL holds PASS_ALL alone");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL cleared");
+    reg_write(ADDR_TCP_FLAGS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_TCP_FLAGS, 32'h00FF_FFFF, 32'hFFFF_FFFF, "TCP_FLAGS holds 24 bits");
+    reg_write(ADDR_TCP_FLAGS, 32'h0);
+    reg_expect(ADDR_TCP_FLAGS, 32'h0, 32'hFFFF_FFFF, "TCP_FLAGS cleared");
+    reg_write(ADDR_SCRATCH, 32'hA5A5_5A5A);
+    reg_expect(ADDR_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH read back");
+    reg_write(ADDR_SCRATCH, 32'h5A5A_A5A5);
+    reg_expect(ADDR_SCRATCH, 32'h5A5A_A5A5, 32'hFFFF_FFFF, "SCRATCH read back");
+    reg_write(ADDR_INJECT, 32'h7);
+    reg_expect(ADDR_INJECT, 32'h7, 32'h7, "INJECT held while idle");
+    reg_write(ADDR_INJECT, 32'h0);
+    reg_expect(ADDR_INJECT, 32'h0, 32'h7, "INJECT cleared");
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS is read-only");
+    for (int i = 0; i < 8; i++) begin
+      reg_write(ADDR_COUNTERS + 10'(i), 32'hFFFF_FFFF);
+      reg_expect(ADDR_COUNTERS + 10'(i), 32'h0, 32'hFFFF_FFFF, {COUNTER_NAMES[i], " is not writable"});
+    end
+  endtask
+
+  function automatic bit defined_address(input logic [9:0] address);
+    return address <= ADDR_SCRATCH || (address >= ADDR_COUNTERS && address <= ADDR_COUNTERS + 10'd7);
+  endfunction
+
+  // undefined addresses next to the map and every one-bit alias of a defined one
+  task automatic check_undefined_addresses();
+    logic [9:0] defined [14] = '{10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h005, 10'h010,
+                                 10'h011, 10'h012, 10'h013, 10'h014, 10'h015, 10'h016, 10'h017};
+    logic [9:0] address;
+    int checked;
+
+    checked = 0;
+    for (int i = 6; i < 32; i++) begin
+      address = 10'(i);
+      if (!defined_address(address)) begin
+        reg_write(address, 32'hFFFF_FFFF);
+        reg_expect(address, 32'h0, 32'hFFFF_FFFF, "undefined address");
+        checked++;
+      end
+    end
+    for (int i = 0; i < 14; i++) begin
+      for (int b = 5; b < 10; b++) begin
+        address = defined[i] | (10'h1 << b);
+        reg_write(address, 32'hFFFF_FFFF);
+        reg_expect(address, 32'h0, 32'hFFFF_FFFF, "undefined address");
+        checked++;
+      end
+    end
+    $display("%0d undefined addresses read 0 after a write", checked);
+  endtask
+
+  task automatic run_flags();
+    check_register_resets();
+    check_access_types();
+
+    // the reset brings back every reset value
+    core_reset(6);
+    check_register_resets();
+
+    reg_write(ADDR_SCRATCH, 32'h1234_5678);
+    run_case("flags", 32'h0, TCP_FLAGS_TEST, 32'h0);
+
+    // the core reset of run_case cleared SCRATCH
+    reg_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after core reset");
+    reg_write(ADDR_SCRATCH, 32'hC0DE_F00D);
+    check_undefined_addresses();
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after undefined writes");
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after undefined writes");
+    reg_expect(ADDR_TCP_FLAGS, TCP_FLAGS_TEST, 32'hFFFF_FFFF, "TCP_FLAGS after undefined writes");
+    reg_expect(ADDR_INJECT, 32'h0, 32'hFFFF_FFFF, "INJECT after undefined writes");
+    reg_expect(ADDR_SCRATCH, 32'hC0DE_F00D, 32'hFFFF_FFFF, "SCRATCH after undefined writes");
+    check_counters();
+
+    // counters clear on a write of any value
+    for (int i = 0; i < 8; i++) begin
+      reg_write(ADDR_COUNTERS + 10'(i), 32'h0000_0001 << i);
+      reg_expect(ADDR_COUNTERS + 10'(i), 32'h0, 32'hFFFF_FFFF, {COUNTER_NAMES[i], " after a write"});
+    end
+  endtask
+
+  // pick a moment with a frame open on egress and a super-packet still arriving
+  task automatic wait_mid_traffic(input int egress_beats);
+    wait (egress_index >= egress_beats);
+    do begin
+      @(posedge clk);
+      if (egress_index >= egress_count || !ingress_active) begin
+        fail("traffic ended before a mid-traffic moment was found");
+      end
+    end while (!(frames_started > frames_done && out_tvalid === 1'b1 && in_tready === 1'b1));
+  endtask
+
+  task automatic run_core_reset();
+    int frames_before;
+
+    reg_write(ADDR_SCRATCH, 32'h5CA1_AB1E);
+    load_case("reset_a");
+    start_case();
+    wait_mid_traffic(egress_count / 2);
+
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    last_progress = cycle;
+    #(period_ns * 0.2 * 1ns);
+    if (in_tready !== 1'b0 || out_tvalid !== 1'b0) begin
+      fail($sformatf("in_tready %b and out_tvalid %b did not fall with rst_n", in_tready, out_tvalid));
+    end
+    frames_before = frames_done;
+    egress_armed = 1'b0;
+    $display("core reset after %0d complete frames and %0d ingress beats of reset_a", frames_before,
+             ingress_index);
+    if (frames_before == 0) begin
+      fail("no complete frame of reset_a before the core reset");
+    end
+    repeat (5) @(posedge clk);
+
+    load_case("reset_b");
+    arm_egress();
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b1;
+    since_release = 0;
+    start_ingress();
+    reg_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH read in the first reg_clk cycle after rst_n");
+    finish_case();
+    report_latency();
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] value;
+
+    reg_write(ADDR_SCRATCH, 32'h5CA1_AB1E);
+    load_case("reset_a");
+    start_case();
+
+    // an access abandoned within its first reg_clk cycle
+    wait_mid_traffic(egress_count / 4);
+    $display("reg_rst_n during a read at egress beat %0d", egress_index);
+    reg_begin(1'b0, ADDR_COUNTERS, 32'h0);
+    access_abandoned = 1'b1;
+    #(3ns);
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #(REG_HOLD);
+    reg_req = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #(3ns);
+    reg_rst_n = 1'b1;
+    access_open = 1'b0;
+    access_abandoned = 1'b0;
+    reg_expect(ADDR_SCRATCH, 32'h5CA1_AB1E, 32'hFFFF_FFFF,
+               "SCRATCH read in the first reg_clk cycle after reg_rst_n");
+    if (egress_count - egress_index > 200) begin
+      reg_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS.idle in mid-traffic");
+    end
+
+    // a write that may have reached the core before reg_rst_n
+    wait_mid_traffic(egress_count / 2);
+    $display("reg_rst_n during a write at egress beat %0d", egress_index);
+    reg_begin(1'b1, ADDR_SCRATCH, 32'h0BAD_CAFE);
+    @(posedge reg_clk);
+    #(3ns);
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #(REG_HOLD);
+    reg_req = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #(3ns);
+    reg_rst_n = 1'b1;
+    access_open = 1'b0;
+    reg_read(ADDR_SCRATCH, value);
+    if (value !== 32'h5CA1_AB1E && value !== 32'h0BAD_CAFE) begin
+      fail($sformatf("SCRATCH reads %08h after a write abandoned by reg_rst_n", value));
+    end
+    $display("SCRATCH reads %08h after the abandoned write", value);
+
+    finish_case();
+    report_latency();
+  endtask
+
+  // raise an access 20 cycles into a core reset and finish it after the reset
+  task automatic access_in_core_reset(input logic write, input logic [9:0] address,
+                                      input logic [31:0] data, output logic [31:0] result);
+    realtime release_time;
+
+    core_reset_assert();
+    repeat (20) @(posedge clk);
+    reg_begin(write, address, data);
+    repeat (100) @(posedge clk);
+    core_reset_release();
+    release_time = $realtime;
+    reg_finish(result);
+    if (access_rise_time < release_time) begin
+      fail("an access raised in core reset was served before rst_n rose");
+    end
+    wait (since_release < 0);
+  endtask
+
+  // assert rst_n two cycles before the reg_clk edge that raises reg_ack, by a measured latency
+  task automatic access_cut_by_core_reset(input logic write, input logic [9:0] address,
+                                          input logic [31:0] data, input realtime latency,
+                                          output logic [31:0] result);
+    realtime fall_time;
+    realtime release_time;
+
+    reg_begin(write, address, data);
+    #(latency - REG_HOLD - REG_PERIOD - 2.0 * period_ns * 1ns);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    last_progress = cycle;
+    repeat (40) @(posedge clk);
+    core_reset_release();
+    release_time = $realtime;
+    reg_finish(result);
+    if (access_rise_time < fall_time) begin
+      fail("the core reset came after reg_ack rose, so the access was not cut");
+    end
+    $display("rst_n fell %0.1f ns after the access was raised, reg_ack rose %0.1f ns after, %s rst_n rose",
+             fall_time - access_start_time, access_rise_time - fall_time,
+             access_rise_time < release_time ? "before" : "after");
+    wait (since_release < 0);
+  endtask
+
+  task automatic run_reg_cross();
+    logic [31:0] value;
+    realtime read_latency;
+    realtime write_latency;
+
+    // a read raised during the core reset is served after it, on reset values
+    reg_write(ADDR_TCP_FLAGS, 32'h0012_3456);
+    access_in_core_reset(1'b0, ADDR_TCP_FLAGS, 32'h0, value);
+    if (value !== TCP_FLAGS_RESET) begin
+      fail($sformatf("read raised during core reset returned %08h, not the reset value", value));
+    end
+
+    // a read whose core part is done completes once with the old value
+    reg_write(ADDR_TCP_FLAGS, 32'h0012_3456);
+    reg_read(ADDR_TCP_FLAGS, value);
+    read_latency = access_ack_time - access_start_time;
+    $display("read latency %0.1f ns", read_latency);
+    access_cut_by_core_reset(1'b0, ADDR_TCP_FLAGS, 32'h0, read_latency, value);
+    if (value !== 32'h0012_3456) begin
+      fail($sformatf("read cut by core reset returned %08h, not the value before the reset", value));
+    end
+    reg_expect(ADDR_TCP_FLAGS, TCP_FLAGS_RESET, 32'hFFFF_FFFF, "TCP_FLAGS after core reset");
+
+    // a write whose core part is done is cleared by the reset and not repeated
+    reg_write(ADDR_CTRL, 32'h0);
+    write_latency = access_ack_time - access_start_time;
+    $display("write latency %0.1f ns", write_latency);
+    access_cut_by_core_reset(1'b1, ADDR_CTRL, 32'h1, write_latency, value);
+    repeat (20) @(posedge reg_clk);
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL written before core reset");
+    load_case("reset_b");
+    start_case();
+    finish_case();
+
+    // a write raised during the core reset lands once after it
+    access_in_core_reset(1'b1, ADDR_CTRL, 32'h1, value);
+    repeat (20) @(posedge reg_clk);
+    reg_expect(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL written during core reset");
+    load_case("passall");
+    start_case();
+    finish_case();
+  endtask
+
+  // port assertions
+
+  a_out_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tpar) &&
+                                    $stable(out_tkeep) && $stable(out_tlast))
+    else fail("egress outputs changed while out_tvalid was high and out_tready low");
+
+  a_idle_in_reset: assert property (@(posedge clk) reset_seen && !rst_n |-> !in_tready && !out_tvalid)
+    else fail("in_tready or out_tvalid high while rst_n is low");
+
+  a_ports_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !$isunknown({in_tready, out_tvalid}))
+    else fail("in_tready or out_tvalid unknown after reset");
+
+  a_ack_known: assert property (@(posedge reg_clk) disable iff (!reg_rst_n || !reset_seen)
+      !$isunknown(reg_ack))
+    else fail("reg_ack unknown after reset");
+
+  a_ack_needs_req: assert property (@(posedge reg_clk) disable iff (!reg_rst_n)
+      $rose(reg_ack) |-> reg_req)
+    else fail("reg_ack rose without reg_req");
+
+  a_ack_holds: assert property (@(posedge reg_clk) disable iff (!reg_rst_n)
+      reg_ack && reg_req |=> reg_ack)
+    else fail("reg_ack fell while reg_req was high");
+
+  // test sequence
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test= given");
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("max_failures=%d", max_failures));
+    if ($value$plusargs("ready=%s", ready_mode)) begin
+      ready_random = ready_mode == "random";
+    end
+    random_state = 32'(seed) ^ 32'h9E37_79B9;
+    if (random_state == 32'h0) begin
+      random_state = 32'h1;
+    end
+    $display("run %s, seed %0d, clk period %0.3f ns, cases from %s", test_name, seed, period_ns,
+             case_root);
+
+    power_on_reset();
+    case (test_name)
+      "workload":   run_workload();
+      "chains":     run_case("chains", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      "random":     run_random();
+      "short":      run_short();
+      "passwhole": begin
+        run_case("passwhole", 32'h0, TCP_FLAGS_RESET, 32'h0);
+        run_case("passall", 32'h1, TCP_FLAGS_RESET, 32'h0);
+      end
+      "descerr":    run_case("descerr", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      "parity":     run_parity();
+      "flags":      run_flags();
+      "core_reset": run_core_reset();
+      "reg_reset":  run_reg_reset();
+      "reg_cross":  run_reg_cross();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    $display("run %s: %0d cycles", test_name, cycle);
+    if (failures != 0) begin
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+      $fatal(1, "%0d failures", failures);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
