@@ -88,6 +88,7 @@ class Case:
         lines = [STAMP]
         for frame in result.frames:
             value = (int(frame.short_last) << 63) | (int(frame.pass_whole) << 62) \
+                | (int(frame.header_beat) << 61) | (frame.headers << 40) \
                 | (frame.length << 20) | frame.ingress_beat
             lines.append("%016x" % value)
         lines.append("%016x" % ((1 << 64) - 1))
@@ -151,7 +152,9 @@ def case_workload():
 def case_short():
     case = Case("short", "Short and latency-critical super-packets: 256 and 384 bytes after idle and back "
                 "to back, mss 536, mss 8,960, the deepest chain, mss 64, a short last segment closed by "
-                "its predecessor's beat, and a 1-byte payload.", "test=short")
+                "its predecessor's beat, a 1-byte payload, back-to-back mss 64 super-packets with 1 to 200 "
+                "payload bytes (single segments ending in a header beat among them), and two of 6 segments.",
+                "test=short")
     seed = 400
     for size in (256, 384):
         case.add_reference(payload=size - REFERENCE_HEADER, seed=seed, gaps=30)
@@ -171,13 +174,21 @@ def case_short():
     case.add_reference(payload=1364, seed=seed + 9)
     case.add_reference(payload=1, seed=seed + 10, gaps=30)
     case.add_reference(payload=1, seed=seed + 11)
+    seed += 12
+
+    # payloads up to 36 bytes end in beat 2, which also holds header bytes
+    for number, payload in enumerate((1, 16, 35, 36, 37, 48, 63, 64, 65, 100, 136, 200)):
+        case.add_reference(payload=payload, mss=64, seed=seed, gaps=30 if number == 0 else 0)
+        seed += 1
+    case.add_reference(payload=6 * 64, mss=64, seed=seed, gaps=30)
+    case.add_reference(payload=5 * 64 + 10, mss=64, seed=seed + 1)
     return case
 
 
 def deepest_chain(transport="tcp"):
-    """Sixteen headers: two VLAN tags on each side, three extensions outside and two inside."""
-    return pk.make_chain(outer_vlans=2, outer_ext=("hbh", "rt4sl1", "dstopt"), inner_vlans=2,
-                         inner_ext=("hbh", "rt2sl1"), transport=transport, tcp_option_words=2)
+    """Twelve headers that fill the window with TCP: VLAN tags, outer hop-by-hop, inner routing type 2."""
+    return pk.make_chain(outer_vlans=2, outer_ext=("hbh",), inner_vlans=1, inner_ext=("rt2sl1",),
+                         transport=transport, tcp_option_words=1)
 
 
 def header_positions(chain, tunnel):
@@ -226,7 +237,7 @@ def random_chain_spec(generator):
     return spec
 
 
-def fits(chain, tunnel, hdr_bytes=256):
+def fits(chain, tunnel, hdr_bytes=model.HDR_BYTES):
     data, _ = pk.build(chain, bytes(1))
     info = model.walk(data, len(data), tunnel, hdr_bytes)
     return info.outcome == "segment"
@@ -240,8 +251,8 @@ def case_chains():
     named = [
         dict(tunnel=2, geneve_words=1),
         dict(tunnel=2, geneve_words=4),
-        dict(tunnel=2, geneve_words=36, inner_ip=4, transport="udp"),
-        dict(tunnel=2, geneve_words=25),
+        dict(tunnel=2, geneve_words=20, inner_ip=4, transport="udp"),
+        dict(tunnel=2, geneve_words=9),
         dict(inner_ip=4, ipv4_options=1),
         dict(inner_ip=4, ipv4_options=3),
         dict(inner_ip=4, ipv4_options=10),
@@ -256,15 +267,15 @@ def case_chains():
         dict(outer_ext=("hbh",)),
         dict(outer_ext=("dstopt",)),
         dict(outer_ext=("rt4sl0",)),
-        dict(outer_ext=("rt4sl1",)),
+        dict(outer_ext=("rt4sl1",), tcp_option_words=2),
         dict(outer_ext=("rt2sl1",)),
         dict(inner_ext=("hbh",)),
         dict(inner_ext=("dstopt",)),
         dict(inner_ext=("rt4sl0",)),
-        dict(inner_ext=("rt4sl1",)),
+        dict(inner_ext=("rt4sl1",), tcp_option_words=2),
         dict(inner_ext=("rt2sl1",), transport="udp"),
-        dict(outer_ext=("hbh", "dstopt", "rt4sl1", "dstopt"), inner_ext=("hbh", "rt2sl1")),
-        dict(tunnel=2, geneve_words=2, outer_ext=("rt2sl1",), inner_ext=("rt4sl1",), transport="udp"),
+        dict(outer_ext=("hbh", "dstopt"), inner_ext=("hbh", "rt2sl1"), tcp_option_words=0),
+        dict(tunnel=2, geneve_words=2, outer_ext=("rt2sl1",), inner_ext=("rt2sl1",), transport="udp"),
     ]
     specs = [(spec, None) for spec in named]
     specs.append((None, deepest_chain()))
@@ -329,9 +340,9 @@ def pass_whole_kinds():
         ("No Next Header", pk.make_chain(inner_ext=("dstopt",), transport=None), 1, 200),
         ("TCP data offset 4", pk.make_chain(tcp_option_words=0), 1, 500, dict(data_offset=4)),
         ("IPv4 IHL 4", pk.make_chain(inner_ip=4), 1, 500, dict(ihl=4)),
+        ("GENEVE with 10 option words", pk.make_chain(tunnel=2, geneve_words=10), 2, 1200),
         ("GENEVE with 63 option words", pk.make_chain(tunnel=2, geneve_words=63), 2, 1200),
-        ("17 headers", pk.make_chain(outer_vlans=3, outer_ext=("hbh", "dstopt"), inner_vlans=3,
-                                     inner_ext=("hbh", "dstopt")), 1, 1000),
+        ("13 headers", pk.make_chain(outer_vlans=3, inner_vlans=3), 1, 1000),
     ]
 
 
@@ -348,7 +359,7 @@ def patched(chain, fields):
 
 def case_passwhole():
     case = Case("passwhole", "Chains that pass whole: unknown headers and types, fragments, routing type 0, "
-                "chains that leave the window, exceed 16 headers or the length, end at the length, and a "
+                "chains that leave the window, exceed 12 headers or the length, end at the length, and a "
                 "40,000-byte frame, each followed by a reference super-packet.", "test=passwhole")
     seed = 6000
     for entry in pass_whole_kinds():
@@ -391,8 +402,8 @@ def case_flags():
 
 
 def case_descerr():
-    case = Case("descerr", "Descriptor errors and length mismatches, each followed by a good reference "
-                "super-packet.", "test=descerr")
+    case = Case("descerr", "Descriptor errors and length mismatches, two of them with in_tlast inside the "
+                "header window, each followed by a good reference super-packet.", "test=descerr")
     seed = 7000
     reference, _ = pk.build(pk.reference_chain(), pk.payload_bytes(2000, seed))
 
@@ -407,7 +418,8 @@ def case_descerr():
         good()
     case.add(reference[:64], Descriptor(mss=REFERENCE_MSS, length=0, tunnel=1), checks=False)
     good()
-    big, _ = pk.build(pk.reference_chain(), pk.payload_bytes(65535 + 256 + 1 - REFERENCE_HEADER, seed))
+    limit = 65535 + model.HDR_BYTES
+    big, _ = pk.build(pk.reference_chain(), pk.payload_bytes(limit + 1 - REFERENCE_HEADER, seed))
     case.add(big, Descriptor(mss=REFERENCE_MSS, length=len(big), tunnel=1), checks=False)
     good()
     for tunnel in (0, 3):
@@ -433,6 +445,15 @@ def case_descerr():
     case.add(four + pk.payload_bytes(64, seed), desc)
     good()
     case.add(four[:len(four) - 10], desc)
+    good()
+
+    # in_tlast inside the window: the TCP data offset reads zero, so the walk passes whole
+    case.add(four[:2 * 64], desc)
+    good()
+
+    # in_tlast after a complete chain but before the first segment ends
+    twenty, _ = pk.build(pk.reference_chain(), pk.payload_bytes(20 * 64, seed))
+    case.add(twenty[:170], Descriptor(mss=64, length=len(twenty), tunnel=1))
     good()
 
     # pass-whole frame of 3,000 bytes ending early
@@ -584,7 +605,58 @@ def write_index(cases):
     for name, summary, registers, run, beats_in, beats_out, frames in rows:
         lines += ["   * - ``%s``" % name, "     - %s" % summary, "     - %s" % registers, "     - ``%s``" % run,
                   "     - %d" % beats_in, "     - %d" % beats_out, "     - %d" % frames]
+    lines += file_formats()
     (CASES / "index.rst").write_text("\n".join(lines) + "\n")
+
+
+def field_table(title, text, rows):
+    lines = ["", title, "~" * len(title), "", text, "", ".. list-table::", "   :header-rows: 1", "",
+             "   * - bits", "     - contents"]
+    for bits, contents in rows:
+        lines += ["   * - %s" % bits, "     - %s" % contents]
+    return lines
+
+
+def file_formats():
+    lines = [
+        "",
+        "File formats",
+        "------------",
+        "",
+        "Every file is hex text for ``$readmemh``, one word per line with the most significant digit first. "
+        "The first line is a comment that names the generator. Beat and frame lists close with an end line.",
+    ]
+    lines += field_table("``ingress.hex``", "One ingress beat per line, 720 bits.", [
+        ("719:712", "gap, the idle cycles the driver inserts before offering the beat (runs without gaps "
+                    "ignore it)"),
+        ("711:648", "``in_tdesc`` on the first beat of a super-packet, otherwise 0"),
+        ("647:640", "flags: bit 0 ``in_tlast``, bit 7 end line (nothing else is set on it)"),
+        ("639:576", "``in_tkeep``"),
+        ("575:512", "``in_tpar``"),
+        ("511:0", "``in_tdata``"),
+    ])
+    lines += field_table("``egress.hex``", "One expected egress beat per line, 648 bits.", [
+        ("647:640", "flags: bit 0 ``out_tlast``, bit 1 first beat of a frame, bit 7 end line"),
+        ("639:576", "``out_tkeep``"),
+        ("575:512", "``out_tpar``"),
+        ("511:0", "``out_tdata``"),
+    ])
+    lines += field_table("``frames.hex``", "One line per expected egress frame, in egress order, 64 bits. "
+                         "The end line is all ones.", [
+        ("63", "a short last segment whose payload ends in the beat that closes its predecessor"),
+        ("62", "a pass-whole frame"),
+        ("61", "a single-segment super-packet whose last payload byte lies in beat ``(H - 1) / 64`` or "
+               "earlier, a beat that also holds header bytes"),
+        ("60:46", "0"),
+        ("45:40", "the number of headers walked for the super-packet, 0 for a pass-whole frame"),
+        ("39:20", "frame length in bytes"),
+        ("19:0", "index of the ingress beat that carries the frame's last payload byte (for a pass-whole "
+                 "frame its last beat), counting the beat lines of ``ingress.hex`` from 0"),
+    ])
+    lines += ["", "``counters.hex``", "~~~~~~~~~~~~~~~~", "",
+              "Eight lines of 32 bits hold the values of ``%s`` after the whole case has been sent and "
+              "drained, starting from reset." % "``, ``".join(model.COUNTER_NAMES)]
+    return lines
 
 
 def main():

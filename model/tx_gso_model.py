@@ -1,6 +1,7 @@
 from dataclasses import dataclass, field
 
 LANES = 64
+HDR_BYTES = 192
 TCP_FLAGS_RESET = 0x007F76F6
 MSS_MIN = 64
 MSS_MAX = 9000
@@ -83,7 +84,7 @@ class Descriptor:
                    reserved=(value >> 40) & 0xFFFFFF)
 
 
-def descriptor_error(desc, hdr_bytes=256):
+def descriptor_error(desc, hdr_bytes=HDR_BYTES):
     if desc.mss < MSS_MIN or desc.mss > MSS_MAX:
         return "mss"
     if desc.length == 0 or desc.length > 65535 + hdr_bytes:
@@ -115,8 +116,9 @@ class Walk:
     transport_protocol: int = 0
 
 
-def walk(window, length, tunnel, hdr_bytes=256, pass_all=False):
+def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
     """Walk the header chain of a super-packet and classify it."""
+    # bytes that never arrived read as zero
     data = bytes(window[:hdr_bytes]).ljust(hdr_bytes + 16, b"\x00")
     result = Walk()
     depth_limit = hdr_bytes // 16
@@ -346,7 +348,7 @@ def build_segment(header, payload, info, desc, index, count, tcp_flags):
     return frame
 
 
-def verify_checksums(frame, tunnel, hdr_bytes=256, check_outer=True, check_inner=True, check_ipv4=True):
+def verify_checksums(frame, tunnel, hdr_bytes=HDR_BYTES, check_outer=True, check_inner=True, check_ipv4=True):
     """Return the names of the checksums of a segment that do not verify."""
     info = walk(frame, len(frame), tunnel, hdr_bytes)
     if info.outcome != "segment":
@@ -395,6 +397,12 @@ class Frame:
     ingress_beat: int
     pass_whole: bool = False
     short_last: bool = False
+    header_beat: bool = False
+    headers: int = 0
+
+
+def kept_bytes(beat):
+    return bytes(byte if beat.keep >> lane & 1 else 0 for lane, byte in enumerate(beat.data))
 
 
 def lane_parity(data):
@@ -442,7 +450,7 @@ class Result:
 
 
 class TxGso:
-    def __init__(self, hdr_bytes=256, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0):
+    def __init__(self, hdr_bytes=HDR_BYTES, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0):
         self.hdr_bytes = hdr_bytes
         self.pass_all = pass_all
         self.tcp_flags = tcp_flags
@@ -510,7 +518,8 @@ class TxGso:
                     mismatch = number
                 break
 
-        stream = b"".join(beat.data for beat in beats)
+        # the walk sees only kept lanes, so an early in_tlast leaves zeros behind it
+        stream = b"".join(kept_bytes(beat) for beat in beats)
         info = walk(stream, desc.length, desc.tunnel, self.hdr_bytes, self.pass_all)
         if info.outcome == "error":
             self.count("DESC_ERR")
@@ -586,10 +595,12 @@ class TxGso:
                 self.count("PAR_TMPL")
                 poisoned = True
             frame = Frame(length=len(frame_bytes), ingress_beat=first_index + last_beat,
-                          short_last=index > 0 and last_beat == previous_beat)
+                          short_last=index > 0 and last_beat == previous_beat,
+                          header_beat=count == 1 and last_beat <= (header_length - 1) // LANES,
+                          headers=len(info.headers))
             self.emit(frame_bytes, frame, egress_bad, poisoned)
             previous_beat = last_beat
 
 
-def run_case(beats, hdr_bytes=256, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0):
+def run_case(beats, hdr_bytes=HDR_BYTES, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0):
     return TxGso(hdr_bytes, pass_all, tcp_flags, inject).run(beats)

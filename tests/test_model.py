@@ -73,9 +73,10 @@ def test_deepest_chain_fills_window():
     chain = gen_cases.deepest_chain()
     data, _ = pk.build(chain, bytes(10))
     info = model.walk(data, len(data), 1)
+    assert model.HDR_BYTES == 192
     assert info.outcome == "segment"
-    assert len(info.headers) == 16
-    assert info.header_length == 256
+    assert len(info.headers) == 12
+    assert info.header_length == 192
 
 
 def walk_kind(entry, length=None):
@@ -104,8 +105,9 @@ PASS_REASONS = {
     "No Next Header": "next_header",
     "TCP data offset 4": "data_offset",
     "IPv4 IHL 4": "ihl",
+    "GENEVE with 10 option words": "bounds",
     "GENEVE with 63 option words": "bounds",
-    "17 headers": "depth",
+    "13 headers": "depth",
 }
 
 
@@ -129,13 +131,22 @@ def test_one_payload_byte_segments():
 
 
 def test_window_edge():
-    chain = pk.make_chain(tunnel=2, geneve_words=25)
+    chain = pk.make_chain(tunnel=2, geneve_words=9)
     data, _ = pk.build(chain, bytes(100))
-    assert model.walk(data, len(data), 2).header_length == 256
-    chain = pk.make_chain(tunnel=2, geneve_words=26)
+    assert model.walk(data, len(data), 2).header_length == 192
+    chain = pk.make_chain(tunnel=2, geneve_words=10)
     data, _ = pk.build(chain, bytes(100))
     assert model.walk(data, len(data), 2).reason == "bounds"
-    assert model.walk(data, len(data), 2, hdr_bytes=320).header_length == 260
+    assert model.walk(data, len(data), 2, hdr_bytes=256).header_length == 196
+
+
+def test_depth_edge():
+    chain = pk.make_chain(outer_vlans=3, inner_vlans=3)
+    data, _ = pk.build(chain, bytes(100))
+    info = model.walk(data, len(data), 1)
+    assert pk.header_size(chain) <= 192
+    assert (info.outcome, info.reason, len(info.headers)) == ("pass", "depth", 12)
+    assert model.walk(data, len(data), 1, hdr_bytes=256).header_length == 180
 
 
 def test_pass_all():
@@ -148,7 +159,7 @@ def test_pass_all():
 
 
 def test_routing_final_destination():
-    chain = pk.make_chain(inner_ext=("rt4sl1",))
+    chain = pk.make_chain(inner_ext=("rt4sl1",), tcp_option_words=2)
     data, _ = pk.build(chain, pk.payload_bytes(2000, 4))
     info = model.walk(data, len(data), 1)
     assert info.inner_destination == pk.INNER_DST
@@ -169,7 +180,7 @@ def test_routing_final_destination():
     (dict(mss=63), "mss"),
     (dict(mss=9001), "mss"),
     (dict(length=0), "length"),
-    (dict(length=65535 + 256 + 1), "length"),
+    (dict(length=65535 + 192 + 1), "length"),
     (dict(tunnel=0), "tunnel"),
     (dict(tunnel=3), "tunnel"),
     (dict(csum_outer=1, csum_inner=0), "csum_outer"),
@@ -182,7 +193,7 @@ def test_descriptor_error(fields, reason):
 
 
 def test_descriptor_limits_accepted():
-    for fields in (dict(mss=64), dict(mss=9000), dict(length=65535 + 256), dict(tunnel=2),
+    for fields in (dict(mss=64), dict(mss=9000), dict(length=65535 + 192), dict(tunnel=2),
                    dict(csum_outer=0, csum_inner=1), dict(csum_outer=0, csum_inner=0)):
         desc = Descriptor(**dict(dict(mss=1344, length=5000, tunnel=1), **fields))
         assert model.descriptor_error(desc) is None
@@ -213,6 +224,39 @@ def test_length_mismatch_late_and_keep():
     assert run(data, desc).counters["DESC_ERR"] == 0
 
 
+def test_early_tlast_reads_zero_in_walk():
+    data = reference(3 * 1344 + 500)
+    desc = Descriptor(length=len(data))
+
+    # the TCP data offset (byte 136) never arrives, so it reads 0 instead of 8
+    info = model.walk(data[:128], len(data), 1)
+    assert (info.outcome, info.reason) == ("pass", "data_offset")
+    assert model.walk(data, len(data), 1).outcome == "segment"
+
+    # lanes beyond in_tkeep carry the real bytes here, and the walk must not see them
+    beats = beats_of(data[:130], desc)
+    last = beats[-1]
+    last.data = data[128:192]
+    last.par = model.lane_parity(last.data)
+    result = model.run_case(beats)
+    assert len(result.frames) == 1 and result.frames[0].pass_whole
+    assert result.frames[0].length == 130 and result.frames[0].headers == 0
+    assert frame_bytes(result, 0) == data[:130]
+    assert result.egress[-1].data[2:] == bytes(62)
+    counters = result.counters
+    assert (counters["PASS_WHOLE"], counters["DESC_ERR"], counters["POISONED"]) == (1, 1, 1)
+
+
+def test_early_tlast_after_complete_chain():
+    data = reference(20 * 64)
+    result = run(data[:170], Descriptor(length=len(data), mss=64))
+    info = model.walk(data[:170], len(data), 1)
+    assert (info.outcome, info.header_length) == ("segment", 156)
+    assert result.frames == []
+    counters = [result.counters[name] for name in ("SP_IN", "DESC_ERR", "PASS_WHOLE", "SEG_OUT")]
+    assert counters == [1, 1, 0, 0]
+
+
 def test_pass_whole_mismatch_is_poisoned():
     chain = pk.make_chain(outer_ext=("esp",))
     data, _ = pk.build(chain, bytes(3000 - pk.header_size(chain)))
@@ -241,6 +285,28 @@ def test_short_last_segment():
     assert [frame.length for frame in result.frames] == [1500, 176]
     assert [frame.short_last for frame in result.frames] == [False, True]
     assert result.frames[0].ingress_beat == result.frames[1].ingress_beat == 23
+
+
+@pytest.mark.parametrize("payload, segments, header_beat", [
+    (1, 1, True), (36, 1, True), (37, 1, False), (64, 1, False), (65, 2, False), (200, 4, False),
+])
+def test_header_beat_flag(payload, segments, header_beat):
+    data = reference(payload)
+    result = run(data, Descriptor(length=len(data), mss=64))
+    assert len(result.frames) == segments
+    assert [frame.header_beat for frame in result.frames] == [header_beat] + [False] * (segments - 1)
+    assert {frame.headers for frame in result.frames} == {7}
+
+
+def test_header_beat_flag_deepest_chain():
+    data, _ = pk.build(gen_cases.deepest_chain(), pk.payload_bytes(64, 8))
+    result = run(data, Descriptor(length=len(data), mss=64))
+    assert [(frame.header_beat, frame.headers) for frame in result.frames] == [(False, 12)]
+    result = run(data[:-1], Descriptor(length=len(data) - 1, mss=64))
+    assert [(frame.header_beat, frame.headers) for frame in result.frames] == [(False, 12)]
+    data, _ = pk.build(gen_cases.deepest_chain("udp"), pk.payload_bytes(16, 8))
+    result = run(data, Descriptor(length=len(data), mss=64))
+    assert [(frame.header_beat, frame.headers) for frame in result.frames] == [(True, 12)]
 
 
 def test_sequence_and_flags():
@@ -342,3 +408,29 @@ def test_generator_files(tmp_path, monkeypatch):
     assert int(lines[-1], 16) == 0x80 << 640
     counters = (tmp_path / "flags" / "counters.hex").read_text().splitlines()[1:]
     assert [int(value, 16) for value in counters] == [3, 9, 0, 0, 0, 0, 0, 0]
+
+
+def test_frames_file_fields(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_cases, "CASES", tmp_path)
+    case = gen_cases.Case("frames", "", "")
+    case.add_reference(payload=20, mss=64, seed=1)
+    case.add_reference(payload=1364, seed=2)
+    case.add_chain(pk.make_chain(outer_ext=("esp",)), 300, seed=3)
+    case.add_chain(gen_cases.deepest_chain(), 100, mss=64, seed=4)
+    case.write()
+    lines = (tmp_path / "frames" / "frames.hex").read_text().splitlines()
+    assert lines[0].startswith("//") and lines[-1] == "f" * 16
+    fields = []
+    for line in lines[1:-1]:
+        value = int(line, 16)
+        assert len(line) == 16 and value >> 46 & ((1 << 15) - 1) == 0
+        fields.append((value >> 63, value >> 62 & 1, value >> 61 & 1, value >> 40 & 0x3F,
+                       value >> 20 & 0xFFFFF, value & 0xFFFFF))
+    assert fields == [
+        (0, 0, 1, 7, 176, 2),
+        (0, 0, 0, 7, 1500, 26),
+        (1, 0, 0, 7, 176, 26),
+        (0, 1, 0, 0, 362, 32),
+        (0, 0, 0, 12, 256, 36),
+        (0, 0, 0, 12, 228, 37),
+    ]
