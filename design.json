@@ -47,7 +47,8 @@
       "+test=flags",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=reg_cross"
+      "+test=reg_cross",
+      "+test=passwhole +ready=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -351,8 +351,8 @@ Every register is in the ``clk`` domain and is reset by ``rst_n``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x6750_1001
-     - [31:16] 0x6750, [15:8] ``HDR_BYTES / 16``, [7:0] revision (1 base, 2 final)
+     - 0x6750_0C01
+     - [31:16] 0x6750, [15:8] ``HDR_BYTES / 16`` (0x0C at 192 bytes), [7:0] revision (1 base, 2 final)
    * - 0x001
      - ``CTRL``
      - RW
@@ -467,8 +467,8 @@ values after ``rst_n`` rises. Apart from the acknowledge of such a completed
 access, which can still rise up to three ``reg_clk`` cycles after ``rst_n``
 falls, ``reg_ack`` does not rise while the core is in reset.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low, and an access in flight is
-abandoned, whether or not its write has reached the core. The core keeps
+While ``reg_rst_n`` is low, ``reg_ack`` is low from the first ``reg_clk`` edge
+after it falls and cannot rise, and an access in flight is abandoned, whether or not its write has reached the core. The core keeps
 running, and its registers keep their values. The first access after
 ``reg_rst_n`` rises is served normally.
 

@@ -259,20 +259,64 @@ have a free entry and the next beat may be taken:
    * - beat of a dropped super-packet
      - always
    * - beat before the walk has ended
-     - its last byte lies below the current header offset plus ``mss`` and
-       it is not beat ``E - 1``, or the walker waits for it
+     - it starts below the least header length, or it is not beat ``E - 1``
+       and ends below the least header length plus ``mss``, or the walker
+       waits for it
+   * - beat after the walk that holds header bytes
+     - always
    * - beat that closes a segment, after the walk
-     - at most five rows of earlier segments are left to read, the fields of
-       the segment are ready or will be within two cycles, and the queue will
-       hand the beat to the aligner in the next cycle
+     - at most five rows of earlier segments are left to read, the segment's
+       field set can be claimed within five cycles, no closing beat was taken
+       in the five cycles before, and the queue will hand the beat to the
+       aligner in the next cycle
    * - any other beat
      - always
 
 The closing beat of segment ``k`` is the beat that holds byte
 ``min(H + (k + 1) * mss, length) - 1``. A beat that closes two segments is
-taken on the first segment's terms. Before the walk has ended, a beat below
-the current header offset plus ``mss`` cannot close segment 0, because the
-header is longer than that offset.
+taken on the first segment's terms.
+
+The least header length is the offset of the header being walked plus the
+shortest legal chain from that header to the end of the walk, so every byte
+below it is a header byte of a super-packet that segments. A beat that ends
+below it plus ``mss`` cannot close segment 0. A beat that starts below it holds
+header bytes, and closes segment 0 only when it is the last beat, which makes
+a single segment whose payload ends in a header beat (the second exception of
+the interface document). The aligner writes beats into segment 0 on the same
+rule, so the skid queue never holds a beat that the aligner refuses ahead of
+one that the walk needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header being walked
+     - shortest rest of the chain, bytes
+   * - outer Ethernet
+     - 112
+   * - outer VLAN tag
+     - 102
+   * - outer IPv6
+     - 98
+   * - outer extension header
+     - 66
+   * - outer UDP
+     - 58
+   * - VXLAN or GENEVE
+     - 50
+   * - inner IPv6
+     - 48
+   * - inner Ethernet
+     - 42
+   * - inner VLAN tag
+     - 32
+   * - inner IPv4
+     - 28
+   * - TCP
+     - 20
+   * - inner extension header
+     - 16
+   * - inner UDP
+     - 8
 
 The descriptor check of the interface document is made on the first beat. A
 super-packet with a descriptor error found there is taken at the full rate
@@ -287,9 +331,12 @@ Header walker
 The window holds ``HDR_BYTES`` bytes in flops, masked by ``in_tkeep``, with
 the result of each byte's ingress parity check. A walk step reads bytes 0 to
 13 of the current header through a shifter of 16-bit words, which takes one
-cycle, and decodes them in the next. A step starts once the bytes it reads
-have arrived. Bytes after the end of a super-packet that ended early read as
-zero.
+cycle, and decodes them in the next. A step starts once the bytes that its
+decode uses have arrived: 14 for an Ethernet or TCP header, 12 for IPv4, 7 for
+IPv6, 4 for a VLAN tag, an extension header or GENEVE, and none for UDP and
+VXLAN. These bytes lie inside the shortest header of the type, so the walk
+never waits for a byte at or above the least header length. Bytes after the
+end of a super-packet that ended early read as zero.
 
 A routing header with a nonzero Segments Left sets the pseudo-header
 destination. When a chain holds several, the last one before the transport
@@ -298,6 +345,8 @@ beat of a super-packet is taken. With ``CTRL.PASS_ALL`` set the walk still
 runs, so that a Jumbo Payload option is a descriptor error, and every other
 walk passes whole.
 
+The bounds of the checksum classes are registered with the last decode, and
+the header pass starts with the record push, one cycle after the last decode.
 A first beat is taken only when the walker is idle. A super-packet shorter
 than its walk therefore holds ingress for the walk and the header pass that
 follows it:
@@ -309,18 +358,22 @@ follows it:
      - cycles
    * - walk of ``n`` headers
      - ``2 * n``
-   * - result and record
+   * - record and first header row
      - 1
-   * - header pass of ``ceil(H / 64)`` rows
-     - ``ceil(H / 64) + 3``
-   * - sums into the record
+   * - other header rows, ``ceil(H / 64) - 1``
+     - ``ceil(H / 64) - 1``
+   * - row sum, accumulation and sums into the record
+     - 3
+   * - walker idle
      - 1
    * - next first beat taken
      - 1
 
-For the reference chain (7 headers, 3 header rows) this is 23 cycles, so
-back-to-back reference super-packets shorter than 23 beats (1,472 bytes) are
-bound by the walker, at one super-packet every 23 cycles.
+For the reference chain (7 headers, 3 header rows) this is 22 cycles. When the
+last beat closes the only segment after the walk, it is held for the segment's
+fields and taken in the cycle that the next first beat would have had, so
+back-to-back reference super-packets of 4 to 23 beats (up to 1,472 bytes) are
+bound by the walker at one every 23 cycles.
 
 Template store
 --------------
@@ -506,7 +559,7 @@ Cycle ``A`` is the cycle in which the last payload beat of a segment is taken.
      - read registers, inner checksum folded and complemented
    * - ``A + 6``
      -
-     - header fields rewritten, payload parity checked
+     - header fields of row 0 rewritten, payload parity checked
    * - ``A + 7``
      -
      - header and payload lanes selected into the egress register
@@ -514,8 +567,13 @@ Cycle ``A`` is the cycle in which the last payload beat of a segment is taken.
      -
      - first header beat valid on egress
 
-The tail is the same for every header length, because only the inner TCP or
-UDP checksum waits for the payload sum, and it lies in row 1 or later:
+The budget is three cycles from acceptance to the bank write and the entry,
+and five cycles of tail from the issue of row 0 to the first beat. Row ``r``
+is issued at ``A + 3 + r`` and rewritten at ``A + 6 + r``. When the segment's
+last bytes spill into the carry row, a third aligner step writes that row at
+``A + 3``. The entry is then made at ``A + 2`` with the carry row counted,
+and the payload sum follows at ``A + 4``, so the inner checksum is one cycle
+later. It is still in time, because it lies in row 1 or later:
 
 .. list-table::
    :header-rows: 1
@@ -525,37 +583,66 @@ UDP checksum waits for the payload sum, and it lies in row 1 or later:
      - header rows
      - checksum row
      - checksum rewritten
+     - checksum ready, carry row
    * - Ethernet, IPv6, UDP, VXLAN, Ethernet, IPv4, UDP
      - 112
      - 2
      - 1 (byte 110)
+     - ``A + 7``
      - ``A + 7``
    * - reference
      - 156
      - 3
      - 2 (byte 140)
      - ``A + 8``
+     - ``A + 7``
    * - longest
      - ``HDR_BYTES``
      - ``HDR_BYTES`` / 64
      - 1 or later
      - ``A + 7`` or later
+     - ``A + 7``
 
-The checksum is in its register at the end of ``A + 5``. Every other field of
-a segment is prepared ahead in one of two field sets, in five steps: payload
-length, lengths, partial sums, the IPv4 and pseudo-header sums with the class
-sums, and the outer UDP checksum. Only the fourth step waits for the class
-sums. Row ``r + 1`` is issued in the cycle after row ``r``, so the segment's
-beats follow each other, and the next segment's row 0 follows its
-predecessor's last row by one cycle. With ``out_tready`` high the reference
-workload gives ``segment_cycles`` = 25 and ``header_latency`` = 8.
+Without a carry row the checksum is in its register at the end of ``A + 5``.
+The shortest header has the least slack, none with a carry row, because its
+checksum is the first field after row 0. Row 0 of every chain holds the outer
+lengths and the outer UDP checksum, which need the complete field set at
+``A + 6``.
 
-The 8-cycle bound needs the segment's fields and its predecessor's end in
-time. It is not held when the closing beat is needed by the walk (segment 0
-with an ``mss`` close to the header length), when a super-packet shorter than
-its walk arrives after idle, or when the beat closes a segment whose
-predecessor is the short last segment of the same beat; the interface document
-states how that last case is counted.
+Every field of a segment is prepared ahead in one of two field sets, by a
+field engine that takes six cycles for each segment: a start, in which the
+record fields (offsets, slot, flags) enter the set, then payload length,
+lengths, partial sums, the IPv4 and pseudo-header sums with the class sums,
+and the outer UDP checksum, which writes the computed fields. Only the fourth
+step waits for the class sums. A set is claimed with the issue of row 0. It
+can be claimed while it is filled when its last write will land within two
+cycles (the engine is at the third or fourth step with the class sums in the
+record or arriving, or at the fifth), because row 0 is rewritten three cycles
+after its issue. The inner checksum then starts once the set is written.
+Row ``r + 1`` is issued in the cycle after row ``r``, so the segment's beats
+follow each other, and the next segment's row 0 follows its predecessor's last
+row by one cycle.
+
+The ingress holds the closing beat of a segment until its header can leave
+within 8 cycles. The ready flag is registered two cycles ahead of the
+acceptance, so it looks five cycles ahead of the issue. It is set when at
+most five rows of earlier segments are left to read, and either a written set
+is spare beyond the segments already queued, or the set being filled (or
+started in that cycle) has its class sums in the record or arriving. Closing
+beats are taken at least six cycles apart, so that the flag has seen the
+previous segment's entry, which is made two cycles after its beat or three
+with a carry row. Segments shorter than six egress beats are therefore paced
+by the field engine rather than by the reader. With ``out_tready`` high the
+reference workload gives ``segment_cycles`` = 25 and ``header_latency`` = 8.
+
+Two cases of the interface document are counted differently. A short last
+segment closed by its predecessor's beat is read right after the predecessor.
+A single segment whose payload ends in a header beat has its last beat taken
+during the walk. After the last decode at ``D`` = ``F + 2 * n``, where ``F``
+is the cycle of the first beat, the record and the first header row go out at
+``D + 1``, the class sums are written at ``D + 6``, the field set is claimed
+with the issue of row 0 at ``D + 6``, and the first beat is valid at
+``D + 11``, one cycle inside the bound of ``2 * n + 12``.
 
 Egress buffer
 -------------

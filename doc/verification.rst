@@ -3,9 +3,10 @@ tx_gso verification
 
 The top-level testbench (``tb/tx_gso_tb.sv``, module ``tx_gso_tb``) is
 written from the interface document and checks tx_gso at its ports alone. It
-instantiates the block once as ``dut`` with its default parameters, sends the
-ingress beats of a case from ``tests/cases/`` and compares every egress beat,
-in order, with the beats that the reference model expects. After each case has
+instantiates the block once as ``dut`` with its default parameters
+(``HDR_BYTES`` = 192, which the cases are generated for), sends the ingress
+beats of a case from ``tests/cases/`` and compares every egress beat, in
+order, with the beats that the reference model expects. After each case has
 drained it reads the eight counters and compares them with the model's. A core
 reset comes before every case, so each case starts from the reset values.
 
@@ -41,15 +42,17 @@ The following rules are checked in every run:
 - ``in_tready``, ``out_tvalid`` and ``reg_ack`` are never unknown after reset,
 - ``reg_ack`` rises exactly once for each access, only while ``reg_req`` is
   high, and stays high until ``reg_req`` falls,
-- ``reg_ack`` is low from the fourth ``reg_clk`` edge after ``reg_rst_n``
-  falls, and does not rise from the fourth ``reg_clk`` edge after ``rst_n``
-  falls until ``rst_n`` rises. The three edges before allow for the
-  synchronizer and retiming flops that bring a reset into the ``reg_clk``
-  domain,
+- ``reg_ack`` is low from the first ``reg_clk`` edge after ``reg_rst_n``
+  falls until it rises,
+- ``reg_ack`` does not rise from the fourth ``reg_clk`` edge after ``rst_n``
+  falls until ``rst_n`` rises. The three edges before allow for an access
+  whose core part was done before the reset,
 - a normal access is acknowledged within 64 ``reg_clk`` cycles, not counting
   cycles in core reset,
 - ``STATUS.idle`` reads 1 once a case has drained, and the counters then
   match ``counters.hex``,
+- in a run with ``out_tready`` high, every segment meets its header latency
+  bound (section Header latency),
 - something moves (an ingress or egress beat, or a change of ``reg_ack``) at
   least once every 20,000 cycles, and the run stays within its cycle budget
   of 100,000 cycles plus four per ingress beat, gap cycle and egress beat and
@@ -85,9 +88,9 @@ Runs
      - DR-10, DR-14; interface, Streams
    * - ``+test=short``
      - ``short``
-     - Short and latency-critical super-packets after idle and back to back.
-       Fails when a segment's header latency is above 8.
-     - DR-2, R2-1
+     - Short and latency-critical super-packets after idle and back to back,
+       among them single segments whose payload ends in a header beat.
+     - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
      - Pass-whole frames in their place among segments, then ``passall`` with
@@ -120,10 +123,11 @@ Runs
      - DR-4, R2-3, R2-5; interface, Resets
    * - ``+test=reg_reset``
      - ``reset_a``
-     - ``reg_rst_n`` falls during a read and later during a write, both in
-       mid-traffic. The read must not complete, the traffic and counters are
-       unaffected, ``SCRATCH`` keeps its value, and the access in the first
-       ``reg_clk`` cycle after ``reg_rst_n`` rises is served.
+     - ``reg_rst_n`` falls during a read, later during a write and then
+       while ``reg_ack`` is high, all in mid-traffic. The read must not
+       complete, ``reg_ack`` must fall at the first ``reg_clk`` edge, the traffic and
+       counters are unaffected, ``SCRATCH`` keeps its value, and the access
+       in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served.
        ``STATUS.idle`` reads 0 in mid-traffic.
      - DR-5, R2-5; interface, Resets
    * - ``+test=reg_cross``
@@ -166,13 +170,28 @@ offered after a gap, because the block then waits for the source. The two
 16-segment super-packets at the end of ``workload`` are therefore measured
 for latency only.
 
-``header_latency`` is the largest count from the acceptance of a segment's
-last payload beat (the ingress beat that ``frames.hex`` names) to the segment's
-first beat on egress. For a short last segment that ``frames.hex`` marks, the
-count starts at the cycle of its predecessor's last beat. Pass-whole frames
-are not counted. Every other run with ``out_tready`` high prints its largest
-header latency, and the ``short`` run fails above 8. A run that fails on a
-figure first lists up to ten segments above the bound.
+``header_latency`` is the largest header latency of the segments of
+``workload``, counted as below.
+
+Header latency
+--------------
+
+A segment's header latency is the count from the acceptance of its last
+payload beat (the ingress beat that ``frames.hex`` names) to its first beat on
+egress. Every run with ``out_tready`` high holds every segment to 8 cycles,
+and prints its largest count. Pass-whole frames are not checked. The two
+exceptions of the interface document are marked in ``frames.hex``:
+
+- A short last segment whose payload ends in the beat that closes its
+  predecessor (bit 63) is counted from the cycle of the predecessor's last
+  beat, and keeps the bound of 8.
+- A single-segment super-packet whose last payload byte lies in a beat that
+  also holds header bytes (bit 61) is counted from the acceptance of its
+  first beat, with a bound of ``2 * n + 12`` cycles, where ``n`` is the number
+  of headers walked (bits 45:40). These frames are left out of the largest
+  count and of ``header_latency``.
+
+A run that fails on a bound first lists up to ten segments above it.
 
 Running
 -------

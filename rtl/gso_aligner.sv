@@ -1,6 +1,4 @@
-module gso_aligner #(
-  parameter int HDR_BYTES = 256
-) (
+module gso_aligner (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -10,7 +8,6 @@ module gso_aligner #(
   input  logic [63:0]   hd_par,
   input  logic [63:0]   hd_err,
   input  logic [6:0]    hd_lanes,
-  input  logic          hd_first,
   input  logic          hd_last,
   input  logic          hd_mis,
   input  logic          hd_drop,
@@ -20,7 +17,7 @@ module gso_aligner #(
   output logic          hd_pop,
   output logic          al_ready,
 
-  input  logic [8:0]    walk_off,
+  input  logic [9:0]    walk_hmin,
   input  logic          res_valid,
   input  logic [1:0]    res_kind,
   input  logic [8:0]    res_h,
@@ -98,6 +95,7 @@ module gso_aligner #(
   logic [63:0] st_vmask;
   logic [6:0]  st_rot;
   logic        st_close;
+  logic        st_early;
   logic [1:0]  st_kind;
   logic        st_first;
   logic        st_last;
@@ -198,7 +196,8 @@ module gso_aligner #(
   assign closing  = (e_seg_end <= beat_hi);
   assign lo_lane  = (b_seg_lo > beat_lo) ? 6'(b_seg_lo - beat_lo) : 6'd0;
   assign hi_lane  = closing ? 6'(e_seg_end - beat_lo - 17'd1) : 6'(hd_lanes - 7'd1);
-  assign safe     = ({hd_idx + 11'd1, 6'd0} <= (17'(walk_off) + 17'(b_mss)))
+  // same rule as the ingress, so a beat that could close segment 0 waits for the walk result
+  assign safe     = (({hd_idx + 11'd1, 6'd0} < (17'(walk_hmin) + 17'(b_mss))) | (beat_lo < 17'(walk_hmin)))
                   & (hd_idx != b_beats - 11'd1) & ~hd_last & ~hd_mis;
   assign next_end = ((e_seg_end + 17'(b_mss)) >= b_len) ? b_len : (e_seg_end + 17'(b_mss));
   assign next_rot = (6'(b_rot[5:0] + b_mss[5:0]) == 6'd0) ? 7'd64 : {1'b0, 6'(b_rot[5:0] + b_mss[5:0])};
@@ -220,6 +219,7 @@ module gso_aligner #(
     st_vmask        = '0;
     st_rot          = b_rot;
     st_close        = 1'b0;
+    st_early        = 1'b0;
     st_kind         = ENT_SEG;
     st_first        = b_first;
     st_last         = 1'b0;
@@ -293,7 +293,11 @@ module gso_aligner #(
             st_vmask      = lane_range(lo_lane, hi_lane);
             seg_started_n = 1'b1;
             if (closing && b_rot != 7'd64 && hi_lane >= b_rot[5:0]) begin
+              // the entry goes to the reader now, counting the carry row that the next step writes
               flush_pending_n = 1'b1;
+              st_early        = 1'b1;
+              st_last         = seg_last;
+              st_lanes        = seg_lanes;
             end else if (closing) begin
               st_close      = 1'b1;
               st_last       = seg_last;
@@ -429,6 +433,7 @@ module gso_aligner #(
   logic [10:0] s2_lane [64];
   logic [63:0] s2_hi;
   logic        s2_close;
+  logic        s2_early;
   logic [1:0]  s2_kind;
   logic        s2_first;
   logic        s2_last;
@@ -454,6 +459,7 @@ module gso_aligner #(
     s2_lane     <= lane_rot;
     s2_hi       <= ~((64'd1 << (7'd64 - st_rot)) - 64'd1) | ((st_rot == 7'd64) ? '1 : '0);
     s2_close    <= st_close;
+    s2_early    <= st_early;
     s2_kind     <= st_kind;
     s2_first    <= st_first;
     s2_last     <= st_last;
@@ -482,6 +488,7 @@ module gso_aligner #(
   logic [63:0]  carry_mask_n;
   logic [575:0] row;
   logic [63:0]  row_errs;
+  logic [63:0]  carry_errs_n;
   logic [7:0]   row_idx;
   logic         do_write;
   logic         need_bank;
@@ -493,6 +500,9 @@ module gso_aligner #(
     end
     row_mask     = (s2_new ? 64'd0 : carry_mask) | ((s2_op == OP_WRITE) ? prev_mask : 64'd0);
     carry_mask_n = (s2_op == OP_WRITE) ? (~s2_hi & {64{1'b1}} & lane_valids(s2_lane)) : 64'd0;
+    for (int l = 0; l < 64; l++) begin
+      carry_errs_n[l] = s2_lane[l][9];
+    end
     for (int l = 0; l < 64; l++) begin
       logic [8:0] lane_val;
       logic       lane_bad;
@@ -566,14 +576,15 @@ module gso_aligner #(
 
   // entries for the reader, taken into its queue at the end of the closing step
 
-  assign ent_valid  = s2_fire & (s2_close | (s2_op == OP_END) | (s2_op == OP_RELEASE && s2_kind == ENT_END));
+  assign ent_valid  = s2_fire & ((s2_close & (s2_op != OP_FLUSH)) | s2_early | (s2_op == OP_END)
+                               | (s2_op == OP_RELEASE && s2_kind == ENT_END));
   assign ent_kind   = (s2_op == OP_END || s2_op == OP_RELEASE) ? ENT_END : s2_kind;
   assign ent_bank   = s2_bank;
-  assign ent_rows   = {1'b0, row_idx} + 9'd1;
+  assign ent_rows   = {1'b0, row_idx} + (s2_early ? 9'd2 : 9'd1);
   assign ent_lanes  = s2_lanes;
   assign ent_first  = s2_first;
   assign ent_last   = s2_last;
-  assign ent_err    = (s2_new ? 1'b0 : seg_err) | (|row_errs);
+  assign ent_err    = (s2_new ? 1'b0 : seg_err) | (|row_errs) | (s2_early & (|(carry_mask_n & carry_errs_n)));
   assign ent_poison = s2_poison;
 
   // payload sum of each segment, as 16-bit words at their egress offsets

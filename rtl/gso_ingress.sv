@@ -1,5 +1,5 @@
 module gso_ingress #(
-  parameter int HDR_BYTES = 256
+  parameter int HDR_BYTES = 192
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -21,11 +21,11 @@ module gso_ingress #(
   output logic [10:0]   cap_idx,
   output logic [511:0]  cap_data,
   output logic [63:0]   cap_err,
-  output logic [63:0]   cap_desc,
+  output logic [38:0]   cap_desc,
 
   input  logic          walk_free,
   input  logic          walk_wait,
-  input  logic [8:0]    walk_off,
+  input  logic [9:0]    walk_hmin,
   input  logic          walk_done,
   input  logic [1:0]    walk_kind,
   input  logic [8:0]    walk_h,
@@ -38,7 +38,6 @@ module gso_ingress #(
   output logic [63:0]   hd_par,
   output logic [63:0]   hd_err,
   output logic [6:0]    hd_lanes,
-  output logic          hd_first,
   output logic          hd_last,
   output logic          hd_mis,
   output logic          hd_drop,
@@ -55,7 +54,7 @@ module gso_ingress #(
 
   localparam logic [1:0] KIND_SEG  = 2'd0;
   localparam logic [1:0] KIND_DROP = 2'd2;
-  localparam int         EW        = 1 + 1 + 1 + 1 + 11 + 14 + 20 + 7 + 64 + 64 + 512;
+  localparam int         EW        = 1 + 1 + 1 + 11 + 14 + 20 + 7 + 64 + 64 + 512;
 
   logic in_tready_q;
   logic accept;
@@ -123,11 +122,15 @@ module gso_ingress #(
   logic [1:0]  wkind_q;
   logic [16:0] seg_end_q;
   logic        closes_q;
+  logic [8:0]  h_q;
+  logic [2:0]  gap_q;
+  logic        closing_now;
   logic [10:0] close_idx;
   logic [16:0] seg_end_step;
 
   assign close_idx    = 11'((seg_end_q - 17'd1) >> 6);
   assign seg_end_step = ((seg_end_q + 17'(mss_q)) >= 17'(len_q)) ? 17'(len_q) : (seg_end_q + 17'(mss_q));
+  assign closing_now  = accept & ~exp_first & wdone_q & (wkind_q == KIND_SEG) & closes_q & (cur_idx == close_idx);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,6 +146,8 @@ module gso_ingress #(
       wkind_q    <= KIND_SEG;
       seg_end_q  <= '0;
       closes_q   <= 1'b0;
+      h_q        <= '0;
+      gap_q      <= '0;
     end else begin
       if (accept) begin
         exp_first <= in_tlast;
@@ -164,9 +169,16 @@ module gso_ingress #(
         counted_q <= 1'b1;
       end
 
+      if (closing_now) begin
+        gap_q <= 3'd4;
+      end else if (gap_q != 3'd0) begin
+        gap_q <= gap_q - 3'd1;
+      end
+
       if (walk_done) begin
         wdone_q   <= 1'b1;
         wkind_q   <= walk_kind;
+        h_q       <= walk_h;
         closes_q  <= (walk_kind == KIND_SEG);
         seg_end_q <= ((17'(walk_h) + 17'(mss_q)) >= 17'(len_q)) ? 17'(len_q) : (17'(walk_h) + 17'(mss_q));
       end else if (closes_q && close_idx < idx_q && !exp_first) begin
@@ -204,7 +216,7 @@ module gso_ingress #(
   assign cap_idx   = cur_idx;
   assign cap_data  = kept_data;
   assign cap_err   = lane_err;
-  assign cap_desc  = in_tdesc;
+  assign cap_desc  = in_tdesc[38:0];
 
   // skid queue, head in a fixed register
 
@@ -219,7 +231,7 @@ module gso_ingress #(
   logic          gclk0;
   logic          gclk1;
 
-  assign entry_in = {exp_first, in_tlast, cur_mis, cur_drop, cur_idx, cur_len,
+  assign entry_in = {in_tlast, cur_mis, cur_drop, cur_idx, cur_len,
                      (exp_first ? desc_mss : mss_q), lanes, lane_err, in_tpar, in_tdata};
 
   assign pop        = hd_pop & (count != 2'd0);
@@ -258,7 +270,7 @@ module gso_ingress #(
   end
 
   assign hd_valid = (count != 2'd0);
-  assign {hd_first, hd_last, hd_mis, hd_drop, hd_idx, hd_len, hd_mss, hd_lanes, hd_err, hd_par, hd_data} = q0;
+  assign {hd_last, hd_mis, hd_drop, hd_idx, hd_len, hd_mss, hd_lanes, hd_err, hd_par, hd_data} = q0;
 
   // acceptance for the next cycle
 
@@ -267,7 +279,8 @@ module gso_ingress #(
   logic        drop_next;
   logic        wdone_next;
   logic        window_free;
-  logic        safe;
+  logic        header_beat;
+  logic        early_ok;
   logic        pace_ok;
   logic        ok_next;
   logic [13:0] mss_next;
@@ -280,9 +293,15 @@ module gso_ingress #(
   assign mss_next    = (accept & exp_first) ? desc_mss : mss_q;
   assign beats_next  = (accept & exp_first) ? cur_beats : beats_q;
   assign window_free = walk_free & ~(accept & exp_first & ~static_err);
-  assign safe        = ({3'd0, idx_next + 11'd1, 6'd0} <= (20'(walk_off) + 20'(mss_next)))
+  // before the walk ends, a beat below the least header length holds header bytes and cannot close
+  // segment 0 unless it is the last beat, whose segment is then timed from the first beat
+  assign header_beat = ({3'd0, idx_next, 6'd0} < 20'(walk_hmin));
+  assign early_ok    = ({3'd0, idx_next + 11'd1, 6'd0} < (20'(walk_hmin) + 20'(mss_next)))
                      & (idx_next != beats_next - 11'd1);
-  assign pace_ok     = hdr_ready & ((count_next == 2'd0) | ((count_next == 2'd1) & al_ready));
+
+  // closing beats are spaced so that the ready flag has seen the previous segment's entry
+  assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)
+                     & ((count_next == 2'd0) | ((count_next == 2'd1) & al_ready));
 
   always_comb begin
     if (first_next) begin
@@ -290,9 +309,10 @@ module gso_ingress #(
     end else if (drop_next) begin
       ok_next = 1'b1;
     end else if (!wdone_next) begin
-      ok_next = safe | walk_wait;
+      ok_next = header_beat | early_ok | walk_wait;
     end else if (wkind_q == KIND_SEG && closes_q) begin
-      ok_next = (close_idx >= idx_next) & ((close_idx != idx_next) | pace_ok);
+      ok_next = (close_idx >= idx_next)
+              & ((close_idx != idx_next) | pace_ok | ({idx_next, 6'd0} < 17'(h_q)));
     end else begin
       ok_next = 1'b1;
     end

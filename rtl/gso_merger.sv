@@ -13,7 +13,6 @@ module gso_merger (
   input  logic [6:0]    w_keep,
   input  logic          w_last,
   input  logic          w_poison,
-  input  logic          w_pass,
   input  logic          w_bank_row,
 
   input  logic          inj_bank,

@@ -1,5 +1,5 @@
 module gso_regs #(
-  parameter int HDR_BYTES = 256,
+  parameter int HDR_BYTES = 192,
   parameter int REVISION  = 1
 ) (
   input  logic        clk,

@@ -1,5 +1,5 @@
 module gso_segmenter #(
-  parameter int HDR_BYTES = 256
+  parameter int HDR_BYTES = 192
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -68,7 +68,6 @@ module gso_segmenter #(
   output logic [6:0]    w_keep,
   output logic          w_last,
   output logic          w_poison,
-  output logic          w_pass,
   output logic          w_bank_row,
 
   output logic          ev_par_tmpl,
@@ -148,10 +147,10 @@ module gso_segmenter #(
   logic [1:0]  set_state [2];
   logic [1:0]  set_tag   [2];
   logic [8:0]  set_h     [2];
-  logic [8:0]  set_o6    [2];
-  logic [8:0]  set_ou    [2];
-  logic [8:0]  set_ip    [2];
-  logic [8:0]  set_l4    [2];
+  logic [7:0]  set_o6    [2];
+  logic [7:0]  set_ou    [2];
+  logic [7:0]  set_ip    [2];
+  logic [7:0]  set_l4    [2];
   logic        set_v4    [2];
   logic        set_udp   [2];
   logic [2:0]  set_csum  [2];
@@ -161,6 +160,7 @@ module gso_segmenter #(
   logic [15:0] set_val   [2][9];
   logic [15:0] set_part  [2];
   logic [15:0] set_ics   [2];
+  logic        set_full  [2];
 
   logic       iss_busy;
   logic [1:0] iss_tag;
@@ -235,10 +235,7 @@ module gso_segmenter #(
                        rec_sa, rec_sb, rec_sd, rec_se, rec_sh, rec_herr, rec_par};
 
   logic set_write;
-  logic e_wait;
-
   assign set_write = (e_st == 3'd5);
-  assign e_wait    = (e_st == 3'd4) && !rec_sok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -362,16 +359,24 @@ module gso_segmenter #(
                      && rec_valid && !rec_take;
   assign end_seen    = end_head && !end_discard && (e_tag != iss_tag);
 
+  // a set can be claimed while it is filled, so a claim outranks the write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_state[0] <= SET_FREE;
       set_state[1] <= SET_FREE;
+      set_full[0]  <= 1'b0;
+      set_full[1]  <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (set_write && e_set == 1'(s)) begin
-          set_state[s] <= SET_READY;
-        end else if (set_claim && set_claim_idx == 1'(s)) begin
+        if (e_start && set_wp == 1'(s)) begin
+          set_full[s] <= 1'b0;
+        end else if (set_write && e_set == 1'(s)) begin
+          set_full[s] <= 1'b1;
+        end
+        if (set_claim && set_claim_idx == 1'(s)) begin
           set_state[s] <= SET_INUSE;
+        end else if (set_write && e_set == 1'(s) && set_state[s] == SET_FREE) begin
+          set_state[s] <= SET_READY;
         end else if (set_done && set_done_idx == 1'(s)) begin
           set_state[s] <= SET_FREE;
         end else if (end_discard && set_cp == 1'(s)) begin
@@ -381,18 +386,24 @@ module gso_segmenter #(
     end
   end
 
+  // record fields go in when the set is started, so that an early claim can address the template
+  always_ff @(posedge clk) begin
+    if (e_start) begin
+      set_tag[set_wp]  <= e_tag;
+      set_h[set_wp]    <= rec_h;
+      set_o6[set_wp]   <= rec_o6[8:1];
+      set_ou[set_wp]   <= rec_ou[8:1];
+      set_ip[set_wp]   <= rec_ip[8:1];
+      set_l4[set_wp]   <= rec_l4[8:1];
+      set_v4[set_wp]   <= rec_v4;
+      set_udp[set_wp]  <= rec_udp;
+      set_csum[set_wp] <= rec_csum;
+      set_slot[set_wp] <= rec_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (set_write) begin
-      set_tag[e_set]    <= e_tag;
-      set_h[e_set]      <= rec_h;
-      set_o6[e_set]     <= rec_o6;
-      set_ou[e_set]     <= rec_ou;
-      set_ip[e_set]     <= rec_ip;
-      set_l4[e_set]     <= rec_l4;
-      set_v4[e_set]     <= rec_v4;
-      set_udp[e_set]    <= rec_udp;
-      set_csum[e_set]   <= rec_csum;
-      set_slot[e_set]   <= rec_slot;
       set_bad[e_set]    <= rec_herr;
       set_recerr[e_set] <= e_recerr;
       set_part[e_set]   <= e_part;
@@ -412,6 +423,12 @@ module gso_segmenter #(
 
   logic [8:0]  iss_row;
   logic        iss_set;
+  logic [8:0]  iss_h;
+  logic [4:0]  iss_slot;
+  logic [4:0]  slot_now;
+  logic        iss_ics;
+  logic [8:0]  cur_h;
+  logic        early_ok;
   logic [1:0]  h_kind;
   logic [8:0]  h_rows;
   logic        h_set;
@@ -425,13 +442,18 @@ module gso_segmenter #(
   logic [23:0] ics_sum;
   logic        ics_set;
 
-  assign h_kind  = q_kind[q_rd];
-  assign h_rows  = q_rows[q_rd];
-  assign h_set   = iss_busy ? iss_set : set_cp;
-  assign h_setok = (set_state[h_set] == SET_READY) || iss_busy;
-  assign h_nh    = 3'((10'(set_h[h_set]) + 10'd63) >> 6);
-  assign h_hr0   = set_h[h_set][8:6];
-  assign need_ics = set_csum[h_set][1];
+  // a set being filled can be claimed when its write lands by the rewrite of row 0, three cycles on
+  assign early_ok = (set_state[set_cp] == SET_FREE) && (e_set == set_cp)
+                 && ((e_st == 3'd5) || ((e_st == 3'd3 || e_st == 3'd4) && (rec_sok || sums_soon)));
+
+  assign h_kind   = q_kind[q_rd];
+  assign h_rows   = q_rows[q_rd];
+  assign h_set    = iss_busy ? iss_set : set_cp;
+  assign h_setok  = iss_busy || (set_state[set_cp] == SET_READY) || early_ok;
+  assign cur_h    = iss_busy ? iss_h : set_h[set_cp];
+  assign h_nh     = 3'((10'(cur_h) + 10'd63) >> 6);
+  assign h_hr0    = cur_h[8:6];
+  assign need_ics = iss_busy ? iss_ics : set_csum[set_cp][1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -444,6 +466,11 @@ module gso_segmenter #(
   logic issue_ok;
   logic issue_now;
   logic last_row;
+  logic pay_head;
+
+  // the payload sum of an entry made before its carry row is written lands one cycle after the entry,
+  // still two cycles ahead of the checksum row's rewrite
+  assign pay_head = pay_valid && (q_wr - 2'd1 == q_rd);
 
   assign last_row = (iss_row == h_rows - 9'd1);
 
@@ -452,7 +479,7 @@ module gso_segmenter #(
     if (q_count != 3'd0 && adv) begin
       case (h_kind)
         ENT_SEG: begin
-          issue_ok = h_setok && (iss_row == 9'd0 || !need_ics || ics_started || q_payok[q_rd]);
+          issue_ok = h_setok && (iss_row == 9'd0 || !need_ics || ics_started || q_payok[q_rd] || pay_head);
         end
         ENT_PIECE: begin
           issue_ok = 1'b1;
@@ -471,8 +498,11 @@ module gso_segmenter #(
   assign row_issued = issue_now;
 
   // the inner checksum is finished from the payload sum while the first rows go out
-  assign ics_go = (h_kind == ENT_SEG) && (q_count != 3'd0) && h_setok && q_payok[q_rd]
-                && !ics_started && (iss_busy || issue_now);
+  logic ics_fill;
+
+  assign ics_fill = set_write && (e_set == h_set);
+  assign ics_go   = (h_kind == ENT_SEG) && (q_count != 3'd0) && h_setok && q_payok[q_rd]
+                  && (set_full[h_set] || ics_fill) && !ics_started && (iss_busy || issue_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -492,7 +522,10 @@ module gso_segmenter #(
           iss_row  <= iss_row + 9'd1;
         end
         if (!iss_busy) begin
-          iss_set <= h_set;
+          iss_set  <= h_set;
+          iss_h    <= set_h[set_cp];
+          iss_slot <= set_slot[set_cp];
+          iss_ics  <= set_csum[set_cp][1];
         end
       end
       if (ics_go && !(issue_now && last_row)) begin
@@ -504,7 +537,7 @@ module gso_segmenter #(
 
   always_ff @(posedge clk) begin
     if (ics_go) begin
-      ics_sum <= 24'(set_part[h_set]) + q_pay[q_rd];
+      ics_sum <= 24'(ics_fill ? e_part : set_part[h_set]) + q_pay[q_rd];
       ics_set <= h_set;
     end
   end
@@ -541,8 +574,8 @@ module gso_segmenter #(
       // two registers lie between this count and the acceptance of the closing beat
       hdr_ready <= (pend_rows <= 12'd5)
                 && ((sets_ready > seg_waiting)
-                    || ((sets_ready == seg_waiting) && (e_st == 3'd5 || (e_st == 3'd4 && (rec_sok || sums_soon))
-                                                        || (e_st == 3'd3 && (rec_sok || sums_soon)))));
+                    || ((sets_ready == seg_waiting) && (rec_sok || sums_soon)
+                        && (e_start || (e_st != 3'd0 && set_state[e_set] == SET_FREE))));
     end
   end
 
@@ -569,7 +602,8 @@ module gso_segmenter #(
   // pin addresses
 
   assign tr_issue = issue_now && (h_kind == ENT_SEG) && (iss_row < 9'(h_nh));
-  assign tr_addr  = 6'(set_slot[h_set] * HR + int'(iss_row[2:0]));
+  assign slot_now = iss_busy ? iss_slot : set_slot[set_cp];
+  assign tr_addr  = 6'(int'(slot_now) * HR + int'(iss_row[2:0]));
   assign br_issue = issue_now && ((h_kind == ENT_PIECE) || (iss_row >= 9'(h_hr0)));
   assign br_bank  = q_bank[q_rd];
   assign br_addr  = iss_row[7:0];
@@ -589,7 +623,6 @@ module gso_segmenter #(
     logic       first;
     logic       lhr;
     logic       start;
-    logic       recerr;
     logic       base_poison;
   } beat_t;
 
@@ -610,7 +643,7 @@ module gso_segmenter #(
     end else if (iss_row < 9'(h_hr0)) begin
       p_new.hb = 7'd64;
     end else if (iss_row == 9'(h_hr0)) begin
-      p_new.hb = {1'b0, set_h[h_set][5:0]};
+      p_new.hb = {1'b0, cur_h[5:0]};
     end else begin
       p_new.hb = 7'd0;
     end
@@ -619,9 +652,7 @@ module gso_segmenter #(
     p_new.first = (h_kind == ENT_SEG) && q_first[q_rd] && (iss_row == 9'd0);
     p_new.lhr   = (h_kind == ENT_SEG) && (iss_row == 9'(h_nh) - 9'd1);
     p_new.start = (iss_row == 9'd0);
-    p_new.recerr = (h_kind == ENT_SEG) && set_recerr[h_set];
-    p_new.base_poison = (h_kind == ENT_PIECE) ? (q_poison[q_rd] && last_row)
-                      : (q_err[q_rd] | set_bad[h_set] | set_recerr[h_set]);
+    p_new.base_poison = (h_kind == ENT_PIECE) ? (q_poison[q_rd] && last_row) : q_err[q_rd];
   end
 
   always_ff @(posedge clk) begin
@@ -648,25 +679,25 @@ module gso_segmenter #(
 
   always_comb begin
     logic        s;
-    logic [8:0]  o6;
-    logic [8:0]  ou;
-    logic [8:0]  ip;
-    logic [8:0]  l4;
+    logic [7:0]  o6;
+    logic [7:0]  ou;
+    logic [7:0]  ip;
+    logic [7:0]  l4;
     s  = d_q.set;
     o6 = set_o6[s];
     ou = set_ou[s];
     ip = set_ip[s];
     l4 = set_l4[s];
-    pos[0] = o6[8:1] + 8'd2;
-    pos[1] = ou[8:1] + 8'd2;
-    pos[2] = ou[8:1] + 8'd3;
-    pos[3] = ip[8:1] + (set_v4[s] ? 8'd1 : 8'd2);
-    pos[4] = ip[8:1] + 8'd2;
-    pos[5] = ip[8:1] + 8'd5;
-    pos[6] = l4[8:1] + 8'd2;
-    pos[7] = l4[8:1] + 8'd3;
-    pos[8] = l4[8:1] + 8'd6;
-    pos[9] = l4[8:1] + 8'd8;
+    pos[0] = o6 + 8'd2;
+    pos[1] = ou + 8'd2;
+    pos[2] = ou + 8'd3;
+    pos[3] = ip + (set_v4[s] ? 8'd1 : 8'd2);
+    pos[4] = ip + 8'd2;
+    pos[5] = ip + 8'd5;
+    pos[6] = l4 + 8'd2;
+    pos[7] = l4 + 8'd3;
+    pos[8] = l4 + 8'd6;
+    pos[9] = l4 + 8'd8;
     pos_en = {~set_udp[s] & set_csum[s][1],
               ~set_udp[s],
               ~set_udp[s] | set_csum[s][1],
@@ -721,9 +752,15 @@ module gso_segmenter #(
 
   logic seg_err_now;
   logic sticky_now;
+  logic seg_bad_q;
+  logic seg_rec_q;
+  logic seg_bad_now;
+  logic seg_rec_now;
 
   assign sticky_now  = d_q.first ? 1'b0 : sp_tmpl_bad;
   assign seg_err_now = (d_q.start ? 1'b0 : seg_tmpl_err) | tmpl_err;
+  assign seg_rec_now = d_q.start ? set_recerr[d_q.set] : seg_rec_q;
+  assign seg_bad_now = (d_q.start ? set_bad[d_q.set] : seg_bad_q) | seg_rec_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -732,9 +769,10 @@ module gso_segmenter #(
       w_keep       <= '0;
       w_last       <= 1'b0;
       w_poison     <= 1'b0;
-      w_pass       <= 1'b0;
       w_bank_row   <= 1'b0;
       seg_tmpl_err <= 1'b0;
+      seg_bad_q    <= 1'b0;
+      seg_rec_q    <= 1'b0;
       sp_tmpl_bad  <= 1'b0;
       ev_par_tmpl  <= 1'b0;
       set_done     <= 1'b0;
@@ -747,19 +785,20 @@ module gso_segmenter #(
         w_hb       <= d_q.hb;
         w_keep     <= d_q.keep;
         w_last     <= d_q.last;
-        w_pass     <= d_q.pass;
         w_bank_row <= d_q.bank;
         w_poison   <= d_q.pass ? d_q.base_poison
-                    : (d_q.base_poison | sticky_now | seg_err_now);
+                    : (d_q.base_poison | seg_bad_now | sticky_now | seg_err_now);
         if (d_q.valid && !d_q.pass) begin
           seg_tmpl_err <= d_q.last ? 1'b0 : seg_err_now;
+          seg_bad_q    <= seg_bad_now;
+          seg_rec_q    <= seg_rec_now;
           if (tmpl_err) begin
             sp_tmpl_bad <= 1'b1;
           end else if (d_q.first) begin
             sp_tmpl_bad <= 1'b0;
           end
           if (d_q.last) begin
-            ev_par_tmpl <= seg_err_now | d_q.recerr;
+            ev_par_tmpl <= seg_err_now | seg_rec_now;
           end
         end
         if (d_q.valid && d_q.lhr) begin

@@ -1,6 +1,4 @@
-module gso_template #(
-  parameter int HDR_BYTES = 256
-) (
+module gso_template (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,

@@ -1,8 +1,9 @@
 module gso_walker #(
-  parameter int HDR_BYTES = 256
+  parameter int HDR_BYTES = 192
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_async_n,
   input  logic          scan_en,
 
   input  logic          cap_valid,
@@ -12,7 +13,7 @@ module gso_walker #(
   input  logic [10:0]   cap_idx,
   input  logic [511:0]  cap_data,
   input  logic [63:0]   cap_err,
-  input  logic [63:0]   cap_desc,
+  input  logic [38:0]   cap_desc,
 
   input  logic          cfg_pass_all,
   input  logic [23:0]   cfg_tcp_flags,
@@ -23,7 +24,7 @@ module gso_walker #(
 
   output logic          walk_free,
   output logic          walk_wait,
-  output logic [8:0]    walk_off,
+  output logic [9:0]    walk_hmin,
   output logic          walk_done,
   output logic [1:0]    walk_kind,
   output logic [8:0]    walk_h,
@@ -126,8 +127,10 @@ module gso_walker #(
   assign sp_take = cap_valid & cap_first & ~cap_drop & (state == W_IDLE);
 
   for (genvar r = 0; r < HR; r++) begin : g_row
-    logic row_en;
-    logic row_gclk;
+    logic         row_en;
+    logic         row_gclk;
+    logic [511:0] row_data;
+    logic [63:0]  row_err;
 
     assign row_en = cap_valid & ~cap_drop & (cap_first ? (state == W_IDLE) && (r == 0)
                                                        : (state != W_IDLE) && (cap_idx == 11'(r)));
@@ -140,9 +143,12 @@ module gso_walker #(
     );
 
     always_ff @(posedge row_gclk) begin
-      win_data[r] <= cap_data;
-      win_err[r]  <= cap_err;
+      row_data <= cap_data;
+      row_err  <= cap_err;
     end
+
+    assign win_data[r] = row_data;
+    assign win_err[r]  = row_err;
   end
 
   // super-packet parameters
@@ -206,7 +212,20 @@ module gso_walker #(
     read_bytes = shift[SB][111:0];
   end
 
-  assign need_end = ((10'(off) + 10'd14) > 10'(HDR_BYTES)) ? 10'(HDR_BYTES) : (10'(off) + 10'd14);
+  // bytes of the header that its decode reads, all of them inside the shortest legal header of the type
+  logic [3:0] read_len;
+
+  always_comb begin
+    case (htype)
+      T_ETH_O, T_ETH_I, T_TCP: read_len = 4'd14;
+      T_IP4_I:                 read_len = 4'd12;
+      T_IP6_O, T_IP6_I:        read_len = 4'd7;
+      T_VLAN_O, T_VLAN_I, T_EXT_O, T_EXT_I, T_GENEVE: read_len = 4'd4;
+      default:                 read_len = 4'd0;
+    endcase
+  end
+
+  assign need_end = ((10'(off) + 10'(read_len)) > 10'(HDR_BYTES)) ? 10'(HDR_BYTES) : (10'(off) + 10'(read_len));
   assign have_end = {1'b0, rows_cap, 6'd0};
   assign avail    = last_seen | (have_end >= need_end);
 
@@ -354,8 +373,8 @@ module gso_walker #(
   logic [8:0]  f_ou;
   logic [8:0]  f_ip;
   logic [8:0]  f_l4;
-  logic [8:0]  f_dout;
-  logic [8:0]  f_din;
+  logic [7:0]  f_dout;
+  logic [7:0]  f_din;
   logic        f_v4;
   logic        f_udp;
   logic [15:0] f_id;
@@ -407,11 +426,11 @@ module gso_walker #(
       case (htype)
         T_IP6_O: begin
           f_o6   <= off;
-          f_dout <= off + 9'd24;
+          f_dout <= off[8:1] + 8'd12;
         end
         T_EXT_O: begin
           if (routed) begin
-            f_dout <= off + 9'd8;
+            f_dout <= off[8:1] + 8'd4;
           end
         end
         T_UDP_O: begin
@@ -420,18 +439,18 @@ module gso_walker #(
         T_IP4_I: begin
           f_ip    <= off;
           f_v4    <= 1'b1;
-          f_din   <= off + 9'd16;
+          f_din   <= off[8:1] + 8'd8;
           f_id    <= {rd[4], rd[5]};
           f_ipsum <= {rd[10], rd[11]};
         end
         T_IP6_I: begin
           f_ip  <= off;
           f_v4  <= 1'b0;
-          f_din <= off + 9'd24;
+          f_din <= off[8:1] + 8'd12;
         end
         T_EXT_I: begin
           if (routed) begin
-            f_din <= off + 9'd8;
+            f_din <= off[8:1] + 8'd4;
           end
         end
         T_TCP: begin
@@ -466,6 +485,7 @@ module gso_walker #(
   logic       st1_valid;
   logic       last_issued;
   logic       rec_room;
+  logic       rec_push;
   logic [1:0] rec_count;
 
   assign res_free   = ~res_valid | res_take;
@@ -473,8 +493,8 @@ module gso_walker #(
   assign prep_rows  = 3'((10'(f_h) + 10'd63) >> 6);
   assign p1_adv     = mask_valid & ~tw_busy;
   // the last header can end in a beat that the walk itself did not need
-  assign prep_issue = (state == W_PREP) && !last_issued && (!mask_valid || p1_adv)
-                    && (rows_cap >= prep_rows || last_seen);
+  assign prep_issue = (rec_push || (state == W_PREP && !last_issued)) && (!mask_valid || p1_adv)
+                    && (rows_cap > prep_row || last_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -506,8 +526,9 @@ module gso_walker #(
 
         W_DEC: begin
           if (dec_stop) begin
-            state  <= W_RES;
-            f_kind <= dec_kind;
+            state    <= W_RES;
+            f_kind   <= dec_kind;
+            prep_row <= '0;
           end else begin
             state <= W_READ;
             off   <= hend[8:0];
@@ -519,13 +540,12 @@ module gso_walker #(
 
         W_RES: begin
           if (res_free && (f_kind != KIND_SEG || (rec_room && slots_used < 5'(NSLOT)))) begin
-            if (f_kind == KIND_SEG) begin
-              state       <= W_PREP;
-              prep_row    <= '0;
-              last_issued <= 1'b0;
-            end else begin
-              state <= W_IDLE;
-            end
+            state       <= (f_kind == KIND_SEG) ? W_PREP : W_IDLE;
+            last_issued <= 1'b0;
+          end
+          if (prep_issue) begin
+            prep_row    <= 3'd1;
+            last_issued <= (prep_rows == 3'd1);
           end
         end
 
@@ -536,7 +556,8 @@ module gso_walker #(
               last_issued <= 1'b1;
             end
           end
-          if (last_issued && !mask_valid && !st1_valid) begin
+          // the last row is in its sum stage when its masks are gone
+          if (last_issued && !mask_valid) begin
             state <= W_FOLD;
           end
         end
@@ -551,7 +572,30 @@ module gso_walker #(
   // the window is reused only once the first beat of the next super-packet can be taken
   assign walk_free = (state == W_IDLE);
   assign walk_wait = (state == W_READ) && !avail;
-  assign walk_off  = off;
+
+  // shortest legal chain from the current header to the end of the walk
+  logic [6:0] rest_min;
+
+  always_comb begin
+    case (htype)
+      T_ETH_O:          rest_min = 7'd112;
+      T_VLAN_O:         rest_min = 7'd102;
+      T_IP6_O:          rest_min = 7'd98;
+      T_EXT_O:          rest_min = 7'd66;
+      T_UDP_O:          rest_min = 7'd58;
+      T_VXLAN, T_GENEVE: rest_min = 7'd50;
+      T_IP6_I:          rest_min = 7'd48;
+      T_ETH_I:          rest_min = 7'd42;
+      T_VLAN_I:         rest_min = 7'd32;
+      T_IP4_I:          rest_min = 7'd28;
+      T_TCP:            rest_min = 7'd20;
+      T_EXT_I:          rest_min = 7'd16;
+      default:          rest_min = 7'd8;
+    endcase
+  end
+
+  // a lower bound of H for a super-packet that segments, so bytes below it are header bytes
+  assign walk_hmin = (state == W_IDLE) ? 10'd112 : (10'(off) + 10'(rest_min));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -606,36 +650,43 @@ module gso_walker #(
   logic [8:0] x_en;
   logic       herr;
 
+  // the transport header is the last one, so its decode gives the last bounds
+  logic [7:0] last_l4;
+  logic       last_udp;
+
+  assign last_l4  = off[8:1];
+  assign last_udp = (htype == T_UDP_I);
+
   always_ff @(posedge clk) begin
-    if (state == W_RES) begin
+    if (state == W_DEC) begin
       b_a1_lo <= f_o6[8:1] + 8'd4;
       b_a1_hi <= f_o6[8:1] + 8'd12;
-      b_a2_lo <= f_dout[8:1];
-      b_a2_hi <= f_dout[8:1] + 8'd8;
+      b_a2_lo <= f_dout;
+      b_a2_hi <= f_dout + 8'd8;
       b_ou    <= f_ou[8:1];
       b_ip    <= f_ip[8:1];
-      b_l4    <= f_l4[8:1];
-      b_h     <= f_h[8:1];
+      b_l4    <= last_l4;
+      b_h     <= hend[8:1];
       b_d1_lo <= f_ip[8:1] + (f_v4 ? 8'd6 : 8'd4);
       b_d1_hi <= f_ip[8:1] + (f_v4 ? 8'd10 : 8'd12);
-      b_d2_lo <= f_din[8:1];
-      b_d2_hi <= f_din[8:1] + (f_v4 ? 8'd0 : 8'd8);
+      b_d2_lo <= f_din;
+      b_d2_hi <= f_din + (f_v4 ? 8'd0 : 8'd8);
       x_pos[0] <= f_ou[8:1] + 8'd2;
       x_pos[1] <= f_ou[8:1] + 8'd3;
       x_pos[2] <= f_ip[8:1] + 8'd1;
       x_pos[3] <= f_ip[8:1] + 8'd2;
       x_pos[4] <= f_ip[8:1] + 8'd5;
-      x_pos[5] <= f_l4[8:1] + 8'd2;
-      x_pos[6] <= f_l4[8:1] + 8'd3;
-      x_pos[7] <= f_l4[8:1] + 8'd6;
-      x_pos[8] <= f_l4[8:1] + 8'd8;
-      x_en     <= {~f_udp, ~f_udp, 2'b11, f_v4, 1'b1, f_v4, 2'b11};
+      x_pos[5] <= last_l4 + 8'd2;
+      x_pos[6] <= last_l4 + 8'd3;
+      x_pos[7] <= last_l4 + 8'd6;
+      x_pos[8] <= last_l4 + 8'd8;
+      x_en     <= {~last_udp, ~last_udp, 2'b11, f_v4, 1'b1, f_v4, 2'b11};
     end
   end
 
   // an ingress parity error in any of the first H bytes poisons the whole super-packet
   always_ff @(posedge clk) begin
-    if (state == W_PREP) begin
+    if (state == W_RES || state == W_PREP) begin
       herr <= 1'b0;
       for (int r = 0; r < HR; r++) begin
         for (int l = 0; l < 64; l++) begin
@@ -813,7 +864,6 @@ module gso_walker #(
 
   logic [RECA-1:0] rec_new;
   logic [80:0]     sums_new;
-  logic            rec_push;
   logic            sums_fill;
   logic [16:0]     pay_len;
   logic [RECA-1:0] ra_q [2];
@@ -892,9 +942,9 @@ module gso_walker #(
   assign idle = (state == W_IDLE) && !res_valid && (rec_count == 2'd0);
 
   // every walk step is one read cycle followed by one decode cycle
-  a_step_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
+  a_step_two_cycles: assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n)
     (state == W_READ && avail) |=> (state == W_DEC));
-  a_decode_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_decode_after_read: assert property (@(posedge clk) disable iff (!rst_n || !rst_async_n)
     (state == W_DEC) |-> $past(state == W_READ && avail));
 
 endmodule

@@ -1,5 +1,5 @@
 module tx_gso #(
-  parameter int HDR_BYTES = 256
+  parameter int HDR_BYTES = 192
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -97,11 +97,11 @@ module tx_gso #(
   logic [10:0]  cap_idx;
   logic [511:0] cap_data;
   logic [63:0]  cap_err;
-  logic [63:0]  cap_desc;
+  logic [38:0]  cap_desc;
 
   logic         walk_free;
   logic         walk_wait;
-  logic [8:0]   walk_off;
+  logic [9:0]   walk_hmin;
   logic         walk_done;
   logic [1:0]   walk_kind;
   logic [8:0]   walk_h;
@@ -111,7 +111,6 @@ module tx_gso #(
   logic [63:0]  hd_par;
   logic [63:0]  hd_err;
   logic [6:0]   hd_lanes;
-  logic         hd_first;
   logic         hd_last;
   logic         hd_mis;
   logic         hd_drop;
@@ -207,7 +206,6 @@ module tx_gso #(
   logic [6:0]   w_keep;
   logic         w_last;
   logic         w_poison;
-  logic         w_pass;
   logic         w_bank_row;
 
   logic         m_valid;
@@ -245,7 +243,7 @@ module tx_gso #(
     .cap_desc    (cap_desc),
     .walk_free   (walk_free),
     .walk_wait   (walk_wait),
-    .walk_off    (walk_off),
+    .walk_hmin   (walk_hmin),
     .walk_done   (walk_done),
     .walk_kind   (walk_kind),
     .walk_h      (walk_h),
@@ -256,7 +254,6 @@ module tx_gso #(
     .hd_par      (hd_par),
     .hd_err      (hd_err),
     .hd_lanes    (hd_lanes),
-    .hd_first    (hd_first),
     .hd_last     (hd_last),
     .hd_mis      (hd_mis),
     .hd_drop     (hd_drop),
@@ -273,6 +270,7 @@ module tx_gso #(
   gso_walker #(.HDR_BYTES(HDR_BYTES)) u_walker (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_async_n   (core_async_n),
     .scan_en       (scan_en),
     .cap_valid     (cap_valid),
     .cap_first     (cap_first),
@@ -290,7 +288,7 @@ module tx_gso #(
     .inj_rec_done  (inj_rec_done),
     .walk_free     (walk_free),
     .walk_wait     (walk_wait),
-    .walk_off      (walk_off),
+    .walk_hmin     (walk_hmin),
     .walk_done     (walk_done),
     .walk_kind     (walk_kind),
     .walk_h        (walk_h),
@@ -336,7 +334,7 @@ module tx_gso #(
     .idle          (idle_walker)
   );
 
-  gso_template #(.HDR_BYTES(HDR_BYTES)) u_template (
+  gso_template u_template (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -353,7 +351,7 @@ module tx_gso #(
     .rd_par     (t_par)
   );
 
-  gso_aligner #(.HDR_BYTES(HDR_BYTES)) u_aligner (
+  gso_aligner u_aligner (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
@@ -362,7 +360,6 @@ module tx_gso #(
     .hd_par      (hd_par),
     .hd_err      (hd_err),
     .hd_lanes    (hd_lanes),
-    .hd_first    (hd_first),
     .hd_last     (hd_last),
     .hd_mis      (hd_mis),
     .hd_drop     (hd_drop),
@@ -371,7 +368,7 @@ module tx_gso #(
     .hd_len      (hd_len),
     .hd_pop      (hd_pop),
     .al_ready    (al_ready),
-    .walk_off    (walk_off),
+    .walk_hmin   (walk_hmin),
     .res_valid   (res_valid),
     .res_kind    (res_kind),
     .res_h       (res_h),
@@ -476,7 +473,6 @@ module tx_gso #(
     .w_keep       (w_keep),
     .w_last       (w_last),
     .w_poison     (w_poison),
-    .w_pass       (w_pass),
     .w_bank_row   (w_bank_row),
     .ev_par_tmpl  (ev_par_tmpl),
     .idle         (idle_segmenter)
@@ -495,7 +491,6 @@ module tx_gso #(
     .w_keep        (w_keep),
     .w_last        (w_last),
     .w_poison      (w_poison),
-    .w_pass        (w_pass),
     .w_bank_row    (w_bank_row),
     .inj_bank      (inj_bank),
     .inj_bank_done (inj_bank_done),
@@ -540,6 +535,16 @@ module tx_gso #(
     end
   end
 
+  // The acknowledge leaves through a flop whose input is gated by the
+  // asynchronously asserted register reset, so it falls at the first reg_clk
+  // edge of a reg_rst_n and cannot rise during it. A gate on the output itself
+  // would put the reset on a port path that its 1 ns bound cannot cover.
+  logic reg_ack_q;
+
+  always_ff @(posedge reg_clk) begin
+    reg_ack <= reg_ack_q & reg_async_n;
+  end
+
   gso_regs #(.HDR_BYTES(HDR_BYTES), .REVISION(REVISION)) u_regs (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
@@ -551,7 +556,7 @@ module tx_gso #(
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
+    .reg_ack        (reg_ack_q),
     .reg_rdata      (reg_rdata),
     .cfg_pass_all   (cfg_pass_all),
     .cfg_tcp_flags  (cfg_tcp_flags),

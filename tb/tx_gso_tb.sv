@@ -23,7 +23,9 @@ module tx_gso_tb;
   localparam logic [9:0] ADDR_SCRATCH = 10'h005;
   localparam logic [9:0] ADDR_COUNTERS = 10'h010;
 
-  localparam logic [31:0] ID_VALUE = 32'h6750_1001;
+  // header window that the vectors were generated for, which the ID register reports
+  localparam int HDR_BYTES = 192;
+  localparam logic [31:0] ID_VALUE = {16'h6750, 8'(HDR_BYTES / 16), 8'h01};
   localparam logic [31:0] TCP_FLAGS_RESET = 32'h007F_76F6;
   localparam logic [31:0] TCP_FLAGS_TEST = 32'h00A5_C3F0;
 
@@ -141,7 +143,6 @@ module tx_gso_tb;
   bit           access_abandoned = 1'b0;
   int           access_rises = 0;
   logic         ack_seen = 1'b0;
-  int           reg_reset_edges = 0;
   realtime      access_start_time = 0;
   realtime      access_ack_time = 0;
   realtime      access_rise_time = 0;
@@ -247,6 +248,15 @@ module tx_gso_tb;
     end
     if (frame_count < 0) begin
       fail($sformatf("frames.hex of %s has no end line within %0d lines", name, FRAME_DEPTH));
+    end
+    for (int i = 0; i < frame_count; i++) begin
+      if (frame_mem[i][63] && (i == 0 || frame_mem[i][62:61] != 2'b00)) begin
+        fail($sformatf("frames.hex of %s: frame %0d cannot be a short last segment", name, i));
+      end
+      if (frame_mem[i][61] && (frame_mem[i][62] || frame_mem[i][45:40] == 6'd0)) begin
+        fail($sformatf("frames.hex of %s: frame %0d ends in a header beat but %s", name, i,
+                       "is pass-whole or has no headers"));
+      end
     end
     if (frame_count != first_flags) begin
       fail($sformatf("vectors of %s disagree: frames.hex lists %0d frames, egress.hex starts %0d",
@@ -456,6 +466,8 @@ module tx_gso_tb;
 
   // register port monitor
 
+  bit reg_reset_seen;
+
   always @(posedge reg_clk) begin
     if (reg_ack !== ack_seen) begin
       last_progress = cycle;
@@ -477,15 +489,11 @@ module tx_gso_tb;
     ack_seen = reg_ack;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
 
-    // reg_ack comes from a flop behind the reg_rst_n synchronizer, three edges deep
-    if (!reg_rst_n) begin
-      reg_reset_edges++;
-      if (reg_reset_edges > 3 && reg_ack !== 1'b0) begin
-        fail("reg_ack is high while reg_rst_n is low");
-      end
-    end else begin
-      reg_reset_edges = 0;
+    // reg_ack falls at the first reg_clk edge after reg_rst_n falls
+    if (reg_reset_seen && !reg_rst_n && reg_ack !== 1'b0) begin
+      fail("reg_ack is not low while reg_rst_n is low");
     end
+    reg_reset_seen = !reg_rst_n;
   end
 
   // register access
@@ -658,8 +666,8 @@ module tx_gso_tb;
     check_counters();
   endtask
 
-  task automatic run_case(input string name, input logic [31:0] ctrl, input logic [31:0] tcp_flags,
-                          input logic [31:0] inject);
+  task automatic send_case(input string name, input logic [31:0] ctrl, input logic [31:0] tcp_flags,
+                           input logic [31:0] inject);
     core_reset(6);
     load_case(name);
     configure(ctrl, tcp_flags, inject);
@@ -668,10 +676,15 @@ module tx_gso_tb;
     if (inject != 32'h0) begin
       reg_expect(ADDR_INJECT, 32'h0, 32'h0000_0007, "INJECT after its injection");
     end
-    report_latency();
   endtask
 
-  // figures
+  task automatic run_case(input string name, input logic [31:0] ctrl, input logic [31:0] tcp_flags,
+                          input logic [31:0] inject);
+    send_case(name, ctrl, tcp_flags, inject);
+    check_latency();
+  endtask
+
+  // figures and header latency
 
   function automatic bit gaps_between(input int first, input int last);
     if (!use_gaps) begin
@@ -683,6 +696,34 @@ module tx_gso_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  function automatic int packet_start(input int beat);
+    int first;
+    first = beat;
+    while (first > 0 && ingress_mem[first - 1][640] !== 1'b1) begin
+      first--;
+    end
+    return first;
+  endfunction
+
+  // A single segment whose payload ends in a header beat is timed from its super-packet's first beat,
+  // because the walk needs that beat. A short last segment closed by its predecessor's beat is timed
+  // from the predecessor's last beat.
+  function automatic int frame_latency(input int f);
+    logic [63:0] entry;
+    entry = frame_mem[f];
+    if (entry[61]) begin
+      return frame_first_cycle[f] - accept_cycle[packet_start(int'(entry[19:0]))];
+    end
+    if (entry[63] && f > 0) begin
+      return frame_first_cycle[f] - frame_last_cycle[f - 1];
+    end
+    return frame_first_cycle[f] - accept_cycle[int'(entry[19:0])];
+  endfunction
+
+  function automatic int latency_bound(input int f);
+    return frame_mem[f][61] ? 2 * int'(frame_mem[f][45:40]) + 12 : 8;
   endfunction
 
   int segment_worst_frame = 0;
@@ -703,13 +744,10 @@ module tx_gso_tb;
     latency_frames = 0;
     for (int f = 0; f < frame_count; f++) begin
       entry = frame_mem[f];
-      if (entry[62]) begin
+      if (entry[62] || entry[61]) begin
         continue;
       end
 
-      if (entry[63] && f == 0) begin
-        fail("frames.hex marks its first frame as a short last segment");
-      end
       latency = frame_latency(f);
       if (latency_frames == 0 || latency > latency_max) begin
         latency_max = latency;
@@ -732,37 +770,41 @@ module tx_gso_tb;
     end
   endtask
 
-  function automatic int frame_latency(input int f);
-    logic [63:0] entry;
-    entry = frame_mem[f];
-    if (entry[63] && f > 0) begin
-      return frame_first_cycle[f] - frame_last_cycle[f - 1];
-    end
-    return frame_first_cycle[f] - accept_cycle[int'(entry[19:0])];
-  endfunction
-
-  task automatic list_slow_segments(input int bound);
-    int listed;
-    listed = 0;
-    for (int f = 0; f < frame_count && listed < 10; f++) begin
-      if (!frame_mem[f][62] && frame_latency(f) > bound) begin
-        $display("  frame %0d (%0d bytes): header latency %0d", f, frame_mem[f][39:20], frame_latency(f));
-        listed++;
-      end
-    end
-  endtask
-
-  task automatic report_latency();
+  // every segment meets its bound while out_tready is high
+  task automatic check_latency();
     int segment_max;
     int segment_pairs;
     int latency_max;
     int latency_frames;
+    int late;
+
     if (ready_random) begin
       return;
     end
     measure(segment_max, segment_pairs, latency_max, latency_frames);
     $display("case %s: header latency at most %0d over %0d segments (frame %0d)", case_name,
              latency_max, latency_frames, latency_worst_frame);
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_mem[f][61]) begin
+        $display("case %s: frame %0d (%0d bytes, %0d headers) ends in a header beat, %0d cycles %s, bound %0d",
+                 case_name, f, frame_mem[f][39:20], frame_mem[f][45:40], frame_latency(f),
+                 "from its first beat", latency_bound(f));
+      end
+    end
+
+    late = 0;
+    for (int f = 0; f < frame_count; f++) begin
+      if (!frame_mem[f][62] && frame_latency(f) > latency_bound(f)) begin
+        if (late < 10) begin
+          $display("  frame %0d (%0d bytes): header latency %0d, bound %0d", f, frame_mem[f][39:20],
+                   frame_latency(f), latency_bound(f));
+        end
+        late++;
+      end
+    end
+    if (late > 0) begin
+      fail($sformatf("%0d segments above their header latency bound", late));
+    end
   endtask
 
   // runs
@@ -775,7 +817,7 @@ module tx_gso_tb;
 
     use_gaps = 1'b1;
     ready_random = 1'b0;
-    run_case("workload", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    send_case("workload", 32'h0, TCP_FLAGS_RESET, 32'h0);
     measure(segment_max, segment_pairs, latency_max, latency_frames);
     $display("segment_cycles over %0d pairs, largest after frame %0d", segment_pairs,
              segment_worst_frame);
@@ -789,25 +831,12 @@ module tx_gso_tb;
     if (segment_max > 25) begin
       fail($sformatf("segment_cycles %0d is above 25", segment_max));
     end
-    if (latency_max > 8) begin
-      list_slow_segments(8);
-      fail($sformatf("header_latency %0d is above 8", latency_max));
-    end
+    check_latency();
   endtask
 
   task automatic run_short();
-    int segment_max;
-    int segment_pairs;
-    int latency_max;
-    int latency_frames;
-
     use_gaps = 1'b1;
     run_case("short", 32'h0, TCP_FLAGS_RESET, 32'h0);
-    measure(segment_max, segment_pairs, latency_max, latency_frames);
-    if (!ready_random && latency_max > 8) begin
-      list_slow_segments(8);
-      fail($sformatf("header latency %0d is above 8", latency_max));
-    end
   endtask
 
   task automatic run_random();
@@ -966,7 +995,7 @@ module tx_gso_tb;
     start_ingress();
     reg_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH read in the first reg_clk cycle after rst_n");
     finish_case();
-    report_latency();
+    check_latency();
   endtask
 
   task automatic run_reg_reset();
@@ -1017,8 +1046,22 @@ module tx_gso_tb;
     end
     $display("SCRATCH reads %08h after the abandoned write", value);
 
+    // reg_rst_n while reg_ack is high
+    reg_begin(1'b0, ADDR_TCP_FLAGS, 32'h0);
+    wait (reg_ack === 1'b1);
+    $display("reg_rst_n during an acknowledge at egress beat %0d", egress_index);
+    #(3ns);
+    reg_rst_n = 1'b0;
+    #(REG_HOLD);
+    reg_req = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #(3ns);
+    reg_rst_n = 1'b1;
+    access_open = 1'b0;
+    reg_expect(ADDR_SCRATCH, value, 32'hFFFF_FFFF, "SCRATCH after reg_rst_n during an acknowledge");
+
     finish_case();
-    report_latency();
+    check_latency();
   endtask
 
   // raise an access 20 cycles into a core reset and finish it after the reset
@@ -1097,6 +1140,7 @@ module tx_gso_tb;
     load_case("reset_b");
     start_case();
     finish_case();
+    check_latency();
 
     // a write raised during the core reset lands once after it
     access_in_core_reset(1'b1, ADDR_CTRL, 32'h1, value);
