@@ -1,0 +1,268 @@
+import re
+import sys
+
+import layout_db
+
+UTILIZATION_MAX = 0.48
+BAND_DENSITY_MAX = 0.62
+SLVT_SHARE_MAX = 0.32
+TOP_LAYER = "M7"
+COLUMN_ORDER = [0, 1, 2, 3, 8, 4, 5, 6, 7]
+CORE_CHAINS = 7
+
+def_file = sys.argv[1]
+block = layout_db.load(def_file)
+um = block.getDbUnitsPerMicron()
+misses = []
+
+
+def figure(name, value, good, bound=""):
+    print(f"{'ok  ' if good else 'MISS'} {name:28s} {value}{('  (' + bound + ')') if bound else ''}")
+    if not good:
+        misses.append(name)
+
+
+def area(box):
+    return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / um / um
+
+
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return max(width, 0) * max(height, 0)
+
+
+def box_of(inst):
+    box = inst.getBBox()
+    return (box.xMin() / um, box.yMin() / um, box.xMax() / um, box.yMax() / um)
+
+
+core = block.getCoreArea()
+die = block.getDieArea()
+insts = list(block.getInsts())
+macros = [i for i in insts if i.getMaster().isBlock()]
+cells = [i for i in insts if not i.getMaster().isBlock()]
+physical = re.compile(r"^(FILLER|DECAP)")
+counted = [i for i in cells if not physical.match(i.getMaster().getName())]
+
+# utilization: standard cells with taps, no fill or decap, over the core less the macros
+macro_area = sum(area(i.getBBox()) for i in macros)
+cell_area = sum(area(i.getBBox()) for i in counted)
+free_area = area(core) - macro_area
+utilization = cell_area / free_area
+figure("utilization", f"{100 * utilization:.1f} % ({cell_area:.0f} of {free_area:.0f} um2)",
+       utilization <= UTILIZATION_MAX, f"at most {100 * UTILIZATION_MAX:.0f} %")
+
+logic = [i for i in counted if not i.getMaster().getName().startswith("TAPCELL")]
+slvt = sum(1 for i in logic if i.getMaster().getName().endswith("_SL"))
+figure("slvt_share", f"{100 * slvt / len(logic):.1f} % of {len(logic)} cells", slvt / len(logic) <= SLVT_SHARE_MAX,
+       f"at most {100 * SLVT_SHARE_MAX:.0f} %")
+
+# macros: columns, sides, orientation
+payload, template, others = layout_db.find_macros(block)
+figure("macros_found", f"{len(payload)} banks, {len(template)} template, {len(others)} other",
+       len(payload) == 18 and len(template) == 3 and not others, "18, 3, 0")
+if len(payload) != 18 or len(template) != 3:
+    sys.exit("floorplan check: macros missing, nothing more to judge")
+column_x = {c: payload[(c, "a")].getBBox().xMin() for c in range(9)}
+order = sorted(range(9), key=lambda c: column_x[c])
+figure("column_order", " ".join(map(str, order)), order == COLUMN_ORDER, "0 1 2 3 8 4 5 6 7 west to east")
+stacked = all(payload[(c, "a")].getBBox().yMin() >= payload[(c, "b")].getBBox().yMax()
+              and payload[(c, "a")].getBBox().xMin() == payload[(c, "b")].getBBox().xMin() for c in range(9))
+figure("bank_a_above_b", stacked, stacked)
+north = max(payload[(c, "a")].getBBox().yMax() for c in range(9)) == core.yMax()
+figure("columns_on_north_edge", north, north)
+expected = {}
+for west, east in ((0, 1), (2, 3), (4, 5), (6, 7)):
+    expected[west], expected[east] = "MY", "R0"
+expected[8] = "R0"
+wrong = [f"{c}{s}:{payload[(c, s)].getOrient()}" for c in range(9) for s in "ab"
+         if payload[(c, s)].getOrient() != expected[c]]
+figure("column_orientation", "as planned" if not wrong else " ".join(wrong), not wrong,
+       "pairs MY and R0 facing one channel, parity R0")
+channels = []
+for west, east in ((0, 1), (2, 3), (4, 5), (6, 7), (3, 8)):
+    channels.append((payload[(west, "a")].getBBox().xMax() / um, payload[(east, "a")].getBBox().xMin() / um))
+widths = [right - left for left, right in channels]
+figure("channel_width", " ".join(f"{w:.2f}" for w in widths), all(9.0 <= w <= 13.0 for w in widths),
+       "about 11 um")
+turned = [f"{role}:{template[role].getOrient()}" for role in ("lo", "hi", "parity")]
+south = all(template[r].getBBox().yMin() == core.yMin() for r in template)
+figure("template_orientation", " ".join(turned), all(t.endswith("R270") for t in turned) and south,
+       "R270 on the south edge, pins north")
+middle = (payload[(8, "a")].getBBox().xMin() + payload[(8, "a")].getBBox().xMax()) / 2
+spans = template["lo"].getBBox().xMin() <= middle <= template["hi"].getBBox().xMax()
+figure("template_under_middle", spans, spans)
+
+# band: below the columns, from the west edge of column 0 to the east edge of column 7
+band = (payload[(0, "b")].getBBox().xMin() / um, core.yMin() / um,
+        payload[(7, "b")].getBBox().xMax() / um, min(payload[(c, "b")].getBBox().yMin() for c in range(9)) / um)
+band_area = (band[2] - band[0]) * (band[3] - band[1])
+band_free = band_area - sum(overlap(box_of(m), band) for m in macros)
+band_cells = 0.0
+for inst in counted:
+    box = box_of(inst)
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    if band[0] <= x < band[2] and band[1] <= y < band[3]:
+        band_cells += (box[2] - box[0]) * (box[3] - box[1])
+density = band_cells / band_free
+figure("band_density", f"{100 * density:.1f} % ({band_cells:.0f} of {band_free:.0f} um2)",
+       density <= BAND_DENSITY_MAX, f"at most {100 * BAND_DENSITY_MAX:.0f} %")
+
+# keep-outs: a soft blockage at every channel mouth, and no row under a macro or its halo
+soft = [b for b in block.getBlockages() if b.isSoft()]
+mouths = 0
+for left, right in channels:
+    for blockage in soft:
+        box = blockage.getBBox()
+        if box.xMin() / um <= left + 0.1 and box.xMax() / um >= right - 0.1 and box.yMin() / um < band[3] < box.yMax() / um:
+            mouths += 1
+            break
+figure("channel_mouth_blockages", f"{mouths} of {len(channels)}", mouths == len(channels))
+covered = 0
+for row in block.getRows():
+    box = row.getBBox()
+    rect = (box.xMin() / um, box.yMin() / um, box.xMax() / um, box.yMax() / um)
+    for m in macros:
+        mx = box_of(m)
+        if overlap(rect, (mx[0] - 0.5, mx[1] - 0.5, mx[2] + 0.5, mx[3] + 0.5)) > 0:
+            covered += 1
+figure("rows_clear_of_macros", f"{covered} rows within 0.5 um of a macro", covered == 0)
+
+# pins: ingress west, egress east, the rest south; M1 to M7 only; nothing north
+tech = block.getDataBase().getTech()
+sides = {"west": 0, "east": 0, "south": 0, "north": 0}
+bad = []
+south_pins = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = layout_db.plain(bterm.getName())
+    shapes = [(box.getTechLayer().getName(), box) for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not shapes:
+        bad.append(f"{name} unplaced")
+        continue
+    layer, box = shapes[0]
+    if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax():
+        bad.append(f"{name} outside the die")
+    if box.xMin() <= die.xMin():
+        side = "west"
+    elif box.xMax() >= die.xMax():
+        side = "east"
+    elif box.yMin() <= die.yMin():
+        side = "south"
+        south_pins.append((box.xMin(), name))
+    else:
+        side = "north"
+    sides[side] += 1
+    want_side = "west" if name.startswith("in_") else "east" if name.startswith("out_") else "south"
+    want_layers = ("M4", "M6") if want_side in ("west", "east") else ("M5", "M7")
+    if side != want_side or layer not in want_layers:
+        bad.append(f"{name} {side} {layer}")
+figure("pin_sides_layers", f"west {sides['west']}, east {sides['east']}, south {sides['south']}, "
+       f"north {sides['north']}" + (f"; wrong: {' '.join(bad[:5])}" if bad else ""), not bad and sides["north"] == 0,
+       "in_ west M4/M6, out_ east M4/M6, others south M5/M7")
+first = [name for _, name in sorted(south_pins)[:2]]
+figure("clock_entry", " ".join(first), first == ["clk", "rst_n"], "clk first from the southwest corner, rst_n next")
+
+# routing layers in the flow's settings
+settings = open("flow/design.tcl").read()
+limits = re.findall(r"set_routing_layers\s+-signal\s+\w+-(\w+)\s+-clock\s+\w+-(\w+)", settings)
+figure("top_routing_layer", " ".join(limits[0]) if limits else "not set",
+       bool(limits) and all(layer == TOP_LAYER for layer in limits[0]), f"signal and clock up to {TOP_LAYER}")
+
+# chains, traced through the netlist from each scan input
+passes = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+def sinks(net, seen, inverted=False):
+    found = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if passes.match(master):
+            out = [t for t in inst.getITerms() if t.isOutputSignal()][0].getNet()
+            if out is not None and out.getName() not in seen:
+                seen.add(out.getName())
+                found += sinks(out, seen)
+        else:
+            found.append(iterm)
+    found += [("port", layout_db.plain(b.getName())) for b in net.getBTerms()]
+    return found
+
+
+def clock_of(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        if net.getBTerms():
+            return layout_db.plain(net.getBTerms()[0].getName())
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A" if passes.match(master) else None
+        if pin is None:
+            return master
+        net = driver.findITerm(pin).getNet()
+    return None
+
+
+scan_flops = {i.getName(): i for i in cells if i.getMaster().getName().startswith("SDFH")}
+plain_flops = [i for i in cells if re.match(r"^DFFH", i.getMaster().getName())]
+strays = [i.getName() for i in plain_flops if "meta_q" not in i.getName()]
+figure("unswapped_flops", f"{len(strays)} plain flops besides synchronizer first stages", not strays)
+membership = {}
+chain_sizes = []
+chain_faults = []
+for chain in range(CORE_CHAINS + 1):
+    bterm = block.findBTerm(f"scan_in[{chain}]")
+    net = bterm.getNet() if bterm else None
+    members = []
+    clocks = set()
+    while net is not None:
+        targets = sinks(net, {net.getName()})
+        scan_ins = [t for t in targets if not isinstance(t, tuple) and t.getMTerm().getName() == "SI"]
+        ports = [t for t in targets if isinstance(t, tuple)]
+        if len(scan_ins) > 1:
+            chain_faults.append(f"chain {chain} forks at {net.getName()}")
+            break
+        if not scan_ins:
+            if (f"port", f"scan_out[{chain}]") not in ports:
+                chain_faults.append(f"chain {chain} ends without reaching scan_out[{chain}]")
+            break
+        inst = scan_ins[0].getInst()
+        if inst.getName() in membership or inst.getName() in members:
+            chain_faults.append(f"{inst.getName()} in two chains")
+            break
+        members.append(inst.getName())
+        clocks.add(clock_of(inst))
+        net = inst.findITerm("QN").getNet()
+    for name in members:
+        membership[name] = chain
+    want = {"reg_clk"} if chain == CORE_CHAINS else {"clk"}
+    if members and clocks != want:
+        chain_faults.append(f"chain {chain} clocked by {sorted(map(str, clocks))}")
+    if members and "meta_q" in members[-1]:
+        chain_faults.append(f"chain {chain} ends on a synchronizer's first stage")
+    chain_sizes.append(len(members))
+left_out = [n for n in scan_flops if n not in membership]
+figure("chains", " ".join(map(str, chain_sizes)) + (f"; {'; '.join(chain_faults[:3])}" if chain_faults else ""),
+       not chain_faults and len(chain_sizes) == CORE_CHAINS + 1, "one clock a chain, chain 7 on reg_clk")
+figure("flops_in_one_chain", f"{len(membership)} of {len(scan_flops)} scan flops", not left_out)
+core_sizes = chain_sizes[:CORE_CHAINS]
+spread = max(core_sizes) - min(core_sizes) if core_sizes else 0
+figure("chain_balance", f"clk chains {min(core_sizes)} to {max(core_sizes)}", spread <= 1 + max(core_sizes) // 100)
+
+# scan_en reaches the flops through a tree, not from the port
+enable = block.findBTerm("scan_en").getNet()
+direct = [t for t in enable.getITerms() if not t.isOutputSignal()]
+se_pins = sum(1 for i in scan_flops.values() if i.findITerm("SE").getNet() is not None)
+figure("scan_en_tree", f"port net drives {len(direct)} pins, {se_pins} SE pins in all", len(direct) <= 16,
+       "at most 16 loads on the port net")
+
+if misses:
+    sys.exit(f"floorplan check: {len(misses)} missed: {', '.join(misses)}")
+print("floorplan check: every figure met")
