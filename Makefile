@@ -87,3 +87,5 @@ picture: $(BASE)/place.def
 
 flow-clean:
 	rm -rf $(BASE)
+
+include tests/tests.mk
