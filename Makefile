@@ -89,3 +89,4 @@ flow-clean:
 	rm -rf $(BASE)
 
 include tests/tests.mk
+include tests/scan.mk
