@@ -15,6 +15,12 @@ lay_out = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
+# Four-state run from an unknown start: no register or memory gets a drawn initial value. The cell
+# models' timing checks are off, since the run has no delays to check.
+# $(call simulate_unknown_start,FILE_LIST,TOP,LOG)
+simulate_unknown_start = $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 --build-threads $(THREADS) \
+    --timescale 1ns/1ps +notimingchecks > $(3) 2>&1
+
 # Equivalence of the last placed netlist against the RTL. The checker refuses inputs in its own folder and paths
 # through links, so it runs in the real folder with its inputs one level down.
 # $(call prove,FILE_LIST,NETLIST,WORK_DIR)
@@ -35,3 +41,8 @@ EQUIVALENCE_LIB_FILES = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ S
 EQUIVALENCE_LIBS = $(foreach lib,$(EQUIVALENCE_LIB_FILES),--lib $(lib))
 EQUIVALENCE_LIB_LIST = $(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_LIB_FILES)))
 comma := ,
+
+# Gate-level run of a netlist with cell models and no delays, so the models' specify blocks are left out.
+# $(call simulate_gates,FILE_LIST,TOP,INCLUDE_DIR,THREADS)
+simulate_gates = $(SIMULATOR) sim -f $(1) --top $(2) +incdir+$(3) --timescale 1ns/1ps -nospecify \
+    --threads $(4) --build-threads $(4)
