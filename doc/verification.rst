@@ -80,7 +80,8 @@ Runs
    * - ``+test=chains``
      - ``chains``
      - Every chain kind, every header type at every position and every legal
-       combination of checksum flags.
+       combination of checksum flags. An inner UDP segment whose checksum
+       computes to 0 must carry 0xFFFF.
      - DR-3, R2-2, R2-6; specification, Header walker
    * - ``+test=random +seed=1``
      - ``random``
@@ -94,12 +95,16 @@ Runs
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
      - Pass-whole frames in their place among segments, then ``passall`` with
-       ``CTRL.PASS_ALL`` = 1.
+       ``CTRL.PASS_ALL`` = 1. Among them are a TCP header that starts 12 bytes
+       before the end of the window, and three 100-byte frames whose walks end
+       while the aligner still holds the segments before them.
      - DR-13, R2-4, R2-6; interface, Pass whole
    * - ``+test=descerr``
      - ``descerr``
      - Descriptor errors and length mismatches, each followed by a good
-       super-packet.
+       super-packet. A pass-whole frame and a segmented super-packet run past
+       their length without ``in_tlast``, and one super-packet ends one beat
+       after a segment closed on a beat boundary.
      - DR-12; interface, Descriptor
    * - ``+test=parity``
      - ``parity``, ``inject_bank``, ``inject_tmpl``, ``inject_rec``
@@ -115,8 +120,9 @@ Runs
      - interface, Registers
    * - ``+test=core_reset``
      - ``reset_a``, ``reset_b``
-     - ``rst_n`` falls in mid-traffic of ``reset_a`` with a frame open on
-       egress. The ports must be idle within that cycle. ``reset_b`` is
+     - The idle block is first reset once with ``test_mode`` high, which
+       bypasses the synchronizers. Then ``rst_n`` falls in mid-traffic of
+       ``reset_a`` with a frame open on egress. The ports must be idle within that cycle. ``reset_b`` is
        offered in the first cycle after ``rst_n`` rises, and ``SCRATCH`` is
        read in the first ``reg_clk`` cycle after it and must hold its reset
        value.
@@ -205,3 +211,202 @@ Verilator builds the testbench with the RTL, the macro and cell models in
 ``+cases=DIR`` reads the cases from another folder, and ``+max_failures=N``
 lets a run go on past its first failures while the RTL is brought up. The
 verdict is the same.
+
+Scan shift simulation
+---------------------
+
+The scan shift testbench (``tb/scan_shift_tb.sv``, module ``scan_shift_tb``)
+checks the eight scan chains of the stitched netlist, placed or routed. It
+holds ``test_mode`` and ``scan_en`` high and both resets released, runs
+``clk`` and ``reg_clk`` in phase at 10 ns, and shifts 3,766 bits (twice the
+longest chain plus 64) into every ``scan_in`` pin. Once a chain is full,
+every bit on its ``scan_out`` is compared with the bit that entered the chain
+as many cycles before as the chain has flops. The bit is expected inverted
+when the chain length is odd, because the kit's scan flop has only an
+inverted output and every SI pin is fed from the QN of the flop before it.
+An unknown bit counts as wrong.
+
+Each chain receives runs of 0011 at a phase of its own, and single bits are
+flipped at gaps that grow by one. The flipped bits make the pattern
+aperiodic, so a chain that is short by a multiple of four flops still fails,
+and the phases make a scan input that is connected into another chain fail
+as well.
+
+The chain lengths and inversions are taken from the chain list that the
+stitch step writes (``scan_chains.txt`` in the layout's build folder), never
+from the netlist's connections, so a broken stitch cannot change what is
+expected. ``tb/scan_chains.py`` checks that every member of the list is a
+scan flop of the netlist and that every scan flop is on exactly one chain,
+and writes the lengths and inversions as an include file for the testbench.
+
+The cell models are written for each run by ``tb/gate_models.py`` into the
+run's folder. The combinational cells are copies of the kit's RVT models,
+renamed to the L and SL flavours of the netlist. The scan flops and the
+synchronizer's first stage have small behavioural models, and the clock
+gate, the reset synchronizer flop and the macros use the models in
+``tb/models/``. The run is zero-delay, so shift timing and hold are left to
+timing analysis in the shift mode.
+
+The run is started from the repository root, on the placed netlist by
+default::
+
+    make scan-shift
+    make scan-shift NETLIST=build/base/route.v
+
+It ends with ``SCAN PASS`` and one line a chain, and any other ending fails
+the target. The log is ``build/scan/shift/shift.log``. On the placed netlist
+the run takes about 3 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - inverting
+     - bits compared
+     - wrong
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - 1,850
+     - no
+     - 1,916
+     - 0
+   * - 3, 6
+     - ``clk``
+     - 1,851
+     - yes
+     - 1,915
+     - 0
+   * - 7
+     - ``reg_clk``
+     - 81
+     - yes
+     - 3,685
+     - 0
+
+``make scan-shift-fails`` runs the same testbench on a copy of the netlist
+in which the 901st flops of chains 2 and 4 have their scan inputs swapped.
+Both chains keep their length and exchange their tails, and the target
+passes only if the run reports ``SCAN FAIL``. Two more damaged copies were
+run by hand once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - first line and result
+   * - SI of the 901st flops of chains 2 and 4 swapped (the target)
+     - ``MISMATCH chain 2 cycle 1850: scan_out 0, expected 1``, chains 2 and
+       4 each 1,796 of 1,916 bits wrong
+   * - SI of the 101st and 102nd flops of chain 5 swapped, which leaves one
+       flop in a loop of its own
+     - ``MISMATCH chain 5 cycle 1851: scan_out 0, expected 1``, 958 of
+       1,916 bits wrong
+   * - SI of the 41st flop of chain 7 left open
+     - ``MISMATCH chain 7 cycle 81: scan_out x, expected 0``, every bit
+       wrong
+
+The testbench also builds in Verilator (``--binary --timing``) from the
+file list and include folder of ``build/scan/shift/``. The build of the
+placed netlist takes about 3 minutes on two threads, and the run gives the
+same counts. Verilator has two states, so an open scan input is seen there
+only as a constant that the pattern disagrees with.
+
+Four-state check
+----------------
+
+A second, small testbench (``tb/xcheck_tb.sv``, module ``xcheck_tb``) runs in
+the simulator with every register and memory starting unknown. It drives every
+input to a known value from time 0, holds ``rst_n`` and ``reg_rst_n`` low for
+40 ns, releases them, and starts checking five ``reg_clk`` cycles later, once
+both resets are through their synchronizers and retiming flops. It then offers
+the first 24 ingress beats of ``short`` with ``out_tready`` high and reads
+``ID`` once. At every ``clk`` edge of the next 300 cycles ``in_tready``,
+``out_tvalid``, ``out_tlast`` and ``reg_ack`` must be 0 or 1, and a beat must
+have moved through each port.
+
+``make xcheck`` runs it on the RTL (with the cell models of ``tb/models/``)
+and on the placed netlist (``build/base/place.v``, or the synthesis netlist
+before placement). The netlist run uses the kit's cell models in place. The
+kit models the RVT cells only, so ``tb/cell_shim.py`` writes, for each L and
+SL cell that the netlist uses, a module of that name around the RVT model of
+the same cell. Tap cells become empty modules. The macros use the models of
+``tb/models/``.
+
+``make xcheck-fails`` shows that the check can fail. It cuts the data input of
+the first retiming flop of ``u_rst_core`` in a copy of the netlist under
+``build/``, so the core never sees its synchronous reset, and requires the run
+to report unknown outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - RTL
+     - pass: 24 beats in, 24 beats out, ``ID`` read, no unknown output
+   * - placed netlist
+     - pass: the same counts, no unknown output
+   * - placed netlist, retiming input cut
+     - fail as required: ``in_tready``, ``out_tvalid`` and ``out_tlast``
+       unknown at all 300 edges, nothing moved
+
+Coverage
+--------
+
+Line and branch coverage come from the sign-off runs of the testbench. They stand at 99.6% of lines
+(1,410 of 1,416) and 99.5% of branches (578 of 581). Every branch that a
+specified behaviour reaches is taken, except the first one below. The others
+cannot be reached in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - why it is not taken
+   * - ``gso_walker.sv`` line 899, record taken while the second record's
+       sums arrive
+     - reachable, but it needs the head parse record to be released in the
+       very cycle that the sums of the next record arrive. No case reaches it,
+       and a search over a few hundred timings of a short last segment
+       followed by short super-packets did not find one.
+   * - ``gso_aligner.sv`` line 357, ``default`` of the mode case
+     - the mode register holds only the five encoded modes, and idle is seen
+       as ``M_PRE``
+   * - ``gso_regs.sv`` line 243, counter clock without event or clear
+     - the counter's gated clock runs only on an event, a clear or the reset,
+       except with ``scan_en`` high
+
+Mutation survivors
+------------------
+
+Two mutants survive sign-off's draw. Both were applied by hand to a copy of
+the RTL and run through every run of the testbench, the extended cases, and 40
+further runs of seeded random traffic with short segments, carry rows, length
+mismatches with dropped tails and random ``out_tready``. Neither changed any
+egress beat, counter or timing, and both are equivalent to the design at its
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test can catch it
+   * - ``gso_segmenter.sv`` line 456, ``need_ics`` takes the next set's
+       ``csum_inner`` while a segment is being issued
+     - the wait on ``need_ics`` never holds a row. The payload sum of a
+       segment reaches the reader's queue before the next entry is made, one
+       cycle after its own entry, or two with a carry row. Row 1 is issued
+       two cycles after the entry at the earliest, when the sum is either in
+       the queue or arriving, which the condition also accepts. Rows after
+       row 0 therefore never wait, whichever flag the condition reads.
+   * - ``gso_aligner.sv`` line 245, a dropped beat always returns the aligner
+       to idle
+     - dropped beats follow a mismatch beat, after which the aligner is in
+       ``M_DROP``. In ``M_DROP`` and in idle a dropped beat is only popped, and
+       the next ``in_tlast`` ends both in idle. The one signal that sees the
+       difference, the aligner's idle flag, is masked in ``STATUS`` by the
+       ingress, which is not idle until that ``in_tlast`` has been taken.
+       The ``descerr`` case now runs a pass-whole frame and a segmented
+       super-packet past their length, so the mutated line is exercised.

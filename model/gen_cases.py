@@ -247,7 +247,8 @@ def case_chains():
     case = Case("chains", "One super-packet of 2 to 4 segments for each chain kind: GENEVE options, inner "
                 "IPv4 options, inner UDP, VLAN tags, IPv6 extension and routing headers, the deepest and "
                 "the longest chain, and every header type at every position, over every legal "
-                "combination of checksum flags.", "test=chains")
+                "combination of checksum flags, then an inner UDP segment whose checksum computes to 0.",
+                "test=chains")
     named = [
         dict(tunnel=2, geneve_words=1),
         dict(tunnel=2, geneve_words=4),
@@ -316,8 +317,33 @@ def case_chains():
         segments = 2 + number % 3
         payload = (segments - 1) * mss + generator.randint(1, mss)
         case.add_chain(chain, payload, mss=mss, tunnel=tunnel, seed=5100 + number, checksums=checksums)
+    add_udp_zero_checksum(case)
     case.coverage = covered
     return case
+
+
+def add_udp_zero_checksum(case, mss=800):
+    """Two inner UDP segments; the first payload word is chosen so that segment 0 sums to 0xFFFF."""
+    chain = pk.make_chain(transport="udp", sequence=0x2000, ident=0x1111)
+    payload = bytearray(pk.payload_bytes(mss + 300, 5900))
+    payload[0:2] = bytes(2)
+    data, _ = pk.build(chain, bytes(payload))
+    desc = Descriptor(mss=mss, length=len(data), tunnel=1, csum_outer=1, csum_inner=1, csum_ipv4=0)
+    probe = Case("probe", "", "")
+    probe.add(data, desc)
+    frame = model.run_case(probe.beats).egress[:3]
+    sent = b"".join(beat.data for beat in frame)
+    info = model.walk(data, len(data), 1)
+
+    # with the word at 0 the segment sums to ~checksum, so the checksum itself completes 0xFFFF
+    payload[0:2] = sent[info.transport + 6:info.transport + 8]
+    data, _ = pk.build(chain, bytes(payload))
+    probe = Case("probe", "", "")
+    probe.add(data, desc)
+    sent = b"".join(beat.data for beat in model.run_case(probe.beats).egress[:3])
+    if sent[info.transport + 6:info.transport + 8] != b"\xff\xff":
+        raise AssertionError("the inner UDP checksum of segment 0 does not compute to 0")
+    case.add(data, desc)
 
 
 def pass_whole_kinds():
@@ -342,6 +368,8 @@ def pass_whole_kinds():
         ("IPv4 IHL 4", pk.make_chain(inner_ip=4), 1, 500, dict(ihl=4)),
         ("GENEVE with 10 option words", pk.make_chain(tunnel=2, geneve_words=10), 2, 1200),
         ("GENEVE with 63 option words", pk.make_chain(tunnel=2, geneve_words=63), 2, 1200),
+        ("TCP header starting 12 bytes before the window's end",
+         pk.make_chain(tunnel=2, geneve_words=14), 2, 1200),
         ("13 headers", pk.make_chain(outer_vlans=3, inner_vlans=3), 1, 1000),
     ]
 
@@ -359,8 +387,9 @@ def patched(chain, fields):
 
 def case_passwhole():
     case = Case("passwhole", "Chains that pass whole: unknown headers and types, fragments, routing type 0, "
-                "chains that leave the window, exceed 12 headers or the length, end at the length, and a "
-                "40,000-byte frame, each followed by a reference super-packet.", "test=passwhole")
+                "chains that leave the window, exceed 12 headers or the length, end at the length, three "
+                "100-byte frames that wait behind a segmented super-packet, and a 40,000-byte frame, each "
+                "followed by a reference super-packet.", "test=passwhole")
     seed = 6000
     for entry in pass_whole_kinds():
         label, chain, tunnel, payload = entry[:4]
@@ -376,6 +405,13 @@ def case_passwhole():
         case.add(data[:size], Descriptor(mss=REFERENCE_MSS, length=size, tunnel=1))
         case.add_reference(segments=2, seed=seed)
         seed += 1
+
+    # short frames that wait for the aligner, which still holds the last segment of the reference before
+    case.add_reference(payload=1344 + 500, seed=seed + 2)
+    short, _ = pk.build(pk.make_chain(outer_type=0x0800), pk.payload_bytes(200, seed))
+    for _ in range(3):
+        case.add(short[:100], Descriptor(mss=REFERENCE_MSS, length=100, tunnel=1))
+    case.add_reference(segments=2, seed=seed + 3)
 
     # larger than a bank
     chain = pk.make_chain(outer_ext=("esp",))
@@ -403,7 +439,9 @@ def case_flags():
 
 def case_descerr():
     case = Case("descerr", "Descriptor errors and length mismatches, two of them with in_tlast inside the "
-                "header window, each followed by a good reference super-packet.", "test=descerr")
+                "header window, two that run past their length without in_tlast, and one that ends "
+                "just after a segment closed on a beat boundary, each followed by a good reference "
+                "super-packet.", "test=descerr")
     seed = 7000
     reference, _ = pk.build(pk.reference_chain(), pk.payload_bytes(2000, seed))
 
@@ -460,6 +498,17 @@ def case_descerr():
     chain = pk.make_chain(outer_ext=("esp",))
     frame, _ = pk.build(chain, pk.payload_bytes(3000 - pk.header_size(chain), seed))
     case.add(frame[:30 * 64 + 20], Descriptor(mss=REFERENCE_MSS, length=len(frame), tunnel=1))
+    good()
+
+    # no in_tlast on the expected last beat: the frame ends there poisoned and three more beats are dropped
+    case.add(frame + pk.payload_bytes(150, seed), Descriptor(mss=REFERENCE_MSS, length=len(frame), tunnel=1))
+    good()
+    case.add(four + pk.payload_bytes(300, seed), desc)
+    good()
+
+    # in_tlast one beat after segment 0 closes on a beat boundary, before segment 1 has a byte written
+    hundred, _ = pk.build(pk.reference_chain(), pk.payload_bytes(300, seed))
+    case.add(hundred[:5 * 64], Descriptor(mss=100, length=len(hundred), tunnel=1))
     good()
     return case
 

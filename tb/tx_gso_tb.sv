@@ -965,6 +965,11 @@ module tx_gso_tb;
   task automatic run_core_reset();
     int frames_before;
 
+    // an idle core reset with the synchronizers bypassed, as in test
+    test_mode = 1'b1;
+    core_reset(6);
+    test_mode = 1'b0;
+
     reg_write(ADDR_SCRATCH, 32'h5CA1_AB1E);
     load_case("reset_a");
     start_case();

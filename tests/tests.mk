@@ -23,3 +23,47 @@ ci-bench:
 
 ci-early: build/base/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/base/place.def --out build/signoff/ci_early
+
+# four-state check: no control output is unknown once both resets are through, on the RTL and on the netlist
+
+XCHECK ?= build/xcheck
+XCHECK_NETLIST ?= $(firstword $(wildcard $(BASE)/place.v) $(BASE)/synth/tx_gso.v)
+CELL_MODEL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+XCHECK_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-fails
+
+# The kit models the RVT cells only, so the netlist's L and SL cells get wrappers of the same logic.
+# $(call xcheck_netlist_files,NETLIST,DIR)
+define xcheck_netlist_files
+	mkdir -p $(2)
+	python3 tb/cell_shim.py $(1) $(CELL_MODEL_DIR) > $(2)/cells.v
+	ls $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v > $(2)/files.f
+	printf '%s\n' $(2)/cells.v $(XCHECK_MACROS) $(1) tb/xcheck_tb.sv >> $(2)/files.f
+endef
+
+# $(call xcheck_run,DIR)
+xcheck_run = $(call simulate_unknown_start,$(1)/files.f,xcheck_tb,$(1)/sim.log); status=$$?; \
+    grep "^XCHECK" $(1)/sim.log; test $$status -eq 0 && grep -q "^XCHECK PASS" $(1)/sim.log
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	mkdir -p $(XCHECK)/rtl
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XCHECK)/rtl/files.f
+	printf '%s\n' tb/models/DFFASRHQNx1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_L.sv $(XCHECK_MACROS) \
+	    tb/xcheck_tb.sv >> $(XCHECK)/rtl/files.f
+	$(call xcheck_run,$(XCHECK)/rtl)
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(call xcheck_netlist_files,$<,$(XCHECK)/netlist)
+	$(call xcheck_run,$(XCHECK)/netlist)
+
+# The check must refuse a netlist copy whose core reset retiming flop has its input cut.
+xcheck-fails: $(XCHECK_NETLIST)
+	mkdir -p $(XCHECK)/cut
+	sed '/u_rst_core\.retime_q\[0\]/,/;/s/\.D([^)]*)/.D()/' $< > $(XCHECK)/cut/tx_gso.v
+	! cmp -s $< $(XCHECK)/cut/tx_gso.v
+	$(call xcheck_netlist_files,$(XCHECK)/cut/tx_gso.v,$(XCHECK)/cut)
+	$(call simulate_unknown_start,$(XCHECK)/cut/files.f,xcheck_tb,$(XCHECK)/cut/sim.log); \
+	    grep "^XCHECK" $(XCHECK)/cut/sim.log; grep -q "^XCHECK FAIL: a control output was unknown" $(XCHECK)/cut/sim.log
