@@ -203,8 +203,9 @@ Units and data flow
      - function
    * - ``gso_ingress``
      - ``u_ingress``
-     - registered ``in_tready``, two-entry skid queue, lane parity check,
-       descriptor check, framing and length check, acceptance pacing
+     - registered ``in_tready``, two-entry skid queue, keep count at its head,
+       lane parity check, descriptor check, framing and length check,
+       acceptance pacing
    * - ``gso_walker``
      - ``u_walker``
      - header window, header walk, class sums of the header, template row
@@ -260,8 +261,8 @@ have a free entry and the next beat may be taken:
      - always
    * - beat before the walk has ended
      - it starts below the least header length, or it is not beat ``E - 1``
-       and ends below the least header length plus ``mss``, or the walker
-       waits for it
+       and ends below the least header length plus ``mss``, or it holds a
+       byte that the step being read or the step being decoded needs
    * - beat after the walk that holds header bytes
      - always
    * - beat that closes a segment, after the walk
@@ -318,6 +319,11 @@ one that the walk needs.
    * - inner UDP
      - 8
 
+The skid entries hold the ingress keep bits as they arrive, and the kept
+lanes of a beat are counted at the head of the queue, in the cycle in which
+the aligner takes the beat. No adder lies between the ports and the first
+register, and the count costs no cycle.
+
 The descriptor check of the interface document is made on the first beat. A
 super-packet with a descriptor error found there is taken at the full rate
 and dropped, without a walk. The length check runs on every beat, and the
@@ -338,6 +344,15 @@ VXLAN. These bytes lie inside the shortest header of the type, so the walk
 never waits for a byte at or above the least header length. Bytes after the
 end of a super-packet that ended early read as zero.
 
+The walker tells the ingress the end of the bytes that it needs, for the step
+being read and, in the decode cycle, for the next step. The ingress takes a
+beat before the walk has ended on this ground only when the beat holds such a
+byte, never the beat after it. A beat asked for by the decode is taken in the
+cycle in which the next step is read, so the walk waits one cycle for it. At
+``HDR_BYTES`` = 192 only beat 2 can be waited for, because beats 0 and 1 lie
+below the least header length of 112. At the larger windows a walk can wait
+once for each beat from 2 on.
+
 A routing header with a nonzero Segments Left sets the pseudo-header
 destination. When a chain holds several, the last one before the transport
 header is used. ``CTRL.PASS_ALL`` and ``TCP_FLAGS`` are read when the first
@@ -345,8 +360,12 @@ beat of a super-packet is taken. With ``CTRL.PASS_ALL`` set the walk still
 runs, so that a Jumbo Payload option is a descriptor error, and every other
 walk passes whole.
 
-The bounds of the checksum classes are registered with the last decode, and
-the header pass starts with the record push, one cycle after the last decode.
+The walk result goes to the aligner once, as soon as the aligner can take
+it. When the record queue or the slot ring is full, the walker keeps the
+record and waits, and the result is not offered again. The bounds of the
+checksum classes are registered with the last decode, and the header pass
+starts with the record push, one cycle after the last decode when the queue
+has room.
 A first beat is taken only when the walker is idle. A super-packet shorter
 than its walk therefore holds ingress for the walk and the header pass that
 follows it:
@@ -618,10 +637,18 @@ step waits for the class sums. A set is claimed with the issue of row 0. It
 can be claimed while it is filled when its last write will land within two
 cycles (the engine is at the third or fourth step with the class sums in the
 record or arriving, or at the fifth), because row 0 is rewritten three cycles
-after its issue. The inner checksum then starts once the set is written.
-Row ``r + 1`` is issued in the cycle after row ``r``, so the segment's beats
-follow each other, and the next segment's row 0 follows its predecessor's last
-row by one cycle.
+after its issue. The inner checksum starts once the set is written and the
+segment's payload sum is in the reader's queue. It takes two cycles, so it is
+in its register in time for a row whose issue is at most one cycle before the
+start. A row after row 0 of a segment with ``csum_inner`` is therefore issued
+only when the checksum has started, starts in that cycle, or will start in
+the next one. The start needs the segment's entry at the head of the queue,
+which the issue of the last row removes, so the last row waits until the
+checksum has started or starts in its cycle. This wait matters only for a set
+claimed while it is filled, for example a short last segment read right after
+its predecessor. Otherwise row ``r + 1`` is issued in the cycle after row
+``r``, so the segment's beats follow each other, and the next segment's row 0
+follows its predecessor's last row by one cycle.
 
 The ingress holds the closing beat of a segment until its header can leave
 within 8 cycles. The ready flag is registered two cycles ahead of the
@@ -638,11 +665,16 @@ reference workload gives ``segment_cycles`` = 25 and ``header_latency`` = 8.
 Two cases of the interface document are counted differently. A short last
 segment closed by its predecessor's beat is read right after the predecessor.
 A single segment whose payload ends in a header beat has its last beat taken
-during the walk. After the last decode at ``D`` = ``F + 2 * n``, where ``F``
-is the cycle of the first beat, the record and the first header row go out at
-``D + 1``, the class sums are written at ``D + 6``, the field set is claimed
-with the issue of row 0 at ``D + 6``, and the first beat is valid at
-``D + 11``, one cycle inside the bound of ``2 * n + 12``.
+during the walk. The last decode is at ``D`` = ``F + 2 * n + w``, where
+``F`` is the cycle of the first beat and ``w`` is the number of cycles that
+the walk waited for beats, at most 1 at ``HDR_BYTES`` = 192. The record and
+the first header row go out at ``D + 1``, the class sums are written at
+``D + 6``, the field set is claimed with the issue of row 0 at ``D + 6``, and
+the first beat is valid at ``D + 11``, within the bound of ``2 * n + 12``
+when ``w`` is at most 1. This count assumes that the rows of earlier frames
+have been issued by ``D + 6``. The ingress does not hold a first beat for
+them, so a backlog of more than about ``2 * n`` rows when the first beat is
+taken delays such a frame past the bound.
 
 Egress buffer
 -------------

@@ -24,7 +24,7 @@ module gso_ingress #(
   output logic [38:0]   cap_desc,
 
   input  logic          walk_free,
-  input  logic          walk_wait,
+  input  logic [9:0]    walk_need,
   input  logic [9:0]    walk_hmin,
   input  logic          walk_done,
   input  logic [1:0]    walk_kind,
@@ -54,7 +54,7 @@ module gso_ingress #(
 
   localparam logic [1:0] KIND_SEG  = 2'd0;
   localparam logic [1:0] KIND_DROP = 2'd2;
-  localparam int         EW        = 1 + 1 + 1 + 11 + 14 + 20 + 7 + 64 + 64 + 512;
+  localparam int         EW        = 1 + 1 + 1 + 11 + 14 + 20 + 64 + 64 + 64 + 512;
 
   logic in_tready_q;
   logic accept;
@@ -66,7 +66,6 @@ module gso_ingress #(
 
   logic [63:0]  lane_err;
   logic [511:0] kept_data;
-  logic [6:0]   lanes;
   logic [13:0]  desc_mss;
   logic [19:0]  desc_len;
   logic         static_err;
@@ -75,10 +74,6 @@ module gso_ingress #(
     for (int l = 0; l < 64; l++) begin
       lane_err[l]          = in_tkeep[l] & ~(^{in_tdata[8*l +: 8], in_tpar[l]});
       kept_data[8*l +: 8]  = in_tkeep[l] ? in_tdata[8*l +: 8] : 8'd0;
-    end
-    lanes = '0;
-    for (int l = 0; l < 64; l++) begin
-      lanes = lanes + {6'd0, in_tkeep[l]};
     end
   end
 
@@ -232,7 +227,7 @@ module gso_ingress #(
   logic          gclk1;
 
   assign entry_in = {in_tlast, cur_mis, cur_drop, cur_idx, cur_len,
-                     (exp_first ? desc_mss : mss_q), lanes, lane_err, in_tpar, in_tdata};
+                     (exp_first ? desc_mss : mss_q), in_tkeep, lane_err, in_tpar, in_tdata};
 
   assign pop        = hd_pop & (count != 2'd0);
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
@@ -269,8 +264,18 @@ module gso_ingress #(
     end
   end
 
+  // the keep bits are counted at the head, clear of the port's input budget
+  logic [63:0] hd_keep;
+
   assign hd_valid = (count != 2'd0);
-  assign {hd_last, hd_mis, hd_drop, hd_idx, hd_len, hd_mss, hd_lanes, hd_err, hd_par, hd_data} = q0;
+  assign {hd_last, hd_mis, hd_drop, hd_idx, hd_len, hd_mss, hd_keep, hd_err, hd_par, hd_data} = q0;
+
+  always_comb begin
+    hd_lanes = '0;
+    for (int l = 0; l < 64; l++) begin
+      hd_lanes = hd_lanes + {6'd0, hd_keep[l]};
+    end
+  end
 
   // acceptance for the next cycle
 
@@ -281,6 +286,7 @@ module gso_ingress #(
   logic        window_free;
   logic        header_beat;
   logic        early_ok;
+  logic        walk_wait;
   logic        pace_ok;
   logic        ok_next;
   logic [13:0] mss_next;
@@ -298,6 +304,8 @@ module gso_ingress #(
   assign header_beat = ({3'd0, idx_next, 6'd0} < 20'(walk_hmin));
   assign early_ok    = ({3'd0, idx_next + 11'd1, 6'd0} < (20'(walk_hmin) + 20'(mss_next)))
                      & (idx_next != beats_next - 11'd1);
+  // only the beat that the walk reads next, not the one after it
+  assign walk_wait   = ({3'd0, idx_next, 6'd0} < 20'(walk_need));
 
   // closing beats are spaced so that the ready flag has seen the previous segment's entry
   assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)

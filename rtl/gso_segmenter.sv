@@ -465,6 +465,7 @@ module gso_segmenter #(
 
   logic issue_ok;
   logic issue_now;
+  logic ics_fill;
   logic last_row;
   logic pay_head;
 
@@ -474,12 +475,22 @@ module gso_segmenter #(
 
   assign last_row = (iss_row == h_rows - 9'd1);
 
+  // a row after row 0 goes out only when the inner checksum starts by the next cycle, in time for its
+  // rewrite; the start needs the entry at the head, so the last row waits for the start itself
+  logic ics_now;
+  logic ics_soon;
+  logic fill_soon;
+
+  assign fill_soon = (e_st == 3'd4) && rec_sok && (e_set == h_set);
+  assign ics_now   = q_payok[q_rd] && (set_full[h_set] || ics_fill);
+  assign ics_soon  = (q_payok[q_rd] || pay_head) && (set_full[h_set] || ics_fill || fill_soon);
+
   always_comb begin
     issue_ok = 1'b0;
     if (q_count != 3'd0 && adv) begin
       case (h_kind)
         ENT_SEG: begin
-          issue_ok = h_setok && (iss_row == 9'd0 || !need_ics || ics_started || q_payok[q_rd] || pay_head);
+          issue_ok = h_setok && (iss_row == 9'd0 || !need_ics || ics_started || ics_now || (!last_row && ics_soon));
         end
         ENT_PIECE: begin
           issue_ok = 1'b1;
@@ -498,8 +509,6 @@ module gso_segmenter #(
   assign row_issued = issue_now;
 
   // the inner checksum is finished from the payload sum while the first rows go out
-  logic ics_fill;
-
   assign ics_fill = set_write && (e_set == h_set);
   assign ics_go   = (h_kind == ENT_SEG) && (q_count != 3'd0) && h_setok && q_payok[q_rd]
                   && (set_full[h_set] || ics_fill) && !ics_started && (iss_busy || issue_now);

@@ -23,7 +23,7 @@ module gso_walker #(
   output logic          inj_rec_done,
 
   output logic          walk_free,
-  output logic          walk_wait,
+  output logic [9:0]    walk_need,
   output logic [9:0]    walk_hmin,
   output logic          walk_done,
   output logic [1:0]    walk_kind,
@@ -213,17 +213,19 @@ module gso_walker #(
   end
 
   // bytes of the header that its decode reads, all of them inside the shortest legal header of the type
+  function automatic logic [3:0] used_bytes(input logic [3:0] kind);
+    case (kind)
+      T_ETH_O, T_ETH_I, T_TCP: return 4'd14;
+      T_IP4_I:                 return 4'd12;
+      T_IP6_O, T_IP6_I:        return 4'd7;
+      T_VLAN_O, T_VLAN_I, T_EXT_O, T_EXT_I, T_GENEVE: return 4'd4;
+      default:                 return 4'd0;
+    endcase
+  endfunction
+
   logic [3:0] read_len;
 
-  always_comb begin
-    case (htype)
-      T_ETH_O, T_ETH_I, T_TCP: read_len = 4'd14;
-      T_IP4_I:                 read_len = 4'd12;
-      T_IP6_O, T_IP6_I:        read_len = 4'd7;
-      T_VLAN_O, T_VLAN_I, T_EXT_O, T_EXT_I, T_GENEVE: read_len = 4'd4;
-      default:                 read_len = 4'd0;
-    endcase
-  end
+  assign read_len = used_bytes(htype);
 
   assign need_end = ((10'(off) + 10'(read_len)) > 10'(HDR_BYTES)) ? 10'(HDR_BYTES) : (10'(off) + 10'(read_len));
   assign have_end = {1'b0, rows_cap, 6'd0};
@@ -475,6 +477,9 @@ module gso_walker #(
   // walk sequence
 
   logic       res_free;
+  logic       res_sent;
+  logic       res_post;
+  logic       res_go;
   logic [4:0] slots_used;
   logic [4:0] slot_wp;
   logic [2:0] prep_row;
@@ -489,6 +494,10 @@ module gso_walker #(
   logic [1:0] rec_count;
 
   assign res_free   = ~res_valid | res_take;
+  // the result goes to the aligner once, even while the walk waits for a record entry or a slot
+  assign res_post   = (state == W_RES) && !res_sent && res_free;
+  assign res_go     = (state == W_RES) && (res_sent || res_free)
+                    && ((f_kind != KIND_SEG) || (rec_room && slots_used < 5'(NSLOT)));
   assign rec_room   = (rec_count < 2'd2);
   assign prep_rows  = 3'((10'(f_h) + 10'd63) >> 6);
   assign p1_adv     = mask_valid & ~tw_busy;
@@ -506,7 +515,13 @@ module gso_walker #(
       f_kind      <= KIND_PASS;
       prep_row    <= '0;
       last_issued <= 1'b0;
+      res_sent    <= 1'b0;
     end else begin
+      if (res_go) begin
+        res_sent <= 1'b0;
+      end else if (res_post) begin
+        res_sent <= 1'b1;
+      end
       case (state)
         W_IDLE: begin
           if (sp_take) begin
@@ -539,7 +554,7 @@ module gso_walker #(
         end
 
         W_RES: begin
-          if (res_free && (f_kind != KIND_SEG || (rec_room && slots_used < 5'(NSLOT)))) begin
+          if (res_go) begin
             state       <= (f_kind == KIND_SEG) ? W_PREP : W_IDLE;
             last_issued <= 1'b0;
           end
@@ -571,7 +586,23 @@ module gso_walker #(
 
   // the window is reused only once the first beat of the next super-packet can be taken
   assign walk_free = (state == W_IDLE);
-  assign walk_wait = (state == W_READ) && !avail;
+
+  // the decode asks for the bytes of the next step, so that their beat is taken while that step is
+  // read and the walk loses one cycle for it, not two
+  logic [11:0] next_end;
+
+  assign next_end = hend + 12'(used_bytes(ntype));
+
+  always_comb begin
+    walk_need = '0;
+    if (!last_seen) begin
+      if (state == W_READ) begin
+        walk_need = need_end;
+      end else if (state == W_DEC && !dec_stop) begin
+        walk_need = (next_end > 12'(HDR_BYTES)) ? 10'(HDR_BYTES) : next_end[9:0];
+      end
+    end
+  end
 
   // shortest legal chain from the current header to the end of the walk
   logic [6:0] rest_min;
@@ -621,7 +652,7 @@ module gso_walker #(
       ev_pass_whole <= 1'b0;
     end else begin
       ev_pass_whole <= 1'b0;
-      if (state == W_RES && res_free) begin
+      if (res_post) begin
         res_valid     <= 1'b1;
         res_kind      <= f_kind;
         res_h         <= f_h;
@@ -871,8 +902,7 @@ module gso_walker #(
   logic            rok_q [2];
   logic            rp_q [2];
 
-  assign rec_push  = (state == W_RES) && res_free && (f_kind == KIND_SEG) && rec_room
-                   && (slots_used < 5'(NSLOT));
+  assign rec_push  = res_go && (f_kind == KIND_SEG);
   assign sums_fill = (state == W_FOLD);
   assign pay_len   = 17'(sp_length - {11'd0, f_h});
 

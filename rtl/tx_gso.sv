@@ -100,7 +100,7 @@ module tx_gso #(
   logic [38:0]  cap_desc;
 
   logic         walk_free;
-  logic         walk_wait;
+  logic [9:0]   walk_need;
   logic [9:0]   walk_hmin;
   logic         walk_done;
   logic [1:0]   walk_kind;
@@ -242,7 +242,7 @@ module tx_gso #(
     .cap_err     (cap_err),
     .cap_desc    (cap_desc),
     .walk_free   (walk_free),
-    .walk_wait   (walk_wait),
+    .walk_need   (walk_need),
     .walk_hmin   (walk_hmin),
     .walk_done   (walk_done),
     .walk_kind   (walk_kind),
@@ -287,7 +287,7 @@ module tx_gso #(
     .inj_tmpl_done (inj_tmpl_done),
     .inj_rec_done  (inj_rec_done),
     .walk_free     (walk_free),
-    .walk_wait     (walk_wait),
+    .walk_need     (walk_need),
     .walk_hmin     (walk_hmin),
     .walk_done     (walk_done),
     .walk_kind     (walk_kind),
