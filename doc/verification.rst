@@ -29,7 +29,9 @@ master. A beat is held unchanged until ``in_tready`` takes it. In the
 low for the beat's gap cycles before it offers the beat. The other runs offer
 their beats back to back. ``out_tready`` is high, or random in the ``random`` run
 and with ``+ready=random``, in phases of 0% to 100% ready that last 1 to 64
-cycles, drawn from ``+seed``.
+cycles, drawn from ``+seed``. Each case after the first of a run restarts the
+pattern from the seed and the case's number, so a case meets the same pattern
+however long the cases before it took.
 
 The following rules are checked in every run:
 
@@ -84,13 +86,18 @@ Runs
        computes to 0 must carry 0xFFFF.
      - DR-3, R2-2, R2-6; specification, Header walker
    * - ``+test=random +seed=1``
-     - ``random``
-     - Random super-packets with the case's gaps and random ``out_tready``.
+     - ``random``, ``stress_random``
+     - Random super-packets with the case's gaps and random ``out_tready``,
+       then short super-packets of random chains, many of them ending early,
+       so that walk results and parse records wait behind a stalled egress.
      - DR-10, DR-14; interface, Streams
    * - ``+test=short``
-     - ``short``
+     - ``short``, ``stress_short``
      - Short and latency-critical super-packets after idle and back to back,
-       among them single segments whose payload ends in a header beat.
+       among them single segments whose payload ends in a header beat. Then
+       inner UDP segments whose payload ends in a beat shared with the bytes
+       before them, and short super-packets of random chains, all held to
+       their latency bounds.
      - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
@@ -146,6 +153,65 @@ Runs
      - Pass-whole frames, among them one of 40,000 bytes, with random
        ``out_tready``.
      - DR-14, R2-4
+
+Faults found by stress traffic
+------------------------------
+
+Seeded stress traffic of short super-packets over random chains found three
+faults in the RTL of 2026-12-20 that the other cases had passed. The traffic
+is now part of ``stress_short`` and ``stress_random``, and the first
+super-packet that failed is the first of ``stress_short``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - fault
+     - seen at the ports
+     - caught by
+   * - Wrong inner UDP checksum of a segment whose payload ends in a beat that
+       also holds the bytes before it, with inner IPv4. It was found on a short
+       last segment closed by its predecessor's beat (H = 116, VXLAN, mss 70,
+       ``csum_inner`` alone), and single segments ending in a header beat fail
+       the same way.
+     - the two checksum bytes differ (``egress beat 16 differs in data``,
+       first differing lane 50, expected 44 got 8d)
+     - ``stress_short`` in the ``short`` run, 35 segments on that RTL
+   * - Header latency above its bound for segments of mss 64 to 70 after
+       headers of 152 to 184 bytes with inner IPv4.
+     - 12 to 18 cycles against 8, and 31 against 30 for a single segment
+       ending in a header beat
+     - ``stress_short`` in the ``short`` run, 14 segments on that RTL
+   * - The walker sent a walk result to the aligner a second time while it
+       waited for room for the parse record, which happens when records queue
+       behind a stalled egress.
+     - a hang (``nothing moved for 20000 cycles`` with ``in_tvalid`` high), or
+       frames cut with the wrong header length after the duplicate is taken
+     - ``stress_random`` in the ``random`` run, at ingress beat 3,118 on that
+       RTL
+
+The super-packets of ``stress_random`` that end early found two more faults
+once the walker sent each result only once. Both need random ``out_tready``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - fault
+     - seen at the ports
+     - caught by
+   * - The segmenter stays busy with an end entry of a super-packet that ended
+       early at the head of its queue, so no row is issued again.
+     - a hang with both header sets ready and ``out_tvalid`` low
+       (``nothing moved for 20000 cycles (ingress beat 6038 of 8144``)
+     - ``stress_random`` in the ``random`` run with ``+seed=1``, and with 8
+       of the seeds 1 to 20
+   * - A complete segment of 1,000 bytes of payload, sent before its
+       super-packet ended early, carries wrong payload in its last beats.
+     - ``egress beat 4210 differs in data`` (beat 16 of an 18-beat segment),
+       with a full keep on its last beat, and the frames after it shifted
+     - ``stress_random`` with 4 of the seeds 1 to 20 (7, 10, 14, 16), not
+       with ``+seed=1``
 
 Core reset during an access
 ---------------------------

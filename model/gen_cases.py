@@ -590,12 +590,141 @@ def case_random():
     return case
 
 
+STRESS_MSS = (64, 64, 65, 70, 100, 127, 128, 130, 190, 200, 256, 300, 536, 1000)
+STRESS_SEGMENTS = (1, 1, 2, 2, 3, 4, 6)
+
+
+def stress_chain(generator, plain=0.0):
+    """A random chain that fits the window, or with probability plain one without VLAN tags or extensions."""
+    if generator.random() < plain:
+        return dict(tunnel=generator.choice([1, 1, 2]), inner_ip=generator.choice([4, 6]),
+                    transport=generator.choice(["tcp", "udp"]), tcp_option_words=generator.choice([0, 3]))
+    while True:
+        spec = random_chain_spec(generator)
+        if fits(pk.make_chain(**spec), spec["tunnel"]):
+            return spec
+
+
+def add_stress(case, generator, count, seed):
+    """Short super-packets of random chains: a fifth of them with 1 to 200 payload bytes, three in ten after
+    an idle gap, one in ten with a length mismatch."""
+    for number in range(count):
+        spec = stress_chain(generator)
+        spec.update(seed=seed + number, sequence=generator.getrandbits(32))
+        chain = pk.make_chain(**spec)
+        mss = generator.choice(STRESS_MSS)
+        payload = (generator.choice(STRESS_SEGMENTS) - 1) * mss + generator.randint(1, mss)
+        if generator.random() < 0.2:
+            payload = generator.randint(1, 200)
+        gap = generator.randint(0, 40) if generator.random() < 0.3 else 0
+        data, _ = pk.build(chain, pk.payload_bytes(payload, seed + number))
+        outer, inner, ipv4 = generator.choice(CHECKSUM_FLAGS)
+        desc = Descriptor(mss=mss, length=len(data), tunnel=spec["tunnel"], csum_outer=outer,
+                          csum_inner=inner, csum_ipv4=ipv4)
+        draw = generator.random()
+        if draw < 0.06:
+            data += pk.payload_bytes(generator.randint(1, 300), seed + number + 1)
+        elif draw < 0.1:
+            data = data[:generator.randint(1, len(data) - 1)]
+        case.add(data, desc, gap)
+
+
+def add_early_ends(case, generator, count, seed):
+    """Super-packets of 2 to 4 segments of mss 256 to 1,000 whose in_tlast comes early, after the header."""
+    for number in range(count):
+        spec = stress_chain(generator, plain=0.5)
+        spec["seed"] = seed + number
+        chain = pk.make_chain(**spec)
+        mss = generator.choice((256, 300, 536, 1000))
+        payload = generator.randint(1, 3) * mss + generator.randint(1, mss)
+        data, _ = pk.build(chain, pk.payload_bytes(payload, seed + number))
+        outer, inner, ipv4 = generator.choice(CHECKSUM_FLAGS)
+        desc = Descriptor(mss=mss, length=len(data), tunnel=spec["tunnel"], csum_outer=outer,
+                          csum_inner=inner, csum_ipv4=ipv4)
+        case.add(data[:generator.randint(pk.header_size(chain) + 1, len(data) - 1)], desc)
+
+
+def short_last_payload(header, mss, segments, generator):
+    """A payload whose last segment is short and ends in the beat that closes the one before it."""
+    closing = header + (segments - 1) * mss
+    room = min(mss - 1, -(-closing // model.LANES) * model.LANES - closing)
+    if room < 1:
+        return None
+    return (segments - 1) * mss + generator.randint(1, room)
+
+
+UDP_CHAINS = [
+    dict(inner_ip=4, transport="udp"),
+    dict(outer_vlans=1, inner_ip=4, transport="udp"),
+    dict(inner_ip=6, transport="udp"),
+    dict(tunnel=2, geneve_words=2, inner_ip=4, transport="udp"),
+    dict(outer_ext=("hbh",), inner_vlans=1, inner_ip=6, transport="udp"),
+]
+
+
+def add_udp_shared_beats(case, seed):
+    """Inner UDP segments whose payload ends in a beat that also holds the bytes before the segment."""
+    # the super-packet that stress traffic first failed on: H = 116, mss 70, csum_inner alone
+    chain = pk.make_chain(outer_vlans=1, inner_ip=4, transport="udp")
+    data, _ = pk.build(chain, pk.payload_bytes(362, 44))
+    desc = Descriptor(mss=70, length=len(data), tunnel=1, csum_inner=1)
+    case.add(data, desc, 30)
+    case.add(data, desc)
+
+    generator = random.Random(seed)
+    number = 0
+    for spec in UDP_CHAINS:
+        chain = pk.make_chain(**spec)
+        header = pk.header_size(chain)
+        tunnel = spec.get("tunnel", 1)
+        for mss in (64, 70, 100, 130, 200):
+            for checksums in ((0, 1, 0), (0, 1, 1), (1, 1, 0), (1, 1, 1)):
+                payload = None
+                while payload is None:
+                    payload = short_last_payload(header, mss, generator.randint(2, 6), generator)
+                case.add_chain(chain, payload, mss=mss, tunnel=tunnel, checksums=checksums,
+                               seed=seed + number, gaps=30 if number % 7 == 0 else 0)
+                number += 1
+
+        # single segments ending in a header beat
+        room = -(-header // model.LANES) * model.LANES - header
+        for payload in sorted({1, max(1, room // 2), max(1, room)}):
+            for checksums in ((0, 1, 0), (1, 1, 1)):
+                case.add_chain(chain, payload, mss=64, tunnel=tunnel, checksums=checksums, seed=seed + number)
+                number += 1
+
+
+def case_stress_short():
+    case = Case("stress_short", "Inner UDP segments whose payload ends in a beat that also holds the bytes "
+                "before them (short last segments closed by their predecessor's beat, and single segments "
+                "ending in a header beat), over five chains, mss 64 to 200 and every checksum flag "
+                "combination with csum_inner. Then seeded short super-packets of random chains, mss 64 to "
+                "1,000, up to 6 segments, a fifth with 1 to 200 payload bytes, three in ten after an idle "
+                "gap, one in ten with a length mismatch.", "test=short")
+    add_udp_shared_beats(case, 9500)
+    add_stress(case, random.Random(9600), 400, 9700)
+    return case
+
+
+def case_stress_random():
+    case = Case("stress_random", "Seeded short super-packets of random chains as in ``stress_short``, then "
+                "super-packets of 2 to 4 segments of mss 256 to 1,000 whose in_tlast comes early, after "
+                "the header, so that walk results and parse records wait behind a stalled egress.",
+                "test=random")
+    generator = random.Random(9802)
+    add_stress(case, generator, 300, 9902)
+    add_early_ends(case, generator, 400, 10302)
+    return case
+
+
 def all_cases():
     return [
         case_workload,
         case_short,
+        case_stress_short,
         case_chains,
         case_random,
+        case_stress_random,
         case_passwhole,
         case_passall,
         case_flags,
@@ -716,7 +845,7 @@ def main():
         case.write()
         cases.append(case)
         counters = " ".join("%s=%d" % (name, case.result.counters[name]) for name in model.COUNTER_NAMES)
-        print("%-12s ingress %5d  egress %5d  frames %4d  %s" % (case.name, len(case.beats),
+        print("%-14s ingress %5d  egress %5d  frames %4d  %s" % (case.name, len(case.beats),
               len(case.result.egress), len(case.result.frames), counters))
     write_index(cases)
     return 0

@@ -217,7 +217,7 @@ def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
                 problem = "protocol"
         elif kind == "tcp":
             data_offset = word[12] >> 4
-            size = 4 * data_offset
+            size = 4 * max(data_offset, 5)
             if data_offset < 5:
                 problem = "data_offset"
         elif kind == "inner_udp":

@@ -137,6 +137,7 @@ module tx_gso_tb;
   logic [31:0]  random_state = 32'h1;
   int           ready_left = 0;
   int           ready_percent = 100;
+  int           cases_sent = 0;
 
   // register port supervision
   bit           access_open = 1'b0;
@@ -174,6 +175,14 @@ module tx_gso_tb;
       $fatal(1, "%s", reason);
     end
   endtask
+
+  function automatic void restart_ready(input int number);
+    random_state = (32'(seed) ^ 32'h9E37_79B9) + 32'(number) * 32'h6C8E_9CF5;
+    if (random_state == 32'h0) begin
+      random_state = 32'h1;
+    end
+    ready_left = 0;
+  endfunction
 
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -668,6 +677,12 @@ module tx_gso_tb;
 
   task automatic send_case(input string name, input logic [31:0] ctrl, input logic [31:0] tcp_flags,
                            input logic [31:0] inject);
+    // A later case restarts the out_tready pattern, so that the pattern it meets does not depend on
+    // how long the cases before it took.
+    if (cases_sent > 0) begin
+      restart_ready(cases_sent);
+    end
+    cases_sent++;
     core_reset(6);
     load_case(name);
     configure(ctrl, tcp_flags, inject);
@@ -837,12 +852,14 @@ module tx_gso_tb;
   task automatic run_short();
     use_gaps = 1'b1;
     run_case("short", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_case("stress_short", 32'h0, TCP_FLAGS_RESET, 32'h0);
   endtask
 
   task automatic run_random();
     use_gaps = 1'b1;
     ready_random = 1'b1;
     run_case("random", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_case("stress_random", 32'h0, TCP_FLAGS_RESET, 32'h0);
   endtask
 
   task automatic run_parity();
@@ -1194,10 +1211,7 @@ module tx_gso_tb;
     if ($value$plusargs("ready=%s", ready_mode)) begin
       ready_random = ready_mode == "random";
     end
-    random_state = 32'(seed) ^ 32'h9E37_79B9;
-    if (random_state == 32'h0) begin
-      random_state = 32'h1;
-    end
+    restart_ready(0);
     $display("run %s, seed %0d, clk period %0.3f ns, cases from %s", test_name, seed, period_ns,
              case_root);
 

@@ -107,6 +107,7 @@ PASS_REASONS = {
     "IPv4 IHL 4": "ihl",
     "GENEVE with 10 option words": "bounds",
     "GENEVE with 63 option words": "bounds",
+    "TCP header starting 12 bytes before the window's end": "bounds",
     "13 headers": "depth",
 }
 
@@ -285,6 +286,28 @@ def test_short_last_segment():
     assert [frame.length for frame in result.frames] == [1500, 176]
     assert [frame.short_last for frame in result.frames] == [False, True]
     assert result.frames[0].ingress_beat == result.frames[1].ingress_beat == 23
+
+
+def test_udp_short_last_from_stress():
+    chain = pk.make_chain(outer_vlans=1, inner_ip=4, transport="udp")
+    data, _ = pk.build(chain, pk.payload_bytes(362, 44))
+    result = run(data, Descriptor(mss=70, length=len(data), tunnel=1, csum_inner=1))
+    assert [frame.length for frame in result.frames] == [186] * 5 + [128]
+    assert result.frames[-1].short_last
+    assert result.frames[-1].ingress_beat == result.frames[-2].ingress_beat == 7
+
+
+def test_udp_shared_beats_end_in_shared_beats():
+    case = gen_cases.Case("scratch", "", "")
+    gen_cases.add_udp_shared_beats(case, 9500)
+    result = model.run_case(case.beats)
+    ends = [index for index, beat in enumerate(case.beats) if beat.last]
+    last_frames = {}
+    for frame in result.frames:
+        last_frames[min(end for end in ends if end >= frame.ingress_beat)] = frame
+    assert len(last_frames) == len(ends)
+    assert all(frame.short_last or frame.header_beat for frame in last_frames.values())
+    assert not any(frame.pass_whole for frame in result.frames)
 
 
 @pytest.mark.parametrize("payload, segments, header_beat", [
