@@ -1,8 +1,6 @@
 include tools/tools.mk
 
-.SECONDEXPANSION:
-
-# layout flow: synthesis to detailed placement, one database a stage under $(BASE)
+# layout flow: synthesis to GDS, one database a stage under $(BASE)
 
 THREADS ?= 8
 BASE ?= build/base
@@ -11,20 +9,36 @@ SDC ?= constraints/func.sdc
 LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
 MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_64x28
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LAYOUT_ENV = THREADS=$(THREADS) BASE=$(BASE) SDC=$(SDC) NETLIST=$(BASE)/synth/tx_gso.v
 LAYOUT_PYTHON = BASE=$(BASE) PYTHONPATH=flow openroad -python -exit
+HANDOFF := $(BASE)/handoff
 
-.PHONY: synth floorplan place eqcheck check-floorplan check-floorplan-fails congestion picture flow-clean
+# A stage depends on a stamp of its sources and settings, which is rewritten only when their hash changes. A new
+# checkout dates every file anew, so dates alone would redo every stage that build/ already holds.
+# $(call content,STAGE,FILES,SETTINGS)
+STAMPS := $(BASE)/stamps
+content = $(shell mkdir -p $(STAMPS); hash=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+    [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
+PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl
+
+.PHONY: synth floorplan place clock_tree global_route route final gds handoff signoff clock-report clock-report-fails \
+    eqcheck check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean
 
 synth: $(BASE)/synth/tx_gso.v
 floorplan: $(BASE)/floorplan.odb
 place: $(BASE)/place.odb
+clock_tree: $(BASE)/cts.odb
+global_route: $(BASE)/global_route.odb
+route: $(BASE)/route.odb
+final: $(BASE)/final.def
+gds: $(BASE)/final.gds
 
-$(BASE)/sources.f: design.json
+$(BASE)/sources.f: $(call content,sources,design.json)
 	mkdir -p $(BASE)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 
-$(BASE)/synth/tx_gso.v: $(SOURCES) $$(shell cat $(SOURCES) 2>/dev/null) $(CONSTRAINTS) tools/synth.tcl
+$(BASE)/synth/tx_gso.v: $(SOURCES) $(call content,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SDC))
 	rm -rf $(BASE)/synth && mkdir -p $(BASE)/synth/rtl
 	cp $$(cat $(SOURCES)) $(BASE)/synth/rtl/
 	sed 's|.*/|$(BASE)/synth/rtl/|' $(SOURCES) > $(BASE)/synth/sources.f
@@ -32,33 +46,106 @@ $(BASE)/synth/tx_gso.v: $(SOURCES) $$(shell cat $(SOURCES) 2>/dev/null) $(CONSTR
 	mv $(BASE)/synth/synth.v $@
 	$(call synthesis_summary,$(BASE)/synth/synth.log)
 
-$(BASE)/outline.odb $(BASE)/outline.def &: $(BASE)/synth/tx_gso.v flow/outline.tcl flow/platform.tcl
+$(BASE)/outline.odb $(BASE)/outline.def &: $(BASE)/synth/tx_gso.v $(call content,outline,flow/outline.tcl flow/platform.tcl,$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/outline.tcl,$(BASE)/outline.log)
 	grep "^outline:" $(BASE)/outline.log
 
-$(BASE)/macros.tcl: $(BASE)/outline.def flow/place_macros.py flow/layout_db.py
+$(BASE)/macros.tcl: $(BASE)/outline.def $(call content,macros,flow/place_macros.py flow/layout_db.py)
 	$(LAYOUT_PYTHON) flow/place_macros.py > $(BASE)/macros.log 2>&1 || { tail -5 $(BASE)/macros.log; exit 1; }
 	tail -1 $(BASE)/macros.log
 
-$(BASE)/pins.tcl: $(BASE)/outline.def flow/place_pins.py flow/layout_db.py
+$(BASE)/pins.tcl: $(BASE)/outline.def $(call content,pins,flow/place_pins.py flow/layout_db.py)
 	$(LAYOUT_PYTHON) flow/place_pins.py > $(BASE)/pins.log 2>&1 || { tail -5 $(BASE)/pins.log; exit 1; }
 	tail -1 $(BASE)/pins.log
 
 $(BASE)/floorplan.odb $(BASE)/floorplan.def &: $(BASE)/outline.odb $(BASE)/macros.tcl $(BASE)/pins.tcl \
-    flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
+    $(call content,floorplan,flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/platform.tcl,$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/floorplan.tcl,$(BASE)/floorplan.log)
 	grep "^scan:" $(BASE)/floorplan.log
 
-$(BASE)/global.odb: $(BASE)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/design.tcl
+$(BASE)/global.odb: $(BASE)/floorplan.odb \
+    $(call content,global,flow/global_place.tcl flow/scan_stitch.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/global_place.tcl,$(BASE)/global.log)
 	grep "^scan chain" $(BASE)/global.log
 
-$(BASE)/place.odb $(BASE)/place.def $(BASE)/place.v &: $(BASE)/global.odb flow/detail_place.tcl \
-    flow/check_constraints.tcl flow/check_layout.tcl $(CONSTRAINTS)
+$(BASE)/place.odb $(BASE)/place.def $(BASE)/place.v &: $(BASE)/global.odb \
+    $(call content,place,flow/detail_place.tcl flow/check_constraints.tcl flow/check_layout.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/detail_place.tcl,$(BASE)/place.log)
 	grep -E "^constraints:|^macros:|^supplies:|setup_wns" $(BASE)/place.log
 
-check-floorplan: $(BASE)/place.def
+$(BASE)/cts.odb: $(BASE)/place.odb $(call content,cts,flow/clock_tree.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+	$(LAYOUT_ENV) $(call lay_out,flow/clock_tree.tcl,$(BASE)/cts.log)
+	grep -E "^cts:|balance round" $(BASE)/cts.log
+
+$(BASE)/global_route.odb: $(BASE)/cts.odb \
+    $(call content,global_route,flow/global_route.tcl flow/timing_summary.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+	$(LAYOUT_ENV) $(call lay_out,flow/global_route.tcl,$(BASE)/global_route.log)
+	grep -E "^global_route" $(BASE)/global_route.log
+
+$(BASE)/route.odb: $(BASE)/global_route.odb $(call content,route,flow/detail_route.tcl $(PLATFORM_SCRIPTS),$(SDC))
+	$(LAYOUT_ENV) $(call lay_out,flow/detail_route.tcl,$(BASE)/detail_route.log)
+	grep "Number of violations" $(BASE)/detail_route.log | tail -1
+
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v &: $(BASE)/route.odb \
+    $(call content,final,flow/finish.tcl flow/timing_summary.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+	$(LAYOUT_ENV) $(call lay_out,flow/finish.tcl,$(BASE)/final.log)
+	grep -E "^final" $(BASE)/final.log
+
+$(BASE)/final.gds: $(BASE)/final.def $(call content,gds,flow/merge_gds.py)
+	$$PYTHON_EXE flow/merge_gds.py $(BASE)/final.def $@ > $(BASE)/gds.log 2>&1 || { tail -5 $(BASE)/gds.log; exit 1; }
+	tail -1 $(BASE)/gds.log
+
+$(BASE)/final.spef: $(BASE)/final.odb \
+    $(call content,extract,flow/extract.tcl flow/timing_summary.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+	$(LAYOUT_ENV) $(call lay_out,flow/extract.tcl,$(BASE)/extract.log)
+	grep -E "^extracted" $(BASE)/extract.log
+
+# clock figures on the extracted wires at both corners; the report fails on a miss
+clock-report: $(BASE)/final.spef $(call content,clock_report,flow/clock_report.tcl $(PLATFORM_SCRIPTS))
+	CLOCK_DB=$(BASE)/final.odb CLOCK_SPEF=$(BASE)/final.spef CLOCK_REPORT=$(BASE)/reports/clock.txt \
+	    $(LAYOUT_ENV) $(call lay_out,flow/clock_report.tcl,$(BASE)/clock_report.log)
+	cat $(BASE)/reports/clock.txt
+
+# The report must refuse the placed design, whose clocks are still ideal.
+clock-report-fails: $(BASE)/place.odb
+	CLOCK_DB=$(BASE)/place.odb CLOCK_REPORT=$(BASE)/reports/clock_placed.txt $(LAYOUT_ENV) \
+	    $(LAYOUT) flow/clock_report.tcl > $(BASE)/clock_placed.log 2>&1; status=$$?; \
+	    grep -E "^(MISS|Error)" $(BASE)/clock_placed.log; test $$status -ne 0
+
+# hand-off views: each corner's Liberty is written in a session of its own
+handoff: $(HANDOFF)/tx_gso.gds $(HANDOFF)/tx_gso.lef $(HANDOFF)/tx_gso_slow.lib $(HANDOFF)/tx_gso_fast.lib \
+    $(HANDOFF)/tx_gso.v $(HANDOFF)/tx_gso_slow.spef $(HANDOFF)/tx_gso_fast.spef $(HANDOFF)/tx_gso.sdc
+
+$(HANDOFF)/tx_gso_%.lib: $(BASE)/final.spef $(call content,timing_view,flow/timing_view.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+	CORNER=$* $(LAYOUT_ENV) $(call lay_out,flow/timing_view.tcl,$(BASE)/timing_view_$*.log)
+
+# the abstract is written in the slow corner's session
+$(HANDOFF)/tx_gso.lef: $(HANDOFF)/tx_gso_slow.lib
+	test -f $@
+
+$(HANDOFF)/tx_gso.gds: $(BASE)/final.gds
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/tx_gso.v: $(BASE)/final.v
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/tx_gso_%.spef: $(BASE)/final.spef
+	mkdir -p $(HANDOFF) && cp $< $@
+
+$(HANDOFF)/tx_gso.sdc: $(CONSTRAINTS)
+	mkdir -p $(HANDOFF)/constraints && cp $(CONSTRAINTS) $(HANDOFF)/constraints/
+	printf 'source [file join [file dirname [info script]] constraints func.sdc]\n' > $@
+
+# Sign-off from a clean checkout: the layout to GDS, the checks of the project's own, then the whole sign-off
+# run, which needs most of the memory and runs alone.
+signoff: $(BASE)/final.gds $(BASE)/final.def
+	status=0; \
+	$(MAKE) -s check-floorplan || status=1; \
+	$(MAKE) -s clock-report || status=1; \
+	signoff run signoff/tx_gso.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	exit $$status
+
+check-floorplan: $(BASE)/place.def $(call content,check_floorplan,flow/check_floorplan.py flow/layout_db.py)
 	$(LAYOUT_PYTHON) flow/check_floorplan.py $(BASE)/place.def
 
 # The check must refuse a damaged copy: column 0's bank A turned away from its channel, and no mouth blockages.
@@ -74,16 +161,22 @@ eqcheck: $(BASE)/place.v
 
 congestion: $(BASE)/reports/mid_cut.txt
 
-$(BASE)/route.guide: $(BASE)/place.odb flow/congestion.tcl
+$(BASE)/route.guide: $(BASE)/place.odb $(call content,congestion,flow/congestion.tcl $(PLATFORM_SCRIPTS))
 	$(LAYOUT_ENV) $(call lay_out,flow/congestion.tcl,$(BASE)/congestion.log)
 	grep -i "overflow\|exceed" $(BASE)/congestion.log
 
-$(BASE)/reports/mid_cut.txt: $(BASE)/route.guide flow/mid_cut.py
+$(BASE)/reports/mid_cut.txt: $(BASE)/route.guide $(call content,mid_cut,flow/mid_cut.py flow/layout_db.py)
 	$(LAYOUT_PYTHON) flow/mid_cut.py > $(BASE)/mid_cut.log 2>&1 || { tail -5 $(BASE)/mid_cut.log; exit 1; }
 	cat $@
 
 picture: $(BASE)/place.def
 	QT_QPA_PLATFORM=offscreen BASE=$(BASE) openroad -gui -exit flow/picture.tcl > $(BASE)/picture.log 2>&1 || { tail -5 $(BASE)/picture.log; exit 1; }
+
+# the routed layout, small enough for the documents
+layout-picture: $(BASE)/final.def
+	QT_QPA_PLATFORM=offscreen BASE=$(BASE) openroad -gui -exit flow/layout_picture.tcl > $(BASE)/layout_picture.log 2>&1 \
+	    || { tail -5 $(BASE)/layout_picture.log; exit 1; }
+	python3 -c 'import os; size = os.path.getsize("$(BASE)/layout.png"); print(f"layout.png {size} bytes"); assert size < 150000'
 
 flow-clean:
 	rm -rf $(BASE)

@@ -5,16 +5,16 @@ tx_gso is one flat rectangle, 1.6 times as wide as it is high, with the long
 side east-west. The eighteen payload SRAMs stand along the north edge in nine
 columns, and the datapath runs from west to east in a band below them, from
 the ingress pins on the west edge to the egress pins on the east edge. The
-template SRAMs stand at the south edge in the middle of the band, turned so
-that their pins face north. The clock, the resets, the register port and the
+template SRAMs stand upright at the south edge in the middle of the band,
+with their pins facing west and east. The clock, the resets, the register port and the
 scan ports enter on the south edge at its west end. The north edge has no pins.
 
 The scripts in ``flow/`` build the floorplan from the synthesized netlist and
 find every macro and port by query, so the figures below follow from the
 netlist and are rebuilt with it. The figures given here are those of the
-current placement of the base revision (run base-6), with the 192-byte header
-window. The outline will be frozen from the first routed base revision, and
-the final revision must fit in it at 52 %.
+routed base revision (run base-9), with the 192-byte header window, except
+where a section names another run. The outline will be frozen from the first
+routed base revision, and the final revision must fit in it at 52 %.
 
 Outline
 -------
@@ -31,19 +31,21 @@ port buffers and repair.
    * - quantity
      - value
    * - standard cells after synthesis
-     - 9,186 um\ :sup:`2` (64,452 cells, 13,041 registers)
+     - 9,019 um\ :sup:`2` (61,271 cells, 13,156 registers)
    * - growth from scan twins
-     - 950 um\ :sup:`2` (13,033 flops)
+     - 958 um\ :sup:`2` (13,148 flops)
    * - macros
      - 15,840 um\ :sup:`2`
-   * - core area, 15,840 + (9,186 + 950) x 1.10 / 0.48
-     - 39,069 um\ :sup:`2`
+   * - core area, 15,840 + (9,019 + 958) x 1.10 / 0.48
+     - 38,706 um\ :sup:`2`
    * - core
-     - 250.128 x 157.68 um
+     - 249.264 x 155.52 um
    * - die, with a 2.16 um margin
-     - 254.448 x 162.00 um
+     - 253.584 x 159.84 um
    * - utilization after placement
-     - 46.2 % (10,911 of 23,600 um\ :sup:`2`)
+     - 46.7 % (10,715 of 22,925 um\ :sup:`2`)
+   * - utilization after routing
+     - 54.6 % (12,521 of 22,925 um\ :sup:`2`)
 
 The core width is a multiple of 0.432 um, which is on both the 0.054 um site
 and the 0.048 um M5 track pitch. The core height is a multiple of 2.16 um,
@@ -76,15 +78,15 @@ column 3.
      - 6
      - 7
    * - west edge (um)
-     - 46.224
-     - 74.034
-     - 90.774
-     - 118.530
-     - 146.286
-     - 163.026
-     - 190.782
-     - 207.522
-     - 235.278
+     - 44.064
+     - 71.874
+     - 89.100
+     - 116.910
+     - 144.666
+     - 161.838
+     - 189.594
+     - 206.766
+     - 234.522
    * - orientation
      - MY
      - R0
@@ -96,18 +98,21 @@ column 3.
      - MY
      - R0
 
-Bank A is placed at y = 117.84 um and bank B at y = 75.84 um. Both are on the M4
-track grid, so every pin lies on a track. The five channels are 11.04 to
-11.09 um wide, from 62.944, 107.494, 135.250, 179.746 and 224.242 um. The row
-of columns is 205.8 um wide and ends 0.29 um short of the east core edge. The
-44.1 um west of column 0 hold the header window, beside the ingress pins.
+Bank A is placed at y = 115.68 um and bank B at y = 73.20 um, ten M4 tracks
+(0.48 um) below bank A. Both are on the M4 track grid, so every pin lies on a
+track. Columns that stand back to back (1 and 2, 8 and 4, 5 and 6) are 0.432 um
+apart. The macros' obstructions reach their edges, and abutting macros break
+the M4 spacing rules at the seam. The five channels are 11.04 to 11.09 um wide,
+from 60.784, 105.820, 133.630, 178.558 and 223.486 um. The row of columns is
+207.2 um wide and ends 0.18 um short of the east core edge. The 41.9 um west of
+column 0 hold the header window, beside the ingress pins.
 
 Band
 ----
 
 The band is the area below the columns, from the west edge of column 0 to the
-east edge of column 7 (46.224 to 251.998 um) and from the core's south edge to
-the bottom of bank B (2.16 to 75.84 um). Its free area is 11,961 um\ :sup:`2`
+east edge of column 7 (44.064 to 251.242 um) and from the core's south edge to
+the bottom of bank B (2.16 to 73.20 um). Its free area is 11,518 um\ :sup:`2`
 once the template macros are taken out. Band density is the area of the cells
 whose centre lies in the band over that free area. Design review item DR-8
 holds it to 62 % for base and 68 % for final.
@@ -119,19 +124,21 @@ holds it to 62 % for base and 68 % for final.
      - base, placed
      - limit
    * - band density
-     - 48.6 % (5,818 of 11,961 um\ :sup:`2`)
+     - 50.6 % (5,834 of 11,518 um\ :sup:`2`)
      - 62 %
 
 Template site
 -------------
 
-The two 64x256 macros stand side by side on the south edge, centred under the
-parity column, turned R270 so that their pins face north into the band
-(46.8 x 33.25 um each). Data low (``u_template/u_data_lo``) is at x = 107.568
-um and data high at x = 154.656 um. The 64x28 macro is turned the same way
-and stands 2 um east of data high, at x = 203.472 um. Their x origins are on
-the 0.432 um grid, so that the pins, which now run along the north edge, lie
-on M5 tracks.
+The two 64x256 macros stand upright on the south edge, back to back under the
+parity column (33.25 x 46.8 um each), 0.432 um apart. Data low
+(``u_template/u_data_lo``, R0) is at x = 119.664 um with its pins facing west,
+and data high (MY) at x = 153.360 um with its pins facing east. The 64x28
+macro (R0) stands 15 um east of data high, at x = 201.744 um, with its pins
+facing west across that gap. Their x origins are on the 0.432 um grid, and at y = 2.16 um every pin
+lies on an M4 track. The macros were first turned R270 with their pins facing
+north. The pins then stood across the M4 tracks, and detailed routing could
+not close their edges (``runs/template_orientation.rst``).
 
 Pins
 ----
@@ -184,6 +191,115 @@ Clock entry
 ``rst_n`` the next (x = 2.83 um, M7), where the chip's clock spine taps the
 block. The reset synchronizers, the register port and the clock root are
 placed in the southwest corner beside them.
+
+Clock tree
+----------
+
+The ``clk`` tree is built by ``flow/clock_tree.tcl`` on the placed design. A
+trunk runs from the southwest corner along the band, and every register, clock
+gate and SRAM hangs on it through a tap. Trunk buffers are placed by the script,
+and the tree builder makes only the trees below the taps and the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - place
+   * - root
+     - one BUFx16f
+     - beside the ``clk`` pin in the southwest corner
+   * - trunk stop
+     - one BUFx16f
+     - halfway from the root to the hub
+   * - hub
+     - one BUFx16f
+     - 20 um below the band's top edge, where the two port branches are of
+       equal length (x = 103.7 um in base-9)
+   * - spines
+     - two BUFx12f
+     - west and east of the hub, each over the taps and clock gates on its
+       side
+   * - port branches
+     - two BUFx12f on each side
+     - at one and two thirds of the way from the hub to the ingress and
+       egress registers
+   * - taps
+     - BUFx4 for registers, BUFx12f for SRAMs
+     - two in the header window, one for each fifth of the band, one at each
+       channel mouth, one for each side's port registers, one for the SRAMs
+       of each channel and one for the template macros
+
+The ingress registers (3,507, at the west edge) and the egress registers (650,
+at the east edge) are those that take a port's input or drive an output. Both
+groups hang on the hub through branches of equal length and depth, so that a
+change of corner moves them alike (design review item DR-9). The clock gates
+hang on their spine, or on their port branch, without a tap, because a gate
+and its own subtree take about as long as a tap and its tree. The SRAM clock
+pins are taken off the clock before the tree builder runs, so that it builds
+no separate tree for them, and are hung on their own taps afterwards.
+
+The trees below the taps, the port taps and the 22 clock gates are built with
+BUFx4 to BUFx12f, at most 30 ps of skew within each and clusters of up to 48
+registers. Clock wires are estimated as M5. The trunk, hub, spine and branch
+nets are routed at double width and spacing on M4 to M7. ``reg_clk`` has a
+small tree of its own from its port (84 sinks).
+
+The trees below the taps differ in depth, and the gated ones are later by the
+gate. The script then balances them at the taps and gates. Each tap or gate
+whose registers' mean arrival is early gets BUFx4 pads in front, as many as
+bring it nearest the latest tree at both corners without passing it at either.
+Base-9 took 208 pads in four rounds. Setup and hold are then repaired at both
+corners, with a hold margin of 10 ps, and the cells are placed again.
+
+``flow/clock_report.tcl`` measures the tree on the extracted routed design
+(``make clock-report``) and fails on a miss. Arrival is the mean of the early
+and late arrival of the rising edge, insertion delay is the latest late
+arrival, and skew is taken over every ``clk`` sink, the SRAM clock pins
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (base-9, extracted)
+     - slow
+     - fast
+     - limit
+   * - largest insertion delay
+     - 469.3 ps
+     - 280.3 ps
+     - 350 ps at the slow corner
+   * - skew over 13,093 sinks
+     - 70.2 ps
+     - 33.8 ps
+     - 80 ps
+   * - ingress registers from their mean, largest
+     - 14.7 ps
+     - 5.0 ps
+     - 40 ps
+   * - egress registers from their mean, largest
+     - 8.8 ps
+     - 7.3 ps
+     - 40 ps
+   * - port registers from the mean of both groups, largest
+     - 15.9 ps
+     - 11.8 ps
+     - 40 ps
+   * - mean arrival, ingress and egress
+     - 431.7 and 415.6 ps
+     - 255.2 and 245.0 ps
+     -
+
+The insertion delay misses the specification's 350 ps at the slow corner.
+The hub is reached after about 175 ps (the port's driver, the root, the trunk
+stop and the hub, with about 145 um of trunk wire), and the spine takes another
+45 ps. The latest trees, those of the payload read and write gates
+(``u_payload.u_icg_rd`` and ``u_icg_wr``, 577 registers each, spread over every
+channel), take up to 200 ps more through the gate and three levels of buffers,
+and every other tree is padded to meet them. The figure falls only with fewer
+levels in those trees or a faster trunk. ``make clock-report-fails`` runs the
+report on the placed design, whose clock is one unbuffered net, and must see
+it fail.
 
 Power grid
 ----------
@@ -242,7 +358,8 @@ Mid-die cut
 -----------
 
 Design review item DR-7 asks for the wires that cross the band at mid-die
-against the tracks that are free there. The cut is the global router's grid
+against the tracks that are free there. The figures below are those of run
+base-6, with the template macros turned R270. The cut is the global router's grid
 line nearest mid-die, x = 127.11 um, over the band's height. Wires are the
 router's guide segments that cross the cut on a horizontal layer. Tracks are
 those of M2, M4 and M6 over the band, less those under a supply strap or over
@@ -285,7 +402,7 @@ synchronizer (``meta_q``) is replaced by its scan twin after the floorplan.
 Eight chains are stitched after a first global placement. Chains 0 to 6 take
 the ``clk`` flops in seven slices of equal count from west to east, and chain
 7 the 81 ``reg_clk`` flops. Each chain snakes north through its slice in
-5.4 um bands. ``scan_en`` reaches the 13,033 SE pins through a buffer tree.
+5.4 um bands. ``scan_en`` reaches the 13,148 SE pins through a buffer tree.
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +410,12 @@ the ``clk`` flops in seven slices of equal count from west to east, and chain
    * - chain
      - clock
      - flops
-   * - 0, 1, 2, 4, 5
+   * - 0, 3
      - ``clk``
-     - 1,850 each
-   * - 3, 6
+     - 1,866 each
+   * - 1, 2, 4, 5, 6
      - ``clk``
-     - 1,851 each
+     - 1,867 each
    * - 7
      - ``reg_clk``
      - 81
@@ -315,10 +432,19 @@ clock), and the chains traced through the netlist (each scan flop in exactly
 one chain, one clock a chain, balanced clock chains, a tree on ``scan_en``).
 It prints each figure and fails on a miss.
 
+Picture
+-------
+
+.. image:: layout.png
+
+``doc/layout.png`` is drawn from the routed DEF by ``make layout-picture``. It
+shows the signal wires on M3 and M4, which carry no supply straps, with the
+macros in black: the nine payload columns along the north edge, their
+channels, and the template macros on the south edge.
+
 Not yet done
 ------------
 
-The clock tree, hold repair, routing and the outline freeze follow. The
-matched branches to the ingress and egress port registers (design review item
-DR-9) are built with the tree. Placed timing uses ideal clocks and rests on
-the SRAMs' typical-only views, so its figures are estimates.
+The clock's insertion delay misses its limit, and the outline is not yet
+frozen. Timing rests on the SRAMs' typical-only views at both corners, so its
+figures are estimates.

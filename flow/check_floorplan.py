@@ -88,8 +88,8 @@ figure("channel_width", " ".join(f"{w:.2f}" for w in widths), all(9.0 <= w <= 13
        "about 11 um")
 turned = [f"{role}:{template[role].getOrient()}" for role in ("lo", "hi", "parity")]
 south = all(template[r].getBBox().yMin() == core.yMin() for r in template)
-figure("template_orientation", " ".join(turned), all(t.endswith("R270") for t in turned) and south,
-       "R270 on the south edge, pins north")
+figure("template_orientation", " ".join(turned), turned == ["lo:R0", "hi:MY", "parity:R0"] and south,
+       "upright on the south edge, data pins west and east")
 middle = (payload[(8, "a")].getBBox().xMin() + payload[(8, "a")].getBBox().xMax()) / 2
 spans = template["lo"].getBBox().xMin() <= middle <= template["hi"].getBBox().xMax()
 figure("template_under_middle", spans, spans)

@@ -21,23 +21,28 @@ bank_height = layout_db.microns(block, payload[(0, "a")].getMaster().getHeight()
 
 # Columns from west to east, with the parity column in the middle. Each pair is mirrored so that both columns'
 # pins face one channel; the parity column gets a channel of its own on its west side.
+# Columns that stand back to back keep a gap, because the macros' obstructions reach their edges and abutting
+# ones break the M4 spacing rules at the seam.
 site = 0.054
 channel = 11.016
-row = [(0, "MY"), "channel", (1, "R0"), (2, "MY"), "channel", (3, "R0"),
-       "channel", (8, "R0"), (4, "MY"), "channel", (5, "R0"), (6, "MY"), "channel", (7, "R0")]
-row_width = sum(channel if item == "channel" else bank_width for item in row)
+gap = 0.432
+row = [(0, "MY"), "channel", (1, "R0"), "gap", (2, "MY"), "channel", (3, "R0"),
+       "channel", (8, "R0"), "gap", (4, "MY"), "channel", (5, "R0"), "gap", (6, "MY"), "channel", (7, "R0")]
+spaces = {"channel": channel, "gap": gap}
+row_width = sum(spaces.get(item, bank_width) for item in row)
 x = layout_db.snap(core_xmax - row_width - 9 * site, site, core_xmin)
 if x < core_xmin:
     sys.exit(f"core is {core_xmax - core_xmin:.3f} um wide, the column row needs {row_width:.3f}")
 
-# bank A along the north edge, bank B below it; both stay on the M4 track grid of the pins
+# bank A along the north edge, bank B below it with ten M4 tracks between; both stay on the M4 track grid of the
+# pins
 bank_a_y = core_ymax - bank_height
-bank_b_y = bank_a_y - bank_height
+bank_b_y = bank_a_y - bank_height - 0.48
 placements = []
 columns = {}
 for item in row:
-    if item == "channel":
-        x = layout_db.snap(x + channel, site, core_xmin, up=True)
+    if item in spaces:
+        x = layout_db.snap(x + spaces[item], site, core_xmin, up=True)
         continue
     column, orientation = item
     columns[column] = (x, orientation)
@@ -49,18 +54,19 @@ if x > core_xmax + 1e-6:
     placements = [(inst, px - shift, py, o) for inst, px, py, o in placements]
     columns = {c: (px - shift, o) for c, (px, o) in columns.items()}
 
-# Template store at the south edge under the parity column, turned R270 so that its pins face north into the band.
-# Its pins then sit on M5 tracks when the x origin is on the 0.432 um grid.
-turned_width = layout_db.microns(block, template["lo"].getMaster().getHeight())
-parity_width = layout_db.microns(block, template["parity"].getMaster().getHeight())
+# Template store at the south edge under the parity column, upright and back to back, with data low's pins facing
+# west and data high's facing east into the band. Turned R270 with their pins north, the M4 pin stubs stood across
+# the M4 tracks, and the router could not close their dense edge. The 64x28 stands east of data high, with its
+# pins facing west across a gap for data high's registers.
+template_width = layout_db.microns(block, template["lo"].getMaster().getWidth())
 middle = columns[8][0] + bank_width / 2
 grid = 0.432
-lo_x = layout_db.snap(middle - turned_width, grid)
-hi_x = layout_db.snap(lo_x + turned_width, grid, up=True)
-parity_x = layout_db.snap(hi_x + turned_width + 2.0, grid, up=True)
-placements.append((template["lo"], lo_x, core_ymin, "R270"))
-placements.append((template["hi"], hi_x, core_ymin, "R270"))
-placements.append((template["parity"], parity_x, core_ymin, "R270"))
+lo_x = layout_db.snap(middle - template_width, grid)
+hi_x = layout_db.snap(lo_x + template_width + gap, grid, up=True)
+parity_x = layout_db.snap(hi_x + template_width + 15.0, grid, up=True)
+placements.append((template["lo"], lo_x, core_ymin, "R0"))
+placements.append((template["hi"], hi_x, core_ymin, "MY"))
+placements.append((template["parity"], parity_x, core_ymin, "R0"))
 
 band_top = bank_b_y
 lines = []

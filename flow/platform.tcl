@@ -11,12 +11,24 @@ foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
 
-# slow corner only, as synthesis
-foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] 0]
-    }
+# The slow corner alone up to placement, as synthesis. From the clock tree on a stage sets corners to
+# {slow fast}, and a hand-off view to one of them. The SRAMs have a typical view only, read at every corner.
+if {![info exists corners]} {
+    set corners slow
 }
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+set corner_libraries {slow SS fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            set pattern $lib_dir/asap7sc7p5t_${group}_${vt}_[dict get $corner_libraries $corner]_nldm_*
+            read_liberty {*}$corner_option [lindex [lsort [glob $pattern]] 0]
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty {*}$corner_option $lib_dir/$macro.lib
+    }
 }

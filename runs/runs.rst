@@ -1,15 +1,20 @@
 Runs
 ====
 
-Every run below is of the base revision through the flow's ``make place``,
-with the constraints of the functional mode at the slow corner. Runs base-1 to
+Runs base-1 to base-6 are of the base revision through the flow's
+``make place``, and base-7 on through the clock tree and routing (``make
+final``), all with the constraints of the functional mode. Runs base-1 to
 base-3 used the RTL's first header window of 256 bytes, and base-4 on the
-192-byte window that the RTL then took. Timing is placed timing with ideal
-clocks on the SRAMs' typical-only views, so its figures are estimates. Overflow
-is the global router's estimate after placement: gcell edges beyond their full
-capacity, and in parentheses those beyond the 25 % reserve that the platform
-keeps. No run has been routed yet, so there is no DRC count. Cell area counts
-the standard cells with taps, and cells count them without taps.
+192-byte window that the RTL then took. Up to base-6 timing is placed timing
+with ideal clocks at the slow corner. From base-7 on it is the worst over the
+slow and fast corners with the clock tree built: at the global route for
+base-7 and base-8, and on the extracted routed design for base-9. Hold is
+given at the slow and the fast corner. Every figure rests on the SRAMs'
+typical-only views, so it is an estimate. Overflow is the global router's:
+gcell edges beyond their full capacity, and in parentheses those beyond the
+25 % reserve that the platform keeps. DRC is the detailed router's count of
+violations. Cell area counts the standard cells with taps, and cells count
+them without taps.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +97,47 @@ the standard cells with taps, and cells count them without taps.
      - 10,911
      - 71,281
 
-Base-6 is the current placement: the floorplan check meets every figure, and
-its netlist is proved equal to the RTL. Records of the runs that decided
+   * - base-7
+     - 2026-12-20
+     - uncommitted
+     - detailed route, stopped
+     - -29.3
+     - -180.3
+     - 12.6, 1.9
+     - 0 (1,740)
+     - 27,023
+     - not measured
+     - not measured
+   * - base-8
+     - 2026-12-20
+     - uncommitted
+     - final database
+     - -25.1
+     - -121.4
+     - 24.5, -4.0
+     - 0 (1,292)
+     - 31
+     - 12,414
+     - not measured
+   * - base-9
+     - 2026-12-20
+     - uncommitted
+     - GDS, sign-off
+     - 16.7
+     - 0
+     - 23.8, 5.3
+     - 0 (1,050)
+     - 0
+     - 12,521
+     - 87,938
+
+Base-9 is the current layout. It is routed with no violation left, the
+floorplan check meets every figure, and its sign-off run is recorded in
+``signoff_base9.rst``. The RTL changed between base-8 and base-9 (61,271 cells
+after synthesis, against 64,452 for base-6), and base-9 was synthesized
+afresh. Base-7 and base-8 are recorded in ``template_orientation.rst``, base-8
+with its 31 violations where macros abutted, which base-9 cured with gaps
+between the macros that stand back to back. Records of the runs that decided
 something:
 
 - ``placement_repair.rst``: base-1 to base-2, setup repair after placement.
@@ -101,3 +145,6 @@ something:
 - ``reset_bound.rst``: base-4 to base-6, the bound on the reset ports.
 - ``rtl_copy.rst``: the equivalence check against the RTL that was synthesized.
 - ``check_refusals.rst``: the flow's checks on damaged copies of base-2.
+- ``template_orientation.rst``: base-7 to base-9, the template macros turned
+  upright and the gaps between abutting macros.
+- ``signoff_base9.rst``: the first whole sign-off run, on base-9.
