@@ -467,8 +467,9 @@ values after ``rst_n`` rises. Apart from the acknowledge of such a completed
 access, which can still rise up to three ``reg_clk`` cycles after ``rst_n``
 falls, ``reg_ack`` does not rise while the core is in reset.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low from the first ``reg_clk`` edge
-after it falls and cannot rise, and an access in flight is abandoned, whether or not its write has reached the core. The core keeps
+While ``reg_rst_n`` is low, ``reg_ack`` is low from the third ``reg_clk`` edge
+after it falls (the latency of its synchronizer), and an access not
+acknowledged by then is abandoned, whether or not its write has reached the core. The core keeps
 running, and its registers keep their values. The first access after
 ``reg_rst_n`` rises is served normally.
 

@@ -533,6 +533,14 @@ one segment or one piece of a pass-whole frame. The aligner takes a bank for a
 new segment once the reader has issued the last read of the bank's previous
 segment and that read has left the macro.
 
+The aligner hands its entries to the reader through a queue of four. A
+segment or piece entry holds its bank, so at most two of them are queued. An
+end entry, which closes a super-packet with a length mismatch, holds no bank,
+and a run of short super-packets that end early can queue several of them
+behind a segment that is still being read. The write stage therefore holds
+any step that makes an entry while the queue is full, as it holds a step that
+waits for a bank. The step moves in the cycle after the reader pops an entry.
+
 Segment ``k`` is rotated by ``R = (k * mss) mod 64`` lanes: input lane
 ``i`` goes to output lane ``(i - R) mod 64``. Lanes below ``R`` complete the
 row held in the carry register, and the others start the next row, which the

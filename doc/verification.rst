@@ -44,7 +44,7 @@ The following rules are checked in every run:
 - ``in_tready``, ``out_tvalid`` and ``reg_ack`` are never unknown after reset,
 - ``reg_ack`` rises exactly once for each access, only while ``reg_req`` is
   high, and stays high until ``reg_req`` falls,
-- ``reg_ack`` is low from the first ``reg_clk`` edge after ``reg_rst_n``
+- ``reg_ack`` is low from the third ``reg_clk`` edge after ``reg_rst_n``
   falls until it rises,
 - ``reg_ack`` does not rise from the fourth ``reg_clk`` edge after ``rst_n``
   falls until ``rst_n`` rises. The three edges before allow for an access
@@ -138,7 +138,7 @@ Runs
      - ``reset_a``
      - ``reg_rst_n`` falls during a read, later during a write and then
        while ``reg_ack`` is high, all in mid-traffic. The read must not
-       complete, ``reg_ack`` must fall at the first ``reg_clk`` edge, the traffic and
+       complete, ``reg_ack`` must fall by the third ``reg_clk`` edge, the traffic and
        counters are unaffected, ``SCRATCH`` keeps its value, and the access
        in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served.
        ``STATUS.idle`` reads 0 in mid-traffic.

@@ -31,6 +31,7 @@ module gso_aligner (
 
   input  logic [1:0]    bank_free,
   input  logic          queue_empty,
+  input  logic          queue_full,
 
   output logic          ent_valid,
   output logic [1:0]    ent_kind,
@@ -529,7 +530,12 @@ module gso_aligner (
     return v;
   endfunction
 
-  assign s2_busy = s2_valid & ((need_bank & busy[s2_bank]) | (do_write & ~wr_ok[s2_bank]));
+  // end entries hold no bank, so only the queue count bounds them
+  logic s2_entry;
+
+  assign s2_entry = (s2_close & (s2_op != OP_FLUSH)) | s2_early | (s2_op == OP_END)
+                  | (s2_op == OP_RELEASE && s2_kind == ENT_END);
+  assign s2_busy  = s2_valid & ((need_bank & busy[s2_bank]) | (do_write & ~wr_ok[s2_bank]) | (s2_entry & queue_full));
 
   logic s2_fire;
   assign s2_fire = s2_valid & ~s2_busy;
@@ -576,8 +582,7 @@ module gso_aligner (
 
   // entries for the reader, taken into its queue at the end of the closing step
 
-  assign ent_valid  = s2_fire & ((s2_close & (s2_op != OP_FLUSH)) | s2_early | (s2_op == OP_END)
-                               | (s2_op == OP_RELEASE && s2_kind == ENT_END));
+  assign ent_valid  = s2_fire & s2_entry;
   assign ent_kind   = (s2_op == OP_END || s2_op == OP_RELEASE) ? ENT_END : s2_kind;
   assign ent_bank   = s2_bank;
   assign ent_rows   = {1'b0, row_idx} + (s2_early ? 9'd2 : 9'd1);

@@ -59,8 +59,12 @@ module gso_ingress #(
   logic in_tready_q;
   logic accept;
 
+  // The port's ready falls at once with the asynchronously asserted reset,
+  // while the logic behind it takes beats by the flop alone. A beat taken
+  // inside in the cycles before the synchronized reset arrives is discarded
+  // by that reset, so the reset's raw assertion reaches no register.
   assign in_tready = in_tready_q & rst_async_n;
-  assign accept    = in_tvalid & in_tready;
+  assign accept    = in_tvalid & in_tready_q;
 
   // lane checks and descriptor
 

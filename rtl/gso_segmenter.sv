@@ -46,6 +46,7 @@ module gso_segmenter #(
   input  logic          pay_valid,
   input  logic [23:0]   pay_sum,
   output logic          queue_empty,
+  output logic          queue_full,
 
   output logic [1:0]    bank_free,
   output logic          slot_release,
@@ -141,6 +142,7 @@ module gso_segmenter #(
   end
 
   assign queue_empty = (q_count == 3'd0);
+  assign queue_full  = q_count[2];
 
   // field sets, filled ahead of their segments
 

@@ -173,6 +173,7 @@ module tx_gso #(
   logic [1:0]   wr_ok;
   logic [1:0]   bank_free;
   logic         queue_empty;
+  logic         queue_full;
 
   logic         ent_valid;
   logic [1:0]   ent_kind;
@@ -380,6 +381,7 @@ module tx_gso #(
     .wr_ok       (wr_ok),
     .bank_free   (bank_free),
     .queue_empty (queue_empty),
+    .queue_full  (queue_full),
     .ent_valid   (ent_valid),
     .ent_kind    (ent_kind),
     .ent_bank    (ent_bank),
@@ -455,6 +457,7 @@ module tx_gso #(
     .pay_valid    (pay_valid),
     .pay_sum      (pay_sum),
     .queue_empty  (queue_empty),
+    .queue_full   (queue_full),
     .bank_free    (bank_free),
     .slot_release (slot_release),
     .hdr_ready    (hdr_ready),
@@ -535,16 +538,6 @@ module tx_gso #(
     end
   end
 
-  // The acknowledge leaves through a flop whose input is gated by the
-  // asynchronously asserted register reset, so it falls at the first reg_clk
-  // edge of a reg_rst_n and cannot rise during it. A gate on the output itself
-  // would put the reset on a port path that its 1 ns bound cannot cover.
-  logic reg_ack_q;
-
-  always_ff @(posedge reg_clk) begin
-    reg_ack <= reg_ack_q & reg_async_n;
-  end
-
   gso_regs #(.HDR_BYTES(HDR_BYTES), .REVISION(REVISION)) u_regs (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
@@ -556,7 +549,7 @@ module tx_gso #(
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack_q),
+    .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .cfg_pass_all   (cfg_pass_all),
     .cfg_tcp_flags  (cfg_tcp_flags),

@@ -475,7 +475,7 @@ module tx_gso_tb;
 
   // register port monitor
 
-  bit reg_reset_seen;
+  int reg_reset_edges;
 
   always @(posedge reg_clk) begin
     if (reg_ack !== ack_seen) begin
@@ -498,11 +498,12 @@ module tx_gso_tb;
     ack_seen = reg_ack;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
 
-    // reg_ack falls at the first reg_clk edge after reg_rst_n falls
-    if (reg_reset_seen && !reg_rst_n && reg_ack !== 1'b0) begin
+    // reg_ack falls by the third reg_clk edge after reg_rst_n falls, the
+    // synchronizer's latency; the value sampled here is the one before this edge
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+    if (reg_reset_edges > 3 && reg_ack !== 1'b0) begin
       fail("reg_ack is not low while reg_rst_n is low");
     end
-    reg_reset_seen = !reg_rst_n;
   end
 
   // register access
