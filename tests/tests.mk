@@ -19,7 +19,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 ci-early: build/base/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/base/place.def --out build/signoff/ci_early

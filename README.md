@@ -84,9 +84,12 @@ pytest.
 
 is the test command. It runs the model tests, checks the committed test cases
 against their generator, runs `signoff` on the lock, design, bench and
-mutants, takes the layout through detailed placement, checks the floorplan and
-scan targets (and that the check refuses a damaged copy), proves the placed
-netlist equal to the RTL, and runs `signoff --early` on the placed design.
+coverage and mutants, takes the layout through detailed placement, checks the
+floorplan and scan targets (and that the check refuses a damaged copy),
+shifts a pattern through every scan chain of the placed netlist, checks that
+no control output is unknown after reset (RTL and placed netlist), proves the
+placed netlist equal to the RTL, and runs `signoff --early` on the placed
+design. It takes about ten minutes.
 
 `make signoff` rebuilds the block from the checkout to GDS and runs the whole
 sign-off and the project's own checks; `make handoff` writes the GDS, LEF,
