@@ -20,10 +20,10 @@ HANDOFF := $(BASE)/handoff
 STAMPS := $(BASE)/stamps
 content = $(shell mkdir -p $(STAMPS); hash=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
     [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
-PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl
+PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl flow/modes.tcl
 
 .PHONY: synth floorplan place clock_tree global_route route final gds handoff signoff clock-report clock-report-fails \
-    eqcheck check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean
+    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources
 
 synth: $(BASE)/synth/tx_gso.v
 floorplan: $(BASE)/floorplan.odb
@@ -73,7 +73,7 @@ $(BASE)/place.odb $(BASE)/place.def $(BASE)/place.v &: $(BASE)/global.odb \
 	$(LAYOUT_ENV) $(call lay_out,flow/detail_place.tcl,$(BASE)/place.log)
 	grep -E "^constraints:|^macros:|^supplies:|setup_wns" $(BASE)/place.log
 
-$(BASE)/cts.odb: $(BASE)/place.odb $(call content,cts,flow/clock_tree.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+$(BASE)/cts.odb: $(BASE)/place.odb $(call content,cts,flow/clock_tree.tcl tools/clock_trunk.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/clock_tree.tcl,$(BASE)/cts.log)
 	grep -E "^cts:|balance round" $(BASE)/cts.log
 
@@ -145,6 +145,10 @@ signoff: $(BASE)/final.gds $(BASE)/final.def
 	signoff run signoff/tx_gso.toml -j $(THREADS) --out build/signoff/full || status=1; \
 	exit $$status
 
+# the supplies' feed points in the sign-off configuration, where the parent's straps cross the M9 straps
+power-sources: $(BASE)/floorplan.def
+	python3 flow/power_sources.py $< signoff/tx_gso.toml
+
 check-floorplan: $(BASE)/place.def $(call content,check_floorplan,flow/check_floorplan.py flow/layout_db.py)
 	$(LAYOUT_PYTHON) flow/check_floorplan.py $(BASE)/place.def
 
@@ -156,8 +160,8 @@ check-floorplan-fails: $(BASE)/place.def
 	    grep -E "^(MISS|floorplan check)" $(BASE)/damaged.log; test $$status -ne 0
 
 # against the copy of the RTL that was synthesized, so that an edit during the run cannot split the two
-eqcheck: $(BASE)/place.v
-	$(call prove,$(BASE)/synth/sources.f,$(BASE)/place.v,$(realpath $(BASE))/eqcheck)
+equivalence: $(BASE)/place.v
+	$(call prove,$(BASE)/synth/sources.f,$(BASE)/place.v,$(realpath $(BASE))/equivalence)
 
 congestion: $(BASE)/reports/mid_cut.txt
 

@@ -111,20 +111,20 @@ Band
 ----
 
 The band is the area below the columns, from the west edge of column 0 to the
-east edge of column 7 (44.064 to 251.242 um) and from the core's south edge to
-the bottom of bank B (2.16 to 73.20 um). Its free area is 11,518 um\ :sup:`2`
-once the template macros are taken out. Band density is the area of the cells
-whose centre lies in the band over that free area. Design review item DR-8
-holds it to 62 % for base and 68 % for final.
+east edge of column 7 and from the core's south edge to the bottom of bank B.
+In run base-13 that is 43.632 to 250.756 um by 2.16 to 73.20 um. Its free
+area is 11,514 um\ :sup:`2` once the template macros are taken out. Band
+density is the area of the cells whose centre lies in the band over that free
+area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base, placed
+     - base-13, placed
      - limit
    * - band density
-     - 50.6 % (5,834 of 11,518 um\ :sup:`2`)
+     - 50.3 % (5,787 of 11,514 um\ :sup:`2`)
      - 62 %
 
 Template site
@@ -239,18 +239,32 @@ and its own subtree take about as long as a tap and its tree. The SRAM clock
 pins are taken off the clock before the tree builder runs, so that it builds
 no separate tree for them, and are hung on their own taps afterwards.
 
-The trees below the taps, the port taps and the 22 clock gates are built with
+Five clock gates drive more than 256 registers spread over more than 100 um
+of the row: the aligner's second stage, and the read and write gates of the
+payload and of the template. Each is copied after placement, and the copies
+share the gate's enable and test enable. Their registers are halved along the
+longer side until no part has more than 160, and each part gets a gate of its
+own amid its registers (``u_payload.u_icg_rd.u_cell_copy_1`` and so on), 24
+gates in all. A single payload gate over every channel took three levels of
+buffers below it. The other large gates, whose registers lie close together,
+are not copied, because their copies only loaded the spines further.
+
+The trees below the taps, the port taps and the 41 clock gates are built with
 BUFx4 to BUFx12f, at most 30 ps of skew within each and clusters of up to 48
 registers. Clock wires are estimated as M5. The trunk, hub, spine and branch
-nets are routed at double width and spacing on M4 to M7. ``reg_clk`` has a
+nets are routed at double width and spacing on M6 and M7. ``reg_clk`` has a
 small tree of its own from its port (84 sinks).
 
 The trees below the taps differ in depth, and the gated ones are later by the
 gate. The script then balances them at the taps and gates. Each tap or gate
 whose registers' mean arrival is early gets BUFx4 pads in front, as many as
 bring it nearest the latest tree at both corners without passing it at either.
-Base-9 took 208 pads in four rounds. Setup and hold are then repaired at both
-corners, with a hold margin of 10 ps, and the cells are placed again.
+A pad is counted as 25 ps at the slow corner and 15 ps at the fast one. Base-13
+took 127 pads in four rounds. Setup and hold are then repaired at both corners
+and in both modes, with a hold margin of 10 ps, and the cells are placed
+again. At the global route hold is repaired again with a margin of 20 ps,
+and 25 ps more at the SRAM inputs, because extraction found hold at the fast
+corner up to 15 ps worse than the estimate, and up to 25 ps worse there.
 
 ``flow/clock_report.tcl`` measures the tree on the extracted routed design
 (``make clock-report``) and fails on a miss. Arrival is the mean of the early
@@ -261,45 +275,46 @@ included.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-9, extracted)
+   * - figure (base-13, extracted)
      - slow
      - fast
      - limit
    * - largest insertion delay
-     - 469.3 ps
-     - 280.3 ps
+     - 400.6 ps
+     - 248.3 ps
      - 350 ps at the slow corner
    * - skew over 13,093 sinks
-     - 70.2 ps
-     - 33.8 ps
+     - 42.2 ps
+     - 38.2 ps
      - 80 ps
    * - ingress registers from their mean, largest
-     - 14.7 ps
-     - 5.0 ps
+     - 20.1 ps
+     - 12.3 ps
      - 40 ps
    * - egress registers from their mean, largest
-     - 8.8 ps
-     - 7.3 ps
+     - 8.7 ps
+     - 5.3 ps
      - 40 ps
    * - port registers from the mean of both groups, largest
-     - 15.9 ps
-     - 11.8 ps
+     - 18.9 ps
+     - 11.6 ps
      - 40 ps
    * - mean arrival, ingress and egress
-     - 431.7 and 415.6 ps
-     - 255.2 and 245.0 ps
+     - 354.3 and 346.7 ps
+     - 212.4 and 208.4 ps
      -
 
-The insertion delay misses the specification's 350 ps at the slow corner.
-The hub is reached after about 175 ps (the port's driver, the root, the trunk
-stop and the hub, with about 145 um of trunk wire), and the spine takes another
-45 ps. The latest trees, those of the payload read and write gates
-(``u_payload.u_icg_rd`` and ``u_icg_wr``, 577 registers each, spread over every
-channel), take up to 200 ps more through the gate and three levels of buffers,
-and every other tree is padded to meet them. The figure falls only with fewer
-levels in those trees or a faster trunk. ``make clock-report-fails`` runs the
-report on the placed design, whose clock is one unbuffered net, and must see
-it fail.
+The insertion delay still misses the specification's 350 ps at the slow
+corner. The hub's output is reached after 127 ps (the port's driver, the
+root, the trunk stop and the hub, with about 160 um of trunk wire), and the
+spines' outputs after 170 ps. The latest trees, those of the merger's payload
+gate (640 registers in the east of the band) and of the header window's taps,
+reach their registers' mean about 190 ps later through a tap or gate and two
+or three levels of buffers, and every other tree is padded to meet them. The
+figure falls further only with fewer levels below the spines, or with a
+spine that drives fewer and nearer loads. ``make clock-report-fails`` runs
+the report on the placed design, whose clock is one unbuffered net, and must
+see it fail.
 
 Power grid
 ----------
@@ -336,12 +351,54 @@ Power grid
      - 1.6
      - 21.6
 
-The SRAMs' supply pins are M4 bars. Over the upright payload macros the bars
-run east-west and meet the M5 straps. Over the turned template macros they run
-north-south and are joined to the M6 straps through M5. The M6 to M7 vias are
+The SRAMs' supply pins are M4 bars. Every SRAM stands upright, so the bars
+run east-west and meet the M5 straps. The M6 to M7 vias are
 placed at a cut pitch of 0.078 um and the M8 to M9 vias at 0.114 um, because
 the default via arrays break the via spacing rules there. Both supply nets
 pass the grid's connectivity check, and every supply pin is on its net.
+
+Feed points and static drop
+---------------------------
+
+The block's supply pins are its M9 straps. As a hard block in the DPU it is
+fed from the parent's grid above M9, and that grid is not yet known. Its top
+straps are assumed to run east-west at a pitch of 21.6 um for each net, over
+the block's own M8 straps of the same net, and to feed the block wherever they
+cross one of its M9 straps of that net. That gives 84 feed points a net, 21.6
+um apart both ways. ``make power-sources`` writes them into the ``[power]``
+table of ``signoff/tx_gso.toml`` from the floorplan's straps
+(``flow/power_sources.py``), and must be run again if the parent's pitch or
+the block's straps change.
+
+The specification's 3 % of static drop is shared between the levels, because
+their drops add. The block takes 1.5 % from its feed points to its cells and
+SRAM pins, and the parent's grid and bumps the other 1.5 %. Each SRAM counts
+2.5 mW on top of its Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (base-10, whose grid base-13 keeps)
+     - VDD
+     - VSS
+     - block's share
+   * - worst drop
+     - 3.44 % (24.1 mV)
+     - 3.11 % (21.8 mV)
+     - 1.5 %
+   * - where
+     - ``u_template.u_parity.u_ram``
+     - ``u_template.u_parity.u_ram``
+     -
+
+The mean drop over every supply pin is 0.4 %, and every payload SRAM stays
+within 1.4 %. The parity SRAM (14.6 x 6.0 um) at the south edge reaches the
+M6 straps through only three M5 straps of each net, 0.12 um wide, so most of
+its drop lies between its M4 bars and M6. The worst standard cells,
+at 2.1 %, are the clock tap, pads and hold buffers that stand together at the
+top of channel 2. The block's own grid does not yet meet its share. Denser M5
+straps in the SRAMs' macro grid and pads spread along their tap are the next
+steps.
 
 Keep-outs
 ---------
@@ -359,12 +416,13 @@ Mid-die cut
 
 Design review item DR-7 asks for the wires that cross the band at mid-die
 against the tracks that are free there. The figures below are those of run
-base-6, with the template macros turned R270. The cut is the global router's grid
-line nearest mid-die, x = 127.11 um, over the band's height. Wires are the
-router's guide segments that cross the cut on a horizontal layer. Tracks are
-those of M2, M4 and M6 over the band, less those under a supply strap or over
-a macro that obstructs the layer. At this cut the low template macro takes the
-M2 and M4 tracks below y = 35.4 um.
+base-13, with the template macros upright. The cut is the global router's grid
+line nearest mid-die, x = 126.54 um, over the band's height (2.16 to 73.20 um).
+Wires are the router's guide segments that cross the cut on a horizontal
+layer. Tracks are those of M2, M4 and M6 over the band, less those under a
+supply strap or over a macro that obstructs the layer. At this cut the low
+template macro (x = 119.232 to 152.482 um) takes the M2 and M4 tracks below
+y = 48.96 um, so most of the band's wires cross on M6 there.
 
 .. list-table::
    :header-rows: 1
@@ -374,25 +432,26 @@ M2 and M4 tracks below y = 35.4 um.
      - tracks
      - free tracks
    * - M2
-     - 420
-     - 1,911
-     - 908
+     - 199
+     - 1,842
+     - 546
    * - M4
-     - 459
-     - 1,535
-     - 842
+     - 242
+     - 1,480
+     - 505
    * - M6
-     - 500
-     - 1,151
-     - 1,007
+     - 551
+     - 1,110
+     - 969
    * - all
-     - 1,379
-     - 4,597
-     - 2,757
+     - 992
+     - 4,432
+     - 2,020
 
-The cut is used to 50 % of its free tracks. The global router's estimate
-finds no gcell edge beyond its full capacity, and 588 edges beyond the 25 %
-that the platform keeps in reserve.
+The cut is used to 49 % of its free tracks. The global router's estimate
+finds no gcell edge beyond its full capacity, and 523 edges beyond the 25 %
+that the platform keeps in reserve. ``make congestion`` writes these figures
+to ``reports/mid_cut.txt``.
 
 Scan
 ----
@@ -445,6 +504,7 @@ channels, and the template macros on the south edge.
 Not yet done
 ------------
 
-The clock's insertion delay misses its limit, and the outline is not yet
-frozen. Timing rests on the SRAMs' typical-only views at both corners, so its
+The clock's insertion delay misses its limit by 51 ps, the block's own static
+drop misses its 1.5 % share at the parity SRAM and at the channel-2 clock tap,
+and the outline is not yet frozen. Timing rests on the SRAMs' typical-only views at both corners, so its
 figures are estimates.

@@ -51,6 +51,74 @@ set core [$block getCoreArea]
 set core_east [microns [$core xMax]]
 puts "clock: band top at $band_top um, channels at [lmap x $channels {format %.1f $x}] um"
 
+# halves along the longer side until each part has at most limit loads
+proc split_loads {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms {list $iterm {*}[pin_location $iterm]}]
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]
+}
+
+# Clock gates whose registers spread along the row are copied, each copy on the same enable and placed amid its
+# own part of the registers. One payload gate over every channel took three levels of buffers below it, and
+# every other tree was padded to meet that. Copies of the compact gates only loaded the spines further.
+set gate_copy_above 256
+set gate_copy_span 100.0
+set gate_copy_loads 160
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= $gate_copy_above} {
+        continue
+    }
+    set xs [lsort -real [lmap iterm $loads {lindex [pin_location $iterm] 0}]]
+    if {[lindex $xs end] - [lindex $xs 0] < $gate_copy_span} {
+        continue
+    }
+    set parts [split_loads $loads $gate_copy_loads]
+    foreach part $parts index [lsearch -all $parts *] {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+            [$gate findITerm GCLK] connect $net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $part {
+            lassign [pin_location $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        $gate setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $part]}]] \
+            [ord::microns_to_dbu [expr {$sum_y / [llength $part]}]]
+        $gate setPlacementStatus PLACED
+    }
+    puts "clock: gate [$inst getName] copied, [llength $loads] registers in parts of [lmap part $parts {llength $part}]"
+}
+
 # port registers: those that take an ingress or egress input, or drive an output; behind a clock gate, the gate
 proc clock_load {pin} {
     if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst_name]} {
@@ -230,7 +298,7 @@ foreach side {west east} {
         }
     }
     lassign [centroid $spine_loads] x y
-    lappend spines [place_buffer clk_spine_$side $spine_loads [list [expr {($x + $hub_x) / 2}] $trunk_y]]
+    lappend spines [place_buffer clk_spine_$side $spine_loads [list [expr {($x + $hub_x) / 2}] $trunk_y] BUFx16f_ASAP7_75t_L]
 }
 
 # the hub, one trunk stop halfway back, and the root beside the clock pin in the southwest corner
@@ -242,11 +310,17 @@ set root [place_buffer clk_root [list [input_of $trunk_stop]] {6.0 6.0} BUFx16f_
 
 # the trunk stays as placed; its nets get double width and spacing
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_nets [list [$clock_net getName]]
 foreach inst [concat $root $trunk_stop $hub_inst $port_buffers $spines] {
     set_dont_touch [get_cells [$inst getName]]
-    assign_ndr -ndr clock_trunk -net [[output_net $inst] getName]
+    lappend trunk_nets [[output_net $inst] getName]
 }
-assign_ndr -ndr clock_trunk -net [$clock_net getName]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+}
+
+# Trunk nets on M6 and M7, by the router's own setting. Without it the latest tree came 60 ps later.
+source tools/clock_trunk.tcl
 detailed_placement
 
 # trees below the taps, the gates and reg_clk
@@ -293,7 +367,7 @@ dict for {name iterms} $sram_groups {
 
 # Balance. Each tap or gate whose registers' mean arrival is early gets a chain of small buffers in front.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source flow/modes.tcl
 
 # registers below a net, a sample of 40 spread over the whole tree
 proc tree_registers {net} {
@@ -345,10 +419,10 @@ dict for {name inst} $heads {
 dict for {iterm side} $gates {
     dict set anchors $iterm [tree_registers [[[$iterm getInst] findITerm GCLK] getNet]]
 }
-# A pad takes about 20 ps at the slow corner and 12 at the fast one. Each tree gets the pads that bring it
+# A pad takes about 25 ps at the slow corner and 15 at the fast one. Each tree gets the pads that bring it
 # nearest the latest at both corners without passing it at either, because wire delay, unlike cell delay, does
-# not scale with the corner.
-set pad_steps {slow 20.0 fast 12.0}
+# not scale with the corner. Steps of 20 and 12 ps overshot, and the latest tree grew 27 ps in the rounds.
+set pad_steps {slow 25.0 fast 15.0}
 for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set counts {}

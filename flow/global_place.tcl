@@ -12,6 +12,17 @@ source flow/scan_stitch.tcl
 buffer_ports
 repair_design -case_ports
 
+# buffer_ports passes over inputs under case analysis, as the scan inputs are in this mode
+set block [ord::get_db_block]
+foreach port [get_ports {scan_in[*]}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMax]] + 1.0}]]
+    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx6f_ASAP7_75t_L -location $location \
+        -buffer_name scan_input -net_name scan_input]
+    set_dont_touch $buffer
+}
+
 global_placement -incremental -timing_driven -density $density
 
 # setup repair on placed wires, ideal clocks; the slow corner's SLVT twins are allowed here

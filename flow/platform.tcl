@@ -17,6 +17,7 @@ if {![info exists corners]} {
     set corners slow
 }
 set corner_libraries {slow SS fast FF}
+set corner_files {}
 if {[llength $corners] > 1} {
     define_corners {*}$corners
 }
@@ -25,10 +26,13 @@ foreach corner $corners {
     foreach vt {LVT SLVT} {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
             set pattern $lib_dir/asap7sc7p5t_${group}_${vt}_[dict get $corner_libraries $corner]_nldm_*
-            read_liberty {*}$corner_option [lindex [lsort [glob $pattern]] 0]
+            set library [lindex [lsort [glob $pattern]] 0]
+            read_liberty {*}$corner_option $library
+            dict lappend corner_files $corner $library
         }
     }
     foreach macro $macro_masters {
         read_liberty {*}$corner_option $lib_dir/$macro.lib
+        dict lappend corner_files $corner $lib_dir/$macro.lib
     }
 }

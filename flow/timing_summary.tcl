@@ -12,8 +12,9 @@ proc worst_slack {delay corner} {
 
 proc timing_summary {stage} {
     set line [format "%s: setup_tns_ps %.1f" $stage [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-    foreach corner $::corners {
-        append line " $corner setup_wns_ps [worst_slack max $corner] hold_wns_ps [worst_slack min $corner]"
+    set scenes [expr {[info exists ::timing_scenes] ? $::timing_scenes : $::corners}]
+    foreach scene $scenes {
+        append line " $scene setup_wns_ps [worst_slack max $scene] hold_wns_ps [worst_slack min $scene]"
     }
     puts $line
     set summary [open $::env(BASE)/reports/timing_summary.txt a]

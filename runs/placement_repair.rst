@@ -55,7 +55,7 @@ under the specification's 32 %.
      - 48.9 %
      - 49.0 %
 
-The repaired netlist was proved equal to the RTL by ``make eqcheck``. The
+The repaired netlist was proved equal to the RTL by ``make equivalence``. The
 port path through the keep count leaves little margin once the clock tree
 adds its skew: a register on ``in_tkeep`` ahead of the count would remove it,
 and is a question for the ingress RTL.

@@ -1,7 +1,7 @@
 Equivalence against the synthesized RTL
 =======================================
 
-``make eqcheck`` built its reference from the RTL files as they stood when the
+``make equivalence`` built its reference from the RTL files as they stood when the
 check ran. Twice the RTL was edited between synthesis and the check, while the
 flow ran, and the checker could not relate the registers of the two designs:
 

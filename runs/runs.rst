@@ -130,8 +130,62 @@ them without taps.
      - 0
      - 12,521
      - 87,938
+   * - base-10
+     - 2026-12-20
+     - uncommitted
+     - GDS
+     - -2.4
+     - -2.4
+     - 24.0, -12.7
+     - not recorded
+     - 0
+     - 11,932
+     - 81,844
+   * - base-11
+     - 2026-12-20
+     - uncommitted
+     - GDS
+     - -2.7
+     - -2.7
+     - 28.2, -9.9
+     - 0 (1,043)
+     - 0
+     - 11,921
+     - 81,416
+   * - base-12
+     - 2026-12-20
+     - uncommitted
+     - GDS
+     - 2.4
+     - 0
+     - 22.2, -4.8
+     - 0 (918)
+     - 0
+     - 12,084
+     - 83,360
+   * - base-13
+     - 2026-12-20
+     - uncommitted
+     - GDS
+     - 0.6
+     - 0
+     - 11.2, -0.2
+     - 0 (924)
+     - 0
+     - 12,333
+     - 85,965
 
-Base-9 is the current layout. It is routed with no violation left, the
+Base-13 is the current layout. Base-10 to base-13 were synthesized afresh
+from the RTL of that day (61,303 cells after synthesis) and share one
+placement, and base-11 to base-13 one clock tree. From base-10 on the flow loads the shift mode beside the
+functional one from the clock tree on, and its hold figures are the worst
+over both modes. Their cell area and cell count are those of the finishing
+step, and the slack is the flow's own extracted estimate, which runs a few
+picoseconds apart from sign-off's. Base-10 is recorded in
+``feed_points.rst``, and all four in ``clock_gate_copies.rst`` and
+``shift_hold.rst``.
+
+Base-9 was the layout before them. It is routed with no violation left, the
 floorplan check meets every figure, and its sign-off run is recorded in
 ``signoff_base9.rst``. The RTL changed between base-8 and base-9 (61,271 cells
 after synthesis, against 64,452 for base-6), and base-9 was synthesized
@@ -148,3 +202,8 @@ something:
 - ``template_orientation.rst``: base-7 to base-9, the template macros turned
   upright and the gaps between abutting macros.
 - ``signoff_base9.rst``: the first whole sign-off run, on base-9.
+- ``shift_hold.rst``: base-10 to base-13, the scan input buffers and hold
+  repair in both modes.
+- ``clock_gate_copies.rst``: base-10 to base-13, copies of the wide clock
+  gates and the balancing pads.
+- ``feed_points.rst``: base-10, the supplies' feed points and the static drop.

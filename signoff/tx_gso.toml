@@ -10,24 +10,54 @@ synth = "build/$variant/synth/tx_gso.v"
 def = "build/$variant/final.def"
 gds = "build/$variant/final.gds"
 
-# The chip feeds the block on its M9 pins. Until the chip's bump map gives the feed points, they are taken on
-# every second M9 strap of each net (43.2 um apart), at three heights 50 um apart.
 [power]
+# Written by flow/power_sources.py from the floorplan's M9 straps: the parent's straps are taken 21.6 um
+# apart for each net, over the block's own M8 straps, and feed the block where they cross its M9 straps.
 sources.VDD = [
-    ["M9", 10.76, 30.0], ["M9", 10.76, 80.0], ["M9", 10.76, 130.0],
-    ["M9", 53.96, 30.0], ["M9", 53.96, 80.0], ["M9", 53.96, 130.0],
-    ["M9", 97.16, 30.0], ["M9", 97.16, 80.0], ["M9", 97.16, 130.0],
-    ["M9", 140.36, 30.0], ["M9", 140.36, 80.0], ["M9", 140.36, 130.0],
-    ["M9", 183.56, 30.0], ["M9", 183.56, 80.0], ["M9", 183.56, 130.0],
-    ["M9", 226.76, 30.0], ["M9", 226.76, 80.0], ["M9", 226.76, 130.0],
+    ["M9", 10.760, 10.760], ["M9", 32.360, 10.760], ["M9", 53.960, 10.760], ["M9", 75.560, 10.760],
+    ["M9", 97.160, 10.760], ["M9", 118.760, 10.760], ["M9", 140.360, 10.760], ["M9", 161.960, 10.760],
+    ["M9", 183.560, 10.760], ["M9", 205.160, 10.760], ["M9", 226.760, 10.760], ["M9", 248.360, 10.760],
+    ["M9", 10.760, 32.360], ["M9", 32.360, 32.360], ["M9", 53.960, 32.360], ["M9", 75.560, 32.360],
+    ["M9", 97.160, 32.360], ["M9", 118.760, 32.360], ["M9", 140.360, 32.360], ["M9", 161.960, 32.360],
+    ["M9", 183.560, 32.360], ["M9", 205.160, 32.360], ["M9", 226.760, 32.360], ["M9", 248.360, 32.360],
+    ["M9", 10.760, 53.960], ["M9", 32.360, 53.960], ["M9", 53.960, 53.960], ["M9", 75.560, 53.960],
+    ["M9", 97.160, 53.960], ["M9", 118.760, 53.960], ["M9", 140.360, 53.960], ["M9", 161.960, 53.960],
+    ["M9", 183.560, 53.960], ["M9", 205.160, 53.960], ["M9", 226.760, 53.960], ["M9", 248.360, 53.960],
+    ["M9", 10.760, 75.560], ["M9", 32.360, 75.560], ["M9", 53.960, 75.560], ["M9", 75.560, 75.560],
+    ["M9", 97.160, 75.560], ["M9", 118.760, 75.560], ["M9", 140.360, 75.560], ["M9", 161.960, 75.560],
+    ["M9", 183.560, 75.560], ["M9", 205.160, 75.560], ["M9", 226.760, 75.560], ["M9", 248.360, 75.560],
+    ["M9", 10.760, 97.160], ["M9", 32.360, 97.160], ["M9", 53.960, 97.160], ["M9", 75.560, 97.160],
+    ["M9", 97.160, 97.160], ["M9", 118.760, 97.160], ["M9", 140.360, 97.160], ["M9", 161.960, 97.160],
+    ["M9", 183.560, 97.160], ["M9", 205.160, 97.160], ["M9", 226.760, 97.160], ["M9", 248.360, 97.160],
+    ["M9", 10.760, 118.760], ["M9", 32.360, 118.760], ["M9", 53.960, 118.760], ["M9", 75.560, 118.760],
+    ["M9", 97.160, 118.760], ["M9", 118.760, 118.760], ["M9", 140.360, 118.760], ["M9", 161.960, 118.760],
+    ["M9", 183.560, 118.760], ["M9", 205.160, 118.760], ["M9", 226.760, 118.760], ["M9", 248.360, 118.760],
+    ["M9", 10.760, 140.360], ["M9", 32.360, 140.360], ["M9", 53.960, 140.360], ["M9", 75.560, 140.360],
+    ["M9", 97.160, 140.360], ["M9", 118.760, 140.360], ["M9", 140.360, 140.360], ["M9", 161.960, 140.360],
+    ["M9", 183.560, 140.360], ["M9", 205.160, 140.360], ["M9", 226.760, 140.360], ["M9", 248.360, 140.360],
 ]
 sources.VSS = [
-    ["M9", 29.16, 30.0], ["M9", 29.16, 80.0], ["M9", 29.16, 130.0],
-    ["M9", 72.36, 30.0], ["M9", 72.36, 80.0], ["M9", 72.36, 130.0],
-    ["M9", 115.56, 30.0], ["M9", 115.56, 80.0], ["M9", 115.56, 130.0],
-    ["M9", 158.76, 30.0], ["M9", 158.76, 80.0], ["M9", 158.76, 130.0],
-    ["M9", 201.96, 30.0], ["M9", 201.96, 80.0], ["M9", 201.96, 130.0],
-    ["M9", 245.16, 30.0], ["M9", 245.16, 80.0], ["M9", 245.16, 130.0],
+    ["M9", 7.560, 7.560], ["M9", 29.160, 7.560], ["M9", 50.760, 7.560], ["M9", 72.360, 7.560],
+    ["M9", 93.960, 7.560], ["M9", 115.560, 7.560], ["M9", 137.160, 7.560], ["M9", 158.760, 7.560],
+    ["M9", 180.360, 7.560], ["M9", 201.960, 7.560], ["M9", 223.560, 7.560], ["M9", 245.160, 7.560],
+    ["M9", 7.560, 29.160], ["M9", 29.160, 29.160], ["M9", 50.760, 29.160], ["M9", 72.360, 29.160],
+    ["M9", 93.960, 29.160], ["M9", 115.560, 29.160], ["M9", 137.160, 29.160], ["M9", 158.760, 29.160],
+    ["M9", 180.360, 29.160], ["M9", 201.960, 29.160], ["M9", 223.560, 29.160], ["M9", 245.160, 29.160],
+    ["M9", 7.560, 50.760], ["M9", 29.160, 50.760], ["M9", 50.760, 50.760], ["M9", 72.360, 50.760],
+    ["M9", 93.960, 50.760], ["M9", 115.560, 50.760], ["M9", 137.160, 50.760], ["M9", 158.760, 50.760],
+    ["M9", 180.360, 50.760], ["M9", 201.960, 50.760], ["M9", 223.560, 50.760], ["M9", 245.160, 50.760],
+    ["M9", 7.560, 72.360], ["M9", 29.160, 72.360], ["M9", 50.760, 72.360], ["M9", 72.360, 72.360],
+    ["M9", 93.960, 72.360], ["M9", 115.560, 72.360], ["M9", 137.160, 72.360], ["M9", 158.760, 72.360],
+    ["M9", 180.360, 72.360], ["M9", 201.960, 72.360], ["M9", 223.560, 72.360], ["M9", 245.160, 72.360],
+    ["M9", 7.560, 93.960], ["M9", 29.160, 93.960], ["M9", 50.760, 93.960], ["M9", 72.360, 93.960],
+    ["M9", 93.960, 93.960], ["M9", 115.560, 93.960], ["M9", 137.160, 93.960], ["M9", 158.760, 93.960],
+    ["M9", 180.360, 93.960], ["M9", 201.960, 93.960], ["M9", 223.560, 93.960], ["M9", 245.160, 93.960],
+    ["M9", 7.560, 115.560], ["M9", 29.160, 115.560], ["M9", 50.760, 115.560], ["M9", 72.360, 115.560],
+    ["M9", 93.960, 115.560], ["M9", 115.560, 115.560], ["M9", 137.160, 115.560], ["M9", 158.760, 115.560],
+    ["M9", 180.360, 115.560], ["M9", 201.960, 115.560], ["M9", 223.560, 115.560], ["M9", 245.160, 115.560],
+    ["M9", 7.560, 137.160], ["M9", 29.160, 137.160], ["M9", 50.760, 137.160], ["M9", 72.360, 137.160],
+    ["M9", 93.960, 137.160], ["M9", 115.560, 137.160], ["M9", 137.160, 137.160], ["M9", 158.760, 137.160],
+    ["M9", 180.360, 137.160], ["M9", 201.960, 137.160], ["M9", 223.560, 137.160], ["M9", 245.160, 137.160],
 ]
 
 [[mode]]
