@@ -207,3 +207,7 @@ something:
 - ``clock_gate_copies.rst``: base-10 to base-13, copies of the wide clock
   gates and the balancing pads.
 - ``feed_points.rst``: base-10, the supplies' feed points and the static drop.
+- ``window_size.rst``: the cell counts at 256 and 192 bytes that set the
+  header window.
+- ``rtl_freeze.rst``: the RTL freeze and the outline that base-13's routed
+  cell area gives at 48 %.
