@@ -85,13 +85,15 @@ R2-1 to R2-6. Bench runs are named by their plusargs (doc/verification.rst).
      - serious
      - Both port groups fed from one tap near mid-die through matched
        branches, held within 40 ps of the mean at SS and FF.
-     - clock script and sign-off clocks check, at SS and FF (after the clock
-       tree is built)
+     - clock report and sign-off clocks check on the routed base, at SS and
+       FF (runs/clock_gate_copies.rst)
    * - DR-10
      - ``4096 / HDR_BYTES`` is not an integer at 192 or 320 bytes.
      - minor
      - floor(64 / (``HDR_BYTES`` / 64)) slots: 21, 16 or 12.
-     - ``test=random`` fills every slot
+     - the RTL elaborates at 192, 256 and 320 bytes; no run fills all 21
+       slots, because the two parse records and the two banks hold fewer
+       super-packets in flight (doc/verification.rst)
    * - DR-11
      - The register port has 79 signal pins, not 80.
      - minor
