@@ -209,5 +209,6 @@ something:
 - ``feed_points.rst``: base-10, the supplies' feed points and the static drop.
 - ``window_size.rst``: the cell counts at 256 and 192 bytes that set the
   header window.
+- ``signoff_base13.rst``: the second whole sign-off run, on base-13.
 - ``rtl_freeze.rst``: the RTL freeze and the outline that base-13's routed
   cell area gives at 48 %.

@@ -7,7 +7,7 @@ headers (outer Ethernet, IPv6 and its extension headers, UDP with VXLAN or
 GENEVE, inner Ethernet, IPv4 or IPv6, TCP or UDP), and sends one frame per MSS
 of payload to the MAC, with every length, sequence number, identifier and
 checksum rewritten. It is one hard block in ASAP7 at 1.0 GHz with 21 SRAM
-macros, about 61,000 cells after synthesis and 88,000 as placed and routed.
+macros, about 61,000 cells after synthesis and 86,000 as placed and routed.
 Two revisions share one outline and pin placement: base, and final, which adds
 inner BIG TCP. This repository holds the base revision; final is not started.
 
@@ -15,45 +15,53 @@ inner BIG TCP. This repository holds the base revision; final is not started.
 
 ## Status
 
-Not signed off. The base revision is routed to GDS and has had one whole
-sign-off run (run base-9, commit f2ddd71), which passed setup and hold in the
-functional mode at every corner, DRC, LVS, routing, power and the clock
-checks. The open items are listed in `signoff/pending` and below. RTL freeze
-is declared at commit RTL_FREEZE (see RTL freeze).
+Not signed off. The base RTL is frozen at commit 95cad5e (runs/rtl_freeze.rst).
+Its routed layout, run base-13, had a whole sign-off run (commit bf39978,
+recorded in runs/signoff_base13.rst and runs/signoff.csv) that reads SIGNOFF
+OPEN: every check passes but slack (one hold end at FF) and ir, which stand
+in `signoff/pending` with the project's own misses. The figures below come
+from that run and from the project's own scripts on the same layout.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack at least 0 | +21.9 ps | base-9 sign-off |
-| hold at FF, functional mode | at least 0 | +4.1 ps | base-9 sign-off |
-| hold, shift mode | at least 0 | -63.7 ps at SS on the eight scan inputs (open) | base-9 sign-off |
-| `segment_cycles` | at most 25 | 25 | bench, commit 95cad5e |
-| `header_latency` | at most 8 | 8 | bench, commit 95cad5e |
-| core insertion delay at SS | at most 350 ps | 469.3 ps (open) | base-9 clock report |
-| skew over every sink, SRAM clock pins included | at most 80 ps | 70.2 ps at SS, 33.8 ps at FF | base-9 clock report |
-| port registers from the mean arrival | at most 40 ps | 15.9 ps at SS, 11.8 ps at FF | base-9 clock report |
-| SLVT share of cells | at most 32 % | 9.8 % (placed) | base-6 |
-| utilization (plan's definition) | 48 % | 54.6 % routed in the first outline (open, outline grows at freeze) | base-9 |
-| static IR drop per rail | at most 3 % | 7.6 % VDD, 6.1 % VSS (open) | base-9 sign-off |
-| DRC, LVS, routing | clean | clean | base-9 sign-off |
-| cells after synthesis | plan about 50,000; ceiling 150,000 | 60,762 | commit 95cad5e |
+| core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack at least 0 | +15.0 ps | base-13 sign-off |
+| hold, both modes, SS and FF | at least 0 | +2.3 ps at SS, -2.7 ps at FF on one SRAM address end (open) | base-13 sign-off |
+| `segment_cycles` | at most 25 | 25 | bench, base-13 sign-off |
+| `header_latency` | at most 8 | 8 | bench, base-13 sign-off |
+| core insertion delay at SS | at most 350 ps | 400.6 ps (open) | clock report, base-13 |
+| skew over every sink, SRAM clock pins included | at most 80 ps | 42.2 ps at SS, 38.2 ps at FF | clock report, base-13 |
+| port registers from the mean arrival | at most 40 ps | 20.1 ps at SS, 12.3 ps at FF | clock report, base-13 |
+| SLVT share of cells | at most 32 % | 10.1 % | floorplan check, base-13 |
+| utilization (plan's definition) | 48 % | 54.0 % routed in the pre-freeze outline (open); 47.5 % in the frozen outline | floorplan check, base-13 |
+| band density | at most 62 % | 55.8 % routed | floorplan check, base-13 |
+| static IR drop per rail | at most 3 % | 3.44 % VDD, 3.12 % VSS (open) | base-13 sign-off |
+| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | base-13 sign-off |
+| cells | plan about 50,000 | 61,282 after synthesis, 85,965 placed | base-13 sign-off |
+| power on the sustained workload | | 146.1 mW, 112 mW of it in the 21 SRAMs (the 2.5 mW each that the specification counts included) | base-13 sign-off |
 
-Timing figures rest on the SRAMs' typical-only Liberty views with a 10 %
-derate, so they are estimates.
+Timing, power and drop rest on the SRAMs' typical-only Liberty views (with a
+10 % derate on their timing), so they are estimates. The drop also rests on
+an assumed feed from the parent's straps, 21.6 um apart (doc/floorplan.rst).
+tx_gso is one level with no partitions, so flat timing across a hierarchy
+does not apply.
 
 ## Open items
 
-- Shift-mode hold and the scan input buffers: the eight scan inputs have no
-  port buffer and miss hold to the first flop of each chain.
-- Clock insertion delay: the payload read and write clock gates' trees add
-  about 200 ps below the spines.
-- Static IR drop: the feed points of the parent's grid are an assumption, and
-  the block's own grid must fit its share of the 3 %.
-- The whole sign-off must run again on the current RTL, whose fixes for the
-  stress traffic came after run base-9.
+- Hold: one end, `u_payload.addr_q[1][7]` to the parity bank's address pin,
+  misses by 2.7 ps at FF.
+- Static IR drop: 3.44 % on VDD and 3.12 % on VSS at the parity SRAM, which
+  reaches M6 through three narrow M5 straps of each net; the block's own grid
+  must also fit its assumed share of 1.5 %.
+- Clock insertion delay: 400.6 ps at SS against 350 ps, after copying the wide
+  clock gates; the latest trees need about 190 ps below the spines.
+- Utilization: the next layout run takes the frozen outline.
 - One header-latency case under backlog (a single-segment super-packet whose
-  payload ends in a header beat, queued behind 21 rows of earlier frames) was
-  seen at 35 cycles against the specification's 30 in scratch stress traffic;
-  it is described in doc/specification.rst and not yet in the committed cases.
+  payload ends in a header beat, queued behind about 21 rows of earlier
+  frames) was seen at 35 cycles against the specification's 30 in scratch
+  stress traffic; doc/specification.rst describes it, and it is not yet in
+  the committed cases.
+- One mutant survives (`gso_aligner.sv`, the dropped-beat state); it is argued
+  equivalent at the ports in doc/verification.rst.
 - The final revision (inner BIG TCP) and the base-final pin comparison.
 
 ## Repository
