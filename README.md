@@ -11,7 +11,9 @@ macros, about 61,000 cells after synthesis and 86,000 as placed and routed.
 Two revisions share one outline and pin placement: base, and final, which adds
 inner BIG TCP. This repository holds the base revision; final is not started.
 
-![routed base layout](doc/layout.png)
+![routed base layout, run base-9](doc/layout.png)
+
+Routed base layout of run base-9 (base-13 differs only in buffers and clock-gate copies, not visible at this scale).
 
 ## Status
 
