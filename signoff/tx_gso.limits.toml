@@ -80,3 +80,8 @@ max = 25
 [[goal]]
 figure = "bench_header_latency"
 max = 8
+
+# outline, fixed at RTL freeze: the base's routed standard cells at 48 % of the core less the macros
+[[goal]]
+figure = "die_area_um2"
+max = 43614
