@@ -25,8 +25,8 @@ of ``clk``. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 The ingress driver offers the beats of ``ingress.hex`` as an AXI4-Stream
 master. A beat is held unchanged until ``in_tready`` takes it. In the
-``workload``, ``random`` and ``short`` runs the driver leaves ``in_tvalid``
-low for the beat's gap cycles before it offers the beat. The other runs offer
+``workload``, ``random``, ``short`` and ``backlog_header`` runs the driver
+leaves ``in_tvalid`` low for the beat's gap cycles before it offers the beat. The other runs offer
 their beats back to back. ``out_tready`` is high, or random in the ``random`` run
 and with ``+ready=random``, in phases of 0% to 100% ready that last 1 to 64
 cycles, drawn from ``+seed``. Each case after the first of a run restarts the
@@ -92,12 +92,14 @@ Runs
        so that walk results and parse records wait behind a stalled egress.
      - DR-10, DR-14; interface, Streams
    * - ``+test=short``
-     - ``short``, ``stress_short``
+     - ``short``, ``stress_short``, ``backlog_header``
      - Short and latency-critical super-packets after idle and back to back,
        among them single segments whose payload ends in a header beat. Then
        inner UDP segments whose payload ends in a beat shared with the bytes
        before them, and short super-packets of random chains, all held to
-       their latency bounds.
+       their latency bounds. Last, single segments ending in a header beat
+       right behind a backlog on egress (section Header latency under
+       backlog), which the RTL fails at present.
      - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
@@ -265,6 +267,109 @@ exceptions of the interface document are marked in ``frames.hex``:
 
 A run that fails on a bound first lists up to ten segments above it.
 
+Header latency under backlog
+----------------------------
+
+The interface document's count of ``2 * n + 12`` cycles for a single segment
+ending in a header beat makes no exception for a backlog. The ingress does not hold
+the first beat of such a super-packet for earlier rows (specification,
+section Segment pipeline), so ``backlog_header`` sends these segments right
+behind a long frame.
+
+The case has 44 groups, 11 backlog depths for each of the four chains below.
+Each group starts after an idle gap of 40 cycles plus the previous group's
+depth, so that the group before has drained. It sends a reference
+super-packet of two segments whose last frame takes ``R`` egress beats,
+``R`` = 4, 8, 12, 16, 20, 22, 24, 28, 32, 48 and 143. The mss is 1,344 up
+to ``R`` = 24 and grows to 1,616, 1,872, 2,896 and 8,976 for the last four.
+Two single-segment super-packets of the group's chain then follow back to
+back without a gap. The first has 1 byte of payload and the second as many
+as its header beat holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``H``
+     - ``n``
+     - bound
+     - payloads
+   * - reference (VXLAN, inner IPv6, TCP with timestamps)
+     - 156
+     - 7
+     - 26
+     - 1, 36
+   * - VXLAN, inner IPv4, UDP
+     - 112
+     - 7
+     - 26
+     - 1, 16
+   * - VXLAN with an outer hop-by-hop header, inner VLAN tag, inner IPv6, UDP
+     - 144
+     - 9
+     - 30
+     - 1, 48
+   * - deepest chain with UDP (two outer VLAN tags, outer hop-by-hop, inner
+       VLAN tag, inner routing type 2)
+     - 176
+     - 12
+     - 36
+     - 1, 16
+
+For each of these frames the testbench prints the count, the bound and the
+egress beats of earlier frames that had not yet been sent when the
+super-packet's first beat was taken (``earlier beats waiting``). The case
+runs last in the ``short`` run and alone with ``+test=backlog_header``. It is
+not a run of its own because the sign-off bench takes at most twelve runs.
+
+The frozen RTL (95cad5e) fails the case. 29 of its 88 header-beat frames
+are above their bound, both in Verilator and in the simulator. Each of them
+leaves one or two cycles after the last of the beats that were waiting, so
+its count follows the backlog:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``n``
+     - bound
+     - above the bound
+     - most beats waiting, still within
+     - fewest beats waiting, above
+     - largest count
+   * - 7 (``H`` = 156)
+     - 26
+     - 9 of 22
+     - 22 (25 cycles)
+     - 26 (27 cycles)
+     - 150, behind 149 beats
+   * - 7 (``H`` = 112)
+     - 26
+     - 9 of 22
+     - 22 (24 cycles)
+     - 26 (27 cycles)
+     - 150, behind 149 beats
+   * - 9
+     - 30
+     - 7 of 22
+     - 28 (29 cycles)
+     - 30 (31 cycles)
+     - 150, behind 149 beats
+   * - 12
+     - 36
+     - 4 of 22
+     - 34 (35 cycles)
+     - 38 (39 cycles)
+     - 150, behind 149 beats
+
+The 9-header frame behind 34 beats takes 35 cycles against 30, the count
+that was first seen in seeded stress traffic that is not committed. The run
+prints::
+
+    case backlog_header: frame 18 (157 bytes, 7 headers) ends in a header beat, 27 cycles from its first beat, bound 26, 26 earlier beats waiting
+    case backlog_header: frame 118 (145 bytes, 9 headers) ends in a header beat, 35 cycles from its first beat, bound 30, 34 earlier beats waiting
+    case backlog_header: frame 166 (177 bytes, 12 headers) ends in a header beat, 39 cycles from its first beat, bound 36, 38 earlier beats waiting
+    BENCH FAIL short: 29 segments above their header latency bound (case backlog_header, cycle 34478)
+
 Running
 -------
 
@@ -274,6 +379,7 @@ Verilator builds the testbench with the RTL, the macro and cell models in
     verilator --binary --timing --timescale 1ns/1ps --top-module tx_gso_tb -f FILES.f
     obj_dir/Vtx_gso_tb +test=workload
 
+``+test=backlog_header`` runs that case alone (about 9,000 cycles).
 ``+cases=DIR`` reads the cases from another folder, and ``+max_failures=N``
 lets a run go on past its first failures while the RTL is brought up. The
 verdict is the same.

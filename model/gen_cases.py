@@ -717,11 +717,52 @@ def case_stress_random():
     return case
 
 
+BACKLOG_CHAINS = [
+    (pk.reference_chain(), 1),
+    (pk.make_chain(inner_ip=4, transport="udp"), 1),
+    (pk.make_chain(outer_ext=("hbh",), inner_vlans=1, inner_ip=6, transport="udp"), 1),
+    (deepest_chain("udp"), 1),
+]
+BACKLOG_ROWS = (4, 8, 12, 16, 20, 22, 24, 28, 32, 48, 143)
+
+
+def backlog_payload(rows):
+    """Payload and mss of a reference super-packet of two segments whose last frame takes rows egress beats."""
+    mss = max(REFERENCE_MSS, rows * model.LANES - REFERENCE_HEADER - 20)
+    last = min(mss, rows * model.LANES - REFERENCE_HEADER - 20)
+    return mss + last, mss
+
+
+def case_backlog_header():
+    case = Case("backlog_header", "Single-segment super-packets whose payload ends in a header beat, two at "
+                "a time (1 byte, then as many as the header beat holds), sent right after a reference "
+                "super-packet of two segments whose last frame takes 4 to 143 egress beats, over four "
+                "chains of 7 to 12 headers (H = 112 to 176). The frozen RTL takes 29 of these 88 frames past "
+                "their bound of 2 * n + 12 cycles (tx_gso verification, section Header latency under backlog).",
+                "test=short")
+    seed = 11000
+    previous = 0
+    for chain, tunnel in BACKLOG_CHAINS:
+        header = pk.header_size(chain)
+        room = -(-header // model.LANES) * model.LANES - header
+        for rows in BACKLOG_ROWS:
+            payload, mss = backlog_payload(rows)
+
+            # idle long enough for the group before to drain
+            case.add_reference(payload=payload, mss=mss, seed=seed, gaps=min(255, 40 + previous))
+            for size in (1, room):
+                case.add_chain(chain, size, mss=64, tunnel=tunnel, seed=seed + size)
+            previous = rows
+            seed += 100
+    return case
+
+
 def all_cases():
     return [
         case_workload,
         case_short,
         case_stress_short,
+        case_backlog_header,
         case_chains,
         case_random,
         case_stress_random,

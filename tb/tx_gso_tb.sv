@@ -118,6 +118,7 @@ module tx_gso_tb;
   int           ingress_index = 0;
   int           gap_left = 0;
   int           accept_cycle [INGRESS_DEPTH];
+  int           accept_sent [INGRESS_DEPTH];
 
   // egress checker state
   bit           egress_armed = 1'b0;
@@ -287,6 +288,7 @@ module tx_gso_tb;
 
     if (in_tvalid && in_tready === 1'b1) begin
       accept_cycle[ingress_index] = cycle;
+      accept_sent[ingress_index] = egress_index;
       ingress_index++;
       gap_left = use_gaps ? int'(ingress_mem[ingress_index][719:712]) : 0;
       last_progress = cycle;
@@ -742,6 +744,24 @@ module tx_gso_tb;
     return frame_mem[f][61] ? 2 * int'(frame_mem[f][45:40]) + 12 : 8;
   endfunction
 
+  // egress beats of earlier frames not yet sent when the frame's super-packet had its first beat taken
+  function automatic int backlog_beats(input int f);
+    int earlier;
+    int started;
+    earlier = 0;
+    started = 0;
+    for (int i = 0; i < egress_count; i++) begin
+      if (egress_mem[i][641] === 1'b1) begin
+        if (started == f) begin
+          break;
+        end
+        started++;
+      end
+      earlier++;
+    end
+    return earlier - accept_sent[packet_start(int'(frame_mem[f][19:0]))];
+  endfunction
+
   int segment_worst_frame = 0;
   int latency_worst_frame = 0;
 
@@ -802,9 +822,10 @@ module tx_gso_tb;
              latency_max, latency_frames, latency_worst_frame);
     for (int f = 0; f < frame_count; f++) begin
       if (frame_mem[f][61]) begin
-        $display("case %s: frame %0d (%0d bytes, %0d headers) ends in a header beat, %0d cycles %s, bound %0d",
+        $display("case %s: frame %0d (%0d bytes, %0d headers) ends in a header beat, %0d cycles %s, bound %0d%s",
                  case_name, f, frame_mem[f][39:20], frame_mem[f][45:40], frame_latency(f),
-                 "from its first beat", latency_bound(f));
+                 "from its first beat", latency_bound(f),
+                 $sformatf(", %0d earlier beats waiting", backlog_beats(f)));
       end
     end
 
@@ -854,6 +875,7 @@ module tx_gso_tb;
     use_gaps = 1'b1;
     run_case("short", 32'h0, TCP_FLAGS_RESET, 32'h0);
     run_case("stress_short", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_case("backlog_header", 32'h0, TCP_FLAGS_RESET, 32'h0);
   endtask
 
   task automatic run_random();
@@ -1222,6 +1244,10 @@ module tx_gso_tb;
       "chains":     run_case("chains", 32'h0, TCP_FLAGS_RESET, 32'h0);
       "random":     run_random();
       "short":      run_short();
+      "backlog_header": begin
+        use_gaps = 1'b1;
+        run_case("backlog_header", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      end
       "passwhole": begin
         run_case("passwhole", 32'h0, TCP_FLAGS_RESET, 32'h0);
         run_case("passall", 32'h1, TCP_FLAGS_RESET, 32'h0);

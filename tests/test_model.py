@@ -332,6 +332,29 @@ def test_header_beat_flag_deepest_chain():
     assert [(frame.header_beat, frame.headers) for frame in result.frames] == [(True, 12)]
 
 
+def test_backlog_header_groups():
+    case = gen_cases.case_backlog_header()
+    result = model.run_case(case.beats)
+    frames = result.frames
+    assert len(gen_cases.BACKLOG_CHAINS) == 4
+    groups = [(headers, rows) for headers in (7, 7, 9, 12) for rows in gen_cases.BACKLOG_ROWS]
+    assert len(frames) == 4 * len(groups)
+    starts = [0] + [index + 1 for index, beat in enumerate(case.beats) if beat.last][:-1]
+    for number, (headers, rows) in enumerate(groups):
+        before, first, second = frames[4 * number + 1:4 * number + 4]
+        assert not frames[4 * number].header_beat and not before.header_beat
+        assert -(-before.length // model.LANES) == rows
+        assert (first.header_beat, first.headers) == (True, headers)
+        assert (second.header_beat, second.headers) == (True, headers)
+        assert first.length < second.length
+
+        # the header-beat super-packets follow the one before with no idle cycle
+        start = before.ingress_beat + 1
+        assert case.beats[before.ingress_beat].last and start in starts
+        assert start <= first.ingress_beat < start + 3 and case.beats[start].gap == 0
+        assert case.beats[first.ingress_beat].last and case.beats[first.ingress_beat + 1].gap == 0
+
+
 def test_sequence_and_flags():
     data = reference(3 * 1000, tcp_flags=0xFF, sequence=0xFFFFFC00)
     result = run(data, Descriptor(length=len(data), mss=1000))
