@@ -109,12 +109,14 @@ Runs
        while the aligner still holds the segments before them.
      - DR-13, R2-4, R2-6; interface, Pass whole
    * - ``+test=descerr``
-     - ``descerr``
+     - ``descerr``, ``many_segments``
      - Descriptor errors and length mismatches, each followed by a good
        super-packet. A pass-whole frame and a segmented super-packet run past
        their length without ``in_tlast``, and one super-packet ends one beat
-       after a segment closed on a beat boundary.
-     - DR-12; interface, Descriptor
+       after a segment closed on a beat boundary. Then legal super-packets at
+       the base length limit of up to 1,026 segments (section Super-packets
+       of more than 1,024 segments), which the RTL fails at present.
+     - DR-12; interface, Descriptor and Segmentation
    * - ``+test=parity``
      - ``parity``, ``inject_bank``, ``inject_tmpl``, ``inject_rec``
      - Ingress parity errors, then ``INJECT`` = 1, 2 and 4 written while idle.
@@ -370,6 +372,91 @@ prints::
     case backlog_header: frame 166 (177 bytes, 12 headers) ends in a header beat, 39 cycles from its first beat, bound 36, 38 earlier beats waiting
     BENCH FAIL short: 29 segments above their header latency bound (case backlog_header, cycle 34478)
 
+Super-packets of more than 1,024 segments
+-----------------------------------------
+
+The base length limit of 65,535 + ``HDR_BYTES`` allows a super-packet of
+65,727 bytes. With the shortest header (``H`` = 112) and ``mss`` = 64 its
+65,615 payload bytes make 1,026 segments. The outer IPv6 payload length and
+inner IP length of such a super-packet cannot state its size, but the
+descriptor is legal, so every segment must carry the fields of the
+interface document's table of rewritten fields. ``many_segments`` sends five
+such super-packets, each followed by a reference super-packet of three
+segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``H``
+     - ``mss``
+     - length
+     - segments
+     - last payload
+     - field that wraps
+   * - VXLAN, inner IPv4, UDP
+     - 112
+     - 64
+     - 65,648
+     - 1,024
+     - 64
+     - identification from 0xFF80, at segment 128
+   * - VXLAN, inner IPv4, TCP without options
+     - 124
+     - 65
+     - 65,727
+     - 1,010
+     - 18
+     -
+   * - VXLAN, inner IPv4, UDP
+     - 112
+     - 64
+     - 65,727
+     - 1,026
+     - 15
+     - identification from 0xFE00, at segment 512
+   * - VXLAN, inner IPv4, TCP without options
+     - 124
+     - 64
+     - 65,727
+     - 1,026
+     - 3
+     - sequence number from 0xFFFF8000, at segment 512
+   * - reference
+     - 156
+     - 64
+     - 65,727
+     - 1,025
+     - 35
+     -
+
+Every checksum is written, except the outer UDP checksum of the second UDP
+super-packet. The two templates with inner IPv4 and TCP set every flag, so the
+first, middle and last masks of ``TCP_FLAGS`` each leave a different byte.
+The first two super-packets stay at or below 1,024 segments. They tell a
+fault at segment 1,024 apart from one of long super-packets in general. The
+case runs after ``descerr`` in the ``descerr`` run and alone with
+``+test=many_segments``.
+
+The frozen RTL (95cad5e) fails the case, in Verilator and in the simulator
+alike. The first two super-packets and the first 1,024 segments of the
+1,026-segment UDP super-packet leave as expected. Segment 1,024 then carries
+the template's identification 0xFE00 in place of 0x0200, and segment 1,025
+(127 bytes) carries the lengths of a full segment, an outer IPv6 payload
+length of 122 in place of 73. The ``descerr`` run prints::
+
+    case many_segments: 5399 ingress beats, 16650 egress beats, 5126 frames
+    mismatch at egress beat 9293 of many_segments (frame 3064, beat 1 of the frame)
+      data: first differing lane 24, expected 02 got fe
+    BENCH FAIL descerr: egress beat 9293 differs in data (case many_segments, cycle 22629)
+
+With ``+max_failures`` raised, the run goes on to show that every later frame
+leaves with the UDP super-packet's header, its identification counting on
+from 0xFE02, while frame lengths and payload bytes match. That holds for the
+three frames of the reference super-packet after it and for all 1,026 frames
+of the TCP super-packet. After these nothing moves for 20,000 cycles, with
+4,266 of 5,399 ingress beats taken and 12,433 of 16,650 egress beats sent.
+
 Running
 -------
 
@@ -379,7 +466,8 @@ Verilator builds the testbench with the RTL, the macro and cell models in
     verilator --binary --timing --timescale 1ns/1ps --top-module tx_gso_tb -f FILES.f
     obj_dir/Vtx_gso_tb +test=workload
 
-``+test=backlog_header`` runs that case alone (about 9,000 cycles).
+``+test=backlog_header`` runs that case alone (about 9,000 cycles), and
+``+test=many_segments`` runs ``many_segments`` alone.
 ``+cases=DIR`` reads the cases from another folder, and ``+max_failures=N``
 lets a run go on past its first failures while the RTL is brought up. The
 verdict is the same.

@@ -757,6 +757,42 @@ def case_backlog_header():
     return case
 
 
+LENGTH_LIMIT = 65535 + model.HDR_BYTES
+
+
+def many_segment_packets():
+    """The long super-packets as (chain, payload, mss, checksums), those of at most 1,024 segments first."""
+    exact = pk.make_chain(inner_ip=4, transport="udp", ident=0xFF80)
+    mss_65 = pk.make_chain(inner_ip=4, tcp_option_words=0, sequence=0x7FFFF000, ident=0x0100, tcp_flags=0xFF)
+    udp = pk.make_chain(inner_ip=4, transport="udp", ident=0xFE00)
+    tcp = pk.make_chain(inner_ip=4, tcp_option_words=0, sequence=0xFFFF8000, ident=0x8000, tcp_flags=0xFF)
+    reference = pk.reference_chain(sequence=0x00FFF000)
+    return [
+        (exact, 1024 * 64, 64, ALL_CHECKSUMS),
+        (mss_65, LENGTH_LIMIT - pk.header_size(mss_65), 65, ALL_CHECKSUMS),
+        (udp, LENGTH_LIMIT - pk.header_size(udp), 64, (0, 1, 1)),
+        (tcp, LENGTH_LIMIT - pk.header_size(tcp), 64, ALL_CHECKSUMS),
+        (reference, LENGTH_LIMIT - REFERENCE_HEADER, 64, ALL_CHECKSUMS),
+    ]
+
+
+def case_many_segments():
+    case = Case("many_segments", "Super-packets at the base length limit of 65,535 + HDR_BYTES, which at "
+                "mss 64 make more than 1,024 segments: 1,026 with inner IPv4 and UDP (H = 112), 1,026 "
+                "with inner IPv4 and TCP (H = 124) and 1,025 of the reference chain. Before them exactly "
+                "1,024 segments (H = 112) and 1,010 at mss 65 at the limit (H = 124). The TCP sequence "
+                "number wraps within the 1,026-segment TCP super-packet and the IPv4 identification within "
+                "both UDP ones. Each is followed by a reference super-packet of 3 segments. The frozen RTL "
+                "fails at segment 1,024 (tx_gso verification, section Super-packets of more than 1,024 "
+                "segments).", "test=descerr")
+    seed = 12000
+    for chain, payload, mss, checksums in many_segment_packets():
+        case.add_chain(chain, payload, mss=mss, checksums=checksums, seed=seed)
+        case.add_reference(segments=3, seed=seed + 1)
+        seed += 2
+    return case
+
+
 def all_cases():
     return [
         case_workload,
@@ -770,6 +806,7 @@ def all_cases():
         case_passall,
         case_flags,
         case_descerr,
+        case_many_segments,
         case_parity,
         lambda: case_inject("inject_bank", model.INJECT_BANK,
                             "the bank parity of row 2 of the first segment inverted"),

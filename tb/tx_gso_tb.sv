@@ -1252,7 +1252,11 @@ module tx_gso_tb;
         run_case("passwhole", 32'h0, TCP_FLAGS_RESET, 32'h0);
         run_case("passall", 32'h1, TCP_FLAGS_RESET, 32'h0);
       end
-      "descerr":    run_case("descerr", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      "descerr": begin
+        run_case("descerr", 32'h0, TCP_FLAGS_RESET, 32'h0);
+        run_case("many_segments", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      end
+      "many_segments": run_case("many_segments", 32'h0, TCP_FLAGS_RESET, 32'h0);
       "parity":     run_parity();
       "flags":      run_flags();
       "core_reset": run_core_reset();

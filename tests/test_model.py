@@ -355,6 +355,45 @@ def test_backlog_header_groups():
         assert case.beats[first.ingress_beat].last and case.beats[first.ingress_beat + 1].gap == 0
 
 
+def test_many_segments_beyond_1024():
+    case = gen_cases.case_many_segments()
+    result = model.run_case(case.beats)
+    starts = [0] + [index + 1 for index, beat in enumerate(case.beats) if beat.last][:-1]
+    groups = {start: [] for start in starts}
+    for number, frame in enumerate(result.frames):
+        groups[max(start for start in starts if start <= frame.ingress_beat)].append(number)
+    assert [len(frames) for frames in groups.values()] == [1024, 3, 1010, 3, 1026, 3, 1026, 3, 1025, 3]
+    assert result.counters["SEG_OUT"] == len(result.frames) and result.counters["DESC_ERR"] == 0
+
+    # legal descriptors, four of them at the base length limit
+    lengths = [model.Descriptor.decode(case.beats[start].desc).length for start in starts[::2]]
+    assert max(lengths) == 65535 + model.HDR_BYTES and lengths.count(max(lengths)) == 4
+    assert all(model.descriptor_error(model.Descriptor.decode(case.beats[start].desc)) is None
+               for start in starts)
+
+    # segments 1,023 to 1,025 of the inner IPv4 TCP super-packet
+    tcp = groups[starts[6]]
+    first = frame_bytes(result, tcp[0])
+    info = model.walk(first, len(first), 1)
+    assert (info.header_length, info.inner_ip, info.transport) == (124, 84, 104)
+    for index, size, mask in ((1023, 188, 0x76), (1024, 188, 0x76), (1025, 127, 0x7F)):
+        segment = frame_bytes(result, tcp[index])
+        assert len(segment) == size
+        assert int.from_bytes(segment[108:112], "big") == (0xFFFF8000 + index * 64) & 0xFFFFFFFF
+        assert int.from_bytes(segment[88:90], "big") == 0x8000 + index
+        assert int.from_bytes(segment[86:88], "big") == size - 84
+        assert segment[117] == 0xFF & mask
+        assert model.verify_checksums(segment, 1) == []
+
+    # identification of the inner UDP super-packet at the limit, which wraps at segment 512
+    udp = groups[starts[4]]
+    for index, identification in ((511, 0xFFFF), (512, 0x0000), (1024, 0x0200), (1025, 0x0201)):
+        segment = frame_bytes(result, udp[index])
+        assert int.from_bytes(segment[88:90], "big") == identification
+        assert model.verify_checksums(segment, 1, check_outer=False) == []
+    assert len(frame_bytes(result, udp[-1])) == 112 + 15
+
+
 def test_sequence_and_flags():
     data = reference(3 * 1000, tcp_flags=0xFF, sequence=0xFFFFFC00)
     result = run(data, Descriptor(length=len(data), mss=1000))
