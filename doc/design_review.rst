@@ -174,3 +174,118 @@ R2-1 to R2-6. Bench runs are named by their plusargs (doc/verification.rst).
 Not taken: locking sign-off's clock latency and skew figures as goals, because
 they count registers only; the project's clock script measures the largest
 insertion delay and the skew over every sink, SRAM clock pins included.
+
+Final revision
+--------------
+
+The plan of the final revision, in the document Final revision, was reviewed
+in the same way, by a reviewer who had only the requirements and that plan. The
+items F-1 to F-9 are graded high, medium or low. A case named as planned
+belongs to the final bench unless it says otherwise, and none of them has run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F-1
+     - Base wraps its 10-bit segment index past 1,024 segments. The reference
+       chain at ``length`` 65,727 and ``mss`` 64 makes 1,025 segments, and
+       segment 1,024 reloads the record, with a wrong sequence number and
+       lengths and a possible hang. The first-segment flag planned for final
+       would have hidden the fault.
+     - high
+     - Base keeps its interface and widens the segment index for up to 1,026
+       segments. Final widens the same index to 14 bits for 8,193 segments
+       and adds no error rule for it.
+     - planned: ``many_segments`` (base bench, ``test=descerr``), then the
+       base cases on final and ``jumbo_longest``
+   * - F-2
+     - At ``mss`` 1,344 with ``R`` = 8, the closing beat of every jumbo
+       segment completes two rows of one bank (rows 22 and 23 of segment 0).
+       The plan counted beats only. If the second write cost a cycle,
+       ``header_latency`` would be 9.
+     - medium
+     - The plan gives the timeline of the base RTL. The second row is written
+       by the aligner's flush step at ``A + 3``, the entry is made at
+       ``A + 2`` with that row counted, and the inner checksum is ready at
+       ``A + 7``, so the first beat stays at ``A + 8``. The closing beat takes
+       one more aligner step.
+     - base bench: ``short``, ``stress_short`` and ``chains`` hold such
+       closes to 8 cycles, passed in the base-13 sign-off; planned:
+       ``jumbo_workload`` (``header_latency`` at ``mss`` 1,344 and 9,000)
+   * - F-3
+     - The walk rules did not require the inner IP header to be IPv6. An inner
+       IPv4 header with protocol 0, followed by 00 00 C2 04 and a matching
+       length, would have been accepted with ``J`` undefined.
+     - medium
+     - With ``jumbo`` set, the inner IP header must be IPv6 with next header
+       0, an inner type of 0x0800 is a descriptor error, and ``J`` is the
+       offset of the hop-by-hop header.
+     - planned: ``jumbo_errors``
+   * - F-4
+     - Jumbo chains shorter than ``H`` = 152 were undefined (no tunnel, ``H``
+       82, and GENEVE carrying IPv6 directly, ``H`` 138), while the latency
+       analysis assumed three header rows.
+     - medium
+     - The plan lists the chains that a flagged super-packet may use, and any
+       other chain is a descriptor error. Both examples pass whole in base,
+       so they are descriptor errors with the flag set. The shortest listed
+       chain has ``H`` = 152 and three header rows.
+     - planned: ``jumbo_chains`` (``H`` 152 to 192), ``jumbo_errors``
+   * - F-5
+     - Precedence was undefined when a byte that the jumbo walk compares has a
+       parity error. Byte 131 of the worked example received as 0xC5 instead
+       of 0xC4 with bad parity could be a dropped descriptor error or a
+       poisoned super-packet.
+     - medium
+     - The walk compares the bytes as received, as in base. A failed compare
+       drops the super-packet (``DESC_ERR`` and ``PAR_IN``, no segment). A
+       compare that holds despite bad parity segments it with every segment
+       poisoned (``PAR_IN``, and ``POISONED`` for each segment).
+     - planned: ``jumbo_parity``
+   * - F-6
+     - The plan did not say how template parity is formed for the bytes that
+       the header pass moves or relinks.
+     - low
+     - Word parity is generated from the row after the lane select, as base
+       generates it from the window row. The ingress parity of those bytes is
+       checked on ingress with the first ``H`` bytes. A fault in the select
+       itself is not detected, as a fault in the window flops is not in base.
+     - planned: ``jumbo_parity`` (ingress errors on a moved and on the
+       relinked byte), and no ``PAR_TMPL`` in any other flagged case
+   * - F-7
+     - With ``jumbo`` clear, a hop-by-hop header with PadN before the Jumbo
+       Payload option is segmented, and the option is sent in every segment.
+     - low
+     - Kept as a known limitation of base and final, because the walk reads
+       only the first option type. With ``jumbo`` set the same header is a
+       descriptor error.
+     - planned: ``jumbo_option_order`` (flag clear and set)
+   * - F-8
+     - The growth lands at the west end (walker, aligner, ingress), not in the
+       rewrite and merge path that the requirements name, and no check
+       measured the density there.
+     - low
+     - The removal stays in the header pass for timing, and the plan says
+       where the growth lands. Base-13 routed the area west of column 0 at
+       60.6 %. The floorplan check of final reports that area and holds it to
+       62 %.
+     - measured: base-13 routed, 60.6 %; planned: window density in the
+       floorplan check of final
+   * - F-9
+     - The outer UDP checksum text left out the pseudo-header, the revision
+       field had two names (``REVISION`` and ``ID`` [7:0]), the outline was
+       not 1.6:1, and the plan did not say that a base chain at the walk depth
+       becomes a descriptor error with the flag set.
+     - low
+     - Corrected. The outer checksum includes the outer pseudo-header, the
+       field is ``ID`` [7:0] throughout, the outline is 262.656 x 164.160 um,
+       and the depth case is stated.
+     - floorplan check in CI (outline); planned: ``jumbo_errors`` (12 headers
+       and the hop-by-hop header), ``ID`` read in every final case
