@@ -3,13 +3,17 @@ include tools/tools.mk
 # layout flow: synthesis to GDS, one database a stage under $(BASE)
 
 THREADS ?= 8
-BASE ?= build/base
+REVISION ?= base
+BASE ?= build/$(REVISION)
 SOURCES ?= $(BASE)/sources.f
 SDC ?= constraints/func.sdc
 LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
 MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_64x28
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The final revision is the frozen base RTL and bench with the patch in eco/ applied to a copy under $(BASE)/src.
+DESIGN_JSON := $(if $(filter final,$(REVISION)),design_final.json,design.json)
+REVISION_PATCH := $(if $(filter final,$(REVISION)),eco/final_rtl.patch eco/final_tb.patch)
 LAYOUT_ENV = THREADS=$(THREADS) BASE=$(BASE) SDC=$(SDC) NETLIST=$(BASE)/synth/tx_gso.v
 LAYOUT_PYTHON = BASE=$(BASE) PYTHONPATH=flow openroad -python -exit
 HANDOFF := $(BASE)/handoff
@@ -22,8 +26,8 @@ content = $(shell mkdir -p $(STAMPS); hash=$$({ sha256sum $(2); echo '$(3)'; } |
     [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
 PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl flow/modes.tcl
 
-.PHONY: synth floorplan place clock_tree global_route route final gds handoff signoff clock-report clock-report-fails \
-    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources
+.PHONY: synth floorplan place clock_tree global_route route eco final gds handoff signoff clock-report clock-report-fails \
+    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources
 
 synth: $(BASE)/synth/tx_gso.v
 floorplan: $(BASE)/floorplan.odb
@@ -31,14 +35,20 @@ place: $(BASE)/place.odb
 clock_tree: $(BASE)/cts.odb
 global_route: $(BASE)/global_route.odb
 route: $(BASE)/route.odb
+eco: $(BASE)/eco.odb
 final: $(BASE)/final.def
 gds: $(BASE)/final.gds
 
-$(BASE)/sources.f: $(call content,sources,design.json)
+$(BASE)/sources.f: $(call content,sources,$(DESIGN_JSON) $(REVISION_PATCH) $(if $(REVISION_PATCH),$(RTL) tb/tx_gso_tb.sv))
 	mkdir -p $(BASE)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	$(if $(REVISION_PATCH),rm -rf $(BASE)/src && mkdir -p $(BASE)/src && cp -r rtl tb $(BASE)/src/ && \
+	    $(foreach patch,$(REVISION_PATCH),patch -s -d $(BASE)/src -p1 --no-backup-if-mismatch < $(patch) &&) true)
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $@
 
-$(BASE)/synth/tx_gso.v: $(SOURCES) $(call content,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SDC))
+# the patched copy for the final revision's bench and sign-off
+revision-sources: $(BASE)/sources.f
+
+$(BASE)/synth/tx_gso.v: $(SOURCES) $(call content,synth,$(RTL) $(REVISION_PATCH) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SDC))
 	rm -rf $(BASE)/synth && mkdir -p $(BASE)/synth/rtl
 	cp $$(cat $(SOURCES)) $(BASE)/synth/rtl/
 	sed 's|.*/|$(BASE)/synth/rtl/|' $(SOURCES) > $(BASE)/synth/sources.f
@@ -54,7 +64,8 @@ $(BASE)/macros.tcl: $(BASE)/outline.def $(call content,macros,flow/place_macros.
 	$(LAYOUT_PYTHON) flow/place_macros.py > $(BASE)/macros.log 2>&1 || { tail -5 $(BASE)/macros.log; exit 1; }
 	tail -1 $(BASE)/macros.log
 
-$(BASE)/pins.tcl: $(BASE)/outline.def $(call content,pins,flow/place_pins.py flow/layout_db.py)
+# both revisions place their pins from the committed pin order
+$(BASE)/pins.tcl: $(BASE)/outline.def $(call content,pins,flow/place_pins.py flow/pin_order.txt flow/layout_db.py)
 	$(LAYOUT_PYTHON) flow/place_pins.py > $(BASE)/pins.log 2>&1 || { tail -5 $(BASE)/pins.log; exit 1; }
 	tail -1 $(BASE)/pins.log
 
@@ -64,7 +75,7 @@ $(BASE)/floorplan.odb $(BASE)/floorplan.def &: $(BASE)/outline.odb $(BASE)/macro
 	grep "^scan:" $(BASE)/floorplan.log
 
 $(BASE)/global.odb: $(BASE)/floorplan.odb \
-    $(call content,global,flow/global_place.tcl flow/scan_stitch.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+    $(call content,global,flow/global_place.tcl flow/scan_stitch.tcl tools/repair_design.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/global_place.tcl,$(BASE)/global.log)
 	grep "^scan chain" $(BASE)/global.log
 
@@ -78,7 +89,7 @@ $(BASE)/cts.odb: $(BASE)/place.odb $(call content,cts,flow/clock_tree.tcl tools/
 	grep -E "^cts:|balance round" $(BASE)/cts.log
 
 $(BASE)/global_route.odb: $(BASE)/cts.odb \
-    $(call content,global_route,flow/global_route.tcl flow/timing_summary.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+    $(call content,global_route,flow/global_route.tcl flow/timing_summary.tcl tools/repair_design.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/global_route.tcl,$(BASE)/global_route.log)
 	grep -E "^global_route" $(BASE)/global_route.log
 
@@ -86,7 +97,13 @@ $(BASE)/route.odb: $(BASE)/global_route.odb $(call content,route,flow/detail_rou
 	$(LAYOUT_ENV) $(call lay_out,flow/detail_route.tcl,$(BASE)/detail_route.log)
 	grep "Number of violations" $(BASE)/detail_route.log | tail -1
 
-$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v &: $(BASE)/route.odb \
+# last setup and hold ends, repaired on the routed database with sign-off's extraction
+$(BASE)/eco.odb: $(BASE)/route.odb \
+    $(call content,eco,flow/eco.tcl flow/via_resistance.tcl flow/timing_summary.tcl tools/routed_repair.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+	$(LAYOUT_ENV) $(call lay_out,flow/eco.tcl,$(BASE)/eco.log)
+	grep -E "^(routed|eco):" $(BASE)/eco.log
+
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/final.v &: $(BASE)/eco.odb \
     $(call content,final,flow/finish.tcl flow/timing_summary.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/finish.tcl,$(BASE)/final.log)
 	grep -E "^final" $(BASE)/final.log
@@ -96,7 +113,7 @@ $(BASE)/final.gds: $(BASE)/final.def $(call content,gds,flow/merge_gds.py)
 	tail -1 $(BASE)/gds.log
 
 $(BASE)/final.spef: $(BASE)/final.odb \
-    $(call content,extract,flow/extract.tcl flow/timing_summary.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
+    $(call content,extract,flow/extract.tcl flow/via_resistance.tcl flow/timing_summary.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	$(LAYOUT_ENV) $(call lay_out,flow/extract.tcl,$(BASE)/extract.log)
 	grep -E "^extracted" $(BASE)/extract.log
 
@@ -145,12 +162,18 @@ signoff: $(BASE)/final.gds $(BASE)/final.def
 	signoff run signoff/tx_gso.toml -j $(THREADS) --out build/signoff/full || status=1; \
 	exit $$status
 
+# the pin order is written once from the outline and the port list, and kept under revision control
+pin-order: $(BASE)/outline.def
+	$(LAYOUT_PYTHON) flow/pin_order.py flow/pin_order.txt
+
 # the supplies' feed points in the sign-off configuration, where the parent's straps cross the M9 straps
 power-sources: $(BASE)/floorplan.def
 	python3 flow/power_sources.py $< signoff/tx_gso.toml
 
-check-floorplan: $(BASE)/place.def $(call content,check_floorplan,flow/check_floorplan.py flow/layout_db.py)
-	$(LAYOUT_PYTHON) flow/check_floorplan.py $(BASE)/place.def
+# judged on the routed DEF; CI gives the placed one
+FLOORPLAN_DEF ?= $(BASE)/final.def
+check-floorplan: $(FLOORPLAN_DEF) $(call content,check_floorplan,flow/check_floorplan.py flow/layout_db.py)
+	REVISION=$(REVISION) $(LAYOUT_PYTHON) flow/check_floorplan.py $(FLOORPLAN_DEF)
 
 # The check must refuse a damaged copy: column 0's bank A turned away from its channel, and no mouth blockages.
 check-floorplan-fails: $(BASE)/place.def

@@ -9,48 +9,45 @@ template SRAMs stand upright at the south edge in the middle of the band,
 with their pins facing west and east. The clock, the resets, the register port and the
 scan ports enter on the south edge at its west end. The north edge has no pins.
 
-The scripts in ``flow/`` build the floorplan from the synthesized netlist and
-find every macro and port by query, so the figures below follow from the
-netlist and are rebuilt with it. The figures given here are those of the
-routed base revision (run base-9), with the 192-byte header window, except
-where a section names another run. The outline will be frozen from the first
-routed base revision, and the final revision must fit in it at 52 %.
+The outline is fixed. The scripts in ``flow/`` take it from one figure in
+``flow/outline.tcl`` and place every macro, port, channel, strap and clock tap
+in it by query, so both revisions get the same floorplan. The pins come from
+the committed pin order, ``flow/pin_order.txt``. Figures given here are those
+of the routed base revision named in each section.
 
 Outline
 -------
 
 Utilization is the area of the standard cells, taps included and fill and
-decap excluded, over the core area less the macro area. The core is sized for
-48 % from the synthesized netlist. Every flop that the scan step will replace
-is counted at the area of its scan twin, and 10 % is added for the clock tree,
-port buffers and repair.
+decap excluded, over the core area less the macro area. The outline was fixed
+at the RTL freeze from the routed cells of base-13, the first routed layout of
+the frozen RTL, at 48 %. The specification asks for a 1.6:1 rectangle. The die
+height must be a whole number of 2.16 um steps, which lie on both the 0.27 um
+row and the 0.048 um M4 track pitch, and the die width then is 1.6 times that,
+which is a multiple of 0.432 um and so on both the 0.054 um site and the
+0.048 um M5 track pitch. With the 2.16 um margin on each side the core is on
+whole rows and sites. Of these dies, 76 steps high is the largest within the
+area that the freeze allows, 43,614 um\ :sup:`2`.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard cells after synthesis
-     - 9,019 um\ :sup:`2` (61,271 cells, 13,156 registers)
-   * - growth from scan twins
-     - 958 um\ :sup:`2` (13,148 flops)
+   * - standard cells, base-13 routed, taps included
+     - 12,332 um\ :sup:`2`
    * - macros
-     - 15,840 um\ :sup:`2`
-   * - core area, 15,840 + (9,019 + 958) x 1.10 / 0.48
-     - 38,706 um\ :sup:`2`
-   * - core
-     - 249.264 x 155.52 um
-   * - die, with a 2.16 um margin
-     - 253.584 x 159.84 um
-   * - utilization after placement
-     - 46.7 % (10,715 of 22,925 um\ :sup:`2`)
-   * - utilization after routing
-     - 54.6 % (12,521 of 22,925 um\ :sup:`2`)
-
-The core width is a multiple of 0.432 um, which is on both the 0.054 um site
-and the 0.048 um M5 track pitch. The core height is a multiple of 2.16 um,
-which is on both the 0.27 um row and the 0.048 um M4 track pitch. The margin
-is 2.16 um for the same reason.
+     - 15,840.3 um\ :sup:`2`
+   * - core at 48 %, 15,840.3 + 12,332 / 0.48
+     - 41,532 um\ :sup:`2`
+   * - die, 1.6:1, 76 x 2.16 um high
+     - 262.656 x 164.160 um (43,118 um\ :sup:`2`)
+   * - core, with a 2.16 um margin
+     - 258.336 x 159.840 um (592 rows of 4,784 sites)
+   * - base-13's routed cells in this core
+     - 48.45 %
+   * - next die, 77 steps high
+     - 266.112 x 166.320 um (44,258 um\ :sup:`2`, over the frozen area)
 
 Payload columns
 ---------------

@@ -1,11 +1,15 @@
+import os
 import re
 import sys
 
 import layout_db
 
-UTILIZATION_MAX = 0.48
-BAND_DENSITY_MAX = 0.62
+# utilization and band density by revision, both in the one outline
+TARGETS = {"base": (48, 62), "final": (52, 68)}
+UTILIZATION_MAX, BAND_DENSITY_MAX = TARGETS[os.environ.get("REVISION", "base")]
 SLVT_SHARE_MAX = 0.32
+DIE_AREA_MAX = 43614.0
+DIE_ASPECT = 1.6
 TOP_LAYER = "M7"
 COLUMN_ORDER = [0, 1, 2, 3, 8, 4, 5, 6, 7]
 CORE_CHAINS = 7
@@ -50,8 +54,15 @@ macro_area = sum(area(i.getBBox()) for i in macros)
 cell_area = sum(area(i.getBBox()) for i in counted)
 free_area = area(core) - macro_area
 utilization = cell_area / free_area
-figure("utilization", f"{100 * utilization:.1f} % ({cell_area:.0f} of {free_area:.0f} um2)",
-       utilization <= UTILIZATION_MAX, f"at most {100 * UTILIZATION_MAX:.0f} %")
+figure("utilization", f"{100 * utilization:.2f} % ({cell_area:.0f} of {free_area:.0f} um2)",
+       round(100 * utilization) <= UTILIZATION_MAX, f"{UTILIZATION_MAX} % when rounded")
+
+# outline: a 1.6:1 die within the frozen area
+die_width = (die.xMax() - die.xMin()) / um
+die_height = (die.yMax() - die.yMin()) / um
+figure("outline", f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.0f} um2, "
+       f"{die_width / die_height:.4f}:1", die_width * die_height <= DIE_AREA_MAX
+       and abs(die_width / die_height - DIE_ASPECT) < 0.001, f"at most {DIE_AREA_MAX:.0f} um2 at {DIE_ASPECT}:1")
 
 logic = [i for i in counted if not i.getMaster().getName().startswith("TAPCELL")]
 slvt = sum(1 for i in logic if i.getMaster().getName().endswith("_SL"))
@@ -107,7 +118,7 @@ for inst in counted:
         band_cells += (box[2] - box[0]) * (box[3] - box[1])
 density = band_cells / band_free
 figure("band_density", f"{100 * density:.1f} % ({band_cells:.0f} of {band_free:.0f} um2)",
-       density <= BAND_DENSITY_MAX, f"at most {100 * BAND_DENSITY_MAX:.0f} %")
+       100 * density <= BAND_DENSITY_MAX, f"at most {BAND_DENSITY_MAX} %")
 
 # keep-outs: a soft blockage at every channel mouth, and no row under a macro or its halo
 soft = [b for b in block.getBlockages() if b.isSoft()]

@@ -65,6 +65,15 @@ proc split_loads {iterms limit} {
     concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]
 }
 
+# The tree is built in SLVT, gates included. In LVT the spines were reached after 170 ps at the slow corner and the
+# latest trees missed the 350 ps insertion limit by 50 ps.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # Clock gates whose registers spread along the row are copied, each copy on the same enable and placed amid its
 # own part of the registers. One payload gate over every channel took three levels of buffers below it, and
 # every other tree was padded to meet that. Copies of the compact gates only loaded the spines further.
@@ -219,7 +228,7 @@ proc centroid {iterms} {
     list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-proc place_buffer {name loads location {cell BUFx12f_ASAP7_75t_L}} {
+proc place_buffer {name loads location {cell BUFx12f_ASAP7_75t_SL}} {
     regsub -all {[^A-Za-z0-9_]+} $name _ name
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name]
@@ -248,7 +257,7 @@ foreach name [lsort [dict keys $groups]] {
     } else {
         set location [list $x $trunk_y]
     }
-    dict set heads $name [place_buffer clk_tap_$name $loads $location BUFx4_ASAP7_75t_L]
+    dict set heads $name [place_buffer clk_tap_$name $loads $location BUFx4_ASAP7_75t_SL]
 }
 
 # Port branches: both groups hang from one hub near mid-die, through two buffers each, and the hub stands
@@ -284,34 +293,42 @@ foreach side {west east} {
 puts [format "clock: hub at %.1f, %.1f um; port groups at %.1f, %.1f and %.1f, %.1f um" \
     $hub_x $trunk_y $west_x $west_y $east_x $east_y]
 
-# spines: west and east of the hub, each over the taps and the other clock gates on its side
+# Spines: two on each side of the hub, an inner and an outer one, each over half of the taps and the other clock
+# gates on its side. With one spine a side, its net spread over 120 um, and the taps at its ends came 50 to 80 ps
+# after its driver.
 set spines {}
 foreach side {west east} {
-    set spine_loads {}
+    set side_loads {}
     foreach iterm [$clock_net getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getInst] in $port_buffers} {
             continue
         }
         lassign [pin_location $iterm] x y
         if {($side eq "west") == ($x < $hub_x)} {
-            lappend spine_loads $iterm
+            lappend side_loads [list $iterm $x]
         }
     }
-    lassign [centroid $spine_loads] x y
-    lappend spines [place_buffer clk_spine_$side $spine_loads [list [expr {($x + $hub_x) / 2}] $trunk_y] BUFx16f_ASAP7_75t_L]
+    set side_loads [lmap load [lsort -real -index 1 $side_loads] {lindex $load 0}]
+    if {$side eq "west"} {
+        set side_loads [lreverse $side_loads]
+    }
+    set half [expr {[llength $side_loads] / 2}]
+    foreach part {inner outer} loads [list [lrange $side_loads 0 [expr {$half - 1}]] [lrange $side_loads $half end]] {
+        lassign [centroid $loads] x y
+        lappend spines [place_buffer clk_spine_${side}_$part $loads [list $x $trunk_y] BUFx16f_ASAP7_75t_SL]
+    }
 }
 
-# the hub, one trunk stop halfway back, and the root beside the clock pin in the southwest corner
-set hub_inst [place_buffer clk_hub [list [input_of [lindex $spines 0]] [input_of [lindex $spines 1]] \
-    [input_of [lindex $port_buffers 0]] [input_of [lindex $port_buffers 2]]] [list $hub_x $trunk_y] BUFx16f_ASAP7_75t_L]
-set trunk_stop [place_buffer clk_trunk [list [input_of $hub_inst]] \
-    [list [expr {6.0 + ($hub_x - 6.0) / 2}] [expr {6.0 + ($trunk_y - 6.0) / 2}]] BUFx16f_ASAP7_75t_L]
-set root [place_buffer clk_root [list [input_of $trunk_stop]] {6.0 6.0} BUFx16f_ASAP7_75t_L]
+# The hub, and the root beside the clock pin in the southwest corner. A trunk stop halfway between them cost
+# 30 ps more than the wire it drove.
+set hub_inst [place_buffer clk_hub [concat [lmap spine $spines {input_of $spine}] \
+    [list [input_of [lindex $port_buffers 0]] [input_of [lindex $port_buffers 2]]]] [list $hub_x $trunk_y] BUFx16f_ASAP7_75t_SL]
+set root [place_buffer clk_root [list [input_of $hub_inst]] {6.0 6.0} BUFx16f_ASAP7_75t_SL]
 
 # the trunk stays as placed; its nets get double width and spacing
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 set trunk_nets [list [$clock_net getName]]
-foreach inst [concat $root $trunk_stop $hub_inst $port_buffers $spines] {
+foreach inst [concat $root $hub_inst $port_buffers $spines] {
     set_dont_touch [get_cells [$inst getName]]
     lappend trunk_nets [[output_net $inst] getName]
 }
@@ -334,8 +351,8 @@ foreach inst [$block getInsts] {
     }
 }
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -apply_ndr none -max_skew 30 -sink_clustering_size 48
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL -apply_ndr none -max_skew 30 -sink_clustering_size 48
 
 # SRAM clock pins: one tap for the macros of each channel and one for the template macros, each on the spine of
 # its side and balanced against the registers below
@@ -357,11 +374,18 @@ foreach inst $srams {
 }
 dict for {name iterms} $sram_groups {
     lassign [centroid $iterms] x y
-    set spine [lindex $spines [expr {$x < $hub_x ? 0 : 1}]]
+    set spine [lindex $spines 0]
+    foreach candidate $spines {
+        lassign [lmap value [$candidate getLocation] {microns $value}] spine_x
+        lassign [lmap value [$spine getLocation] {microns $value}] best_x
+        if {abs($spine_x - $x) < abs($best_x - $x)} {
+            set spine $candidate
+        }
+    }
     foreach iterm $iterms {
         $iterm connect [output_net $spine]
     }
-    dict set heads $name [place_buffer clk_tap_$name $iterms [list $x $y] BUFx12f_ASAP7_75t_L]
+    dict set heads $name [place_buffer clk_tap_$name $iterms [list $x $y] BUFx12f_ASAP7_75t_SL]
     puts "clock: [llength $iterms] SRAM clock pins on tap $name"
 }
 

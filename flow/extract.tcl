@@ -5,6 +5,7 @@ source flow/design.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/timing_summary.tcl
+source flow/via_resistance.tcl
 
 # the kit has one set of extraction rules, so both corners read the same wires
 define_process_corner -ext_model_index 0 X

@@ -1,6 +1,6 @@
 set corners {slow fast}
 source flow/platform.tcl
-read_db $::env(BASE)/route.odb
+read_db $::env(BASE)/eco.odb
 source flow/design.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -10,7 +10,7 @@ source flow/scan_stitch.tcl
 
 # port buffers, and a tree for scan_en, which stays constant in this mode
 buffer_ports
-repair_design -case_ports
+source tools/repair_design.tcl
 
 # buffer_ports passes over inputs under case analysis, as the scan inputs are in this mode
 set block [ord::get_db_block]

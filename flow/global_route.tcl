@@ -30,8 +30,8 @@ set_clock_uncertainty -hold 35 $sram_clock_pins
 repair_timing -hold -hold_margin 20
 unset_clock_uncertainty -hold $sram_clock_pins
 
-# hold buffers on long nets broke the slew limit
-repair_design
+# Hold buffers on long nets broke the slew limit, and the clock gates' copies load the scan_en tree's nets.
+source tools/repair_design.tcl
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion

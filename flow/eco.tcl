@@ -1,0 +1,29 @@
+set corners {slow fast}
+source flow/platform.tcl
+read_db $::env(BASE)/route.odb
+source flow/design.tcl
+set ::clock_tree_built 1
+source flow/modes.tcl
+source flow/timing_summary.tcl
+source flow/via_resistance.tcl
+set reports $::env(BASE)/reports
+file mkdir $reports
+
+# the routed wires as sign-off extracts them, one file for every scene
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BASE)/route.spef
+read_spef $::env(BASE)/route.spef
+timing_summary routed
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_before.rpt
+
+# Last setup and hold ends are repaired on the routed database, which is routed again around the new cells and
+# extracted after each round. A round that loses is taken back.
+set eco_hold_margin 3
+set eco_setup_margin 2
+source tools/routed_repair.tcl
+timing_summary eco
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold.rpt
+write_db $::env(BASE)/eco.odb
