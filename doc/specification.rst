@@ -256,7 +256,8 @@ have a free entry and the next beat may be taken:
    * - next beat
      - taken when
    * - first beat of a super-packet
-     - the walker is idle, so that the header window is free
+     - the walker is idle, so that the header window is free, and no backlog
+       hold applies (see below)
    * - beat of a dropped super-packet
      - always
    * - beat before the walk has ended
@@ -318,6 +319,40 @@ one that the walk needs.
      - 16
    * - inner UDP
      - 8
+
+A super-packet of at most ``HDR_BYTES`` bytes can be a single segment whose
+payload ends in a header beat, and the latency of that segment counts from its
+first beat. Its first beat is therefore held while the rows queued ahead of it
+could delay its header. A first beat is held when either of these holds:
+
+- the segmenter's backlog flag is set, which it is when more than 16 rows wait
+  to be issued,
+- the previous super-packet's last beat was taken less than seven cycles
+  before and ended a long segment, that is one of 18 beats or more when it is
+  the super-packet's only segment, or of 7 beats or more otherwise, counting
+  the beats after the previous closing beat, or from the first beat.
+
+A first beat whose descriptor is on the port with a ``length`` above
+``HDR_BYTES`` is never held.
+
+The flag is registered from the count of rows that wait for the reader, two
+cycles before the first beat can be taken. Up to 16 rows are then issued at
+least one cycle before the last decode of a walk of seven headers, the
+shortest chain that segments, so the header pass after the walk finds the
+template port free. The entries made from a last beat reach the flag within
+five cycles of it, and the hold after a long segment covers those cycles. The
+rows of an only segment are its beats, and 17 of them, issued from the third
+cycle after the last beat, end one cycle before they could delay row 0 of the
+short super-packet. A later segment adds its header rows, and a short last
+segment closed by the same beat adds its own after the rows of its
+predecessor, where the header pass can meet them, so the limit for these is
+seven beats.
+
+Because ``in_tready`` is a flop, a first beat offered in the cycle after the
+last beat is held before its descriptor can be seen, and a long super-packet
+is then taken one cycle late. The egress is busy with the rows that caused the
+hold, except for back-to-back super-packets of 18 to 23 beats, which the
+walker paces (section Header walker).
 
 The skid entries hold the ingress keep bits as they arrive, and the kept
 lanes of a beat are counted at the head of the queue, in the cycle in which
@@ -391,8 +426,10 @@ follows it:
 For the reference chain (7 headers, 3 header rows) this is 22 cycles. When the
 last beat closes the only segment after the walk, it is held for the segment's
 fields and taken in the cycle that the next first beat would have had, so
-back-to-back reference super-packets of 4 to 23 beats (up to 1,472 bytes) are
-bound by the walker at one every 23 cycles.
+back-to-back reference super-packets of 4 to 17 beats (up to 1,088 bytes) are
+bound by the walker at one every 23 cycles. From 18 to 23 beats (up to 1,472
+bytes) the next first beat is held one cycle for the backlog, and they are
+taken one every 24 cycles.
 
 Template store
 --------------
@@ -679,10 +716,11 @@ the walk waited for beats, at most 1 at ``HDR_BYTES`` = 192. The record and
 the first header row go out at ``D + 1``, the class sums are written at
 ``D + 6``, the field set is claimed with the issue of row 0 at ``D + 6``, and
 the first beat is valid at ``D + 11``, within the bound of ``2 * n + 12``
-when ``w`` is at most 1. This count assumes that the rows of earlier frames
-have been issued by ``D + 6``. The ingress does not hold a first beat for
-them, so a backlog of more than about ``2 * n`` rows when the first beat is
-taken delays such a frame past the bound.
+when ``w`` is at most 1. This count needs the rows of earlier frames issued by
+``D + 5``, and their template rows read before the header pass starts at
+``D + 1``. The ingress holds the first beat of every super-packet of at most
+``HDR_BYTES`` bytes until the backlog allows both (section Ingress and
+descriptor check).
 
 Egress buffer
 -------------
@@ -776,3 +814,8 @@ condition ORed with the inverted synchronous reset.
    * - ``u_egress``
      - output register, skid entry
      - entry loaded
+
+Final revision
+--------------
+
+The changes of the final revision are planned in doc/final_revision.rst.

@@ -99,7 +99,7 @@ Runs
        before them, and short super-packets of random chains, all held to
        their latency bounds. Last, single segments ending in a header beat
        right behind a backlog on egress (section Header latency under
-       backlog), which the RTL fails at present.
+       backlog), which the frozen RTL failed and the backlog hold passes.
      - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
@@ -370,6 +370,10 @@ prints::
     case backlog_header: frame 18 (157 bytes, 7 headers) ends in a header beat, 27 cycles from its first beat, bound 26, 26 earlier beats waiting
     case backlog_header: frame 118 (145 bytes, 9 headers) ends in a header beat, 35 cycles from its first beat, bound 30, 34 earlier beats waiting
     case backlog_header: frame 166 (177 bytes, 12 headers) ends in a header beat, 39 cycles from its first beat, bound 36, 38 earlier beats waiting
+
+With the backlog hold in the ingress (runs/rtl_freeze.rst, section Backlog
+hold for short super-packets) no frame of the case is above its bound, and
+each leaves at least one cycle inside it.
     BENCH FAIL short: 29 segments above their header latency bound (case backlog_header, cycle 34478)
 
 Super-packets of more than 1,024 segments

@@ -31,6 +31,7 @@ module gso_ingress #(
   input  logic [8:0]    walk_h,
 
   input  logic          hdr_ready,
+  input  logic          backlog,
   input  logic          al_ready,
 
   output logic          hd_valid,
@@ -55,6 +56,8 @@ module gso_ingress #(
   localparam logic [1:0] KIND_SEG  = 2'd0;
   localparam logic [1:0] KIND_DROP = 2'd2;
   localparam int         EW        = 1 + 1 + 1 + 11 + 14 + 20 + 64 + 64 + 64 + 512;
+  localparam logic [4:0] LONG_ONLY  = 5'd17;
+  localparam logic [4:0] LONG_OTHER = 5'd6;
 
   logic in_tready_q;
   logic accept;
@@ -123,12 +126,19 @@ module gso_ingress #(
   logic        closes_q;
   logic [8:0]  h_q;
   logic [2:0]  gap_q;
+  logic [2:0]  settle_q;
+  logic [4:0]  open_q;
+  logic        seg0_q;
+  logic        open_long;
   logic        closing_now;
   logic [10:0] close_idx;
   logic [16:0] seg_end_step;
 
   assign close_idx    = 11'((seg_end_q - 17'd1) >> 6);
   assign seg_end_step = ((seg_end_q + 17'(mss_q)) >= 17'(len_q)) ? 17'(len_q) : (seg_end_q + 17'(mss_q));
+  // the only segment's rows are its beats, while a later or second closed segment adds header rows
+  assign open_long    = (open_q >= LONG_ONLY)
+                      | ((open_q >= LONG_OTHER) & ~(seg0_q & (seg_end_q == 17'(len_q))));
   assign closing_now  = accept & ~exp_first & wdone_q & (wkind_q == KIND_SEG) & closes_q & (cur_idx == close_idx);
 
   always_ff @(posedge clk) begin
@@ -147,6 +157,9 @@ module gso_ingress #(
       closes_q   <= 1'b0;
       h_q        <= '0;
       gap_q      <= '0;
+      settle_q   <= '0;
+      open_q     <= '0;
+      seg0_q     <= 1'b0;
     end else begin
       if (accept) begin
         exp_first <= in_tlast;
@@ -172,6 +185,19 @@ module gso_ingress #(
         gap_q <= 3'd4;
       end else if (gap_q != 3'd0) begin
         gap_q <= gap_q - 3'd1;
+      end
+
+      // beats since the last closing beat, saturating
+      if (accept) begin
+        open_q <= closing_now ? 5'd0 : exp_first ? 5'd1 : (open_q + {4'd0, open_q != 5'd31});
+        seg0_q <= exp_first | (seg0_q & ~closing_now);
+      end
+
+      // the entries of a super-packet's last beat reach the backlog flag within five cycles
+      if (accept && in_tlast && open_long) begin
+        settle_q <= 3'd5;
+      end else if (settle_q != 3'd0) begin
+        settle_q <= settle_q - 3'd1;
       end
 
       if (walk_done) begin
@@ -292,6 +318,8 @@ module gso_ingress #(
   logic        early_ok;
   logic        walk_wait;
   logic        pace_ok;
+  logic        desc_seen;
+  logic        hold_first;
   logic        ok_next;
   logic [13:0] mss_next;
   logic [10:0] beats_next;
@@ -315,9 +343,15 @@ module gso_ingress #(
   assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)
                      & ((count_next == 2'd0) | ((count_next == 2'd1) & al_ready));
 
+  // A super-packet of at most HDR_BYTES can end in a header beat, and its header must not queue behind the
+  // backlog. A first beat not yet offered is held as if it were that short, since its length is not known.
+  assign desc_seen  = in_tvalid & exp_first & ~accept;
+  assign hold_first = (backlog | (accept & in_tlast & open_long) | (settle_q != 3'd0))
+                    & ~(desc_seen & (desc_len > 20'(HDR_BYTES)));
+
   always_comb begin
     if (first_next) begin
-      ok_next = window_free;
+      ok_next = window_free & ~hold_first;
     end else if (drop_next) begin
       ok_next = 1'b1;
     end else if (!wdone_next) begin

@@ -51,6 +51,7 @@ module gso_segmenter #(
   output logic [1:0]    bank_free,
   output logic          slot_release,
   output logic          hdr_ready,
+  output logic          backlog,
 
   input  logic          stall_q,
   output logic          tr_issue,
@@ -563,6 +564,10 @@ module gso_segmenter #(
 
   // pending rows and readiness of the next header
 
+  // More rows than this, counted two cycles before a first beat is taken, can still be read when a walk of seven
+  // headers from that beat ends, and so hold up the header pass; the limit keeps one cycle of margin.
+  localparam logic [11:0] BACKLOG_ROWS = 12'd16;
+
   logic [2:0] sets_ready;
 
   always_ff @(posedge clk) begin
@@ -581,12 +586,14 @@ module gso_segmenter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hdr_ready <= 1'b0;
+      backlog   <= 1'b0;
     end else begin
       // two registers lie between this count and the acceptance of the closing beat
       hdr_ready <= (pend_rows <= 12'd5)
                 && ((sets_ready > seg_waiting)
                     || ((sets_ready == seg_waiting) && (rec_sok || sums_soon)
                         && (e_start || (e_st != 3'd0 && set_state[e_set] == SET_FREE))));
+      backlog   <= (pend_rows > BACKLOG_ROWS);
     end
   end
 

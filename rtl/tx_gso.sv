@@ -120,6 +120,7 @@ module tx_gso #(
   logic         hd_pop;
   logic         al_ready;
   logic         hdr_ready;
+  logic         backlog;
 
   logic         res_valid;
   logic [1:0]   res_kind;
@@ -249,6 +250,7 @@ module tx_gso #(
     .walk_kind   (walk_kind),
     .walk_h      (walk_h),
     .hdr_ready   (hdr_ready),
+    .backlog     (backlog),
     .al_ready    (al_ready),
     .hd_valid    (hd_valid),
     .hd_data     (hd_data),
@@ -461,6 +463,7 @@ module tx_gso #(
     .bank_free    (bank_free),
     .slot_release (slot_release),
     .hdr_ready    (hdr_ready),
+    .backlog      (backlog),
     .stall_q      (stall_q),
     .tr_issue     (tr_issue),
     .tr_addr      (tr_addr),

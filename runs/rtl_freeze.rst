@@ -34,3 +34,105 @@ at 54.0 %. The hold buffers of the SRAM inputs and of the shift mode, about
 4,500 cells, came after that sizing. The frozen outline above replaces the
 flow's own sizing in the next layout run, and the final revision must reach
 52 % in it.
+
+Backlog hold for short super-packets
+------------------------------------
+
+The first change after the freeze answers a failing test case,
+``backlog_header`` in the short run (``+test=short``). It sends single
+segments whose payload ends in a header beat right behind a reference
+super-packet whose last frame takes 4 to 143 egress beats. On the frozen RTL
+29 of its 88 such frames missed the interface's bound of ``2 * n + 12``
+cycles from the first beat:
+
+.. code-block:: text
+
+   case backlog_header: frame 42 (157 bytes, 7 headers) ends in a header beat, 150 cycles from its first beat, bound 26, 149 earlier beats waiting
+   case backlog_header: frame 118 (145 bytes, 9 headers) ends in a header beat, 35 cycles from its first beat, bound 30, 34 earlier beats waiting
+   BENCH FAIL short: 29 segments above their header latency bound (case backlog_header, cycle 34478)
+
+The ingress took the first beat of such a super-packet whatever was queued
+for the reader. The specification's count for these frames reaches the bound
+only when the rows of earlier frames are issued by ``D + 5`` and their
+template rows are read before the header pass at ``D + 1``. Behind a deeper
+backlog the header waited for the reader, and template reads of earlier
+segments also held up the header pass itself.
+
+The ingress now holds a first beat while the backlog could delay the header
+of a super-packet of at most ``HDR_BYTES`` bytes (doc/specification.rst,
+section Ingress and descriptor check). The segmenter registers a backlog flag
+from its count of pending rows, set above 16 rows. The ingress counts the
+beats of the segment still open and, after a last beat that ends a long
+segment, holds the next first beat for the five cycles that the entries take
+to reach the flag. A first beat whose descriptor is on the port with a longer
+``length`` is not held. The change adds one port to each of ``gso_ingress``
+and ``gso_segmenter`` and none to ``tx_gso``. The limits of 16 rows, 18 beats
+for an only segment and 7 beats otherwise were set with directed and seeded
+traffic in simulation, which is not committed. The frames of the directed traffic end at least one
+cycle inside their bound. In the seeded traffic no frame exceeds it, and about
+700 whose walk waited a cycle for a beat reach it exactly, as on the frozen
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen RTL
+     - with the hold
+   * - ``backlog_header`` frames over their bound
+     - 29 of 88
+     - 0 of 88
+   * - largest latency above the bound (cycles)
+     - 124 (150 against 26)
+     - none, every frame at least 1 below
+   * - bench runs passed (12 runs)
+     - 11, the short run fails
+     - 12
+   * - ``segment_cycles``, ``header_latency`` on the workload
+     - 25, 8
+     - 25, 8
+   * - coverage of lines, branches
+     - not run
+     - 99.86 %, 99.66 %
+   * - mutants caught, all and control
+     - not run
+     - 30 of 30, 19 of 20 (survivor: the dropped-beat state of ``u_aligner``)
+   * - back-to-back reference super-packets of 18 to 23 beats
+     - one every 23 cycles
+     - one every 24 cycles
+   * - seeded short super-packets, 100 seeds of 600, ``out_tready`` high
+     - 4 seeds with a frame over its bound (up to 4 cycles)
+     - none; 0.13 % more cycles on average
+   * - cells and registers after synthesis
+     - 61,303 and 13,155
+     - 61,435 and 13,165
+   * - estimated slack after synthesis (ps)
+     - 10
+     - 19
+   * - ``u_ingress.in_tready_q``, unplaced netlist, ideal clock, SS
+     - -82.0 ps (from ``in_tvalid``), -67.9 ps from ``in_tdesc``
+     - -76.6 ps (from ``in_tvalid``), -71.4 ps from ``in_tdesc``
+
+The bench runs were made on the test case's commit (c2d563d) before and after
+the change, and coverage and mutants after it, with the short run's row taken
+out of ``signoff/pending``. With the change the bench reports that row as one
+with nothing failing under it, so the row must go with this change. The ready
+flop's path from the ports is negative on the unplaced netlist before and
+after the change, by about the same amount. No layout, equivalence proof,
+four-state check or scan simulation was run on the changed RTL, so its timing
+after layout is not known.
+
+The mutant draw placed one change in the new logic, and the short run caught
+it. Two changes made by hand pass the committed bench: no hold after a long
+only segment (a single-segment super-packet of 18 beats or more followed at
+once by a short one), and a segment 0 that the last beat closes together with
+a short last segment taken as an only segment. The directed traffic above
+catches both, with 7 frames over their bound each, and the committed cases do
+not yet hold such super-packets. Lower limits hold first beats longer and
+cost only throughput, which no case checks outside the workload.
+
+The seeded traffic also found a miss that this change does not address. With
+``out_tready`` high, a segment sent from a super-packet with a length mismatch
+(as in ``stress_random``) can take 9 to 13 cycles against the bound of 8, on
+the frozen RTL as well. The random run sends that case with random
+``out_tready`` and does not check latency there.
