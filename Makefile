@@ -17,6 +17,8 @@ REVISION_PATCH := $(if $(filter final,$(REVISION)),eco/final_rtl.patch eco/final
 LAYOUT_ENV = THREADS=$(THREADS) BASE=$(BASE) SDC=$(SDC) NETLIST=$(BASE)/synth/tx_gso.v
 LAYOUT_PYTHON = BASE=$(BASE) PYTHONPATH=flow openroad -python -exit
 HANDOFF := $(BASE)/handoff
+# --record renews runs/signoff.csv from the sign-off run
+SIGNOFF_RECORD ?=
 
 # A stage depends on a stamp of its sources and settings, which is rewritten only when their hash changes. A new
 # checkout dates every file anew, so dates alone would redo every stage that build/ already holds.
@@ -27,7 +29,7 @@ content = $(shell mkdir -p $(STAMPS); hash=$$({ sha256sum $(2); echo '$(3)'; } |
 PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl flow/modes.tcl
 
 .PHONY: synth floorplan place clock_tree global_route route eco final gds handoff signoff clock-report clock-report-fails \
-    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources
+    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources revision-signoff
 
 synth: $(BASE)/synth/tx_gso.v
 floorplan: $(BASE)/floorplan.odb
@@ -153,13 +155,21 @@ $(HANDOFF)/tx_gso.sdc: $(CONSTRAINTS)
 	mkdir -p $(HANDOFF)/constraints && cp $(CONSTRAINTS) $(HANDOFF)/constraints/
 	printf 'source [file join [file dirname [info script]] constraints func.sdc]\n' > $@
 
-# Sign-off from a clean checkout: the layout to GDS, the checks of the project's own, then the whole sign-off
-# run, which needs most of the memory and runs alone.
-signoff: $(BASE)/final.gds $(BASE)/final.def
+# Sign-off from a clean checkout: each revision to GDS, the project's own checks on its routed layout, then its
+# whole sign-off run, which needs most of the memory and runs alone. The final's frozen check reads the base.
+signoff:
+	status=0; \
+	for revision in base final; do $(MAKE) -s revision-signoff REVISION=$$revision || status=1; done; \
+	exit $$status
+
+revision-signoff: $(BASE)/final.gds $(BASE)/final.def
 	status=0; \
 	$(MAKE) -s check-floorplan || status=1; \
 	$(MAKE) -s clock-report || status=1; \
-	signoff run signoff/tx_gso.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) -s scan-shift NETLIST=$(BASE)/final.v SCAN_CHAINS=$(BASE)/scan_chains.txt SCAN_DIR=$(BASE)/scan || status=1; \
+	$(MAKE) -s xcheck-netlist XCHECK_NETLIST=$(BASE)/final.v XCHECK=$(BASE)/xcheck || status=1; \
+	signoff run signoff/tx_gso.toml -D revision=$(REVISION) -D variant=$(REVISION) -j $(THREADS) \
+	    --out build/signoff/$(REVISION) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
 
 # the pin order is written once from the outline and the port list, and kept under revision control
@@ -199,9 +209,9 @@ $(BASE)/reports/mid_cut.txt: $(BASE)/route.guide $(call content,mid_cut,flow/mid
 picture: $(BASE)/place.def
 	QT_QPA_PLATFORM=offscreen BASE=$(BASE) openroad -gui -exit flow/picture.tcl > $(BASE)/picture.log 2>&1 || { tail -5 $(BASE)/picture.log; exit 1; }
 
-# the routed layout, small enough for the documents
+# the routed layout coloured by unit, small enough for the documents
 layout-picture: $(BASE)/final.def
-	QT_QPA_PLATFORM=offscreen BASE=$(BASE) openroad -gui -exit flow/layout_picture.tcl > $(BASE)/layout_picture.log 2>&1 \
+	$$PYTHON_EXE flow/layout_picture.py $< $(BASE)/layout.png > $(BASE)/layout_picture.log 2>&1 \
 	    || { tail -5 $(BASE)/layout_picture.log; exit 1; }
 	python3 -c 'import os; size = os.path.getsize("$(BASE)/layout.png"); print(f"layout.png {size} bytes"); assert size < 150000'
 

@@ -493,10 +493,13 @@ Picture
 
 .. image:: layout.png
 
-``doc/layout.png`` is drawn from the routed DEF by ``make layout-picture``. It
-shows the signal wires on M3 and M4, which carry no supply straps, with the
-macros in black: the nine payload columns along the north edge, their
-channels, and the template macros on the south edge.
+``doc/layout.png`` is drawn from the routed DEF by ``make layout-picture``.
+Each standard cell is filled in the colour of its unit. Synthesis keeps the
+unit's name on registers, clock gates and macros only, so a logic cell takes
+the unit of most of its neighbours, and buffers, the clock tree and cells
+left without a unit are grey. The SRAMs are outlined (payload banks A0 to A8
+above B0 to B8, and the template's data_lo, data_hi and parity), and the
+black marks outside the die edge are the pins.
 
 Not yet done
 ------------

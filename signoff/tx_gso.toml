@@ -1,8 +1,9 @@
-include = "signoff/tx_gso.limits.toml"
+include = ["signoff/tx_gso.limits.toml", "signoff/revision_$revision.toml"]
 name = "tx_gso-$variant"
-design = "design.json"
 
+# revision: base or final, for the design files and the final's frozen start; variant: the build folder
 [vars]
+revision = "base"
 variant = "base"
 
 [files]
