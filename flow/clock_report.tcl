@@ -2,13 +2,12 @@ set corners {slow fast}
 source flow/platform.tcl
 read_db $::env(CLOCK_DB)
 source flow/design.tcl
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-if {[info exists ::env(CLOCK_SPEF)]} {
-    foreach corner $corners {
-        read_spef -corner $corner $::env(CLOCK_SPEF)
-    }
-} else {
+if {![info exists ::env(CLOCK_SPEF)]} {
     estimate_parasitics -placement
 }
 

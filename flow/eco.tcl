@@ -2,17 +2,21 @@ set corners {slow fast}
 source flow/platform.tcl
 read_db $::env(BASE)/route.odb
 source flow/design.tcl
-set ::clock_tree_built 1
-source flow/modes.tcl
 source flow/timing_summary.tcl
 source flow/via_resistance.tcl
 set reports $::env(BASE)/reports
 file mkdir $reports
 
-# the routed wires as sign-off extracts them, one file for every scene
+# The routed wires as sign-off extracts them, read before the constraints: the port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks from the wires at hand. Read ahead of an
+# estimate, it took another register, and hold at the ports read 8 ps apart from sign-off's.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BASE)/route.spef
+read_spef $::env(BASE)/route.spef
+set ::clock_tree_built 1
+source flow/modes.tcl
+# again for the shift mode's scenes, which the modes add
 read_spef $::env(BASE)/route.spef
 timing_summary routed
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_before.rpt

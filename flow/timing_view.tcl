@@ -1,6 +1,7 @@
 set corners [list $::env(CORNER)]
 source flow/platform.tcl
 read_db $::env(BASE)/final.odb
+read_spef $::env(BASE)/final.spef
 set ::clock_tree_built 1
 
 # The views leave the port drivers out: a driver counted into every arc of the model would hide hold at the top.
@@ -12,7 +13,6 @@ try {
     rename set_driving_cell {}
     rename kept_set_driving_cell set_driving_cell
 }
-read_spef $::env(BASE)/final.spef
 
 set handoff $::env(BASE)/handoff
 file mkdir $handoff
