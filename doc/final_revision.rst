@@ -344,7 +344,7 @@ per-segment lengths (``Hs + p_k`` at most 9,184), the 8-bit bank rows and the
      - ``P`` up to 524,328
    * - ``gso_segmenter``
      - segment index ``e_k``
-     - wide enough for 1,026 segments, after the fix of design review item
+     - 11 bits wide, enough for 1,026 segments, after the fix of design review item
        F-1
      - 14 bits
      - up to 8,193 segments at ``mss`` 64

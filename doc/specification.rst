@@ -695,6 +695,16 @@ its predecessor. Otherwise row ``r + 1`` is issued in the cycle after row
 ``r``, so the segment's beats follow each other, and the next segment's row 0
 follows its predecessor's last row by one cycle.
 
+The field engine numbers the segments of a super-packet with an 11-bit index
+(``e_k``). Segment 0 loads the payload length, sequence number and
+identification from the record, takes the first mask of ``TCP_FLAGS``, and
+adds the complement of ``sh`` to its partial sum. Every later segment
+continues from the one before it. With the shortest header (``H`` = 112) and
+``mss`` = 64, the base length limit gives at most
+ceil((65,535 + ``HDR_BYTES`` - 112) / 64) segments, which is 1,026, 1,027 or
+1,028 for the three header windows, so the index does not wrap inside a
+super-packet.
+
 The ingress holds the closing beat of a segment until its header can leave
 within 8 cycles. The ready flag is registered two cycles ahead of the
 acceptance, so it looks five cycles ahead of the issue. It is set when at

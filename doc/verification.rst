@@ -115,7 +115,7 @@ Runs
        their length without ``in_tlast``, and one super-packet ends one beat
        after a segment closed on a beat boundary. Then legal super-packets at
        the base length limit of up to 1,026 segments (section Super-packets
-       of more than 1,024 segments), which the RTL fails at present.
+       of more than 1,024 segments).
      - DR-12; interface, Descriptor and Segmentation
    * - ``+test=parity``
      - ``parity``, ``inject_bank``, ``inject_tmpl``, ``inject_rec``
@@ -370,11 +370,11 @@ prints::
     case backlog_header: frame 18 (157 bytes, 7 headers) ends in a header beat, 27 cycles from its first beat, bound 26, 26 earlier beats waiting
     case backlog_header: frame 118 (145 bytes, 9 headers) ends in a header beat, 35 cycles from its first beat, bound 30, 34 earlier beats waiting
     case backlog_header: frame 166 (177 bytes, 12 headers) ends in a header beat, 39 cycles from its first beat, bound 36, 38 earlier beats waiting
+    BENCH FAIL short: 29 segments above their header latency bound (case backlog_header, cycle 34478)
 
 With the backlog hold in the ingress (runs/rtl_freeze.rst, section Backlog
 hold for short super-packets) no frame of the case is above its bound, and
 each leaves at least one cycle inside it.
-    BENCH FAIL short: 29 segments above their header latency bound (case backlog_header, cycle 34478)
 
 Super-packets of more than 1,024 segments
 -----------------------------------------
@@ -460,6 +460,12 @@ from 0xFE02, while frame lengths and payload bytes match. That holds for the
 three frames of the reference super-packet after it and for all 1,026 frames
 of the TCP super-packet. After these nothing moves for 20,000 cycles, with
 4,266 of 5,399 ingress beats taken and 12,433 of 16,650 egress beats sent.
+
+With the segment index widened to 11 bits (runs/rtl_freeze.rst, section
+Segment index for long super-packets), the ``descerr`` run passes in
+Verilator: all 5,126 frames of the case match, its counters match, and no
+segment takes more than 8 cycles of header latency. The run ends after
+35,967 cycles.
 
 Running
 -------

@@ -78,6 +78,9 @@ module gso_segmenter #(
 
   localparam int HR = HDR_BYTES / 64;
 
+  // segment index width: the base length limit allows at most 1,028 segments (HDR_BYTES 320, H 112, mss 64)
+  localparam int KW = 11;
+
   localparam logic [1:0] ENT_SEG   = 2'd0;
   localparam logic [1:0] ENT_PIECE = 2'd1;
   localparam logic [1:0] ENT_END   = 2'd2;
@@ -180,7 +183,7 @@ module gso_segmenter #(
 
   logic [2:0]  e_st;
   logic        e_set;
-  logic [9:0]  e_k;
+  logic [KW-1:0] e_k;
   logic [16:0] e_rem;
   logic [31:0] e_seq;
   logic [15:0] e_id;
@@ -213,9 +216,9 @@ module gso_segmenter #(
   logic [7:0] flag_mask;
 
   always_comb begin
-    if (e_k == 10'd0 && e_last) begin
+    if (e_k == '0 && e_last) begin
       flag_mask = rec_flags[7:0] | rec_flags[23:16];
-    end else if (e_k == 10'd0) begin
+    end else if (e_k == '0) begin
       flag_mask = rec_flags[7:0];
     end else if (e_last) begin
       flag_mask = rec_flags[23:16];
@@ -254,7 +257,7 @@ module gso_segmenter #(
           if (e_start) begin
             e_st  <= 3'd1;
             e_set <= set_wp;
-            if (e_k == 10'd0) begin
+            if (e_k == '0) begin
               e_rem <= rec_pay;
               e_seq <= rec_seq;
               e_id  <= rec_id;
@@ -277,7 +280,7 @@ module gso_segmenter #(
             e_tag    <= e_tag + 2'd1;
             rec_take <= 1'b1;
           end else begin
-            e_k <= e_k + 10'd1;
+            e_k <= e_k + KW'(1);
           end
         end
         default: begin
@@ -333,7 +336,7 @@ module gso_segmenter #(
         e_recerr <= rec_check;
         e_v4csum <= rec_csum[2] ? ~fold(24'(rec_sb) + e_v4p) : rec_ipsum;
         e_ps16   <= fold(24'(rec_sd) + e_psp);
-        e_part   <= fold(24'(rec_sd) + 24'(rec_se) + e_inp + ((e_k == 10'd0) ? {8'd0, sh_inv} : 24'd0));
+        e_part   <= fold(24'(rec_sd) + 24'(rec_se) + e_inp + ((e_k == '0) ? {8'd0, sh_inv} : 24'd0));
       end
       default: begin
       end

@@ -136,3 +136,80 @@ The seeded traffic also found a miss that this change does not address. With
 (as in ``stress_random``) can take 9 to 13 cycles against the bound of 8, on
 the frozen RTL as well. The random run sends that case with random
 ``out_tready`` and does not check latency there.
+
+Segment index for long super-packets
+------------------------------------
+
+The second change answers the failing case ``many_segments`` in the
+``descerr`` run (``+test=descerr``, doc/verification.rst, section
+Super-packets of more than 1,024 segments). A legal super-packet at the base
+length limit of 65,727 bytes with ``H`` = 112 and ``mss`` = 64 makes 1,026
+segments, but the field engine of the segmenter counted segments in a 10-bit
+index, ``e_k``. At segment 1,024 the index wrapped to 0, and the engine took
+the segment for the first of a new super-packet. It reloaded the payload
+length, sequence number and identification from the record, and applied the
+first mask of ``TCP_FLAGS`` and the header sum. With the segmenter as it was
+before the change the bench stops at the first wrong byte:
+
+.. code-block:: text
+
+   case many_segments: 5399 ingress beats, 16650 egress beats, 5126 frames
+   mismatch at egress beat 9293 of many_segments (frame 3064, beat 1 of the frame)
+     data: first differing lane 24, expected 02 got fe
+   BENCH FAIL descerr: egress beat 9293 differs in data (case many_segments, cycle 22661)
+
+The index is now 11 bits wide, set by the local parameter ``KW`` of
+``gso_segmenter``, and its comparisons with 0 and its increment follow that
+width. The base limit allows at most 1,028 segments (doc/specification.rst,
+section Segment pipeline). The index is only ever compared with 0, so a
+first-segment flag would also do, but the design review (doc/design_review.rst,
+item F-1) keeps the index, which the final revision widens to 14 bits. No
+other unit counts the segments of a super-packet. The ingress and the aligner
+follow segments by byte offsets (17 bits) and beat indices (11 bits), the
+merger and the egress buffer see beats only, and the ``SEG_OUT`` counter has
+32 bits. The change adds one register and no port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 10-bit index
+     - 11-bit index
+   * - ``many_segments``
+     - fails at egress beat 9,293 (frame 3,064, cycle 22,661)
+     - 5,126 frames match, header latency at most 8
+   * - bench runs passed (12 runs)
+     - 11, the ``descerr`` run fails
+     - 12
+   * - ``segment_cycles``, ``header_latency`` on the workload
+     - 25, 8
+     - 25, 8
+   * - coverage of lines, branches
+     - not run
+     - 99.86 %, 99.66 %
+   * - mutants caught, all and control
+     - not run
+     - 30 of 30, 19 of 20 (survivor: the dropped-beat state of ``u_aligner``)
+   * - cells and registers after synthesis
+     - 61,435 and 13,165
+     - 61,080 and 13,166
+   * - estimated slack after synthesis (ps)
+     - 19
+     - 0 (0.47)
+
+Both columns come from the same sources, which differ only in
+``gso_segmenter.sv``. The bench was run in Verilator only, and the other
+eleven runs take the same number of cycles in both columns. Coverage and
+mutants were run once, after the change, with the ``descerr`` row taken out of
+``signoff/pending``. No mutant of the draw fell in the index logic, and the
+survivor is the one of the previous change.
+
+The slack estimate after synthesis fell from 19 to 0 ps, with 355 fewer cells.
+The latest path moved to one from the walker's record queue to
+``u_segmenter.e_ps16``, which the index does not drive. The same sources with
+``KW`` set to 10 give the figures of the RTL before the change exactly, and
+with 12 and 14 bits they give 9 and 8 ps (61,088 and 62,112 cells), each on
+another path. The estimate therefore follows the structure that synthesis
+settles on rather than the index logic, and the clock is met in each case. No
+layout, equivalence proof, four-state check or scan simulation was run on the
+changed RTL, so its timing after layout is not known.
