@@ -21,6 +21,12 @@ repair_timing -setup -setup_margin 0
 # macros' clock pins for this step alone, since extraction reads hold there up to 15 ps worse. The ECO stage mends
 # what extraction finds. With 20 ps and 35 at the SRAMs this step took 12,800 hold buffers, and the routed cells
 # stood at 49.2 % against 46.0 % with these margins.
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clock_pins [get_pins [$inst getName]/clk]
+    }
+}
 set_clock_uncertainty -hold 18 $sram_clock_pins
 repair_timing -hold -hold_margin 8
 unset_clock_uncertainty -hold $sram_clock_pins
