@@ -25,8 +25,9 @@ of ``clk``. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 The ingress driver offers the beats of ``ingress.hex`` as an AXI4-Stream
 master. A beat is held unchanged until ``in_tready`` takes it. In the
-``workload``, ``random``, ``short`` and ``backlog_header`` runs the driver
-leaves ``in_tvalid`` low for the beat's gap cycles before it offers the beat. The other runs offer
+``workload``, ``random``, ``short``, ``backlog_header`` and
+``mismatch_latency`` runs the driver leaves ``in_tvalid`` low for the beat's
+gap cycles before it offers the beat. The other runs offer
 their beats back to back. ``out_tready`` is high, or random in the ``random`` run
 and with ``+ready=random``, in phases of 0% to 100% ready that last 1 to 64
 cycles, drawn from ``+seed``. Each case after the first of a run restarts the
@@ -92,14 +93,18 @@ Runs
        so that walk results and parse records wait behind a stalled egress.
      - DR-10, DR-14; interface, Streams
    * - ``+test=short``
-     - ``short``, ``stress_short``, ``backlog_header``
+     - ``short``, ``stress_short``, ``backlog_header``,
+       ``mismatch_latency``
      - Short and latency-critical super-packets after idle and back to back,
        among them single segments whose payload ends in a header beat. Then
        inner UDP segments whose payload ends in a beat shared with the bytes
        before them, and short super-packets of random chains, all held to
-       their latency bounds. Last, single segments ending in a header beat
-       right behind a backlog on egress (section Header latency under
-       backlog), which the frozen RTL failed and the backlog hold passes.
+       their latency bounds. Then single segments ending in a header beat
+       right behind a backlog on egress and right after a long segment
+       (sections Header latency under backlog and Header latency after a
+       long segment). Last, the segments that follow length mismatches
+       (section Header latency after a length mismatch), which the RTL
+       fails.
      - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
@@ -273,13 +278,13 @@ Header latency under backlog
 ----------------------------
 
 The interface document's count of ``2 * n + 12`` cycles for a single segment
-ending in a header beat makes no exception for a backlog. The ingress does not hold
-the first beat of such a super-packet for earlier rows (specification,
-section Segment pipeline), so ``backlog_header`` sends these segments right
+ending in a header beat makes no exception for a backlog. The ingress of the
+frozen RTL took the first beat of such a super-packet whatever rows were
+queued for the reader, so ``backlog_header`` sends these segments right
 behind a long frame.
 
-The case has 44 groups, 11 backlog depths for each of the four chains below.
-Each group starts after an idle gap of 40 cycles plus the previous group's
+The case starts with 44 groups, 11 backlog depths for each of the four
+chains below. Each group starts after an idle gap of 40 cycles plus the previous group's
 depth, so that the group before has drained. It sends a reference
 super-packet of two segments whose last frame takes ``R`` egress beats,
 ``R`` = 4, 8, 12, 16, 20, 22, 24, 28, 32, 48 and 143. The mss is 1,344 up
@@ -321,12 +326,13 @@ as its header beat holds.
 For each of these frames the testbench prints the count, the bound and the
 egress beats of earlier frames that had not yet been sent when the
 super-packet's first beat was taken (``earlier beats waiting``). The case
-runs last in the ``short`` run and alone with ``+test=backlog_header``. It is
-not a run of its own because the sign-off bench takes at most twelve runs.
+runs after ``stress_short`` in the ``short`` run and alone with
+``+test=backlog_header``. It is not a run of its own because the sign-off
+bench takes at most twelve runs.
 
-The frozen RTL (95cad5e) fails the case. 29 of its 88 header-beat frames
-are above their bound, both in Verilator and in the simulator. Each of them
-leaves one or two cycles after the last of the beats that were waiting, so
+The frozen RTL (95cad5e) fails these groups. 29 of their 88 header-beat
+frames are above their bound, both in Verilator and in the simulator. Each
+of them leaves one or two cycles after the last of the beats that were waiting, so
 its count follows the backlog:
 
 .. list-table::
@@ -375,6 +381,200 @@ prints::
 With the backlog hold in the ingress (runs/rtl_freeze.rst, section Backlog
 hold for short super-packets) no frame of the case is above its bound, and
 each leaves at least one cycle inside it.
+
+Header latency after a long segment
+-----------------------------------
+
+The rows of a segment reach the segmenter's backlog flag only some cycles
+after the beat that closes it, so the ingress also holds a first beat for
+five cycles after a last beat that closed a long segment (specification,
+section Ingress and descriptor check). An only segment is long from 18
+beats, and any other segment from 7 beats. Segment 0 is not an only segment
+when the last beat closes it together with a short last segment, because
+that beat then makes the header rows of both. The 44 groups above reach
+neither condition, so the rest of ``backlog_header`` sends the same two
+header-beat super-packets right after such segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - super-packet before the two
+     - beats
+   * - 10 for each chain
+     - one segment at mss 9,000, the last beat full
+     - 16, 17, 18, 19, 20, 21, 22, 24, 32, 143
+   * - 13 for each chain
+     - two segments, the last beat closing segment 0 and a last segment of
+       40 bytes (even beat counts, the last beat full) or of 1 byte (odd
+       counts, 41 bytes in the last beat)
+     - 6 to 18
+   * - 12, reference chain
+     - one segment of 24 beats or two of 14 beats, the first of the two
+       offered after 1, 2, 3, 4, 5 or 6 idle cycles
+     - 24, 14
+
+The super-packet before the two is of the reference chain. Each group
+starts after at least 40 idle cycles, more after a longer group, so that the
+group before has drained. The RTL of ccadff1 keeps all 296 header-beat
+frames of the case within their bound, each at least one cycle inside it.
+
+Four copies of ``gso_ingress.sv`` of ccadff1, each with one change to the
+hold, were built with sign-off's Verilator options in a folder outside the
+repository and run on the ``short`` run. The committed case passes the first two, and
+the groups after a long segment fail all four:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - change
+     - frames above their bound
+     - where
+   * - no hold after a long only segment: ``open_long`` without the term
+       ``open_q >= LONG_ONLY``
+     - 20
+     - one segment of 20 beats or more before a chain of 7 headers, 24 or
+       more before 9 headers and 32 or more before 12, and the 24-beat
+       groups after 1 to 3 idle cycles. The largest count is 150 against 26,
+       after 143 beats
+   * - segment 0 closed with a short last segment taken as an only segment:
+       ``seg_end_step`` in place of ``seg_end_q`` in ``open_long``
+     - 19
+     - two segments of 11 to 17 beats before the reference chain, 12 to 17
+       before ``H`` = 112 and 15 to 17 before 9 headers, and the 14-beat
+       groups after 1 to 3 idle cycles. The largest count is 33 against 30
+   * - no hold in the cycle of the last beat: ``hold_first`` without
+       ``accept & in_tlast & open_long``
+     - 58
+     - 22 in the first 44 groups and 36 after a long segment
+   * - a hold of two cycles in place of five: ``settle_q`` loaded with 2
+     - 41
+     - 16 in the first 44 groups and 25 after a long segment
+
+For the first change the run prints::
+
+    case backlog_header: frame 189 (157 bytes, 7 headers) ends in a header beat, 27 cycles from its first beat, bound 26, 20 earlier beats waiting
+    case backlog_header: frame 204 (157 bytes, 7 headers) ends in a header beat, 150 cycles from its first beat, bound 26, 143 earlier beats waiting
+    BENCH FAIL short: 20 segments above their header latency bound (case backlog_header, cycle 49768)
+
+and for the second::
+
+    case backlog_header: frame 228 (157 bytes, 7 headers) ends in a header beat, 27 cycles from its first beat, bound 26, 14 earlier beats waiting
+    case backlog_header: frame 416 (145 bytes, 9 headers) ends in a header beat, 33 cycles from its first beat, bound 30, 20 earlier beats waiting
+    BENCH FAIL short: 19 segments above their header latency bound (case backlog_header, cycle 49938)
+
+The frozen RTL, which has no hold, takes 76 of the 296 header-beat frames
+past their bound in Verilator. The case was not run in the simulator.
+
+Header latency after a length mismatch
+--------------------------------------
+
+The interface document holds every segment to 8 cycles while
+``out_tready`` is high, except a short last segment closed by its
+predecessor's beat and a single segment ending in a header beat (section
+Throughput and latency). Its section Descriptor sends the segments whose
+payload ends before a mismatch beat and names no other timing for them, so
+the bound of 8 applies to them and to every segment of the next
+super-packet. ``descerr`` and ``stress_short`` hold their mismatches to it.
+``stress_random`` runs with random ``out_tready`` alone, and with
+``out_tready`` high two of its segments take 10 and 9 cycles, each the first
+segment of the super-packet after one that ended early.
+
+``mismatch_latency`` sends reference super-packets with a mismatch, each
+after 40 idle cycles and followed by a good reference super-packet of two
+segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mismatch
+     - mss
+     - next super-packet
+   * - ``in_tlast`` 0, 1, 2, 3, 4, 6, 8 or 12 beats after the beat that
+       closes segment 0
+     - 256, 1,000, 1,344
+     - mss 256 at once, mss 1,344 at once, mss 256 after 2 idle cycles
+   * - 1 or 8 beats past the length, or a last beat with 10 bytes more than
+       the length gives
+     - 256, 1,000, 1,344
+     - mss 256 at once
+   * - ``in_tlast`` 1 or 3 beats after the beat that closes segment 0, then
+       a super-packet of mss 256 whose ``in_tlast`` comes 2 beats after its
+       own segment 0 closes
+     - 256, 1,000, 1,344
+     - mss 256 at once
+
+The RTL of ccadff1 fails the case. 25 of its 435 segments take 9 to 15
+cycles, and every one of them is the first segment of a super-packet that
+follows an early ``in_tlast`` at mss 1,000 or 1,344. The segments sent before
+a mismatch, those after a super-packet that ran past its length or ended
+with a wrong keep, and those after early ends at mss 256 stay within 8. An
+early ``in_tlast`` on the closing beat itself, which sends no segment, also
+leaves the next super-packet within 8. The count of that first segment, in
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mss, next super-packet
+     - 1 beat after the close
+     - 2
+     - 3
+     - 4
+     - 6
+     - 8
+   * - 1,000, mss 256 at once
+     - 13
+     - 11
+     - 10
+     - 9
+     - within
+     - within
+   * - 1,000, mss 256 after 2 cycles
+     - 10
+     - 9
+     - 9
+     - within
+     - within
+     - within
+   * - 1,344, mss 256 at once
+     - 15
+     - 15
+     - 15
+     - 14
+     - 12
+     - 10
+   * - 1,344, mss 256 after 2 cycles
+     - 15
+     - 14
+     - 13
+     - 12
+     - 10
+     - within
+   * - 1,344, mss 1,344 at once
+     - 12
+     - 10
+     - 9
+     - within
+     - within
+     - within
+
+The next super-packet at mss 1,344 after mss 1,000 stays within 8, and so
+does every group at 12 beats after the close. The early ends followed by an
+early end repeat the counts of their first row (13 and 10 at mss 1,000, 15
+and 15 at mss 1,344). The frozen RTL fails the case as well, with 27
+segments above the bound. The run prints::
+
+    case mismatch_latency: header latency at most 15 over 435 segments (frame 242)
+      frame 133 (412 bytes): header latency 13, bound 8
+      frame 242 (412 bytes): header latency 15, bound 8
+      frame 247 (1500 bytes): header latency 12, bound 8
+    BENCH FAIL short: 25 segments above their header latency bound (case mismatch_latency, cycle 62138)
+
+The case runs last in the ``short`` run, so the cases before it are judged
+first, and alone with ``+test=mismatch_latency``. It stays in the bench as a
+failing test until the RTL meets the bound.
 
 Super-packets of more than 1,024 segments
 -----------------------------------------
@@ -476,8 +676,9 @@ Verilator builds the testbench with the RTL, the macro and cell models in
     verilator --binary --timing --timescale 1ns/1ps --top-module tx_gso_tb -f FILES.f
     obj_dir/Vtx_gso_tb +test=workload
 
-``+test=backlog_header`` runs that case alone (about 9,000 cycles), and
-``+test=many_segments`` runs ``many_segments`` alone.
+``+test=backlog_header`` runs that case alone (about 25,000 cycles),
+``+test=mismatch_latency`` runs that case alone, and ``+test=many_segments``
+runs ``many_segments`` alone.
 ``+cases=DIR`` reads the cases from another folder, and ``+max_failures=N``
 lets a run go on past its first failures while the RTL is brought up. The
 verdict is the same.
@@ -680,3 +881,223 @@ ports.
        ingress, which is not idle until that ``in_tlast`` has been taken.
        The ``descerr`` case now runs a pass-whole frame and a segmented
        super-packet past their length, so the mutated line is exercised.
+
+Final revision bench
+--------------------
+
+The bench of the final revision is ``tb/tx_gso_tb.sv`` with
+``eco/final_tb.patch`` applied. ``make revision-sources REVISION=final``
+copies ``rtl/`` and ``tb/`` to ``build/final/src/``, applies
+``eco/final_rtl.patch`` and ``eco/final_tb.patch`` there, and
+``design_final.json`` names that copy for sign-off. The bench keeps the
+twelve runs of the base bench, with the same plusargs, and adds the final
+cases to them. Every base case therefore also runs on the final revision,
+where it must give the egress beats and counters of base. The patch makes
+these changes and no others:
+
+- ``ID`` must read 0x6750_0C02. It is read once after the power-on reset of
+  every run and again after the core reset before every case.
+- The ``workload`` run sends ``workload`` and then ``jumbo_workload``, and
+  holds both to ``segment_cycles`` 25 and ``header_latency`` 8. It prints
+  ``FIGURE segment_cycles`` and ``FIGURE header_latency`` once, as the
+  larger value of the two cases, before it fails on any bound.
+- A final case can be run alone with ``+test=`` and its name.
+  ``+test=jumbo_longest`` runs both ``jumbo_longest`` cases.
+
+.. list-table:: Cases added to the runs
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - run
+     - cases added after the base cases
+     - design review items
+   * - ``+test=workload``
+     - ``jumbo_workload``
+     - F-2
+   * - ``+test=chains``
+     - ``jumbo_chains``, ``jumbo_example``
+     - F-4
+   * - ``+test=random +seed=1``
+     - ``jumbo_example`` with random ``out_tready``
+     -
+   * - ``+test=passwhole``, ``+test=passwhole +ready=random +seed=2``
+     - ``jumbo_passall``, with ``CTRL.PASS_ALL`` = 1
+     -
+   * - ``+test=descerr``
+     - ``jumbo_errors``, ``jumbo_option_order``, ``jumbo_longest``,
+       ``jumbo_longest_9000``
+     - F-1, F-3, F-4, F-7, F-9
+   * - ``+test=parity``
+     - ``jumbo_parity``, with ``INJECT`` = 2
+     - F-5, F-6
+   * - ``+test=short``, ``flags``, ``core_reset``, ``reg_reset``,
+       ``reg_cross``
+     - none
+     - F-9 (``ID``)
+
+Final cases
+~~~~~~~~~~~
+
+The cases are those of the Final revision plan, section Verification, and
+are listed in ``tests/cases/index.rst``. Every flagged super-packet holds
+more than 65,535 + ``J`` bytes, so a flagged case takes about 0.35 MB of
+vectors for each one it sends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - case
+     - contents
+     - MB
+     - design review items
+   * - ``jumbo_example``
+     - the worked example at ``mss`` 1,344 (149 segments) and 9,000 (23
+       segments), its sequence number wrapping in the last segments
+     - 2.2
+     -
+   * - ``jumbo_workload``
+     - a 16-segment reference super-packet, then back-to-back 200,000-byte
+       jumbograms, two at ``mss`` 1,344 and two at 9,000, with
+       ``out_tready`` high
+     - 4.6
+     - F-2
+   * - ``jumbo_chains``
+     - ten chains, ``J`` from 124 to 156, ``H`` from 152 to 192, 12 headers
+       with the hop-by-hop header, inner routing, destination options and
+       hop-by-hop headers behind ``J``, an outer routing header's final
+       destination, ``mss`` 536 to 9,000 with odd ones, every legal
+       combination of checksum flags
+     - 3.9
+     - F-4
+   * - ``jumbo_longest``
+     - 524,480 bytes at ``mss`` 64, 8,193 segments, the sequence number
+       wrapping at segment 1,024
+     - 7.0
+     - F-1
+   * - ``jumbo_longest_9000``
+     - 524,480 bytes at ``mss`` 9,000 with ``H`` = 192, 59 segments
+     - 2.9
+     - F-1
+   * - ``jumbo_errors``
+     - one super-packet for each row of the error table (Final revision,
+       section Errors), 22 in all,
+       then four length mismatches of a flagged super-packet, each followed
+       by a good one. Two of the good ones are the smallest legal jumbogram,
+       Jumbo Payload Length 65,536.
+     - 2.9
+     - F-3, F-4, F-9
+   * - ``jumbo_option_order``
+     - PadN before the Jumbo Payload option behind the inner and the outer
+       IPv6 header with the flag clear, segmented, and at ``J`` with the flag
+       set, a descriptor error
+     - 0.3
+     - F-7
+   * - ``jumbo_parity``
+     - ``INJECT`` [1] on a jumbogram, byte 131 of the worked example with bad
+       parity as 0xC4 (149 poisoned segments) and as 0xC5 (a descriptor
+       error), and bad parity on the inner next header, the relinked byte at
+       ``J``, a moved TCP byte and a payload byte
+     - 3.1
+     - F-5, F-6
+   * - ``jumbo_passall``
+     - a legal jumbogram with ``CTRL.PASS_ALL`` set, a descriptor error and
+       not passed whole, and a jumbogram with the flag clear, a descriptor
+       error as in base
+     - 0.4
+     -
+
+No ``PAR_TMPL`` is expected in any flagged case but the first super-packet
+of ``jumbo_parity``, so the counter check covers the slot rows with moved
+bytes that F-6 asks for.
+
+The cases depart from the plan in four places, to keep each case below
+7 MB:
+
+- The super-packet at ``mss`` 9,000 has a case of its own. At ``mss`` 64 the
+  8,193 segments alone take 32,772 egress beats, and no shorter super-packet
+  reaches that count.
+- ``jumbo_workload`` starts with one 16-segment reference super-packet
+  instead of the whole base workload. The ``workload`` run sends
+  ``workload`` just before it, after a core reset.
+- ``jumbo_errors`` sends 5 of its 22 error rows whole and cuts the others
+  after 32 beats with an early ``in_tlast``. The first error found decides,
+  so each of them must still be dropped whole and counted once in
+  ``DESC_ERR``. The 0xC5 super-packet of ``jumbo_parity`` is cut in the same
+  way.
+- ``jumbo_passall`` is a case of its own, because ``CTRL.PASS_ALL`` holds for
+  a whole case.
+
+The error table's row for a chain without a tunnel (``H`` = 82) is a
+descriptor error in base as well, because base already refuses the Jumbo
+Payload option in the outer hop-by-hop header.
+
+Reference model of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/tx_gso_model.py`` takes ``revision="final"``. With the ``jumbo`` flag
+clear it gives base's results, which a model test checks on every base case.
+With the flag set it applies the length limit, the walk rules and the
+segment header of the plan, and ``model/packets.py`` builds the hop-by-hop
+header. The model tests of the final revision in ``tests/test_model.py``
+check the worked example's table and checksum words, every error row, the
+parity rules of F-5 and F-6, the option order, ``CTRL.PASS_ALL``, length
+mismatches, the 8,193 segments at ``mss`` 64 and the chains of
+``jumbo_chains``. The model tests all pass. Each of the 55 test items of the
+final revision was seen to fail on at least one of 32 deliberately wrong
+copies of the model, run once by hand. Among them were wrong length limits,
+each walk rule left out, the next header not relinked, the transport offset
+not lowered, header parity counted up to ``Hs`` or only before ``J``, and the
+bank injection row taken from ``H``.
+
+What has run
+~~~~~~~~~~~~
+
+The final RTL does not exist yet, and ``eco/final_rtl.patch`` is empty. The
+final bench has run only on the base RTL of commit 9cfadfa, in Verilator with
+sign-off's build options (the cell and macro models of ``tb/models/`` in place
+of sign-off's own) and in the simulator, with the same results in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bench and runs
+     - result on the base RTL
+   * - final bench, all twelve runs and the eight runs of single final cases
+     - every run fails at its first ``ID`` read (``register 000 reads
+       67500c01, expected 67500c02``)
+   * - a copy of the final bench that expects ``ID`` [7:0] = 1, the twelve
+       runs
+     - ``short``, ``passwhole`` (both), ``flags``, ``core_reset``,
+       ``reg_reset`` and ``reg_cross`` pass. Every base case that ran
+       matches, and ``many_segments`` fails at segment 1,024 as in section
+       Super-packets of more than 1,024 segments.
+       ``workload`` fails in ``jumbo_workload`` (``egress beat 384 differs
+       in data``), ``chains`` and ``random`` in ``jumbo_chains`` and
+       ``jumbo_example`` (nothing moved for 20,000 cycles with no egress
+       beat sent), and ``parity`` in ``jumbo_parity``.
+   * - the same copy, single final cases
+     - ``jumbo_example``, ``jumbo_workload``, ``jumbo_chains``,
+       ``jumbo_errors`` (at its first legal jumbogram), ``jumbo_longest``,
+       ``jumbo_longest_9000`` and ``jumbo_parity`` fail.
+       ``jumbo_option_order`` and ``jumbo_passall`` pass, because base gives
+       the outcomes that the final revision keeps.
+   * - the same copy, ``jumbo_option_order`` and ``jumbo_passall`` generated
+       by a model that passes flagged super-packets whole or finds the Jumbo
+       Payload option behind PadN
+     - both fail at egress beat 0
+   * - the same copy, ``workload`` run with a base case in place of
+       ``jumbo_workload``
+     - with ``reset_a`` it passes and prints ``FIGURE segment_cycles 25`` and
+       ``FIGURE header_latency 8``. With ``stress_short`` it fails on a case
+       without 1,500-byte segments, and with ``backlog_header`` on the frozen
+       RTL (95cad5e) on 29 segments above their bound, both after the
+       figures.
+
+Not run yet: the final bench on the final RTL, the final revision's
+sign-off, its coverage and mutants, and the run times of the final bench,
+which the 40 seconds of sign-off must hold. From the beats of the cases and
+the pacing of 8,193 closing beats at ``mss`` 64, the final cases add about
+130,000 cycles over all runs, about 3 seconds in Verilator at the speed of
+the base runs.

@@ -18,13 +18,15 @@ CHECKSUM_FLAGS = [(0, 0, 0), (0, 0, 1), (0, 1, 0), (0, 1, 1), (1, 1, 0), (1, 1, 
 
 
 class Case:
-    def __init__(self, name, summary, run, pass_all=False, tcp_flags=model.TCP_FLAGS_RESET, inject=0):
+    def __init__(self, name, summary, run, pass_all=False, tcp_flags=model.TCP_FLAGS_RESET, inject=0,
+                 revision="base"):
         self.name = name
         self.summary = summary
         self.run = run
         self.pass_all = pass_all
         self.tcp_flags = tcp_flags
         self.inject = inject
+        self.revision = revision
         self.beats = []
         self.checks = []
 
@@ -48,11 +50,11 @@ class Case:
             self.checks.append((first, desc))
 
     def add_chain(self, chain, payload, mss=REFERENCE_MSS, tunnel=1, checksums=ALL_CHECKSUMS,
-                  seed=0, length=None, gaps=None, **options):
+                  seed=0, length=None, gaps=None, jumbo=0, **options):
         data, _ = pk.build(chain, pk.payload_bytes(payload, seed))
         outer, inner, ipv4 = checksums
         desc = Descriptor(mss=mss, length=len(data) if length is None else length, tunnel=tunnel,
-                          csum_outer=outer, csum_inner=inner, csum_ipv4=ipv4)
+                          csum_outer=outer, csum_inner=inner, csum_ipv4=ipv4, jumbo=jumbo)
         self.add(data, desc, gaps, **options)
         return data, desc
 
@@ -64,7 +66,7 @@ class Case:
 
     def write(self):
         result = model.run_case(self.beats, pass_all=self.pass_all, tcp_flags=self.tcp_flags,
-                                inject=self.inject)
+                                inject=self.inject, revision=self.revision)
         self.self_check(result)
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -733,27 +735,129 @@ def backlog_payload(rows):
     return mss + last, mss
 
 
+HOLD_ONLY_BEATS = (16, 17, 18, 19, 20, 21, 22, 24, 32, 143)
+HOLD_PAIR_BEATS = (6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18)
+HOLD_GAPS = (1, 2, 3, 4, 5, 6)
+
+
+def add_long_segment(case, beats, last, seed, gap):
+    """A reference super-packet of the given number of beats. With last None it is one segment at mss 9,000
+    with a full last beat. Otherwise its last beat, full for an even count and of 41 bytes for an odd one,
+    closes segment 0 and a last segment of last payload bytes."""
+    chain = pk.reference_chain(sequence=0x20000000 + 0x00010000 * (seed % 4096), sport=49152 + seed % 4096)
+    tail = model.LANES if last is None or beats % 2 == 0 else 41
+    payload = (beats - 1) * model.LANES + tail - REFERENCE_HEADER
+    mss = 9000 if last is None else payload - last
+    case.add_chain(chain, payload, mss=mss, seed=seed, gaps=gap)
+
+
+def add_header_beat_pair(case, chain, tunnel, seed, gap=0):
+    """Two single segments ending in a header beat, of 1 byte and of as many as the header beat holds."""
+    header = pk.header_size(chain)
+    room = -(-header // model.LANES) * model.LANES - header
+    for size in (1, room):
+        case.add_chain(chain, size, mss=64, tunnel=tunnel, seed=seed + size, gaps=gap if size == 1 else 0)
+
+
 def case_backlog_header():
     case = Case("backlog_header", "Single-segment super-packets whose payload ends in a header beat, two at "
                 "a time (1 byte, then as many as the header beat holds), sent right after a reference "
                 "super-packet of two segments whose last frame takes 4 to 143 egress beats, over four "
                 "chains of 7 to 12 headers (H = 112 to 176). The frozen RTL takes 29 of these 88 frames past "
-                "their bound of 2 * n + 12 cycles (tx_gso verification, section Header latency under backlog).",
-                "test=short")
+                "their bound of 2 * n + 12 cycles (tx_gso verification, section Header latency under backlog). "
+                "Then the same two right after a long reference super-packet, over the same chains: one "
+                "segment of 16 to 143 beats at mss 9,000, or two segments of 6 to 18 beats whose last beat "
+                "closes segment 0 and a last segment of 1 or 40 bytes. Last, for the reference chain, the "
+                "two after 1 to 6 idle cycles (section Header latency after a long segment).", "test=short")
     seed = 11000
     previous = 0
     for chain, tunnel in BACKLOG_CHAINS:
-        header = pk.header_size(chain)
-        room = -(-header // model.LANES) * model.LANES - header
         for rows in BACKLOG_ROWS:
             payload, mss = backlog_payload(rows)
 
             # idle long enough for the group before to drain
             case.add_reference(payload=payload, mss=mss, seed=seed, gaps=min(255, 40 + previous))
-            for size in (1, room):
-                case.add_chain(chain, size, mss=64, tunnel=tunnel, seed=seed + size)
+            add_header_beat_pair(case, chain, tunnel, seed)
             previous = rows
             seed += 100
+
+    # the hold after a long only segment, and after segment 0 closed with a short last segment
+    for chain, tunnel in BACKLOG_CHAINS:
+        for beats in HOLD_ONLY_BEATS:
+            add_long_segment(case, beats, None, seed, min(255, 40 + previous))
+            add_header_beat_pair(case, chain, tunnel, seed)
+            previous = beats
+            seed += 100
+        for beats in HOLD_PAIR_BEATS:
+            add_long_segment(case, beats, 1 if beats % 2 else 40, seed, min(255, 40 + previous))
+            add_header_beat_pair(case, chain, tunnel, seed)
+            previous = beats + 4
+            seed += 100
+
+    # the five cycles after the last beat
+    chain, tunnel = BACKLOG_CHAINS[0]
+    for gap in HOLD_GAPS:
+        for beats, last in ((24, None), (14, 1)):
+            add_long_segment(case, beats, last, seed, min(255, 40 + previous))
+            add_header_beat_pair(case, chain, tunnel, seed, gap)
+            previous = beats + 4
+            seed += 100
+    return case
+
+
+MISMATCH_MSS = (256, 1000, 1344)
+MISMATCH_CUTS = (0, 1, 2, 3, 4, 6, 8, 12)
+
+
+def close_beat(mss):
+    """The beat that closes segment 0 of a reference super-packet."""
+    return (REFERENCE_HEADER + mss - 1) // model.LANES
+
+
+def mismatch_packet(seed, mss, payload=None):
+    chain = pk.reference_chain(sequence=0x30000000 + 0x00010000 * (seed % 4096), sport=49152 + seed % 4096)
+    data, _ = pk.build(chain, pk.payload_bytes(4 * mss + 100 if payload is None else payload, seed))
+    return data, Descriptor(mss=mss, length=len(data), tunnel=1, csum_outer=1, csum_inner=1, csum_ipv4=1)
+
+
+def case_mismatch_latency():
+    case = Case("mismatch_latency", "Reference super-packets of mss 256, 1,000 and 1,344 with a length "
+                "mismatch, each followed by a reference super-packet of two segments, all held to the "
+                "header latency bound of 8 cycles. An early in_tlast comes 0 to 12 beats after the beat "
+                "that closes segment 0, and the next super-packet follows at once (mss 256 and 1,344) or "
+                "after 2 idle cycles. Then super-packets that run 1 or 8 beats past their length or end with "
+                "a wrong keep, and early ends followed by early ends. The RTL of ccadff1 takes 25 of these "
+                "435 segments past their bound (tx_gso verification, section Header latency after a length "
+                "mismatch).", "test=short")
+    seed = 16000
+
+    # an early in_tlast after segment 0 closes
+    for mss in MISMATCH_MSS:
+        for cut in MISMATCH_CUTS:
+            for next_mss, gap in ((256, 0), (1344, 0), (256, 2)):
+                data, desc = mismatch_packet(seed, mss)
+                case.add(data[:(close_beat(mss) + cut + 1) * model.LANES], desc, 40)
+                case.add_reference(payload=2 * next_mss + 300, mss=next_mss, seed=seed + 1, gaps=gap)
+                seed += 2
+
+    # past the length, or a wrong keep on the expected last beat, which holds 4 bytes
+    for mss in MISMATCH_MSS:
+        payload = 3 * mss + 44 - (REFERENCE_HEADER + 3 * mss + 40) % model.LANES
+        for extra in (64, 8 * 64, 10):
+            data, desc = mismatch_packet(seed, mss, payload)
+            case.add(data + pk.payload_bytes(extra, seed + 1), desc, 40)
+            case.add_reference(payload=2 * 256 + 300, mss=256, seed=seed + 2)
+            seed += 3
+
+    # an early end after an early end
+    for mss in MISMATCH_MSS:
+        for cut in (1, 3):
+            data, desc = mismatch_packet(seed, mss)
+            case.add(data[:(close_beat(mss) + cut + 1) * model.LANES], desc, 40)
+            data, desc = mismatch_packet(seed + 1, 256)
+            case.add(data[:(close_beat(256) + 2 + 1) * model.LANES], desc)
+            case.add_reference(payload=2 * 256 + 300, mss=256, seed=seed + 2)
+            seed += 3
     return case
 
 
@@ -793,12 +897,334 @@ def case_many_segments():
     return case
 
 
+# final revision: inner BIG TCP
+
+EXAMPLE_LENGTH = 200000
+EXAMPLE_SEQUENCE = 0xFFFD0000
+JUMBO_LENGTH_LIMIT = model.JUMBO_LIMIT + model.HDR_BYTES
+LEAST_JUMBO = model.BASE_LIMIT + 1
+
+
+def jumbo_reference(sequence=0x10000000, sport=49152, **options):
+    """The reference chain as an inner jumbogram: J = 124, H = 164, Hs = 156."""
+    return pk.add_jumbo(pk.reference_chain(sequence=sequence, sport=sport), **options)
+
+
+def jumbo_offset(chain):
+    """J, the offset behind the inner IPv6 header."""
+    _, offsets = pk.build(chain, b"")
+    inner = max(number for number, item in enumerate(chain) if item["kind"] == "ipv6")
+    return offsets[inner] + 40
+
+
+def sized(chain, length, seed):
+    """A super-packet of the chain with exactly length bytes."""
+    data, _ = pk.build(chain, pk.payload_bytes(length - pk.header_size(chain), seed))
+    return data
+
+
+def add_jumbo_packet(case, chain, length, mss, seed, tunnel=1, checksums=ALL_CHECKSUMS, **options):
+    outer, inner, ipv4 = checksums
+    data = sized(chain, length, seed)
+    desc = Descriptor(mss=mss, length=length, tunnel=tunnel, csum_outer=outer, csum_inner=inner,
+                      csum_ipv4=ipv4, jumbo=1)
+    case.add(data, desc, **options)
+    return data, desc
+
+
+def case_jumbo_example():
+    case = Case("jumbo_example", "The worked example of the final revision plan: the reference chain as a "
+                "200,000-byte inner jumbogram (J = 124, H = 164, Hs = 156), at mss 1,344 (149 segments) and "
+                "at mss 9,000 (23 segments), its sequence number wrapping in the last segments.",
+                "test=chains, test=random", revision="final")
+    for number, mss in enumerate((REFERENCE_MSS, 9000)):
+        chain = jumbo_reference(sequence=EXAMPLE_SEQUENCE)
+        add_jumbo_packet(case, chain, EXAMPLE_LENGTH, mss, 13000 + number)
+    return case
+
+
+def case_jumbo_workload():
+    case = Case("jumbo_workload", "A 16-segment reference super-packet, then back-to-back 200,000-byte "
+                "jumbograms of the reference chain, two at mss 1,344 (1,500-byte segments rotated by 8) and "
+                "two at mss 9,000, then a 3-segment reference super-packet. The workload run measures it "
+                "after ``workload``.", "test=workload", revision="final")
+    case.add_reference(payload=16 * REFERENCE_MSS, seed=13100)
+    for number, mss in enumerate((REFERENCE_MSS, REFERENCE_MSS, 9000, 9000)):
+        chain = jumbo_reference(sequence=0x20000000 + 0x01000000 * number, sport=50000 + number)
+        add_jumbo_packet(case, chain, EXAMPLE_LENGTH, mss, 13110 + number)
+    case.add_reference(segments=3, seed=13120)
+    return case
+
+
+def jumbo_chain_specs():
+    """Legal flagged chains as (make_chain options, mss, checksum flags), H from 152 to 192."""
+    return [
+        (dict(tcp_option_words=0), 1344, (1, 1, 1)),
+        (dict(), 9000, (0, 0, 0)),
+        (dict(tunnel=2, geneve_words=7), 1448, (0, 0, 1)),
+        (dict(outer_vlans=2, outer_ext=("hbh",), inner_vlans=1, tcp_option_words=0), 536, (0, 1, 0)),
+        (dict(inner_ext=("rt2sl1",), tcp_option_words=2), 1001, (0, 1, 1)),
+        (dict(inner_ext=("dstopt16",)), 8000, (1, 1, 0)),
+        (dict(inner_ext=("rt4sl1",), tcp_option_words=0), 1500, (1, 1, 1)),
+        (dict(tunnel=2, geneve_words=2, outer_ext=("rt2sl1",), tcp_option_words=0), 4001, (1, 1, 0)),
+        (dict(outer_ext=("dstopt",), inner_vlans=2, tcp_option_words=1), 2048, (0, 1, 1)),
+        (dict(inner_ext=("hbh",), tcp_option_words=0, tcp_flags=0xFF), 777, (0, 0, 0)),
+    ]
+
+
+def case_jumbo_chains():
+    case = Case("jumbo_chains", "One flagged super-packet for each part of the chain of a jumbogram: VXLAN and "
+                "GENEVE with options, outer VLAN tags and extension headers, an outer routing header's final "
+                "destination, inner VLAN tags, inner routing, destination options and hop-by-hop headers "
+                "behind J, TCP with 0 to 3 option words, J from 124 to 156, H from 152 to 192, 12 headers with "
+                "the hop-by-hop header, mss 536 to 9,000 with odd ones, and every legal combination of checksum "
+                "flags.",
+                "test=chains", revision="final")
+    generator = random.Random(13200)
+    for number, (spec, mss, checksums) in enumerate(jumbo_chain_specs()):
+        spec = dict(spec, sequence=generator.getrandbits(32), sport=generator.randrange(49152, 65536),
+                    seed=number)
+        chain = pk.add_jumbo(pk.make_chain(**spec))
+        length = jumbo_offset(chain) + LEAST_JUMBO + generator.randint(0, 3000)
+        add_jumbo_packet(case, chain, length, mss, 13210 + number, tunnel=spec.get("tunnel", 1),
+                         checksums=checksums)
+    return case
+
+
+def case_jumbo_longest():
+    case = Case("jumbo_longest", "The reference chain as a jumbogram at the length limit of 524,288 + "
+                "HDR_BYTES bytes and mss 64: 8,193 segments, the last of 28 payload bytes, the sequence number "
+                "wrapping at segment 1,024. Then a reference super-packet of 3 segments.", "test=descerr",
+                revision="final")
+    add_jumbo_packet(case, jumbo_reference(sequence=0xFFFF0000), JUMBO_LENGTH_LIMIT, 64, 13300)
+    case.add_reference(segments=3, seed=13301)
+    return case
+
+
+def case_jumbo_longest_9000():
+    case = Case("jumbo_longest_9000", "A jumbogram with an inner routing header behind J (H = 192) at the "
+                "length limit of 524,288 + HDR_BYTES bytes and mss 9,000: 59 segments, the last of 2,288 "
+                "payload bytes. Then a reference super-packet of 3 segments.", "test=descerr",
+                revision="final")
+    chain = pk.add_jumbo(pk.make_chain(inner_ext=("rt4sl1",), tcp_option_words=0, sequence=0x89ABCDEF))
+    add_jumbo_packet(case, chain, JUMBO_LENGTH_LIMIT, 9000, 13310)
+    case.add_reference(segments=3, seed=13311)
+    return case
+
+
+def padn_then_jumbo(value):
+    """PadN of 8 bytes and then Jumbo Payload at 4n + 2, the options of a 16-byte hop-by-hop header."""
+    return bytes([1, 6]) + bytes(6) + bytes([model.JUMBO_OPTION, 4]) + value.to_bytes(4, "big")
+
+
+def jumbo_item_offset(chain):
+    """Offset of the hop-by-hop header built by pk.jumbo_header."""
+    _, offsets = pk.build(chain, b"")
+    return next(offsets[number] for number, item in enumerate(chain) if item.get("jumbo"))
+
+
+def jumbo_error_kinds():
+    """Super-packets with one fault each that the final revision drops as descriptor errors.
+
+    Each is a dict with the chain, the descriptor length and jumbo flag, the reason that the model reports,
+    and whether the case sends it whole or cut after 32 beats. Unless it says otherwise, the length gives
+    the smallest legal Jumbo Payload Length, so that the fault named is the only one.
+    """
+    reference = jumbo_reference()
+    least = 124 + LEAST_JUMBO
+
+    def kind(label, chain, reason, length=None, jumbo=1, tunnel=1, whole=False):
+        if length is None:
+            length = jumbo_item_offset(chain) + LEAST_JUMBO
+        return dict(label=label, chain=chain, length=length, reason=reason, jumbo=jumbo, tunnel=tunnel,
+                    whole=whole)
+
+    def hop_by_hop(options, size=8):
+        return jumbo_reference(hop_by_hop=pk.jumbo_header(options=options, size=size))
+
+    # review item F-3: inner IPv4 with protocol 0, then a Jumbo Payload header of matching length
+    ipv4 = pk.make_chain(inner_ip=4, ipv4_protocol=0, tcp_option_words=3)
+    ipv4.insert(next(n for n, item in enumerate(ipv4) if item["kind"] == "ipv4") + 1, pk.jumbo_header())
+
+    # review item F-4: GENEVE carrying IPv6 directly (H = 138), and no tunnel at all (H = 82)
+    geneve = pk.outer_front(tunnel=2) + [
+        pk.header("geneve", protocol=0x86DD, options=b"", option_words=0),
+        pk.header("ipv6", src=pk.INNER_SRC, dst=pk.INNER_DST, flow=0x0BEEF, plen=0),
+        pk.jumbo_header(),
+        pk.header("tcp", sequence=0x10000000, flags=0x18),
+    ]
+    plain = [pk.header("eth"), pk.header("ipv6", src=pk.INNER_SRC, dst=pk.INNER_DST, plen=0),
+             pk.jumbo_header(), pk.header("tcp", sequence=0x10000000, flags=0x18)]
+
+    return [
+        kind("length above 524,288 + HDR_BYTES", reference, "length", length=JUMBO_LENGTH_LIMIT + 1),
+        kind("length above 65,535 + HDR_BYTES with the flag clear", pk.reference_chain(), "length",
+             length=model.BASE_LIMIT + model.HDR_BYTES + 1, jumbo=0),
+        kind("inner IPv4 with protocol 0 before a Jumbo Payload header", ipv4, "jumbo_inner_ipv4", whole=True),
+        kind("inner VLAN tag of type 0x0800", pk.make_chain(inner_vlans=1, inner_ip=4), "jumbo_inner_ipv4",
+             length=least),
+        kind("inner IPv6 next header 60", pk.add_jumbo(pk.make_chain(inner_ext=("dstopt",)), behind=1),
+             "jumbo_inner_next_header"),
+        kind("inner IPv6 payload length 1", jumbo_reference(inner_length=1), "jumbo_inner_length"),
+        kind("hop-by-hop header of 16 bytes", jumbo_reference(hop_by_hop=pk.jumbo_header(size=16)),
+             "jumbo_header"),
+        kind("router alert option first", hop_by_hop(bytes([5, 2, 0, 0])), "jumbo_header", length=least),
+        kind("option data length 6", hop_by_hop(bytes([model.JUMBO_OPTION, 6]) + LEAST_JUMBO.to_bytes(4, "big")),
+             "jumbo_header", length=least),
+        kind("PadN before the Jumbo Payload option", hop_by_hop(padn_then_jumbo(LEAST_JUMBO + 8), 16),
+             "jumbo_header", length=least + 8),
+        kind("Jumbo Payload Length one above length - J",
+             jumbo_reference(hop_by_hop=pk.jumbo_header(length=LEAST_JUMBO + 1)), "jumbo_payload_length",
+             length=least, whole=True),
+        kind("Jumbo Payload Length without the hop-by-hop header",
+             jumbo_reference(hop_by_hop=pk.jumbo_header(length=LEAST_JUMBO - 8)), "jumbo_payload_length",
+             length=least),
+        kind("Jumbo Payload Length 65,535 with length 65,535 + J", reference, "jumbo_payload_length",
+             length=least - 1, whole=True),
+        kind("inner UDP", pk.add_jumbo(pk.make_chain(transport="udp")), "jumbo_inner_udp"),
+        kind("fragment header behind J", pk.add_jumbo(pk.make_chain(inner_ext=("frag",))), "next_header"),
+        kind("GENEVE protocol type 0x86DD", geneve, "geneve_protocol", tunnel=2),
+        kind("no tunnel", plain, "jumbo_option"),
+        kind("12 headers before the hop-by-hop header",
+             pk.add_jumbo(pk.make_chain(outer_vlans=3, inner_vlans=2, tcp_option_words=0)), "depth", whole=True),
+        kind("TCP header ending beyond the window", pk.add_jumbo(pk.make_chain(tunnel=2, geneve_words=8)),
+             "bounds", tunnel=2),
+        kind("Jumbo Payload option first in an outer hop-by-hop header",
+             pk.add_jumbo(pk.make_chain(outer_ext=("hbh_jumbo",))), "jumbo_option"),
+        kind("Jumbo Payload option first in a second hop-by-hop header behind J",
+             pk.add_jumbo(pk.make_chain(inner_ext=("hbh_jumbo",))), "jumbo_option"),
+        kind("jumbogram with the flag clear", reference, "jumbo_option", length=least + 40, jumbo=0, whole=True),
+    ]
+
+
+CUT_BEATS = 32
+
+
+def case_jumbo_errors():
+    case = Case("jumbo_errors", "One super-packet for each descriptor error of the final revision, each "
+                "followed by a reference super-packet of 3 segments: the two length limits, inner IPv4, inner "
+                "IPv6 next header and payload length, hop-by-hop headers with other lengths, options or "
+                "Jumbo Payload Lengths, inner UDP, chains that would pass whole (unknown header, GENEVE "
+                "type, no tunnel, 12 headers and the hop-by-hop header, bounds), Jumbo Payload options in "
+                "other hop-by-hop headers, and a jumbogram with the flag clear. Five of them are sent whole, "
+                "the others cut after 32 beats by an early in_tlast, which changes nothing because the first "
+                "error found decides. Two of the good ones are the smallest legal jumbogram, at mss 9,000. "
+                "Then four length mismatches of a flagged super-packet, with in_tlast early, late, inside the "
+                "header window and just behind it.", "test=descerr", revision="final")
+    seed = 13400
+    for number, kind in enumerate(jumbo_error_kinds()):
+        data = sized(kind["chain"], kind["length"], seed)
+        if not kind["whole"]:
+            data = data[:CUT_BEATS * model.LANES]
+        desc = Descriptor(mss=REFERENCE_MSS, length=kind["length"], tunnel=kind["tunnel"], jumbo=kind["jumbo"])
+        case.add(data, desc, checks=False)
+        case.add_reference(segments=3, seed=seed + 1)
+        seed += 2
+
+        # the smallest legal jumbogram after the first walk error and after the length rules
+        if number in (2, 12):
+            add_jumbo_packet(case, jumbo_reference(sequence=0x3000000 * number), 124 + LEAST_JUMBO, 9000, seed)
+            seed += 1
+
+    # length mismatches of a flagged super-packet
+    chain = jumbo_reference(sequence=0x76543210)
+    length = 124 + LEAST_JUMBO + 4000
+    data = sized(chain, length, seed)
+    desc = Descriptor(mss=REFERENCE_MSS, length=length, tunnel=1, jumbo=1)
+    for sent in (data[:40000], data + pk.payload_bytes(200, seed), data[:2 * model.LANES],
+                 data[:model.LANES * 3 + 10]):
+        case.add(sent, desc)
+        case.add_reference(segments=3, seed=seed + 1)
+        seed += 2
+    return case
+
+
+def case_jumbo_parity():
+    case = Case("jumbo_parity", "Flagged super-packets with parity faults, each followed by a reference "
+                "super-packet of 3 segments. First INJECT[1] on a jumbogram of 8 segments, then the worked "
+                "example with byte 131 (the last byte of the Jumbo Payload Length) received with bad parity, "
+                "as 0xC4 (149 poisoned segments) and as 0xC5 (a descriptor error, cut after 32 beats by an "
+                "early in_tlast, which changes nothing because the first error found decides). Then bad "
+                "parity on the inner IPv6 next header, the relinked byte at J, a moved TCP byte and a payload "
+                "byte of segment 1.", "test=parity", inject=model.INJECT_TMPL, revision="final")
+    least = 124 + LEAST_JUMBO
+    add_jumbo_packet(case, jumbo_reference(sequence=0x0BADF00D), least + 500, 9000, 13600)
+    case.add_reference(segments=3, seed=13601)
+
+    # review item F-5 on the worked example
+    example = sized(jumbo_reference(sequence=EXAMPLE_SEQUENCE), EXAMPLE_LENGTH, 13602)
+    desc = Descriptor(mss=REFERENCE_MSS, length=EXAMPLE_LENGTH, tunnel=1, jumbo=1)
+    case.add(example, desc, bad_bytes={131})
+    case.add_reference(segments=3, seed=13603)
+    changed = bytearray(example[:CUT_BEATS * model.LANES])
+    changed[131] ^= 0x01
+    case.add(bytes(changed), desc, bad_bytes={131}, checks=False)
+    case.add_reference(segments=3, seed=13605)
+
+    # inner next header (compared, then relinked), hop-by-hop next header, TCP sequence byte, payload
+    seed = 13606
+    for offset in (90, 124, 136, 164 + 9000 + 77):
+        add_jumbo_packet(case, jumbo_reference(sequence=0x01000000 * (offset % 256)), least + 3000, 9000, seed,
+                         bad_bytes={offset})
+        case.add_reference(segments=3, seed=seed + 1)
+        seed += 2
+    return case
+
+
+def case_jumbo_option_order():
+    case = Case("jumbo_option_order", "A 16-byte hop-by-hop header holding PadN and then the Jumbo Payload "
+                "option, each followed by a reference super-packet of 3 segments: behind the inner IPv6 "
+                "header and behind the outer one with the flag clear, both segmented with the header sent "
+                "unchanged, and at J with the flag set, a descriptor error.", "test=descerr", revision="final")
+    inner = pk.add_jumbo(pk.reference_chain(sequence=0x13572468),
+                         hop_by_hop=pk.jumbo_header(options=padn_then_jumbo(0x00012345), size=16),
+                         inner_length=None)
+    case.add_chain(inner, 5000, seed=13700)
+    case.add_reference(segments=3, seed=13701)
+    outer = pk.make_chain(sequence=0x24681357)
+    outer.insert(2, pk.jumbo_header(options=padn_then_jumbo(0x00023456), size=16))
+    case.add_chain(outer, 4000, mss=1000, seed=13702)
+    case.add_reference(segments=3, seed=13703)
+    flagged = jumbo_reference(hop_by_hop=pk.jumbo_header(options=padn_then_jumbo(LEAST_JUMBO + 8), size=16))
+    add_jumbo_packet(case, flagged, 124 + LEAST_JUMBO + 8, REFERENCE_MSS, 13704, checks=False)
+    case.add_reference(segments=3, seed=13705)
+    return case
+
+
+def case_jumbo_passall():
+    case = Case("jumbo_passall", "With CTRL.PASS_ALL set: a legal jumbogram, which is a descriptor error and not "
+                "passed whole, a reference super-packet of 3 segments, passed whole, a 60,000-byte jumbogram "
+                "with the flag clear, a descriptor error as in base, and another reference super-packet.",
+                "test=passwhole", pass_all=True, revision="final")
+    add_jumbo_packet(case, jumbo_reference(), 124 + LEAST_JUMBO + 300, REFERENCE_MSS, 13800, checks=False)
+    case.add_reference(segments=3, seed=13801)
+    data = sized(jumbo_reference(), 60000, 13802)
+    case.add(data, Descriptor(mss=REFERENCE_MSS, length=len(data), tunnel=1), checks=False)
+    case.add_reference(segments=3, seed=13803)
+    return case
+
+
+def final_cases():
+    return [
+        case_jumbo_example,
+        case_jumbo_workload,
+        case_jumbo_chains,
+        case_jumbo_longest,
+        case_jumbo_longest_9000,
+        case_jumbo_errors,
+        case_jumbo_option_order,
+        case_jumbo_parity,
+        case_jumbo_passall,
+    ]
+
+
 def all_cases():
     return [
         case_workload,
         case_short,
         case_stress_short,
         case_backlog_header,
+        case_mismatch_latency,
         case_chains,
         case_random,
         case_stress_random,
@@ -819,33 +1245,8 @@ def all_cases():
     ]
 
 
-def write_index(cases):
-    rows = []
-    for case in cases:
-        beats_in = len(case.beats)
-        beats_out = len(case.result.egress)
-        frames = len(case.result.frames)
-        registers = []
-        if case.pass_all:
-            registers.append("CTRL = 0x1")
-        if case.tcp_flags != model.TCP_FLAGS_RESET:
-            registers.append("TCP_FLAGS = 0x%08X" % case.tcp_flags)
-        if case.inject:
-            registers.append("INJECT = 0x%X" % case.inject)
-        rows.append((case.name, case.summary, ", ".join(registers) or "reset values", case.run,
-                     beats_in, beats_out, frames))
-
+def case_table(cases):
     lines = [
-        ".. generated by model/gen_cases.py, do not edit",
-        "",
-        "Test cases",
-        "==========",
-        "",
-        "Each folder holds the ingress beats of a case and the egress beats, frames and counters that the "
-        "reference model expects from them, starting from reset. The testbench writes the registers "
-        "listed for a case before sending it. The generator is run with "
-        "``python3 model/gen_cases.py`` from the repository root.",
-        "",
         ".. list-table::",
         "   :header-rows: 1",
         "   :widths: 12 44 12 12 8 8 6",
@@ -858,9 +1259,47 @@ def write_index(cases):
         "     - egress beats",
         "     - frames",
     ]
-    for name, summary, registers, run, beats_in, beats_out, frames in rows:
-        lines += ["   * - ``%s``" % name, "     - %s" % summary, "     - %s" % registers, "     - ``%s``" % run,
-                  "     - %d" % beats_in, "     - %d" % beats_out, "     - %d" % frames]
+    for case in cases:
+        registers = []
+        if case.pass_all:
+            registers.append("CTRL = 0x1")
+        if case.tcp_flags != model.TCP_FLAGS_RESET:
+            registers.append("TCP_FLAGS = 0x%08X" % case.tcp_flags)
+        if case.inject:
+            registers.append("INJECT = 0x%X" % case.inject)
+        runs = ", ".join("``%s``" % run for run in case.run.split(", "))
+        lines += ["   * - ``%s``" % case.name, "     - %s" % case.summary,
+                  "     - %s" % (", ".join(registers) or "reset values"), "     - %s" % runs,
+                  "     - %d" % len(case.beats), "     - %d" % len(case.result.egress),
+                  "     - %d" % len(case.result.frames)]
+    return lines
+
+
+def write_index(cases, final=()):
+    lines = [
+        ".. generated by model/gen_cases.py, do not edit",
+        "",
+        "Test cases",
+        "==========",
+        "",
+        "Each folder holds the ingress beats of a case and the egress beats, frames and counters that the "
+        "reference model expects from them, starting from reset. The testbench writes the registers "
+        "listed for a case before sending it. The generator is run with "
+        "``python3 model/gen_cases.py`` from the repository root.",
+        "",
+    ]
+    lines += case_table(cases)
+    if final:
+        lines += [
+            "",
+            "Final revision",
+            "--------------",
+            "",
+            "The cases below are expected from the final revision, whose bench runs them after the cases "
+            "above. Every case above gives the same egress beats and counters on both revisions.",
+            "",
+        ]
+        lines += case_table(final)
     lines += file_formats()
     (CASES / "index.rst").write_text("\n".join(lines) + "\n")
 
@@ -917,15 +1356,17 @@ def file_formats():
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    cases = []
-    for make in all_cases():
-        case = make()
-        case.write()
-        cases.append(case)
-        counters = " ".join("%s=%d" % (name, case.result.counters[name]) for name in model.COUNTER_NAMES)
-        print("%-14s ingress %5d  egress %5d  frames %4d  %s" % (case.name, len(case.beats),
-              len(case.result.egress), len(case.result.frames), counters))
-    write_index(cases)
+    written = {}
+    for group, makers in (("base", all_cases()), ("final", final_cases())):
+        written[group] = []
+        for make in makers:
+            case = make()
+            case.write()
+            written[group].append(case)
+            counters = " ".join("%s=%d" % (name, case.result.counters[name]) for name in model.COUNTER_NAMES)
+            print("%-18s ingress %5d  egress %5d  frames %4d  %s" % (case.name, len(case.beats),
+                  len(case.result.egress), len(case.result.frames), counters))
+    write_index(written["base"], written["final"])
     return 0
 
 

@@ -1,7 +1,7 @@
 import ipaddress
 import random
 
-from tx_gso_model import ones_sum, internet_checksum, pseudo_header
+from tx_gso_model import JUMBO_OPTION, ones_sum, internet_checksum, pseudo_header
 
 PROTOCOL = {"hbh": 0, "tcp": 6, "udp": 17, "routing": 43, "fragment": 44,
             "esp": 50, "ah": 51, "none": 59, "dstopt": 60}
@@ -72,7 +72,9 @@ def encode(item, following):
             + item.get("src", ip6("2001:db8:10::1")) + item.get("dst", ip6("2001:db8:20::1"))
     if kind in ("hbh", "dstopt"):
         size = item.get("size", 8)
-        if kind == "hbh":
+        if kind == "hbh" and "jumbo_length" in item:
+            default = bytes([JUMBO_OPTION, 4]) + (item["jumbo_length"] or 0).to_bytes(4, "big")
+        elif kind == "hbh":
             default = bytes([0x05, 0x02, 0x00, 0x00])
         else:
             default = b""
@@ -130,6 +132,33 @@ def encode(item, following):
     raise ValueError(kind)
 
 
+def jumbo_header(length=None, options=None, size=8, **fields):
+    """Hop-by-hop header with the Jumbo Payload option (RFC 2675, section 2).
+
+    With length None the build fills in the Jumbo Payload Length, the bytes from this header to the end.
+    options replaces the option bytes, to build the headers that a flagged super-packet must not carry.
+    """
+    if options is not None:
+        return header("hbh", options=options, size=size, jumbo=True, **fields)
+    return header("hbh", jumbo_length=length, size=size, jumbo=True, **fields)
+
+
+def add_jumbo(chain, hop_by_hop=None, inner_length=0, behind=0):
+    """Make the inner IPv6 header of a chain a jumbogram, with payload length 0 and the hop-by-hop header at J.
+
+    behind places the hop-by-hop header that many headers further on, and inner_length None keeps the
+    payload length that the build fills in, to build chains that a flagged super-packet must not use.
+    """
+    chain = [dict(item) for item in chain]
+    inner = max(number for number, item in enumerate(chain) if item["kind"] == "ipv6")
+    if not any(item["kind"] in ("vxlan", "geneve") for item in chain[:inner]):
+        raise ValueError("the chain has no inner IPv6 header")
+    if inner_length is not None:
+        chain[inner]["plen"] = inner_length
+    chain.insert(inner + 1 + behind, hop_by_hop or jumbo_header())
+    return chain
+
+
 def tcp_timestamps(value=0x01020304, echo=0x00A0B0C0):
     return bytes([1, 1, 8, 10]) + value.to_bytes(4, "big") + echo.to_bytes(4, "big")
 
@@ -163,6 +192,8 @@ def build(chain, payload, template_lengths=True):
             packet[start + 4:start + 6] = item.get("length", (total - start) & 0xFFFF).to_bytes(2, "big")
         if kind == "ipv4":
             packet[start + 2:start + 4] = item.get("total_length", (total - start) & 0xFFFF).to_bytes(2, "big")
+        if kind == "hbh" and item.get("jumbo_length", 0) is None:
+            packet[start + 4:start + 8] = (total - start).to_bytes(4, "big")
         if tunnelled and kind in ("ipv4", "ipv6"):
             inner_ip = (item, start)
 

@@ -1,4 +1,4 @@
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 LANES = 64
 HDR_BYTES = 192
@@ -21,6 +21,10 @@ PROTO_TCP = 6
 PROTO_UDP = 17
 GENEVE_ETHERNET = 0x6558
 JUMBO_OPTION = 0xC2
+JUMBO_HEADER = 8
+BASE_LIMIT = 65535
+JUMBO_LIMIT = 524288
+REVISIONS = ("base", "final")
 
 
 def parity_bit(byte):
@@ -84,16 +88,24 @@ class Descriptor:
                    reserved=(value >> 40) & 0xFFFFFF)
 
 
-def descriptor_error(desc, hdr_bytes=HDR_BYTES):
+def jumbo_set(desc, revision):
+    """The jumbo flag counts only in the final revision. Base refuses it."""
+    if revision not in REVISIONS:
+        raise ValueError(revision)
+    return revision == "final" and bool(desc.jumbo)
+
+
+def descriptor_error(desc, hdr_bytes=HDR_BYTES, revision="base"):
     if desc.mss < MSS_MIN or desc.mss > MSS_MAX:
         return "mss"
-    if desc.length == 0 or desc.length > 65535 + hdr_bytes:
+    limit = JUMBO_LIMIT if jumbo_set(desc, revision) else BASE_LIMIT
+    if desc.length == 0 or desc.length > limit + hdr_bytes:
         return "length"
     if desc.tunnel in (0, 3):
         return "tunnel"
     if desc.csum_outer and not desc.csum_inner:
         return "csum_outer"
-    if desc.jumbo:
+    if desc.jumbo and revision == "base":
         return "jumbo"
     return None
 
@@ -114,10 +126,21 @@ class Walk:
     inner_destination: bytes = b""
     transport: int = -1
     transport_protocol: int = 0
+    jumbo: int = -1
+
+    @property
+    def segment_length(self):
+        """Hs, the header length of each segment: H less the hop-by-hop header that is removed."""
+        return self.header_length - (JUMBO_HEADER if self.jumbo >= 0 else 0)
 
 
-def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
-    """Walk the header chain of a super-packet and classify it."""
+def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False, jumbo=False):
+    """Walk the header chain of a super-packet and classify it.
+
+    With jumbo set (final revision only) the chain must hold an inner IPv6 jumbogram whose hop-by-hop
+    header at J carries the Jumbo Payload option alone, and every walk that would pass whole is a
+    descriptor error instead.
+    """
     # bytes that never arrived read as zero
     data = bytes(window[:hdr_bytes]).ljust(hdr_bytes + 16, b"\x00")
     result = Walk()
@@ -127,6 +150,9 @@ def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
     this_header = None
 
     def stop(outcome, reason):
+        # a flagged super-packet is stored rotated from its first beat and cannot leave whole
+        if jumbo and outcome == "pass":
+            outcome = "error"
         result.outcome = outcome
         result.reason = reason
         return result
@@ -140,7 +166,7 @@ def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
         # length and next type
         next_kind = None
         problem = None
-        jumbo = False
+        jumbo_option = False
         destination = None
         if kind in ("outer_eth", "inner_eth", "outer_vlan", "inner_vlan"):
             size = 4 if kind.endswith("vlan") else 14
@@ -150,6 +176,8 @@ def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
                 next_kind = "outer_vlan" if outer else "inner_vlan"
             elif ethertype == ETH_IPV6:
                 next_kind = "outer_ipv6" if outer else "inner_ipv6"
+            elif ethertype == ETH_IPV4 and not outer and jumbo:
+                problem = "jumbo_inner_ipv4"
             elif ethertype == ETH_IPV4 and not outer:
                 next_kind = "inner_ipv4"
             else:
@@ -166,17 +194,32 @@ def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
                     result.inner_ip = offset
                     result.inner_version = 6
                     result.inner_destination = data[offset + 24:offset + 40]
+                    if jumbo:
+                        result.jumbo = offset + 40
+            elif jumbo and offset == result.jumbo:
+                # the header at J: exactly 8 bytes holding the Jumbo Payload option alone
+                size = (word[1] + 1) * 8
+                next_header = word[0]
+                payload_length = int.from_bytes(word[4:8], "big")
+                if word[1:4] != bytes([0, JUMBO_OPTION, 4]):
+                    problem = "jumbo_header"
+                elif payload_length != length - offset or payload_length <= BASE_LIMIT:
+                    problem = "jumbo_payload_length"
             else:
                 size = (word[1] + 1) * 8
                 next_header = word[0]
                 if this_header == 0 and word[2] == JUMBO_OPTION:
-                    jumbo = True
+                    jumbo_option = True
                 if this_header == 43 and word[3] != 0:
                     if word[2] in (2, 4):
                         destination = data[offset + 8:offset + 24]
                     else:
                         problem = "routing"
-            if next_header in IPV6_EXTENSIONS:
+            if jumbo and kind == "inner_ipv6" and get16(word, 4) != 0:
+                problem = "jumbo_inner_length"
+            elif jumbo and kind == "inner_ipv6" and next_header != 0:
+                problem = "jumbo_inner_next_header"
+            elif next_header in IPV6_EXTENSIONS:
                 next_kind = "outer_ext" if outer else "inner_ext"
             elif outer and next_header == PROTO_UDP:
                 next_kind = "outer_udp"
@@ -222,6 +265,8 @@ def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
                 problem = "data_offset"
         elif kind == "inner_udp":
             size = 8
+            if jumbo:
+                problem = "jumbo_inner_udp"
         else:
             raise ValueError(kind)
 
@@ -229,7 +274,7 @@ def walk(window, length, tunnel, hdr_bytes=HDR_BYTES, pass_all=False):
         end = offset + size
         if end > hdr_bytes or end >= length:
             return stop("pass", "bounds")
-        if jumbo:
+        if jumbo_option:
             return stop("error", "jumbo_option")
         if problem:
             return stop("pass", problem)
@@ -302,6 +347,23 @@ def inner_pseudo(frame, info, length):
 
 def checksum_offset(info):
     return info.transport + (16 if info.transport_protocol == PROTO_TCP else 6)
+
+
+def segment_view(info):
+    """The walk result at segment offsets, where every offset behind J is 8 lower."""
+    if info.jumbo < 0:
+        return info
+    return replace(info, header_length=info.segment_length, transport=info.transport - JUMBO_HEADER, jumbo=-1)
+
+
+def segment_header(stream, info):
+    """The Hs header bytes that every segment starts with, the hop-by-hop header at J removed and relinked."""
+    if info.jumbo < 0:
+        return bytes(stream[:info.header_length])
+    start = info.jumbo
+    header = bytearray(stream[:start]) + bytearray(stream[start + JUMBO_HEADER:info.header_length])
+    header[info.inner_ip + 6] = stream[start]
+    return bytes(header)
 
 
 def build_segment(header, payload, info, desc, index, count, tcp_flags):
@@ -450,7 +512,10 @@ class Result:
 
 
 class TxGso:
-    def __init__(self, hdr_bytes=HDR_BYTES, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0):
+    def __init__(self, hdr_bytes=HDR_BYTES, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(revision)
+        self.revision = revision
         self.hdr_bytes = hdr_bytes
         self.pass_all = pass_all
         self.tcp_flags = tcp_flags
@@ -498,7 +563,7 @@ class TxGso:
                         bad_bytes.add(number * LANES + lane)
 
         desc = Descriptor.decode(beats[0].desc)
-        error = descriptor_error(desc, self.hdr_bytes)
+        error = descriptor_error(desc, self.hdr_bytes, self.revision)
         if error:
             self.count("DESC_ERR")
             self.notes.append(("desc_error", first_index, error))
@@ -520,7 +585,8 @@ class TxGso:
 
         # the walk sees only kept lanes, so an early in_tlast leaves zeros behind it
         stream = b"".join(kept_bytes(beat) for beat in beats)
-        info = walk(stream, desc.length, desc.tunnel, self.hdr_bytes, self.pass_all)
+        info = walk(stream, desc.length, desc.tunnel, self.hdr_bytes, self.pass_all,
+                    jumbo_set(desc, self.revision))
         if info.outcome == "error":
             self.count("DESC_ERR")
             self.notes.append(("desc_error", first_index, info.reason))
@@ -552,11 +618,14 @@ class TxGso:
         self.emit(data, frame, bad_bytes, poisoned=mismatch is not None)
 
     def segment(self, stream, beats, first_index, bad_bytes, mismatch, desc, info):
+        # payload offsets are received offsets (H), egress offsets start at Hs
         header_length = info.header_length
+        sent_length = info.segment_length
         payload_length = desc.length - header_length
         mss = desc.mss
         count = -(-payload_length // mss)
-        header = stream[:header_length]
+        header = segment_header(stream, info)
+        view = segment_view(info)
         header_error = any(offset < header_length for offset in bad_bytes)
 
         inject_bank = self.inject & INJECT_BANK
@@ -571,18 +640,18 @@ class TxGso:
             if mismatch is not None and last_beat >= mismatch:
                 break
             payload = stream[header_length + start:header_length + stop]
-            frame_bytes = build_segment(header, payload, info, desc, index, count, self.tcp_flags)
+            frame_bytes = build_segment(header, payload, view, desc, index, count, self.tcp_flags)
 
             # payload bytes that keep bad parity, at their egress offsets
             egress_bad = set()
             for offset in bad_bytes:
                 if header_length + start <= offset < header_length + stop:
-                    egress_bad.add(offset - start)
+                    egress_bad.add(offset - header_length - start + sent_length)
             if inject_bank and index == 0:
-                row = header_length // LANES
+                row = sent_length // LANES
                 for lane in range(LANES):
                     offset = row * LANES + lane
-                    if header_length <= offset < len(frame_bytes):
+                    if sent_length <= offset < len(frame_bytes):
                         egress_bad.add(offset)
 
             # rows read from the bank with a failing payload lane
@@ -602,5 +671,5 @@ class TxGso:
             previous_beat = last_beat
 
 
-def run_case(beats, hdr_bytes=HDR_BYTES, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0):
-    return TxGso(hdr_bytes, pass_all, tcp_flags, inject).run(beats)
+def run_case(beats, hdr_bytes=HDR_BYTES, pass_all=False, tcp_flags=TCP_FLAGS_RESET, inject=0, revision="base"):
+    return TxGso(hdr_bytes, pass_all, tcp_flags, inject, revision).run(beats)

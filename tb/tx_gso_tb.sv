@@ -876,6 +876,7 @@ module tx_gso_tb;
     run_case("short", 32'h0, TCP_FLAGS_RESET, 32'h0);
     run_case("stress_short", 32'h0, TCP_FLAGS_RESET, 32'h0);
     run_case("backlog_header", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_case("mismatch_latency", 32'h0, TCP_FLAGS_RESET, 32'h0);
   endtask
 
   task automatic run_random();
@@ -1262,6 +1263,10 @@ module tx_gso_tb;
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();
       "reg_cross":  run_reg_cross();
+      "mismatch_latency": begin
+        use_gaps = 1'b1;
+        run_case("mismatch_latency", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -338,7 +338,7 @@ def test_backlog_header_groups():
     frames = result.frames
     assert len(gen_cases.BACKLOG_CHAINS) == 4
     groups = [(headers, rows) for headers in (7, 7, 9, 12) for rows in gen_cases.BACKLOG_ROWS]
-    assert len(frames) == 4 * len(groups)
+    assert len(frames) > 4 * len(groups)
     starts = [0] + [index + 1 for index, beat in enumerate(case.beats) if beat.last][:-1]
     for number, (headers, rows) in enumerate(groups):
         before, first, second = frames[4 * number + 1:4 * number + 4]
@@ -353,6 +353,69 @@ def test_backlog_header_groups():
         assert case.beats[before.ingress_beat].last and start in starts
         assert start <= first.ingress_beat < start + 3 and case.beats[start].gap == 0
         assert case.beats[first.ingress_beat].last and case.beats[first.ingress_beat + 1].gap == 0
+
+
+def packet_spans(beats):
+    """(first, last) ingress beats of each super-packet."""
+    spans = []
+    first = 0
+    for index, beat in enumerate(beats):
+        if beat.last:
+            spans.append((first, index))
+            first = index + 1
+    return spans
+
+
+def test_backlog_hold_groups():
+    case = gen_cases.case_backlog_header()
+    frames = model.run_case(case.beats).frames[4 * 44:]
+    spans = packet_spans(case.beats)[3 * 44:]
+    groups = []
+    for headers in (7, 7, 9, 12):
+        groups += [(headers, beats, True, 0) for beats in gen_cases.HOLD_ONLY_BEATS]
+        groups += [(headers, beats, False, 0) for beats in gen_cases.HOLD_PAIR_BEATS]
+    groups += [(7, beats, beats == 24, gap) for gap in gen_cases.HOLD_GAPS for beats in (24, 14)]
+    assert len(spans) == 3 * len(groups)
+    position = 0
+    for number, (headers, beats, only, gap) in enumerate(groups):
+        (first, last), short, longer = spans[3 * number:3 * number + 3]
+        assert last - first + 1 == beats
+        assert case.beats[first].gap >= 40
+        count = 1 if only else 2
+        owned = frames[position:position + count]
+        position += count
+        assert all(frame.ingress_beat == last and not frame.header_beat for frame in owned)
+        if not only:
+            # the last beat closes segment 0 and a short last segment of 1 or 40 bytes
+            assert owned[1].short_last and owned[1].length - gen_cases.REFERENCE_HEADER in (1, 40)
+        pair = frames[position:position + 2]
+        position += 2
+        assert [(frame.header_beat, frame.headers) for frame in pair] == [(True, headers)] * 2
+        assert pair[0].ingress_beat == short[1] and pair[1].ingress_beat == longer[1]
+        assert short[0] == last + 1 and case.beats[short[0]].gap == gap
+        assert case.beats[longer[0]].gap == 0
+    assert position == len(frames)
+
+
+def test_mismatch_latency_groups():
+    case = gen_cases.case_mismatch_latency()
+    result = model.run_case(case.beats)
+    spans = packet_spans(case.beats)
+    assert len(spans) == 2 * 72 + 2 * 9 + 3 * 6
+    assert result.counters["DESC_ERR"] == 72 + 9 + 2 * 6 and result.counters["SP_IN"] == len(spans)
+    assert not any(frame.pass_whole or frame.header_beat for frame in result.frames)
+
+    # an early in_tlast cut beats after the closing beat of segment 0: the segments closed before it are sent
+    header = gen_cases.REFERENCE_HEADER
+    early = [(mss, cut) for mss in gen_cases.MISMATCH_MSS for cut in gen_cases.MISMATCH_CUTS for _ in range(3)]
+    for number, (mss, cut) in enumerate(early):
+        (first, last), (after, _) = spans[2 * number:2 * number + 2]
+        expected = -(-(header + 4 * mss + 100) // model.LANES)
+        assert last - first == gen_cases.close_beat(mss) + cut < expected - 1
+        assert case.beats[first].gap == 40 and case.beats[after].gap in (0, 2)
+        sent = [frame.length for frame in result.frames if first <= frame.ingress_beat <= last]
+        closed = [k for k in range(4) if (header + (k + 1) * mss - 1) // model.LANES < last - first]
+        assert sent == [header + mss] * len(closed) and (cut == 0) == (not closed)
 
 
 def test_many_segments_beyond_1024():
@@ -519,3 +582,344 @@ def test_frames_file_fields(tmp_path, monkeypatch):
         (0, 0, 0, 12, 256, 36),
         (0, 0, 0, 12, 228, 37),
     ]
+
+
+# final revision: inner BIG TCP
+
+EXAMPLE = gen_cases.EXAMPLE_LENGTH
+EXAMPLE_SEQUENCE = gen_cases.EXAMPLE_SEQUENCE
+
+
+def jumbo_example(seed=21):
+    return gen_cases.sized(gen_cases.jumbo_reference(sequence=EXAMPLE_SEQUENCE), EXAMPLE, seed)
+
+
+def run_final(data, desc, bad_bytes=(), **options):
+    return model.run_case(beats_of(data, desc, bad_bytes=bad_bytes), revision="final", **options)
+
+
+def flagged(length, mss=1344, tunnel=1):
+    return Descriptor(mss=mss, length=length, tunnel=tunnel, jumbo=1)
+
+
+def failing_lanes(beat):
+    return beat.par ^ model.lane_parity(beat.data)
+
+
+def frame_beats(result, number):
+    position = sum(-(-frame.length // model.LANES) for frame in result.frames[:number])
+    return result.egress[position:position + -(-result.frames[number].length // model.LANES)]
+
+
+@pytest.mark.parametrize("revision, jumbo, length, reason", [
+    ("base", 1, 5000, "jumbo"),
+    ("final", 1, 524288 + 192, None),
+    ("final", 1, 524288 + 192 + 1, "length"),
+    ("final", 1, 0, "length"),
+    ("final", 0, 65535 + 192, None),
+    ("final", 0, 65535 + 192 + 1, "length"),
+    ("base", 0, 65535 + 192 + 1, "length"),
+])
+def test_final_descriptor_limits(revision, jumbo, length, reason):
+    desc = Descriptor(mss=1344, length=length, tunnel=1, jumbo=jumbo)
+    assert model.descriptor_error(desc, revision=revision) == reason
+
+
+def test_worked_example_walk():
+    data = jumbo_example()
+    info = model.walk(data, len(data), 1, jumbo=True)
+    assert (info.outcome, info.jumbo, info.header_length, info.segment_length) == ("segment", 124, 164, 156)
+    assert (info.inner_ip, info.transport, len(info.headers)) == (84, 132, 8)
+    assert data[124:132] == bytes.fromhex("0600c20400030cc4")
+    assert int.from_bytes(data[128:132], "big") == 199876 == EXAMPLE - 124
+    assert model.ones_sum(data[124:132]) == 0xD4CB
+    assert model.get16(data, 90) == 0x0040
+    assert EXAMPLE - 164 == 199836 and EXAMPLE % 64 == 0 and EXAMPLE // 64 == 3125
+
+    # the base walk refuses the same super-packet, and the flag alone changes nothing else
+    assert model.walk(data, len(data), 1).reason == "jumbo_option"
+
+
+def test_segment_header_removes_and_relinks():
+    data = jumbo_example()
+    info = model.walk(data, len(data), 1, jumbo=True)
+    header = model.segment_header(data, info)
+    assert len(header) == 156
+    assert header[:90] == data[:90] and header[91:124] == data[91:124]
+    assert header[90] == data[124] == 6
+    assert header[124:] == data[132:164]
+    view = model.segment_view(info)
+    assert (view.header_length, view.transport, view.jumbo) == (156, 124, -1)
+
+
+# rows of the worked example: mss, k, first and last received payload (beat, lane), R, segment bytes, beats,
+# last keep, outer lengths, inner payload length, sequence offset
+EXAMPLE_ROWS = [
+    (1344, 0, (2, 36), (23, 35), 8, 1500, 24, 28, 1446, 1376, 0),
+    (1344, 1, (23, 36), (44, 35), 8, 1500, 24, 28, 1446, 1376, 1344),
+    (1344, 148, (3110, 36), (3124, 63), 8, 1080, 17, 56, 1026, 956, 198912),
+    (9000, 0, (2, 36), (143, 11), 8, 9156, 144, 4, 9102, 9032, 0),
+    (9000, 1, (143, 12), (283, 51), 48, 9156, 144, 4, 9102, 9032, 9000),
+    (9000, 22, (3096, 20), (3124, 63), 56, 1992, 32, 8, 1938, 1868, 198000),
+]
+
+
+@pytest.fixture(scope="module")
+def example_results():
+    data = jumbo_example()
+    return data, {mss: run_final(data, flagged(EXAMPLE, mss)) for mss in (1344, 9000)}
+
+
+@pytest.mark.parametrize("row", EXAMPLE_ROWS, ids=lambda row: "mss%d_k%d" % row[:2])
+def test_worked_example_segment(example_results, row):
+    mss, k, first, last, rotation, size, beats, keep, outer, inner, sequence = row
+    data, results = example_results
+    result = results[mss]
+    assert len(result.frames) == {1344: 149, 9000: 23}[mss]
+    assert result.frames[-1].length - 156 == {1344: 924, 9000: 1836}[mss]
+    segment = frame_bytes(result, k)
+    sent = frame_beats(result, k)
+
+    # payload placement: the first payload byte leaves on lane 28 of row 2
+    start = first[0] * 64 + first[1]
+    assert start == 164 + k * mss and (k * mss + 8) % 64 == rotation
+    assert (first[1] - rotation) % 64 == 28
+    assert segment[156:] == data[start:last[0] * 64 + last[1] + 1]
+    assert result.frames[k].ingress_beat == last[0]
+
+    assert (len(segment), len(sent), bin(sent[-1].keep).count("1")) == (size, beats, keep)
+    assert model.get16(segment, 18) == model.get16(segment, 58) == outer
+    assert model.get16(segment, 88) == inner
+    assert model.get16(segment, 90) == 0x0640
+    assert model.get32(segment, 128) == (EXAMPLE_SEQUENCE + sequence) & 0xFFFFFFFF
+    assert model.verify_checksums(segment, 1) == []
+
+
+def test_worked_example_counters(example_results):
+    _, results = example_results
+    for mss, count in ((1344, 149), (9000, 23)):
+        counters = results[mss].counters
+        assert (counters["SP_IN"], counters["SEG_OUT"], counters["DESC_ERR"]) == (1, count, 0)
+        assert not any(failing_lanes(beat) for beat in results[mss].egress)
+
+    # segment 3 at mss 9,000 ends on received lane 3 of beat 565, which the bench times it from
+    assert (164 + 4 * 9000 - 1) == 565 * 64 + 3
+    assert results[9000].frames[3].ingress_beat == 565
+
+
+def test_final_equals_base_with_flag_clear():
+    for make in gen_cases.all_cases():
+        case = make()
+        options = dict(pass_all=case.pass_all, tcp_flags=case.tcp_flags, inject=case.inject)
+        base = model.run_case(case.beats, **options)
+        final = model.run_case(case.beats, revision="final", **options)
+        assert final.egress == base.egress, case.name
+        assert final.frames == base.frames, case.name
+        assert final.counters == base.counters, case.name
+
+
+def error_id(kind):
+    return kind["label"].replace(" ", "_")
+
+
+@pytest.mark.parametrize("kind", gen_cases.jumbo_error_kinds(), ids=error_id)
+def test_jumbo_error(kind):
+    data = gen_cases.sized(kind["chain"], kind["length"], 22)
+    desc = Descriptor(mss=1344, length=kind["length"], tunnel=kind["tunnel"], jumbo=kind["jumbo"])
+    reason = model.descriptor_error(desc, revision="final")
+    if reason is None:
+        info = model.walk(data, len(data), kind["tunnel"], jumbo=bool(kind["jumbo"]))
+        reason = info.reason
+        assert info.outcome == "error"
+    assert reason == kind["reason"]
+
+    # sent whole or cut short, it is dropped whole and counted once
+    for sent in (data, data[:gen_cases.CUT_BEATS * model.LANES]):
+        result = run_final(sent, desc)
+        assert result.frames == []
+        assert (result.counters["SP_IN"], result.counters["DESC_ERR"]) == (1, 1)
+
+
+def test_jumbo_errors_would_segment_when_fixed():
+    # the same chains with the fault taken out segment, so each fault is the only one
+    least = 124 + gen_cases.LEAST_JUMBO
+    data = gen_cases.sized(gen_cases.jumbo_reference(), least, 23)
+    assert len(run_final(data, flagged(least, 9000)).frames) == 8
+    assert model.walk(data[:-1], least - 1, 1, jumbo=True).reason == "jumbo_payload_length"
+    twelve = pk.add_jumbo(pk.make_chain(outer_vlans=3, inner_vlans=1, tcp_option_words=0))
+    data = gen_cases.sized(twelve, least + 100, 24)
+    info = model.walk(data, least + 100, 1, jumbo=True)
+    assert (info.outcome, len(info.headers)) == ("segment", 12)
+
+
+def test_jumbo_parity_on_compared_byte():
+    data = jumbo_example()
+    desc = flagged(EXAMPLE)
+
+    # 0xC5 with bad parity: the compare fails on the byte as received
+    changed = bytearray(data)
+    changed[131] = 0xC5
+    result = run_final(bytes(changed), desc, bad_bytes={131})
+    assert result.frames == []
+    assert (result.counters["DESC_ERR"], result.counters["PAR_IN"], result.counters["POISONED"]) == (1, 1, 0)
+
+    # 0xC4 with bad parity: the compare holds and every segment is poisoned
+    result = run_final(data, desc, bad_bytes={131})
+    assert len(result.frames) == 149
+    assert (result.counters["DESC_ERR"], result.counters["PAR_IN"], result.counters["POISONED"]) == (0, 1, 149)
+    assert result.counters["PAR_BANK"] == 0
+
+
+@pytest.mark.parametrize("offset", [90, 124, 125, 136, 163])
+def test_jumbo_header_parity_poisons_every_segment(offset):
+    least = 124 + gen_cases.LEAST_JUMBO
+    data = gen_cases.sized(gen_cases.jumbo_reference(), least + 3000, 25)
+    result = run_final(data, flagged(least + 3000, 9000), bad_bytes={offset})
+    assert len(result.frames) == 8
+    assert result.counters["POISONED"] == 8 and result.counters["PAR_IN"] == 1
+    for number in range(8):
+        beats = frame_beats(result, number)
+        assert [failing_lanes(beat) for beat in beats] == [0] * (len(beats) - 1) + [(1 << 64) - 1]
+
+
+def test_jumbo_payload_parity_moves_with_the_payload():
+    least = 124 + gen_cases.LEAST_JUMBO
+    data = gen_cases.sized(gen_cases.jumbo_reference(), least + 3000, 26)
+    offset = 164 + 9000 + 77
+    result = run_final(data, flagged(least + 3000, 9000), bad_bytes={offset})
+    assert [frame_bytes(result, 1)[156 + 77]] == [data[offset]]
+    beats = frame_beats(result, 1)
+    row, lane = divmod(156 + 77, 64)
+    assert failing_lanes(beats[row]) == 1 << lane
+    assert failing_lanes(beats[-1]) == (1 << 64) - 1
+    counters = result.counters
+    assert (counters["PAR_IN"], counters["PAR_BANK"], counters["POISONED"]) == (1, 1, 1)
+
+
+def test_jumbo_bank_injection_row():
+    data = jumbo_example()
+    result = run_final(data, flagged(EXAMPLE), inject=model.INJECT_BANK)
+    assert failing_lanes(result.egress[2]) == ((1 << 64) - 1) ^ ((1 << 28) - 1)
+    assert result.counters["PAR_BANK"] == 1 and result.counters["POISONED"] == 0
+
+    # H = 192 and Hs = 184: the first payload byte is in row 2 of the segment, not row 3
+    chain = pk.add_jumbo(pk.make_chain(inner_ext=("rt4sl1",), tcp_option_words=0))
+    length = 124 + gen_cases.LEAST_JUMBO + 100
+    data = gen_cases.sized(chain, length, 35)
+    result = run_final(data, flagged(length, 9000), inject=model.INJECT_BANK)
+    assert [failing_lanes(beat) for beat in result.egress[:4]] == [0, 0, ((1 << 64) - 1) ^ ((1 << 56) - 1), 0]
+
+
+def test_jumbo_template_injection():
+    least = 124 + gen_cases.LEAST_JUMBO
+    data = gen_cases.sized(gen_cases.jumbo_reference(), least + 500, 27)
+    result = run_final(data, flagged(least + 500, 9000), inject=model.INJECT_TMPL)
+    assert (result.counters["PAR_TMPL"], result.counters["POISONED"], len(result.frames)) == (8, 8, 8)
+
+
+def test_jumbo_option_order():
+    padded = pk.jumbo_header(options=gen_cases.padn_then_jumbo(0x12345), size=16)
+    chain = pk.add_jumbo(pk.reference_chain(), hop_by_hop=padded, inner_length=None)
+    data = gen_cases.sized(chain, 5000, 28)
+    info = model.walk(data, len(data), 1)
+    assert (info.outcome, info.header_length) == ("segment", 172)
+
+    # flag clear: the header, Jumbo Payload option included, is sent in every segment
+    result = run_final(data, Descriptor(mss=1344, length=len(data)))
+    assert len(result.frames) == 4
+    for number in range(4):
+        segment = frame_bytes(result, number)
+        assert segment[124:140] == data[124:140]
+        assert model.verify_checksums(segment, 1) == []
+
+    # flag set: the same header is a descriptor error
+    flagged_chain = gen_cases.jumbo_reference(
+        hop_by_hop=pk.jumbo_header(options=gen_cases.padn_then_jumbo(gen_cases.LEAST_JUMBO + 8), size=16))
+    length = 132 + gen_cases.LEAST_JUMBO
+    data = gen_cases.sized(flagged_chain, length, 29)
+    assert model.walk(data, length, 1, jumbo=True).reason == "jumbo_header"
+    assert run_final(data, flagged(length)).counters["DESC_ERR"] == 1
+
+
+def test_jumbo_pass_all():
+    least = 124 + gen_cases.LEAST_JUMBO
+    data = gen_cases.sized(gen_cases.jumbo_reference(), least, 30)
+    result = run_final(data, flagged(least), pass_all=True)
+    assert result.frames == []
+    assert (result.counters["DESC_ERR"], result.counters["PASS_WHOLE"]) == (1, 0)
+    data = reference(3000)
+    result = run_final(data, Descriptor(length=len(data)), pass_all=True)
+    assert len(result.frames) == 1 and result.frames[0].pass_whole
+
+
+def test_jumbo_length_mismatch():
+    least = 124 + gen_cases.LEAST_JUMBO
+    data = gen_cases.sized(gen_cases.jumbo_reference(), least + 4000, 31)
+    desc = flagged(least + 4000)
+
+    # in_tlast on beat 624: segments whose last payload byte lies before it are sent
+    result = run_final(data[:40000], desc)
+    last_beats = [frame.ingress_beat for frame in result.frames]
+    assert len(result.frames) == 29 and max(last_beats) < 624 and (164 + 30 * 1344 - 1) // 64 >= 624
+    assert result.counters["DESC_ERR"] == 1
+    assert all(model.verify_checksums(frame_bytes(result, k), 1) == [] for k in range(29))
+
+    # no in_tlast on the expected last beat: the last segment closes in it and is dropped
+    result = run_final(data + bytes(200), desc)
+    assert len(result.frames) == -(-(least + 4000 - 164) // 1344) - 1
+    assert result.counters["DESC_ERR"] == 1
+
+
+def test_jumbo_longest():
+    length = gen_cases.JUMBO_LENGTH_LIMIT
+    data = gen_cases.sized(gen_cases.jumbo_reference(sequence=0xFFFF0000), length, 32)
+    result = run_final(data, flagged(length, 64))
+    assert len(result.frames) == 8193 and length == 524480
+    assert {frame.length for frame in result.frames[:-1]} == {156 + 64}
+    assert result.frames[-1].length == 156 + 28
+    for k in (0, 1023, 1024, 8191, 8192):
+        segment = frame_bytes(result, k)
+        assert model.get32(segment, 128) == (0xFFFF0000 + 64 * k) & 0xFFFFFFFF
+        assert model.get16(segment, 88) == len(segment) - 124
+        assert segment[156:] == data[164 + 64 * k:164 + 64 * k + 64]
+        assert model.verify_checksums(segment, 1) == []
+    assert result.frames[-1].ingress_beat == 8194
+
+
+def test_jumbo_chains():
+    lengths = set()
+    flags = set()
+    for spec, mss, checksums in gen_cases.jumbo_chain_specs():
+        chain = pk.add_jumbo(pk.make_chain(**spec))
+        tunnel = spec.get("tunnel", 1)
+        length = gen_cases.jumbo_offset(chain) + gen_cases.LEAST_JUMBO + 500
+        data = gen_cases.sized(chain, length, 33)
+        info = model.walk(data, length, tunnel, jumbo=True)
+        assert info.outcome == "segment", spec
+        assert info.jumbo == info.inner_ip + 40 and info.segment_length == info.header_length - 8
+        assert model.walk(data, length, tunnel).reason == "jumbo_option"
+        lengths.add(info.header_length)
+        flags.add(checksums)
+        outer, inner, ipv4 = checksums
+        desc = Descriptor(mss=mss, length=length, tunnel=tunnel, csum_outer=outer, csum_inner=inner,
+                          csum_ipv4=ipv4, jumbo=1)
+        result = run_final(data, desc)
+        assert len(result.frames) == -(-(length - info.header_length) // mss)
+        for k in (0, len(result.frames) - 1):
+            segment = frame_bytes(result, k)
+            assert model.verify_checksums(segment, tunnel, check_outer=outer, check_inner=inner) == []
+    assert min(lengths) == 152 and max(lengths) == 192
+    assert flags == set(gen_cases.CHECKSUM_FLAGS)
+
+
+def test_jumbo_inner_routing_destination():
+    chain = pk.add_jumbo(pk.make_chain(inner_ext=("rt2sl1",), tcp_option_words=2))
+    length = 124 + gen_cases.LEAST_JUMBO + 8 + 24
+    data = gen_cases.sized(chain, length, 34)
+    info = model.walk(data, length, 1, jumbo=True)
+    assert (info.jumbo, info.transport, info.header_length) == (124, 156, 184)
+    result = run_final(data, flagged(length, 8000))
+    segment = frame_bytes(result, 1)
+    pseudo = model.pseudo_header(pk.INNER_SRC, pk.INNER_DST, len(segment) - 148, 6)
+    assert model.ones_sum(segment[148:], model.ones_sum(pseudo)) == 0xFFFF
+    assert segment[90] == 43 and segment[124:148] == data[132:156]
