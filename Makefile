@@ -29,7 +29,7 @@ content = $(shell mkdir -p $(STAMPS); hash=$$({ sha256sum $(2); echo '$(3)'; } |
 PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl flow/modes.tcl
 
 .PHONY: synth floorplan place clock_tree global_route route eco final gds handoff signoff clock-report clock-report-fails \
-    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources revision-signoff
+    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources revision-signoff revision-handoff
 
 synth: $(BASE)/synth/tx_gso.v
 floorplan: $(BASE)/floorplan.odb
@@ -131,9 +131,13 @@ clock-report-fails: $(BASE)/place.odb
 	    $(LAYOUT) flow/clock_report.tcl > $(BASE)/clock_placed.log 2>&1; status=$$?; \
 	    grep -E "^(MISS|Error)" $(BASE)/clock_placed.log; test $$status -ne 0
 
-# hand-off views: each corner's Liberty is written in a session of its own
-handoff: $(HANDOFF)/tx_gso.gds $(HANDOFF)/tx_gso.lef $(HANDOFF)/tx_gso_slow.lib $(HANDOFF)/tx_gso_fast.lib \
-    $(HANDOFF)/tx_gso.v $(HANDOFF)/tx_gso_slow.spef $(HANDOFF)/tx_gso_fast.spef $(HANDOFF)/tx_gso.sdc
+# hand-off views of both revisions; each corner's Liberty is written in a session of its own
+handoff:
+	for revision in base final; do $(MAKE) -s revision-handoff REVISION=$$revision || exit 1; done
+
+revision-handoff: $(HANDOFF)/tx_gso.gds $(HANDOFF)/tx_gso.lef $(HANDOFF)/tx_gso_slow.lib $(HANDOFF)/tx_gso_fast.lib \
+    $(HANDOFF)/tx_gso.v $(HANDOFF)/tx_gso_slow.spef $(HANDOFF)/tx_gso_fast.spef $(HANDOFF)/tx_gso_func.sdc \
+    $(HANDOFF)/tx_gso_shift.sdc
 
 $(HANDOFF)/tx_gso_%.lib: $(BASE)/final.spef $(call content,timing_view,flow/timing_view.tcl $(PLATFORM_SCRIPTS) $(CONSTRAINTS),$(SDC))
 	CORNER=$* $(LAYOUT_ENV) $(call lay_out,flow/timing_view.tcl,$(BASE)/timing_view_$*.log)
@@ -151,9 +155,10 @@ $(HANDOFF)/tx_gso.v: $(BASE)/final.v
 $(HANDOFF)/tx_gso_%.spef: $(BASE)/final.spef
 	mkdir -p $(HANDOFF) && cp $< $@
 
-$(HANDOFF)/tx_gso.sdc: $(CONSTRAINTS)
+# one SDC a mode, each sourcing the constraints as they stand in the project
+$(HANDOFF)/tx_gso_%.sdc: $(CONSTRAINTS)
 	mkdir -p $(HANDOFF)/constraints && cp $(CONSTRAINTS) $(HANDOFF)/constraints/
-	printf 'source [file join [file dirname [info script]] constraints func.sdc]\n' > $@
+	printf 'source [file join [file dirname [info script]] constraints $*.sdc]\n' > $@
 
 # Sign-off from a clean checkout: each revision to GDS, the project's own checks on its routed layout, then its
 # whole sign-off run, which needs most of the memory and runs alone. The final's frozen check reads the base.
