@@ -193,9 +193,11 @@ Clock tree
 ----------
 
 The ``clk`` tree is built by ``flow/clock_tree.tcl`` on the placed design. A
-trunk runs from the southwest corner along the band, and every register, clock
-gate and SRAM hangs on it through a tap. Trunk buffers are placed by the script,
-and the tree builder makes only the trees below the taps and the gates.
+trunk runs from the southwest corner to a hub in the band, and every
+register, clock gate and SRAM hangs on it through a spine and a tap. Trunk
+buffers are placed by the script, and the tree builder makes only the trees
+below the taps and the gates. Every buffer and clock gate of the tree is
+SLVT, except the balancing pads, which are there for their delay.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +208,14 @@ and the tree builder makes only the trees below the taps and the gates.
    * - root
      - one BUFx16f
      - beside the ``clk`` pin in the southwest corner
-   * - trunk stop
-     - one BUFx16f
-     - halfway from the root to the hub
    * - hub
      - one BUFx16f
      - 20 um below the band's top edge, where the two port branches are of
-       equal length (x = 103.7 um in base-9)
+       equal length
    * - spines
-     - two BUFx12f
-     - west and east of the hub, each over the taps and clock gates on its
-       side
+     - four BUFx16f
+     - an inner and an outer one on each side of the hub, each amid half of
+       the taps and clock gates of its side
    * - port branches
      - two BUFx12f on each side
      - at one and two thirds of the way from the hub to the ingress and
@@ -227,14 +226,15 @@ and the tree builder makes only the trees below the taps and the gates.
        channel mouth, one for each side's port registers, one for the SRAMs
        of each channel and one for the template macros
 
-The ingress registers (3,507, at the west edge) and the egress registers (650,
-at the east edge) are those that take a port's input or drive an output. Both
-groups hang on the hub through branches of equal length and depth, so that a
-change of corner moves them alike (design review item DR-9). The clock gates
-hang on their spine, or on their port branch, without a tap, because a gate
-and its own subtree take about as long as a tap and its tree. The SRAM clock
-pins are taken off the clock before the tree builder runs, so that it builds
-no separate tree for them, and are hung on their own taps afterwards.
+The ingress registers (3,516 in base-17, at the west edge) and the egress
+registers (650, at the east edge) are those that take a port's input or
+drive an output. Both groups hang on the hub through branches of equal
+length and depth, so that a change of corner moves them alike (design review
+item DR-9). The clock gates hang on their spine, or on their port branch,
+without a tap, because a gate and its own subtree take about as long as a tap
+and its tree. The SRAM clock pins are taken off the clock before the tree
+builder runs, so that it builds no separate tree for them, and are hung on
+their own taps afterwards.
 
 Five clock gates drive more than 256 registers spread over more than 100 um
 of the row: the aligner's second stage, and the read and write gates of the
@@ -242,26 +242,24 @@ payload and of the template. Each is copied after placement, and the copies
 share the gate's enable and test enable. Their registers are halved along the
 longer side until no part has more than 160, and each part gets a gate of its
 own amid its registers (``u_payload.u_icg_rd.u_cell_copy_1`` and so on), 24
-gates in all. A single payload gate over every channel took three levels of
-buffers below it. The other large gates, whose registers lie close together,
+gates in all. The other large gates, whose registers lie close together,
 are not copied, because their copies only loaded the spines further.
 
 The trees below the taps, the port taps and the 41 clock gates are built with
 BUFx4 to BUFx12f, at most 30 ps of skew within each and clusters of up to 48
 registers. Clock wires are estimated as M5. The trunk, hub, spine and branch
 nets are routed at double width and spacing on M6 and M7. ``reg_clk`` has a
-small tree of its own from its port (84 sinks).
+small tree of its own from its port.
 
 The trees below the taps differ in depth, and the gated ones are later by the
 gate. The script then balances them at the taps and gates. Each tap or gate
 whose registers' mean arrival is early gets BUFx4 pads in front, as many as
 bring it nearest the latest tree at both corners without passing it at either.
-A pad is counted as 25 ps at the slow corner and 15 ps at the fast one. Base-13
-took 127 pads in four rounds. Setup and hold are then repaired at both corners
-and in both modes, with a hold margin of 10 ps, and the cells are placed
-again. At the global route hold is repaired again with a margin of 20 ps,
-and 25 ps more at the SRAM inputs, because extraction found hold at the fast
-corner up to 15 ps worse than the estimate, and up to 25 ps worse there.
+A pad is counted as 25 ps at the slow corner and 15 ps at the fast one. Setup
+and hold are then repaired at both corners and in both modes, with a hold
+margin of 10 ps, and the cells are placed again. At the global route hold is
+repaired with 8 ps in hand, and 10 ps more at the SRAM inputs. The ECO stage
+then mends the last hold and setup ends on the routed and extracted design.
 
 ``flow/clock_report.tcl`` measures the tree on the extracted routed design
 (``make clock-report``) and fails on a miss. Arrival is the mean of the early
@@ -272,46 +270,42 @@ included.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-13, extracted)
+   * - figure (base-17, extracted)
      - slow
      - fast
      - limit
    * - largest insertion delay
-     - 400.6 ps
-     - 248.3 ps
+     - 315.6 ps
+     - 209.1 ps
      - 350 ps at the slow corner
-   * - skew over 13,093 sinks
-     - 42.2 ps
-     - 38.2 ps
+   * - skew over 13,104 sinks
+     - 39.7 ps
+     - 28.7 ps
      - 80 ps
    * - ingress registers from their mean, largest
-     - 20.1 ps
-     - 12.3 ps
+     - 10.2 ps
+     - 5.5 ps
      - 40 ps
    * - egress registers from their mean, largest
-     - 8.7 ps
-     - 5.3 ps
+     - 8.3 ps
+     - 2.0 ps
      - 40 ps
    * - port registers from the mean of both groups, largest
-     - 18.9 ps
-     - 11.6 ps
+     - 9.5 ps
+     - 5.6 ps
      - 40 ps
    * - mean arrival, ingress and egress
-     - 354.3 and 346.7 ps
-     - 212.4 and 208.4 ps
+     - 268.1 and 272.3 ps
+     - 177.3 and 176.3 ps
      -
 
-The insertion delay still misses the specification's 350 ps at the slow
-corner. The hub's output is reached after 127 ps (the port's driver, the
-root, the trunk stop and the hub, with about 160 um of trunk wire), and the
-spines' outputs after 170 ps. The latest trees, those of the merger's payload
-gate (640 registers in the east of the band) and of the header window's taps,
-reach their registers' mean about 190 ps later through a tap or gate and two
-or three levels of buffers, and every other tree is padded to meet them. The
-figure falls further only with fewer levels below the spines, or with a
-spine that drives fewer and nearer loads. ``make clock-report-fails`` runs
-the report on the placed design, whose clock is one unbuffered net, and must
-see it fail.
+The hub's output is reached after about 108 ps at the slow corner (the port's
+driver, the root and the hub, with about 150 um of trunk wire), and the
+spines' outputs after about 150 ps. Runs base-14 and base-15 built the tree
+in SLVT, split each side's spine in two and dropped a trunk stop, which took
+the insertion delay from base-13's 400.6 ps to 325.4 ps
+(runs/clock_insertion.rst). ``make clock-report-fails`` runs the report on
+the placed design, whose clock is one unbuffered net, and must see it fail.
 
 Power grid
 ----------
@@ -348,11 +342,19 @@ Power grid
      - 1.6
      - 21.6
 
+The M6 straps start 0.2 um into the core, so that two straps of each net
+cross the 6 um high 64x28 macro on the south edge.
+
 The SRAMs' supply pins are M4 bars. Every SRAM stands upright, so the bars
-run east-west and meet the M5 straps. The M6 to M7 vias are
-placed at a cut pitch of 0.078 um and the M8 to M9 vias at 0.114 um, because
-the default via arrays break the via spacing rules there. Both supply nets
-pass the grid's connectivity check, and every supply pin is on its net.
+run east-west and meet the M5 straps. The 64x28 macro draws about as much as
+a 64x256 macro (5.3 mW at the workload) through eight bars of each net, 14.4
+um long, which the core's straps crossed only three times a net. It has a
+macro grid of its own: M5 straps 0.216 um wide, one of each net every 1.08
+um, which cross every bar and reach both M6 straps of the net over the
+macro, while the core's M5 straps stop at its 1.08 um halo. The M6 to M7 vias
+are placed at a cut pitch of 0.078 um and the M8 to M9 vias at 0.114 um,
+because the default via arrays break the via spacing rules there. Both supply
+nets pass the grid's connectivity check, and every supply pin is on its net.
 
 Feed points and static drop
 ---------------------------

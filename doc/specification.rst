@@ -41,6 +41,16 @@ Parameters and names
    * - scan chains
      - 8 (chain 7 on ``reg_clk``)
 
+The block is built at ``HDR_BYTES`` = 192, the setting nearest the plan's
+estimate of 50,000 cells as placed. The full-size design measures about
+61,000 cells after synthesis and 85,000 as placed and routed (base-17), with
+13,166 registers. The window moves the size little: 256 bytes gave about
+2,200 more synthesized cells than 192, because most of the logic lies in the
+payload path (the 576-bit align rotator, the bank write and read registers
+and the egress buffer), the segmenter's header rewrite and the checksum
+adders, none of which depends on the window (runs/window_size.rst). Nothing
+is padded or cut to meet the estimate.
+
 Header walker
 -------------
 

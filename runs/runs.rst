@@ -174,8 +174,63 @@ them without taps.
      - 0
      - 12,333
      - 85,965
+   * - base-14
+     - 2026-12-20
+     - ba9db44 with the flow of 312aa08 but one spine a side
+     - global route
+     - 18.3
+     - 0
+     - 32.2, 16.2
+     - 0 (654)
+     - not routed
+     - not recorded
+     - not recorded
+   * - base-15
+     - 2026-12-20
+     - 312aa08, trial grid
+     - GDS
+     - 2.6
+     - 0
+     - 25.9, 11.1
+     - 0 (762)
+     - 0
+     - 12,310
+     - 92,078
+   * - base-16
+     - 2026-12-20
+     - ccadff1
+     - GDS
+     - 3.1
+     - 0
+     - 31.9, 14.5
+     - not recorded
+     - 0
+     - 12,509
+     - 94,975
+   * - base-17
+     - 2026-12-21
+     - 7828935
+     - GDS
+     - 3.3
+     - 0
+     - 27.1, 8.5
+     - 0 (187)
+     - 0
+     - 11,703
+     - 85,071
 
-Base-13 is the current layout. Base-10 to base-13 were synthesized afresh
+Base-14 on are laid out in the frozen outline (262.656 x 164.160 um), with
+the clock tree in SLVT. Base-14 and base-15 were synthesized from the frozen
+RTL, base-16 and base-17 from the RTL with the backlog hold and the 11-bit
+segment index (runs/rtl_freeze.rst). Base-16 on have the parity SRAM's macro
+grid, and base-17 the global route's smaller hold margin and the ECO stage
+on sign-off's extraction. From base-16 on the slack is that after the ECO
+stage: base-16's as the stage's own repair read it, base-17's extracted
+again. Records:
+``clock_insertion.rst`` (base-14, base-15), ``power_grid.rst`` and
+``hold_margin.rst`` (base-16, base-17).
+
+Base-13 was the last layout in the pre-freeze outline. Base-10 to base-13 were synthesized afresh
 from the RTL of that day (61,303 cells after synthesis) and share one
 placement, and base-11 to base-13 one clock tree. From base-10 on the flow loads the shift mode beside the
 functional one from the clock tree on, and its hold figures are the worst
