@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/tx_gso.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: cases check-cases model-test bench ci-bench ci-early signoff-full
+.PHONY: cases check-cases model-test bench ci-bench ci-final-bench ci-early signoff-full
 
 cases:
 	python3 model/gen_cases.py
@@ -20,6 +20,12 @@ bench:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+# the final revision's bench, coverage and mutants, on the frozen RTL and bench with the patches of eco/ applied
+ci-final-bench:
+	$(MAKE) -s revision-sources REVISION=final
+	signoff run $(SIGNOFF_CONFIG) -D revision=final -D variant=final -j $(SIGNOFF_CORES) \
+	    --only lock,design,bench,coverage,mutants --out build/signoff/ci_final_bench
 
 ci-early: build/base/place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/base/place.def --out build/signoff/ci_early
