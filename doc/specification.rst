@@ -727,6 +727,18 @@ with a carry row. Segments shorter than six egress beats are therefore paced
 by the field engine rather than by the reader. With ``out_tready`` high the
 reference workload gives ``segment_cycles`` = 25 and ``header_latency`` = 8.
 
+The field engine runs ahead of the entries, so a super-packet that ends early
+can leave written sets for segments that are dropped while the engine still
+holds its record. The end entry frees both. The written sets of its
+super-packet that no segment has claimed are discarded, one a cycle, and then
+the record is dropped, so that the engine can start on the next super-packet.
+This is done at the head of the queue, or earlier, from the cycle after the
+end entry comes to stand directly behind the entry whose rows are being
+issued. No set of the super-packet is claimed after that entry, so no set that
+is still needed is lost. The first set of the next super-packet is then
+prepared while that entry is read, rather than after it, and the ready flag
+no longer counts the dropped sets as spare.
+
 Two cases of the interface document are counted differently. A short last
 segment closed by its predecessor's beat is read right after the predecessor.
 A single segment whose payload ends in a header beat has its last beat taken

@@ -103,8 +103,7 @@ Runs
        right behind a backlog on egress and right after a long segment
        (sections Header latency under backlog and Header latency after a
        long segment). Last, the segments that follow length mismatches
-       (section Header latency after a length mismatch), which the RTL
-       fails.
+       (section Header latency after a length mismatch).
      - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
@@ -575,6 +574,14 @@ segments above the bound. The run prints::
 The case runs last in the ``short`` run, so the cases before it are judged
 first, and alone with ``+test=mismatch_latency``. It stays in the bench as a
 failing test until the RTL meets the bound.
+
+The RTL now meets the bound, because the segmenter frees the sets and record
+of a super-packet that ended early before its end entry reaches the head of
+the queue (runs/rtl_freeze.rst, section Early release after a length
+mismatch).
+All 435 segments of the case then leave within 8 cycles and the ``short`` run
+passes. ``stress_random``, sent outside the bench with ``out_tready`` high,
+also keeps all 953 of its segments within 8 cycles.
 
 Super-packets of more than 1,024 segments
 -----------------------------------------

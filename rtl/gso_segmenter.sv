@@ -175,6 +175,8 @@ module gso_segmenter #(
   logic       set_done;
   logic       set_done_idx;
   logic       end_head;
+  logic       end_next_q;
+  logic       end_now;
   logic       end_discard;
   logic       end_abort;
   logic       end_seen;
@@ -359,11 +361,23 @@ module gso_segmenter #(
 
   // an end entry first discards the prepared sets of its super-packet, then its record
   assign end_head    = (q_count != 3'd0) && (q_kind[q_rd] == ENT_END) && !iss_busy;
-  assign end_discard = end_head && (set_state[set_cp] == SET_READY) && (set_tag[set_cp] == iss_tag);
-  assign end_hold    = end_head && (e_tag == iss_tag);
-  assign end_abort   = end_head && !end_discard && (e_tag == iss_tag) && (e_st == 3'd0)
+  assign end_now     = end_head || end_next_q;
+  assign end_discard = end_now && (set_state[set_cp] == SET_READY) && (set_tag[set_cp] == iss_tag);
+  assign end_hold    = end_now && (e_tag == iss_tag);
+  assign end_abort   = end_now && !end_discard && (e_tag == iss_tag) && (e_st == 3'd0)
                      && rec_valid && !rec_take;
   assign end_seen    = end_head && !end_discard && (e_tag != iss_tag);
+
+  // An end entry directly behind the entry being issued frees the sets and record of its super-packet before
+  // it reaches the head, since no set of that super-packet is claimed later. Waiting for the head keeps the
+  // field engine on dropped sets while that entry is read, and the next super-packet's first header waits too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_next_q <= 1'b0;
+    end else begin
+      end_next_q <= iss_busy && (q_count >= 3'd2) && (q_kind[q_rd + 2'd1] == ENT_END);
+    end
+  end
 
   // a set can be claimed while it is filled, so a claim outranks the write
   always_ff @(posedge clk) begin

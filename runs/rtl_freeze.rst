@@ -213,3 +213,124 @@ another path. The estimate therefore follows the structure that synthesis
 settles on rather than the index logic, and the clock is met in each case. No
 layout, equivalence proof, four-state check or scan simulation was run on the
 changed RTL, so its timing after layout is not known.
+
+Early release after a length mismatch
+-------------------------------------
+
+The third change answers the failing case ``mismatch_latency``, last in the
+short run (``+test=short``, doc/verification.rst, section Header latency after
+a length mismatch). With ``out_tready`` high, the first segment of a
+super-packet that follows one whose ``in_tlast`` came 1 to 8 beats after
+segment 0 closed, at mss 1,000 or 1,344, missed the header latency bound of 8
+cycles. Before the change the run printed:
+
+.. code-block:: text
+
+   case mismatch_latency: header latency at most 15 over 435 segments (frame 242)
+     frame 133 (412 bytes): header latency 13, bound 8
+     frame 242 (412 bytes): header latency 15, bound 8
+     frame 247 (1500 bytes): header latency 12, bound 8
+   BENCH FAIL short: 25 segments above their header latency bound (case mismatch_latency, cycle 62138)
+
+The cause lies in the segmenter. Its field engine prepares the sets of later
+segments while earlier ones are read, so by the time a super-packet ends early
+it has written sets for segments that are then dropped, and it still holds the
+record. The end entry that the aligner makes at the mismatch beat discarded
+those sets and the record only once it reached the head of the reader's queue,
+after the rows of the last segment sent. A trace of frame 242 (mss 1,344,
+``in_tlast`` one beat after the close, the next super-packet at mss 256 at
+once) shows the sets of segments 1 and 2 written and waiting behind the 24
+rows of segment 0. The ready flag counted them as spare, so the ingress took
+the next super-packet's closing beat at once, in cycle ``A``. The end entry
+reached the head at ``A + 3`` and discarded the two sets and the record in
+that cycle and the next two. The field engine started the next record at
+``A + 7``. Row 0 was issued at ``A + 10`` instead of ``A + 3``, so the first
+beat left 7 cycles late. Neither the drop of the remaining beats nor the aligner's carry
+was involved, and the walker had pushed the next record in time.
+
+The end entry now acts as soon as it stands directly behind the entry whose
+rows are being issued, because no set of its super-packet is claimed after
+that entry. A registered flag, ``end_next_q`` in ``gso_segmenter``, is set in
+the cycle after the end entry is seen second in the queue while the head is
+being issued, and it lets the existing discard, hold and record drop of the
+end entry run from there. The pop of the end entry, the release of the
+template slot and the tag of the issue side stay at the head as before. The
+change adds one register to ``gso_segmenter`` and no port
+(doc/specification.rst, section Segment pipeline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``mismatch_latency`` segments over the bound of 8
+     - 25 of 435, up to 15 cycles
+     - 0 of 435, at most 8
+   * - bench runs passed (12 runs)
+     - 11, the short run fails
+     - 12
+   * - ``segment_cycles``, ``header_latency`` on the workload
+     - 25, 8
+     - 25, 8
+   * - cycles of the random run
+     - 66,287
+     - 66,157, and the ten other runs that passed before take the same
+       cycles
+   * - ``stress_random`` with ``out_tready`` high, outside the bench
+     - 2 of 953 segments over the bound (10 and 9 cycles)
+     - none
+   * - seeded traffic with ``out_tready`` high, 20 seeds, each of 200 short
+       super-packets as in ``stress_short`` and 200 early ends as in
+       ``stress_random``
+     - 13 segments over the bound in 11 seeds, up to 12 cycles
+     - none, every beat and counter as the model gives
+   * - coverage of lines, branches
+     - not run, refused while the short run fails
+     - 99.58 % (1,433 of 1,439), 99.50 % (594 of 597)
+   * - mutants caught, all and control
+     - not run, refused while the short run fails
+     - 30 of 30, 18 of 20 (survivors below)
+   * - cells and registers after synthesis
+     - 61,080 and 13,166
+     - 60,725 and 13,167
+   * - estimated slack after synthesis (ps)
+     - 0
+     - 3
+   * - setup slack into ``set_state``, ``set_cp``, ``set_tag``, ``e_k``,
+       ``e_tag``, ``e_st`` and ``rec_take`` of ``u_segmenter``, synthesis
+       netlist, ideal clock, SS (ps)
+     - 342 or more
+     - 341 or more
+
+The "before" column is the committed RTL, the same from 1834f40 to 9b952e1,
+and the "after" column differs from it only in ``gso_segmenter.sv``. The
+bench, coverage and mutants ran through sign-off in Verilator, with the short
+run's row taken out of ``signoff/pending``. The bench was not run in the
+simulator. The ``stress_random`` row and the seeded traffic come from a
+Verilator build of the bench with the models of ``tb/models/`` and a trace
+added, run with ``+test=mismatch_latency`` on cases that the case generator's
+own functions wrote into a folder outside the repository. With random
+``out_tready`` the 20 seeds also pass after the change. The setup slacks come
+from OpenSTA on the synthesis netlist with the functional constraints. The
+latest path after the change runs from the ingress skid entry into the
+aligner's rotated step register, and does not pass the changed logic.
+
+Two control mutants survive. The dropped-beat state of ``u_aligner`` is the
+survivor of the earlier changes. The other one is new to the draw:
+``gso_walker.sv`` line 692, where ``b_d2_hi``, the upper bound of the inner
+pseudo-header destination, is loaded in every cycle instead of only at a
+decode. Its inputs ``f_din`` and ``f_v4`` change only at a decode or when a
+first beat is taken, and a first beat is taken only while the walker is idle,
+after the header pass that reads the bound. The mutant therefore holds the
+same value wherever the bound is used. This was reasoned from the source and
+not proved. Applied by hand to the RTL before and after the change, it passes
+every run that the same RTL passes without it.
+
+The ready flag no longer counts the dropped sets as spare, so the closing beat
+of the next super-packet can wait for it. In frame 242 that beat is now taken
+22 cycles after the super-packet's first beat instead of 20, and the frame's
+first beat leaves 30 cycles after it instead of 35. The ``mismatch_latency``
+case as a whole drains one cycle sooner. No case measures throughput after a
+mismatch. No layout, equivalence proof, four-state check or scan simulation
+was run on the changed RTL, so its timing after layout is not known.
