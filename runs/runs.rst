@@ -218,17 +218,30 @@ them without taps.
      - 0
      - 11,703
      - 85,071
+   * - base-18
+     - 2026-12-21
+     - 00e8e93
+     - GDS, sign-off
+     - 27.6 (32.9 at sign-off)
+     - 0
+     - 26.5, 8.2 (24.6, 8.1 at sign-off)
+     - 0 (669)
+     - 0
+     - 11,634
+     - 84,081
 
 Base-14 on are laid out in the frozen outline (262.656 x 164.160 um), with
 the clock tree in SLVT. Base-14 and base-15 were synthesized from the frozen
 RTL, base-16 and base-17 from the RTL with the backlog hold and the 11-bit
 segment index (runs/rtl_freeze.rst). Base-16 on have the parity SRAM's macro
-grid, and base-17 the global route's smaller hold margin and the ECO stage
+grid, and base-17 on the global route's smaller hold margin and the ECO stage
 on sign-off's extraction. From base-16 on the slack is that after the ECO
 stage: base-16's as the stage's own repair read it, base-17's extracted
 again. Records:
 ``clock_insertion.rst`` (base-14, base-15), ``power_grid.rst`` and
-``hold_margin.rst`` (base-16, base-17).
+``hold_margin.rst`` (base-16, base-17), ``signoff_base18.rst`` (base-18,
+from the RTL with the third fix, the whole sign-off run that reads SIGNOFF
+PASS).
 
 Base-13 was the last layout in the pre-freeze outline. Base-10 to base-13 were synthesized afresh
 from the RTL of that day (61,303 cells after synthesis) and share one
