@@ -7,85 +7,90 @@ headers (outer Ethernet, IPv6 and its extension headers, UDP with VXLAN or
 GENEVE, inner Ethernet, IPv4 or IPv6, TCP or UDP), and sends one frame per MSS
 of payload to the MAC, with every length, sequence number, identifier and
 checksum rewritten. It is one hard block in ASAP7 at 1.0 GHz with 21 SRAM
-macros, about 61,000 cells after synthesis and 86,000 as placed and routed.
-Two revisions share one outline and pin placement: base, and final, which adds
-inner BIG TCP. This repository holds the base revision; final is not started.
+macros, about 61,000 cells after synthesis and 84,000 as placed and routed.
+Two revisions share one outline (262.656 x 164.160 um) and one pin placement:
+base, and final, which adds inner BIG TCP as a patch on the frozen base RTL
+(`eco/`).
 
-![routed base layout, run base-9](doc/layout.png)
+![routed base layout, run base-18, cells coloured by unit](doc/layout.png)
 
-Routed base layout of run base-9 (base-13 differs only in buffers and clock-gate copies, not visible at this scale).
+Routed base layout of run base-18. Each standard cell is coloured by its unit
+(legend below the die); logic cells that lost their unit's name in synthesis
+take the unit of most of their neighbours, and buffers and the clock tree are
+grey. The SRAMs are outlined (payload banks A0 to A8 above B0 to B8, the
+template's data_lo, data_hi and parity), and the black marks outside the die
+edge are the pins.
 
 ## Status
 
-Not signed off. The base RTL is frozen at commit 95cad5e (runs/rtl_freeze.rst).
-Its routed layout, run base-13, had a whole sign-off run (commit bf39978,
-recorded in runs/signoff_base13.rst and runs/signoff.csv) that reads SIGNOFF
-OPEN: every check passes but slack (one hold end at FF) and ir, which stand
-in `signoff/pending` with the project's own misses. The figures below come
-from that run and from the project's own scripts on the same layout.
+The base revision is signed off: run base-18, built by `make
+revision-signoff REVISION=base` from commit 00e8e93, reads SIGNOFF PASS
+(runs/signoff_base18.rst, runs/signoff.csv), and the project's own checks
+pass on its routed netlist (floorplan check, clock report, scan shift through
+all eight chains, four-state check). The final revision is not yet signed
+off (see Open items). The base RTL is the RTL frozen at 95cad5e with three
+fixes, each made for a failing test and recorded in runs/rtl_freeze.rst.
 
-| target | limit | measured | source |
+| target | limit | base (base-18) | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.0 GHz, slack at least 0 | +15.0 ps | base-13 sign-off |
-| hold, both modes, SS and FF | at least 0 | +2.3 ps at SS, -2.7 ps at FF on one SRAM address end (open) | base-13 sign-off |
-| `segment_cycles` | at most 25 | 25 | bench, base-13 sign-off |
-| `header_latency` | at most 8 | 8 | bench, base-13 sign-off |
-| core insertion delay at SS | at most 350 ps | 400.6 ps (open) | clock report, base-13 |
-| skew over every sink, SRAM clock pins included | at most 80 ps | 42.2 ps at SS, 38.2 ps at FF | clock report, base-13 |
-| port registers from the mean arrival | at most 40 ps | 20.1 ps at SS, 12.3 ps at FF | clock report, base-13 |
-| SLVT share of cells | at most 32 % | 10.1 % | floorplan check, base-13 |
-| utilization (plan's definition) | 48 % | 54.0 % routed in the pre-freeze outline (open); 47.5 % in the frozen outline | floorplan check, base-13 |
-| band density | at most 62 % | 55.8 % routed | floorplan check, base-13 |
-| static IR drop per rail | at most 3 % | 3.44 % VDD, 3.12 % VSS (open) | base-13 sign-off |
-| DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | base-13 sign-off |
-| cells | plan about 50,000 | 61,282 after synthesis, 85,965 placed | base-13 sign-off |
-| power on the sustained workload | | 146.1 mW, 112 mW of it in the 21 SRAMs (the 2.5 mW each that the specification counts included) | base-13 sign-off |
+| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +32.9 ps | sign-off |
+| hold at SS and FF, both modes | at least 0 | +24.6 ps at SS, +8.1 ps at FF | sign-off |
+| `segment_cycles` | at most 25 | 25 | bench, sign-off |
+| `header_latency` | at most 8 | 8 | bench, sign-off |
+| core insertion delay at SS, every sink | at most 350 ps | 312.5 ps (207.3 ps at FF) | clock report |
+| skew over every sink, SRAM clock pins included | at most 80 ps | 37.9 ps at SS, 32.4 ps at FF | clock report |
+| port registers from their group's mean | at most 40 ps | 23.1 ps at SS, 14.5 ps at FF | clock report |
+| clock slew, port skew | sign-off's limits | 31.6 ps, 18.5 ps (pass) | sign-off |
+| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.48 % VDD, 1.88 % VSS | sign-off |
+| outline | 1.6:1, at most 43,614 um2 | 262.656 x 164.160 um, 43,118 um2 | floorplan check |
+| utilization (plan's definition) | 48 % | 45.71 % (below: the outline was fixed on base-13's cells, which carried about 4,500 more hold buffers) | floorplan check |
+| band density | at most 62 % | 48.1 % | floorplan check |
+| SLVT share of cells | at most 32 % | 12.1 % | floorplan check |
+| DRC, LVS, routing | clean | clean (ASAP7 has no antenna rules) | sign-off |
+| cells | plan about 50,000 | 60,704 after synthesis, 78,050 placed (sign-off's count) | sign-off |
+| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | sign-off |
 
 Timing, power and drop rest on the SRAMs' typical-only Liberty views (with a
 10 % derate on their timing), so they are estimates. The drop also rests on
-an assumed feed from the parent's straps, 21.6 um apart (doc/floorplan.rst).
-tx_gso is one level with no partitions, so flat timing across a hierarchy
-does not apply.
+an assumed feed from the parent's straps, 21.6 um apart for each net
+(doc/floorplan.rst). The 3 % is the block's own drop from those feed points
+as the sign-off run measures it; no share of it is kept for the parent as a
+target. tx_gso is one level with no partitions.
 
 ## Open items
 
-- Hold: one end, `u_payload.addr_q[1][7]` to the parity bank's address pin,
-  misses by 2.7 ps at FF.
-- Static IR drop: 3.44 % on VDD and 3.12 % on VSS at the parity SRAM, which
-  reaches M6 through three narrow M5 straps of each net; the block's own grid
-  must also fit its assumed share of 1.5 %.
-- Clock insertion delay: 400.6 ps at SS against 350 ps, after copying the wide
-  clock gates; the latest trees need about 190 ps below the spines.
-- Utilization: the next layout run takes the frozen outline.
-- One header-latency case under backlog (a single-segment super-packet whose
-  payload ends in a header beat, queued behind about 21 rows of earlier
-  frames) was seen at 35 cycles against the specification's 30 in scratch
-  stress traffic; doc/specification.rst describes it, and it is not yet in
-  the committed cases.
-- One mutant survives (`gso_aligner.sv`, the dropped-beat state); it is argued
-  equivalent at the ports in doc/verification.rst.
-- The final revision (inner BIG TCP) and the base-final pin comparison.
+- The final revision: its plan, design review, model, cases and bench patch
+  have landed; its RTL patch, layout and sign-off have not (eco/final_rtl.patch).
+  The pin comparison between the revisions needs the final's layout.
+- Two control mutants survive in the base's recorded run:
+  `gso_aligner.sv:246` (`hd_last` stuck at 1 in the dropped-beat branch) and
+  `gso_walker.sv:692` (`b_d2_hi` loaded in every state); both are argued
+  equivalent at the ports in doc/verification.rst, and neither has a killing
+  test or an equivalence proof yet.
+- The final revision's utilization target (52 %) is not measured; the base
+  reads 45.71 % in the frozen outline.
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, registers, floorplan, design review, verification plan |
-| `rtl/` | SystemVerilog, one module per file |
+| `doc/` | specification, interface, registers, floorplan, final revision, integration, design review, verification |
+| `rtl/` | SystemVerilog of the base revision, one module per file (frozen, with the changes recorded in `runs/rtl_freeze.rst`) |
+| `eco/` | the final revision's patches to the frozen RTL and testbench |
 | `tb/` | self-checking testbench, four-state check, scan shift bench, macro and cell models |
-| `model/` | Python reference model and the generator of `tests/cases/` |
+| `model/` | Python reference model of both revisions and the generator of `tests/cases/` |
 | `tests/` | model tests, generated test cases, make targets for the checks |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | layout stages (Tcl) and the floorplan, macro, pin and check scripts (Python) |
+| `flow/` | layout stages (Tcl), the pin order, and the floorplan, macro, pin, check and picture scripts (Python) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
-| `runs/` | table of runs and a record of each run that decided something |
+| `signoff/` | sign-off configuration with a part for each revision, the specification's locked limits, open items |
+| `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, with OpenROAD, Verilator, KLayout and Python 3.11 with
+`tools/README.rst`, with OpenROAD, Verilator, KLayout and Python 3 with
 pytest.
 
 ## Test and build
@@ -93,16 +98,18 @@ pytest.
     bash .ci/run
 
 is the test command. It runs the model tests, checks the committed test cases
-against their generator, runs `signoff` on the lock, design, bench and
-coverage and mutants, takes the layout through detailed placement, checks the
-floorplan and scan targets (and that the check refuses a damaged copy),
-shifts a pattern through every scan chain of the placed netlist, checks that
-no control output is unknown after reset (RTL and placed netlist), proves the
-placed netlist equal to the RTL, and runs `signoff --early` on the placed
-design. It takes about ten minutes.
+against their generator, runs `signoff` on the lock, design, bench, coverage
+and mutants of the base and of the final revision, takes the base layout
+through detailed placement, checks the floorplan and scan targets (and that
+the check refuses a damaged copy), shifts a pattern through every scan chain
+of the placed netlist, checks that no control output is unknown after reset
+(RTL and placed netlist), proves the placed netlist equal to the RTL, and runs
+`signoff --early` on the placed design.
 
-`make signoff` rebuilds the block from the checkout to GDS and runs the whole
-sign-off and the project's own checks; `make handoff` writes the GDS, LEF,
-Liberty for the slow and fast corners, netlist, SPEF and SDC under
-`build/base/handoff/`. Make `build/` a link to a folder under `/var/cache`
-first.
+`make signoff` builds both revisions from the checkout to GDS and, for each,
+runs the floorplan check, the clock report, the scan shift and the four-state
+check on the routed netlist, then the whole sign-off run (`make signoff
+SIGNOFF_RECORD=--record` renews `runs/signoff.csv`). `make handoff` writes for
+each revision the GDS, LEF, Liberty at SS and FF, routed netlist, SPEF and the
+SDC of each mode under `build/<revision>/handoff/` (doc/integration.rst).
+Make `build/` a link to a folder under `/var/cache` first.
