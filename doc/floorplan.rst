@@ -491,7 +491,7 @@ Checks
 ``make check-floorplan`` holds the routed DEF (the placed one in CI) and the
 flow's settings to the figures of this document: the outline (at most
 43,614 um\ :sup:`2` at 1.6:1), utilization (48 % for base and 52 % for final,
-rounded), band density (at most 62 % for base and 68 % for final), the SLVT share of the
+rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 50.3 % on base-18), the SLVT share of the
 cells, the column order and orientation, the channel widths, the template site
 and orientation, the channel-mouth blockages, rows clear of macros, the pin
 sides and layers, the clock entry, the top routing layer (M7 for signals and

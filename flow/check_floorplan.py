@@ -120,6 +120,20 @@ density = band_cells / band_free
 figure("band_density", f"{100 * density:.1f} % ({band_cells:.0f} of {band_free:.0f} um2)",
        100 * density <= BAND_DENSITY_MAX, f"at most {BAND_DENSITY_MAX} %")
 
+# header window: west of column 0 over the core's height, where the final revision's growth lands
+WINDOW_DENSITY_MAX = 62
+window = (core.xMin() / um, core.yMin() / um, payload[(0, "a")].getBBox().xMin() / um, core.yMax() / um)
+window_free = (window[2] - window[0]) * (window[3] - window[1]) - sum(overlap(box_of(m), window) for m in macros)
+window_cells = 0.0
+for inst in counted:
+    box = box_of(inst)
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    if window[0] <= x < window[2] and window[1] <= y < window[3]:
+        window_cells += (box[2] - box[0]) * (box[3] - box[1])
+window_density = window_cells / window_free
+figure("window_density", f"{100 * window_density:.1f} % ({window_cells:.0f} of {window_free:.0f} um2)",
+       100 * window_density <= WINDOW_DENSITY_MAX, f"at most {WINDOW_DENSITY_MAX} %")
+
 # keep-outs: a soft blockage at every channel mouth, and no row under a macro or its halo
 soft = [b for b in block.getBlockages() if b.isSoft()]
 mouths = 0
