@@ -102,3 +102,31 @@ the 48 % at which the outline was fixed, for the reason given in
 control mutants (``gso_aligner.sv:246``); doc/verification.rst gives what was
 done about it. All timing, power and drop figures rest on the SRAMs'
 typical-only views and are estimates.
+
+The flow's own extraction of the same layout (``make clock-report``, which
+extracts with the platform's via resistance and reads the wires before the
+constraints) reads hold within 1.4 ps of the sign-off run and setup a few
+picoseconds worse, so the ECO stage repairs against what sign-off judges,
+with a little in hand on setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - flow, extracted
+     - sign-off
+   * - setup, func, SS
+     - 27.6
+     - 32.9
+   * - hold, func, SS
+     - 26.0
+     - 24.6
+   * - setup, func, FF
+     - 231.7
+     - 233.1
+   * - hold, func, FF
+     - 8.2
+     - 8.1
+   * - setup, shift, SS
+     - 243.1
+     - 256.2
