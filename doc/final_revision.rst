@@ -781,6 +781,37 @@ been written or run yet.
 
 The floorplan check adds the window density of section Floorplan (F-8).
 
+Departures of the RTL
+---------------------
+
+The final RTL (``eco/final_rtl.patch``) departs from this plan in the walk of
+the header at ``J``. Everything else follows the sections above.
+
+With ``jumbo`` set, the step of the inner IPv6 header also reads the 8 bytes
+at its offset + 40, which are the hop-by-hop header at ``J``, and decodes both
+headers at once. A second output of the window shifter supplies these bytes.
+The step counts two headers toward the walk depth, ends at ``J + 8`` and goes
+on with byte 0 of the hop-by-hop header. The expected Jumbo Payload Length is
+registered while the inner IPv6 header is read, so the decode only compares
+it. The step waits for the bytes up to ``J + 7``, which lie below the least
+header length of the inner IPv6 header (its offset + 48), so the walk still
+waits for no byte at or above the least header length.
+
+The plan gave the header at ``J`` a step of its own, which makes the walk of
+the reference jumbogram 16 cycles long, two more than the reference chain of
+base. When the jumbogram's first beat follows a super-packet at the full rate,
+the ready flag then holds the closing beat of segment 0 for one cycle. The
+final bench's ``jumbo_workload`` measured ``segment_cycles`` 26 there, after
+the last segment of the leading reference super-packet. With the combined
+step, the walk of a flagged super-packet takes as many cycles as the same
+chain without the hop-by-hop header (14 for the reference jumbogram), and the
+case measures 25. This replaces the two cycles of the extra header in section
+Latency and pacing.
+
+With the flag set every failed check is a descriptor error, so the order of
+the checks within the combined step changes no outcome of the error table.
+The second shifter output costs about 1,000 cells.
+
 Open points
 -----------
 
