@@ -29,7 +29,7 @@ content = $(shell mkdir -p $(STAMPS); hash=$$({ sha256sum $(2); echo '$(3)'; } |
 PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl flow/modes.tcl
 
 .PHONY: synth floorplan place clock_tree global_route route eco final gds handoff signoff clock-report clock-report-fails \
-    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources revision-signoff revision-handoff
+    equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources revision-signoff revision-handoff pin-comparison
 
 synth: $(BASE)/synth/tx_gso.v
 floorplan: $(BASE)/floorplan.odb
@@ -165,6 +165,7 @@ $(HANDOFF)/tx_gso_%.sdc: $(CONSTRAINTS)
 signoff:
 	status=0; \
 	for revision in base final; do $(MAKE) -s revision-signoff REVISION=$$revision || status=1; done; \
+	$(MAKE) -s pin-comparison || status=1; \
 	exit $$status
 
 revision-signoff: $(BASE)/final.gds $(BASE)/final.def
@@ -180,6 +181,11 @@ revision-signoff: $(BASE)/final.gds $(BASE)/final.def
 # the pin order is written once from the outline and the port list, and kept under revision control
 pin-order: $(BASE)/outline.def
 	$(LAYOUT_PYTHON) flow/pin_order.py flow/pin_order.txt
+
+# both revisions' pins by edge; fails unless every pin has the same edge, layer and position in both
+pin-comparison: build/base/final.def build/final/final.def
+	$(LAYOUT_PYTHON) flow/pin_table.py build/pin_table.rst base=build/base/final.def final=build/final/final.def \
+	    > build/pin_table.log 2>&1; status=$$?; tail -1 build/pin_table.log; exit $$status
 
 # the supplies' feed points in the sign-off configuration, where the parent's straps cross the M9 straps
 power-sources: $(BASE)/floorplan.def
