@@ -180,9 +180,10 @@ Final revision
 
 The plan of the final revision, in the document Final revision, was reviewed
 in the same way, by a reviewer who had only the requirements and that plan. The
-items F-1 to F-9 are graded high, medium or low. A case named as planned
-belongs to the final bench unless it says otherwise, and none of them has run
-yet.
+items F-1 to F-9 are graded high, medium or low. A case named here belongs to
+the final bench unless it says otherwise. Every one of them passed in the
+sign-off bench run of the final revision (final-1) and in the base's sign-off
+run (base-18) for the base cases.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +204,8 @@ yet.
      - Base keeps its interface and widens the segment index for up to 1,026
        segments. Final widens the same index to 14 bits for 8,193 segments
        and adds no error rule for it.
-     - planned: ``many_segments`` (base bench, ``test=descerr``), then the
-       base cases on final and ``jumbo_longest``
+     - ``many_segments`` (base bench, ``test=descerr``), then the base cases
+       on final and ``jumbo_longest``
    * - F-2
      - At ``mss`` 1,344 with ``R`` = 8, the closing beat of every jumbo
        segment completes two rows of one bank (rows 22 and 23 of segment 0).
@@ -217,8 +218,8 @@ yet.
        ``A + 7``, so the first beat stays at ``A + 8``. The closing beat takes
        one more aligner step.
      - base bench: ``short``, ``stress_short`` and ``chains`` hold such
-       closes to 8 cycles, passed in the base-13 sign-off; planned:
-       ``jumbo_workload`` (``header_latency`` at ``mss`` 1,344 and 9,000)
+       closes to 8 cycles; ``jumbo_workload`` (``header_latency`` 8 at
+       ``mss`` 1,344 and 9,000)
    * - F-3
      - The walk rules did not require the inner IP header to be IPv6. An inner
        IPv4 header with protocol 0, followed by 00 00 C2 04 and a matching
@@ -227,7 +228,7 @@ yet.
      - With ``jumbo`` set, the inner IP header must be IPv6 with next header
        0, an inner type of 0x0800 is a descriptor error, and ``J`` is the
        offset of the hop-by-hop header.
-     - planned: ``jumbo_errors``
+     - ``jumbo_errors``
    * - F-4
      - Jumbo chains shorter than ``H`` = 152 were undefined (no tunnel, ``H``
        82, and GENEVE carrying IPv6 directly, ``H`` 138), while the latency
@@ -237,7 +238,7 @@ yet.
        other chain is a descriptor error. Both examples pass whole in base,
        so they are descriptor errors with the flag set. The shortest listed
        chain has ``H`` = 152 and three header rows.
-     - planned: ``jumbo_chains`` (``H`` 152 to 192), ``jumbo_errors``
+     - ``jumbo_chains`` (``H`` 152 to 192), ``jumbo_errors``
    * - F-5
      - Precedence was undefined when a byte that the jumbo walk compares has a
        parity error. Byte 131 of the worked example received as 0xC5 instead
@@ -248,7 +249,7 @@ yet.
        drops the super-packet (``DESC_ERR`` and ``PAR_IN``, no segment). A
        compare that holds despite bad parity segments it with every segment
        poisoned (``PAR_IN``, and ``POISONED`` for each segment).
-     - planned: ``jumbo_parity``
+     - ``jumbo_parity``
    * - F-6
      - The plan did not say how template parity is formed for the bytes that
        the header pass moves or relinks.
@@ -257,7 +258,7 @@ yet.
        generates it from the window row. The ingress parity of those bytes is
        checked on ingress with the first ``H`` bytes. A fault in the select
        itself is not detected, as a fault in the window flops is not in base.
-     - planned: ``jumbo_parity`` (ingress errors on a moved and on the
+     - ``jumbo_parity`` (ingress errors on a moved and on the
        relinked byte), and no ``PAR_TMPL`` in any other flagged case
    * - F-7
      - With ``jumbo`` clear, a hop-by-hop header with PadN before the Jumbo
@@ -266,7 +267,7 @@ yet.
      - Kept as a known limitation of base and final, because the walk reads
        only the first option type. With ``jumbo`` set the same header is a
        descriptor error.
-     - planned: ``jumbo_option_order`` (flag clear and set)
+     - ``jumbo_option_order`` (flag clear and set)
    * - F-8
      - The growth lands at the west end (walker, aligner, ingress), not in the
        rewrite and merge path that the requirements name, and no check
@@ -276,8 +277,8 @@ yet.
        where the growth lands. Base-13 routed the area west of column 0 at
        60.6 %. The floorplan check of final reports that area and holds it to
        62 %.
-     - measured: base-13 routed, 60.6 %; planned: window density in the
-       floorplan check of final
+     - floorplan check, window density: 50.3 % on base-18 and 53.4 % on
+       final-1 in the frozen outline (base-13, in the old outline, 60.6 %)
    * - F-9
      - The outer UDP checksum text left out the pseudo-header, the revision
        field had two names (``REVISION`` and ``ID`` [7:0]), the outline was
@@ -287,5 +288,5 @@ yet.
      - Corrected. The outer checksum includes the outer pseudo-header, the
        field is ``ID`` [7:0] throughout, the outline is 262.656 x 164.160 um,
        and the depth case is stated.
-     - floorplan check in CI (outline); planned: ``jumbo_errors`` (12 headers
-       and the hop-by-hop header), ``ID`` read in every final case
+     - floorplan check (outline); ``jumbo_errors`` (12 headers and the
+       hop-by-hop header), ``ID`` read in every final case
