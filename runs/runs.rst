@@ -229,6 +229,17 @@ them without taps.
      - 0
      - 11,634
      - 84,081
+   * - final-1
+     - 2026-12-21
+     - 6c97d55 (final)
+     - GDS, sign-off
+     - 8.0 (11.3 at sign-off)
+     - 0
+     - 25.8, 8.2 (25.3, 8.0 at sign-off)
+     - 0 (888)
+     - 0
+     - 12,315
+     - 91,351
 
 Base-14 on are laid out in the frozen outline (262.656 x 164.160 um), with
 the clock tree in SLVT. Base-14 and base-15 were synthesized from the frozen
@@ -241,7 +252,10 @@ again. Records:
 ``clock_insertion.rst`` (base-14, base-15), ``power_grid.rst`` and
 ``hold_margin.rst`` (base-16, base-17), ``signoff_base18.rst`` (base-18,
 from the RTL with the third fix, the whole sign-off run that reads SIGNOFF
-PASS).
+PASS). Final-1 is the final revision, laid out by the same stages
+from the frozen RTL with the patches of ``eco/``; ``signoff_final1.rst`` and
+``pin_comparison.rst`` record its sign-off run and its pins against
+base-18's.
 
 Base-13 was the last layout in the pre-freeze outline. Base-10 to base-13 were synthesized afresh
 from the RTL of that day (61,303 cells after synthesis) and share one

@@ -23,32 +23,43 @@ edge are the pins.
 
 ## Status
 
-The base revision is signed off: run base-18, built by `make
-revision-signoff REVISION=base` from commit 00e8e93, reads SIGNOFF PASS
-(runs/signoff_base18.rst, runs/signoff.csv), and the project's own checks
-pass on its routed netlist (floorplan check, clock report, scan shift through
-all eight chains, four-state check). The final revision is not yet signed
-off (see Open items). The base RTL is the RTL frozen at 95cad5e with three
-fixes, each made for a failing test and recorded in runs/rtl_freeze.rst.
+Both revisions are signed off in one outline and pin placement. Base-18
+(commit 00e8e93) and final-1 (the same flow with the patches of `eco/` at commit
+6c97d55 applied) each read SIGNOFF PASS in a whole sign-off run made by
+`make revision-signoff` with `--record` (runs/signoff_base18.rst,
+runs/signoff_final1.rst, runs/signoff.csv), and the project's own checks pass
+on each routed netlist (floorplan check, clock report, scan shift through all
+eight chains, four-state check). The final's frozen check holds its ports,
+pins, pin order and outline to base-18's, and `make pin-comparison` finds
+every pin in the same place (runs/pin_comparison.rst). The base RTL is the
+RTL frozen at 95cad5e with three fixes, each made for a failing test and
+recorded in runs/rtl_freeze.rst.
 
-| target | limit | base (base-18) | source |
-|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +32.9 ps | sign-off |
-| hold at SS and FF, both modes | at least 0 | +24.6 ps at SS, +8.1 ps at FF | sign-off |
-| `segment_cycles` | at most 25 | 25 | bench, sign-off |
-| `header_latency` | at most 8 | 8 | bench, sign-off |
-| core insertion delay at SS, every sink | at most 350 ps | 312.5 ps (207.3 ps at FF) | clock report |
-| skew over every sink, SRAM clock pins included | at most 80 ps | 37.9 ps at SS, 32.4 ps at FF | clock report |
-| port registers from their group's mean | at most 40 ps | 23.1 ps at SS, 14.5 ps at FF | clock report |
-| clock slew, port skew | sign-off's limits | 31.6 ps, 18.5 ps (pass) | sign-off |
-| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.48 % VDD, 1.88 % VSS | sign-off |
-| outline | 1.6:1, at most 43,614 um2 | 262.656 x 164.160 um, 43,118 um2 | floorplan check |
-| utilization (plan's definition) | 48 % | 45.71 % (below: the outline was fixed on base-13's cells, which carried about 4,500 more hold buffers) | floorplan check |
-| band density | at most 62 % | 48.1 % | floorplan check |
-| SLVT share of cells | at most 32 % | 12.1 % | floorplan check |
-| DRC, LVS, routing | clean | clean (ASAP7 has no antenna rules) | sign-off |
-| cells | plan about 50,000 | 60,704 after synthesis, 78,050 placed (sign-off's count) | sign-off |
-| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | sign-off |
+| target | limit | base (base-18) | final (final-1) | source |
+|---|---|---|---|---|
+| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +32.9 ps | +11.3 ps | sign-off |
+| hold at SS and FF, both modes | at least 0 | +24.6 ps at SS, +8.1 ps at FF | +25.3 ps at SS, +8.0 ps at FF | sign-off |
+| `segment_cycles` | at most 25 | 25 | 25 (jumbo workload included) | bench, sign-off |
+| `header_latency` | at most 8 | 8 | 8 | bench, sign-off |
+| core insertion delay at SS, every sink | at most 350 ps | 312.5 ps (207.3 ps at FF) | 314.9 ps (213.3 ps at FF) | clock report |
+| skew over every sink, SRAM clock pins included | at most 80 ps | 37.9 ps at SS, 32.4 ps at FF | 43.4 ps at SS, 37.1 ps at FF | clock report |
+| port registers from their group's mean | at most 40 ps | 23.1 ps at SS, 14.5 ps at FF | 12.9 ps at SS, 9.5 ps at FF | clock report |
+| clock slew, port skew | sign-off's limits | 31.6 ps, 18.5 ps | 27.9 ps, 15.7 ps | sign-off |
+| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.48 % VDD, 1.88 % VSS | 2.48 % VDD, 1.99 % VSS | sign-off |
+| outline | 1.6:1, at most 43,614 um2 | 262.656 x 164.160 um, 43,118 um2 | the same (frozen check) | floorplan check, sign-off |
+| utilization (plan's definition) | 48 % base, 52 % final | 45.71 % | 48.39 % | floorplan check |
+| band density | at most 62 % base, 68 % final | 48.1 % | 50.3 % | floorplan check |
+| header window density (west of column 0) | at most 62 % | 50.3 % | 53.4 % | floorplan check |
+| SLVT share of cells | at most 32 % | 12.1 % | 11.1 % | floorplan check |
+| DRC, LVS, routing | clean | clean | clean | sign-off |
+| cells | plan about 50,000 (54,000 final) | 60,704 after synthesis, 78,050 placed | 68,305 after synthesis, 85,320 placed | sign-off |
+| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 147.8 mW, 112.3 mW of it in the SRAMs | sign-off |
+
+The utilization lies below the plan's 48 % and 52 %: the outline was fixed
+on base-13's routed cells, which carried about 4,500 more hold buffers than
+the flow now adds (runs/hold_margin.rst), and the final's logic measures
+5.9 % more routed cell area than the base's instead of the 8 % estimated.
+Nothing was padded.
 
 Timing, power and drop rest on the SRAMs' typical-only Liberty views (with a
 10 % derate on their timing), so they are estimates. The drop also rests on
@@ -59,16 +70,24 @@ target. tx_gso is one level with no partitions.
 
 ## Open items
 
-- The final revision: its plan, design review, model, cases and bench patch
-  have landed; its RTL patch, layout and sign-off have not (eco/final_rtl.patch).
-  The pin comparison between the revisions needs the final's layout.
-- Two control mutants survive in the base's recorded run:
-  `gso_aligner.sv:246` (`hd_last` stuck at 1 in the dropped-beat branch) and
-  `gso_walker.sv:692` (`b_d2_hi` loaded in every state); both are argued
-  equivalent at the ports in doc/verification.rst, and neither has a killing
-  test or an equivalence proof yet.
-- The final revision's utilization target (52 %) is not measured; the base
-  reads 45.71 % in the frozen outline.
+- Two control mutants survive the mutation check: `gso_aligner.sv:246`
+  (`hd_last` stuck at 1 in the dropped-beat branch, in both revisions) and
+  `gso_walker.sv:692` (`b_d2_hi` loaded in every state, in the base's draw).
+  Both are argued equivalent at the ports, and neither has a killing test or
+  a finished equivalence proof yet. The final's RTL author also found that
+  dropping the walker's wait for window row r+1 survives the final's cases,
+  because at `HDR_BYTES` = 192 that row is always in the window; no case runs
+  at 256 or 320.
+- The utilization is below the plan's figures (45.71 % base, 48.39 % final,
+  against 48 % and 52 %), for the reasons above.
+- The descriptor's jumbo flag (bit 39) awaits the customer's approval.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README, with base-18 and final-1
+as its signed-off layouts. `make signoff` rebuilds both from the checkout and
+runs both sign-off configurations and the project's own checks, and `make
+handoff` writes both revisions' views.
 
 ## Repository
 
