@@ -859,35 +859,41 @@ cannot be reached in functional operation.
 Mutation survivors
 ------------------
 
-Two mutants survive sign-off's draw. Both were applied by hand to a copy of
-the RTL and run through every run of the testbench, the extended cases, and 40
-further runs of seeded random traffic with short segments, carry rows, length
-mismatches with dropped tails and random ``out_tready``. Neither changed any
-egress beat, counter or timing, and both are equivalent to the design at its
-ports.
+Sign-off draws its mutants anew in each run. The draws of base-18 and final-1
+left two control survivors. Neither has a killing test or a finished
+equivalence proof, and both stand as open items. An earlier draw left a
+third, in the segmenter, which is argued in the table too.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no test can catch it
-   * - ``gso_segmenter.sv`` line 456, ``need_ics`` takes the next set's
-       ``csum_inner`` while a segment is being issued
-     - the wait on ``need_ics`` never holds a row. The payload sum of a
-       segment reaches the reader's queue before the next entry is made, one
-       cycle after its own entry, or two with a carry row. Row 1 is issued
-       two cycles after the entry at the earliest, when the sum is either in
-       the queue or arriving, which the condition also accepts. Rows after
-       row 0 therefore never wait, whichever flag the condition reads.
-   * - ``gso_aligner.sv`` line 245, a dropped beat always returns the aligner
-       to idle
+     - why no test catches it (argued from the source, not proved)
+   * - ``gso_aligner.sv`` line 246 (255 with the final's patch), a dropped
+       beat always returns the aligner to idle (``hd_last`` stuck at 1);
+       base-18 and final-1
      - dropped beats follow a mismatch beat, after which the aligner is in
        ``M_DROP``. In ``M_DROP`` and in idle a dropped beat is only popped, and
        the next ``in_tlast`` ends both in idle. The one signal that sees the
        difference, the aligner's idle flag, is masked in ``STATUS`` by the
        ingress, which is not idle until that ``in_tlast`` has been taken.
-       The ``descerr`` case now runs a pass-whole frame and a segmented
+       The ``descerr`` case runs a pass-whole frame and a segmented
        super-packet past their length, so the mutated line is exercised.
+   * - ``gso_walker.sv`` line 692, ``b_d2_hi`` loaded in every state instead of
+       only at a decode (``state == W_DEC`` stuck at 1); base-18
+     - the register's inputs change only at a decode or when a first beat is
+       taken, and the only reader is the header pass that follows the walk,
+       so a load in other states writes the value that it already holds
+       whenever it is read. The mutant applied by hand to the RTL before
+       and after the early-release fix changed no result of the twelve runs
+       (runs/rtl_freeze.rst, section Early release after a length mismatch).
+   * - ``gso_segmenter.sv`` line 456, ``need_ics`` takes the next set's
+       ``csum_inner`` while a segment is being issued; an earlier draw
+     - the wait on ``need_ics`` never holds a row. The payload sum of a
+       segment reaches the reader's queue before the next entry is made, one
+       cycle after its own entry, or two with a carry row. Row 1 is issued
+       two cycles after the entry at the earliest, when the sum is either in
+       the queue or arriving, which the condition also accepts.
 
 Final revision bench
 --------------------
