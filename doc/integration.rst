@@ -61,11 +61,16 @@ Clocks
      - entry
      - insertion delay, SS / FF
      - port registers' mean arrival, SS / FF
-   * - ``clk``
+   * - ``clk``, base-18
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 315.6 / 209.1 ps
-     - ingress 268.1 / 177.3 ps, egress 272.3 / 176.3 ps
+     - at most 312.5 / 207.3 ps
+     - ingress 267.4 / 171.7 ps, egress 268.7 / 171.3 ps
+   * - ``clk``, final-1
+     - 1.0 ns (10 ns in shift)
+     - first south pin from the southwest corner
+     - at most 314.9 / 213.3 ps
+     - ingress 268.0 / 176.7 ps, egress 255.6 / 166.5 ps
    * - ``reg_clk``
      - 10 ns, asynchronous to ``clk``
      - south edge
@@ -74,7 +79,8 @@ Clocks
 
 The ingress and egress port registers are fed from one tap near mid-die by
 branches of equal length and depth, so that they move alike between corners.
-Each group lies within 10.2 ps (SS) and 5.5 ps (FF) of its own mean. The
+Each group lies within 23.1 ps (SS) and 14.5 ps (FF) of its own mean in
+base-18, and within 12.9 ps and 9.5 ps in final-1. The
 parent's DMA and MAC trees are to be matched to these arrivals.
 
 Port budgets
@@ -113,6 +119,9 @@ The resets are asynchronous, bounded by 1.0 ns from the pin with hold cut.
 
 Supplies and drop
 -----------------
+
+The sign-off runs read a static drop of 2.48 % on VDD and 1.88 % on VSS for
+base-18, and 2.48 % and 1.99 % for final-1, against the specification's 3 %.
 
 The supply pins are the block's M9 straps of VDD and VSS, 1.6 um wide and
 21.6 um apart for each net. The static drop was measured by sign-off with

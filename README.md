@@ -85,9 +85,14 @@ target. tx_gso is one level with no partitions.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README, with base-18 and final-1
-as its signed-off layouts. `make signoff` rebuilds both from the checkout and
-runs both sign-off configurations and the project's own checks, and `make
-handoff` writes both revisions' views.
+as its signed-off layouts. Each was made by its own `make revision-signoff`
+call in the working build folder, which synthesized and laid it out afresh
+because its RTL had changed: base-18 at commit 00e8e93, final-1 with the
+patches of commit 6c97d55. `make signoff`, which builds both from an empty
+build folder and runs both configurations, the project's own checks and the
+pin comparison in one call, has not been run as one call. The hand-off views'
+Liberty and LEF were written for both layouts by the hand-off's own stage
+(one session a corner); `make handoff` itself was not run to its end.
 
 ## Repository
 
