@@ -46,3 +46,40 @@ comma := ,
 # $(call simulate_gates,FILE_LIST,TOP,INCLUDE_DIR,THREADS)
 simulate_gates = $(SIMULATOR) sim -f $(1) --top $(2) +incdir+$(3) --timescale 1ns/1ps -nospecify \
     --threads $(4) --build-threads $(4)
+
+# Sequential equivalence of a mutant of the RTL with the RTL, at the top's ports from reset. The RTL is the
+# reference, and the mutant's netlist the candidate with its synthesis stages as hints. Only the expected exit
+# status passes: 0 for a mutant that is to be proved equal, 1 for one that is to be found different.
+# $(call prove_mutant,PATCH,WORK_DIR,EXPECTED_STATUS)
+define prove_mutant
+	rm -rf $(2) && mkdir -p $(2)/design/rtl $(2)/mutant/rtl $(2)/synth $(2)/in
+	cp $(RTL) $(2)/design/rtl/
+	cp $(RTL) $(2)/mutant/rtl/
+	patch -s -p1 -F0 -d $(2)/mutant -i $(abspath $(1))
+	printf '$(2)/mutant/%s\n' $(RTL) > $(2)/mutant/sources.f
+	$(call synthesize,$(2)/mutant/sources.f,$(SDC),$(2)/synth) > $(2)/synth/synth.log 2>&1 || { tail -20 $(2)/synth/synth.log; exit 1; }
+	$(SYNTHESIS) ref --top tx_gso $(EQUIVALENCE_LIBS) --threads $(THREADS) -o $(2)/in/ref.v \
+	    $(addprefix $(2)/design/,$(RTL)) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	cp $(2)/synth/synth.v $(2)/in/net.v
+	cp -r $(2)/synth/stages $(2)/in/stages
+	sed -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(EQUIVALENCE_LIB_LIST)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' \
+	    tools/mutant_job.yaml > $(2)/job.yaml
+	cd $(2) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -E "Verdict|diagnosis" $(2)/eqcheck.log; \
+	    test $$status -eq $(3) || { echo "equivalence checker exit $$status, expected $(3)"; exit 1; }
+endef
+
+MUTANT_DIR ?= $(realpath build)/mutant
+MUTANT_BUDGET ?= 1800
+
+.PHONY: mutant-equivalence mutant-equivalence-fails
+
+# the surviving aligner mutant, to be proved equal to the RTL
+mutant-equivalence:
+	$(call prove_mutant,tests/cases/mutants/aligner_drop_idle.patch,$(MUTANT_DIR)/equivalence_idle,0)
+
+# a mutant of the same line that keeps dropping the next super-packet, to be found different
+mutant-equivalence-fails:
+	$(call prove_mutant,tests/cases/mutants/aligner_drop_hold.patch,$(MUTANT_DIR)/equivalence_hold,1)
+
+# clear the default goal, so that the Makefile's first target stays the default
+.DEFAULT_GOAL :=
