@@ -879,6 +879,7 @@ third, in the segmenter, which is argued in the table too.
        ingress, which is not idle until that ``in_tlast`` has been taken.
        The ``descerr`` case runs a pass-whole frame and a segmented
        super-packet past their length, so the mutated line is exercised.
+       The proofs that were tried are in section Aligner mutant below.
    * - ``gso_walker.sv`` line 692, ``b_d2_hi`` loaded in every state instead of
        only at a decode (``state == W_DEC`` stuck at 1); base-18
      - the register's inputs change only at a decode or when a first beat is
@@ -894,6 +895,161 @@ third, in the segmenter, which is argued in the table too.
        cycle after its own entry, or two with a carry row. Row 1 is issued
        two cycles after the entry at the earliest, when the sum is either in
        the queue or arriving, which the condition also accepts.
+
+Aligner mutant
+~~~~~~~~~~~~~~
+
+Sign-off's report gives the aligner mutant as number 98 of the control draw
+(``mutants/mutants.csv``)::
+
+    rtl/gso_aligner.sv:246: u_aligner.hd_last stuck at 1 as the condition of
+    'hd_last ? M_IDLE : mode', in the logic of u_aligner.mode_n
+
+``tests/cases/mutants/aligner_drop_idle.patch`` holds this change. A second
+patch, ``aligner_drop_hold.patch``, holds ``hd_last`` stuck at 0 on the same
+line. That mutant stays in ``M_DROP`` after a dropped tail and drops the next
+super-packet, so every check below must find it different.
+``python3 tests/gen_mutants.py`` writes both patches from the RTL. The checks
+apply them with no fuzz, so a patch whose context has moved must be written
+again.
+
+Equivalence checker
+^^^^^^^^^^^^^^^^^^^
+
+``make mutant-equivalence`` synthesizes the mutant and compares its netlist
+with the RTL in the equivalence checker's reset mode, at the top's ports.
+Both resets are held for six cycles, and then every input is free but
+``scan_en`` and ``test_mode``, which are held at 0. ``make
+mutant-equivalence-fails`` does the same for the second mutant and passes
+only if the checker finds it different. Neither target passes at present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 30 14
+
+   * - run
+     - RTL
+     - result
+     - time
+   * - ``make mutant-equivalence``, budget 1,500 s
+     - 5281ce5
+     - no answer (exit 2), the target fails
+     - 20 min
+   * - ``make mutant-equivalence-fails``, budget 1,500 s
+     - 5281ce5
+     - no answer (exit 2), the target fails
+     - 23 min
+   * - whole block, ``test_mode`` free, budget 1,800 s
+     - ba9db44
+     - no answer (exit 2)
+     - 22 min
+   * - the same, registers without reset chosen after the reset,
+       budget 2,400 s
+     - ba9db44
+     - no answer (exit 2)
+     - 28 min
+   * - walker, template, payload, segmenter, merger, egress and register
+       block as black boxes, ``test_mode`` free and then held at 0
+     - ba9db44
+     - different (exit 1) at the segmenter's ``ent_first`` pin, both times
+     - 34 s, 2.5 min
+   * - the same with the segmenter kept
+     - ba9db44
+     - no answer (exit 2)
+     - 16 min
+   * - the unmutated netlist against the RTL, seven black boxes,
+       ``test_mode`` free
+     - ba9db44
+     - no answer (exit 2)
+     - 18 min
+
+Every run without an answer stopped at ``u_aligner.mode``, with no relation
+found between the two designs' registers. The relation that holds needs the
+ingress's queue and drop flags, which the checker does not search for. The
+difference with black boxes is real at the pins but never reaches a port. A
+reset that arrives inside a dropped tail loads ``s2_first`` through the
+aligner's clock gate, which is open during reset. In the first cycle of that
+reset the design stores its segment flag and the mutant stores 1. The
+segmenter takes ``ent_first`` into its entry queue only while ``ent_valid``
+is high, and ``ent_valid`` is low during reset. The checker compares a black
+box's pins in every cycle, so it reports the difference.
+
+Induction proof
+^^^^^^^^^^^^^^^
+
+``make mutant-proof`` runs an induction proof with SymbiYosys in place of the
+equivalence checker, and ``make mutant-proof-fails`` runs the same proof on
+the second mutant.
+``tests/mutant_proof.py`` copies the ingress, the aligner and the patched
+aligner into the build folder. It replaces each ``gso_icg`` with the enable
+of the flops behind it, which is what the cell does with its test input low,
+because the induction engine takes one clock. The miter
+``tests/cases/mutants/aligner_drop_miter.sv`` feeds one ingress to both
+aligners, and the design's aligner drives the ingress's ``hd_pop`` and
+``al_ready``. ``scan_en`` is 0. Both aligners power up alike and are reset in
+the first cycle. From then on the core reset and every other input,
+including all that the walker, segmenter and payload buffer return, are free
+in every cycle. The miter asserts these properties:
+
+- Every output of the mutant equals the design's in every cycle, the pop and
+  ready flags included, so a second ingress driven by the mutant would follow
+  the first exactly.
+- ``ent_first`` is equal whenever ``ent_valid`` is high.
+- The ingress's idle flag ANDed with each aligner's idle flag is equal.
+
+Further assertions make the proof inductive. The aligners either agree, or
+the design is in ``M_DROP`` and the mutant in idle. In that second case every
+beat still to come in the super-packet is a dropped beat. While a
+super-packet is open no dropped beat precedes its mismatch beat. The rest
+describe the ingress queue: beats of one super-packet carry its length, and
+a whole last beat stands at the last index of that length.
+
+The proof reaches the block's ports in two steps that were read in the RTL,
+not proved. The segmenter reads ``ent_first`` only when ``ent_valid`` is high
+(``gso_segmenter.sv``, the entry queue). The aligner's idle flag is read only
+in the AND that sets ``STATUS.IDLE`` (``tx_gso.sv``). No other part of the
+block reads the aligner, and the parts other than the aligner are the same in
+both designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - run
+     - result
+     - time
+   * - ``make mutant-proof-fails``, second mutant
+     - counterexample at step 5, the check passes
+     - 6 min
+   * - ``proof.sby`` as ``make mutant-proof`` writes it, the surviving
+       mutant, property directed reachability
+     - no answer. 8 of the 21 assertions proved, the rest open when the
+       40-minute limit stopped it
+     - 40 min
+   * - the same miter by k-induction of depth 2 (``smtbmc`` with Yices)
+     - no answer. No counterexample to induction was found, and neither
+       the base case nor the induction step finished
+     - 50 min
+
+The counterexample for the second mutant is short. After the reset a
+super-packet whose length fits in one beat arrives without ``in_tlast`` on
+that beat, the walker returns a drop result, and a dropped beat with
+``in_tlast`` follows. The design is back
+in idle, while the mutant stays in ``M_DROP``, so the idle flag of
+``STATUS`` differs in the next cycle. Earlier runs of the induction found six
+counterexamples to induction, each in a state that no reset reaches: a
+queued last beat while the ingress still holds the super-packet open, a last
+beat that does not close its segment, a beat with another super-packet's
+length, a beat past its length, an unused ``mode`` code and a flush held in
+``M_DROP``. Each was answered by an assertion above, and no run since has
+found another. The proof of the
+surviving mutant is therefore not finished, and the mutant stays an open
+item. The RTL for these runs was 5281ce5.
+
+With ``scan_en`` high the RTL's clock gates are open, the queue head is
+loaded in every cycle, and a dropped beat can reach the aligner in any mode.
+The mutant then differs. The interface document allows ``scan_en`` only at 0
+in use, so the proof holds it there.
 
 Final revision bench
 --------------------

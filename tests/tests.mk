@@ -73,3 +73,21 @@ xcheck-fails: $(XCHECK_NETLIST)
 	$(call xcheck_netlist_files,$(XCHECK)/cut/tx_gso.v,$(XCHECK)/cut)
 	$(call simulate_unknown_start,$(XCHECK)/cut/files.f,xcheck_tb,$(XCHECK)/cut/sim.log); \
 	    grep "^XCHECK" $(XCHECK)/cut/sim.log; grep -q "^XCHECK FAIL: a control output was unknown" $(XCHECK)/cut/sim.log
+
+# Proof of the surviving aligner mutant by induction over the aligner, its mutant and the ingress that feeds both
+# (tests/cases/mutants), and the same proof on a mutant of the line that must fail with a counterexample.
+
+MUTANT_PROOF ?= build/mutant/proof
+
+.PHONY: mutant-proof mutant-proof-fails
+
+# $(call mutant_proof,PATCH,DIR)
+mutant_proof = rm -rf $(2) && python3 tests/mutant_proof.py $(1) $(2) \
+    && { sby -f $(2)/proof.sby -d $(2)/run > $(2)/sby.log 2>&1; status=$$?; grep -E "summary|DONE" $(2)/sby.log | tail -6; }
+
+mutant-proof:
+	$(call mutant_proof,tests/cases/mutants/aligner_drop_idle.patch,$(MUTANT_PROOF)/idle); test $$status -eq 0
+
+mutant-proof-fails:
+	$(call mutant_proof,tests/cases/mutants/aligner_drop_hold.patch,$(MUTANT_PROOF)/hold); \
+	    test $$status -ne 0 && grep -q "DONE (FAIL" $(MUTANT_PROOF)/hold/sby.log
