@@ -81,5 +81,36 @@ mutant-equivalence:
 mutant-equivalence-fails:
 	$(call prove_mutant,tests/cases/mutants/aligner_drop_hold.patch,$(MUTANT_DIR)/equivalence_hold,1)
 
+# The same question for the unit that holds the mutated line: the ingress and the aligner behind it
+# (tests/cases/mutants/aligner_unit.sv), whose outputs to the segmenter and payload buffer are compared only under
+# their valid and write enable, as those units read them. The unmutated unit is the reference.
+# $(call prove_mutant_unit,PATCH,WORK_DIR,EXPECTED_STATUS)
+UNIT_SOURCES := rtl/gso_icg.sv rtl/gso_ingress.sv
+UNIT_TOP := tests/cases/mutants/aligner_unit.sv
+define prove_mutant_unit
+	rm -rf $(2) && mkdir -p $(2)/mutant/rtl $(2)/synth $(2)/in
+	cp rtl/gso_aligner.sv $(2)/mutant/rtl/
+	patch -s -p1 -F0 -d $(2)/mutant -i $(abspath $(1))
+	printf '%s\n' $(UNIT_SOURCES) $(2)/mutant/rtl/gso_aligner.sv $(UNIT_TOP) > $(2)/mutant/sources.f
+	$(SYNTHESIS) tools/synth_unit.tcl aligner_unit $(2)/mutant/sources.f $(2)/synth $(THREADS) > $(2)/synth/synth.log 2>&1 \
+	    || { tail -20 $(2)/synth/synth.log; exit 1; }
+	$(SYNTHESIS) ref --top aligner_unit $(EQUIVALENCE_LIBS) --threads $(THREADS) -o $(2)/in/ref.v \
+	    $(UNIT_SOURCES) rtl/gso_aligner.sv $(UNIT_TOP) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	cp $(2)/synth/synth.v $(2)/in/net.v
+	cp -r $(2)/synth/stages $(2)/in/stages
+	sed -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(EQUIVALENCE_LIB_LIST)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' \
+	    tools/mutant_unit_job.yaml > $(2)/job.yaml
+	cd $(2) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -E "Verdict|Found difference" $(2)/eqcheck.log; \
+	    test $$status -eq $(3) || { echo "equivalence checker exit $$status, expected $(3)"; exit 1; }
+endef
+
+.PHONY: mutant-unit-equivalence mutant-unit-equivalence-fails
+
+mutant-unit-equivalence:
+	$(call prove_mutant_unit,tests/cases/mutants/aligner_drop_idle.patch,$(MUTANT_DIR)/unit_idle,0)
+
+mutant-unit-equivalence-fails:
+	$(call prove_mutant_unit,tests/cases/mutants/aligner_drop_hold.patch,$(MUTANT_DIR)/unit_hold,1)
+
 # clear the default goal, so that the Makefile's first target stays the default
 .DEFAULT_GOAL :=
