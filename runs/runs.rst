@@ -255,7 +255,10 @@ from the RTL with the third fix, the whole sign-off run that reads SIGNOFF
 PASS). Final-1 is the final revision, laid out by the same stages
 from the frozen RTL with the patches of ``eco/``; ``signoff_final1.rst`` and
 ``pin_comparison.rst`` record its sign-off run and its pins against
-base-18's.
+base-18's. ``signoff_release.rst`` records ``make signoff`` at commit
+5b363a3 from an empty build folder, which laid both revisions out again,
+gave the same DEFs as base-18 and final-1 and read SIGNOFF PASS for both,
+and the ``make handoff`` that followed it.
 
 Base-13 was the last layout in the pre-freeze outline. Base-10 to base-13 were synthesized afresh
 from the RTL of that day (61,303 cells after synthesis) and share one

@@ -23,19 +23,21 @@ edge are the pins.
 
 ## Status
 
-Both revisions are signed off in one outline and pin placement. Base-18
-(commit 00e8e93) and final-1 (the same flow with the patches of `eco/` at commit
-6c97d55 applied) each read SIGNOFF PASS in a whole sign-off run made by
-`make revision-signoff` with `--record` (runs/signoff_base18.rst,
-runs/signoff_final1.rst, runs/signoff.csv), and the project's own checks pass
-on each routed netlist (floorplan check, clock report, scan shift through all
-eight chains, four-state check). The final's frozen check holds its ports,
-pins, pin order and outline to base-18's, and `make pin-comparison` finds
-every pin in the same place (runs/pin_comparison.rst). The base RTL is the
-RTL frozen at 95cad5e with three fixes, each made for a failing test and
-recorded in runs/rtl_freeze.rst.
+Both revisions are signed off in one outline and pin placement. `make signoff`
+ran as one call at commit 5b363a3, from a clean checkout whose `build/` was an
+empty link: it built base and final to GDS, ran the project's own checks on
+each routed netlist (floorplan check, clock report, scan shift through all
+eight chains, four-state check), read SIGNOFF PASS for tx_gso-base and
+tx_gso-final, and found every pin of the two revisions in the same place
+(runs/signoff_release.rst). Its layouts are byte for byte base-18's and
+final-1's, whose own sign-off records (runs/signoff_base18.rst,
+runs/signoff_final1.rst) give the figures below, and runs/signoff.csv holds
+them. The final's frozen check holds its ports, pins, pin order and outline
+to the base's (runs/pin_comparison.rst). The base RTL is the RTL frozen at
+95cad5e with three fixes, each made for a failing test and recorded in
+runs/rtl_freeze.rst.
 
-| target | limit | base (base-18) | final (final-1) | source |
+| target | limit | base (base-18; make signoff at 5b363a3) | final (final-1; the same run) | source |
 |---|---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +32.9 ps | +11.3 ps | sign-off |
 | hold at SS and FF, both modes | at least 0 | +24.6 ps at SS, +8.1 ps at FF | +25.3 ps at SS, +8.0 ps at FF | sign-off |
@@ -74,25 +76,27 @@ target. tx_gso is one level with no partitions.
   (`hd_last` stuck at 1 in the dropped-beat branch, in both revisions) and
   `gso_walker.sv:692` (`b_d2_hi` loaded in every state, in the base's draw).
   Both are argued equivalent at the ports, and neither has a killing test or
-  a finished equivalence proof yet. The final's RTL author also found that
-  dropping the walker's wait for window row r+1 survives the final's cases,
-  because at `HDR_BYTES` = 192 that row is always in the window; no case runs
-  at 256 or 320.
+  a finished equivalence proof. For the aligner's, the equivalence checker
+  gave no answer on the whole block and on the unit of ingress and aligner
+  (`make mutant-unit-equivalence`, whose bad-mutant twin it finds different
+  in a minute), and the induction proofs with SymbiYosys and ABC did not
+  finish (doc/verification.rst, section Aligner mutant). A hand-made mutant
+  of the final's RTL that drops the walker's wait for window row r+1 also
+  survives the final's cases, because at `HDR_BYTES` = 192 that row is
+  always in the window; no case runs at 256 or 320.
 - The utilization is below the plan's figures (45.71 % base, 48.39 % final,
   against 48 % and 52 %), for the reasons above.
 - The descriptor's jumbo flag (bit 39) awaits the customer's approval.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, with base-18 and final-1
-as its signed-off layouts. Each was made by its own `make revision-signoff`
-call in the working build folder, which synthesized and laid it out afresh
-because its RTL had changed: base-18 at commit 00e8e93, final-1 with the
-patches of commit 6c97d55. `make signoff`, which builds both from an empty
-build folder and runs both configurations, the project's own checks and the
-pin comparison in one call, has not been run as one call. The hand-off views'
-Liberty and LEF were written for both layouts by the hand-off's own stage
-(one session a corner); `make handoff` itself was not run to its end.
+Release 1.0 is commit 5b363a3, the commit on which `make signoff` read
+SIGNOFF PASS for both revisions in one call and `make handoff` then wrote
+both revisions' views (runs/signoff_release.rst). Its signed-off layouts are
+base-18 and final-1. The commits after it add that run's record, this
+README's account of it and work on the open mutant; none of them changes
+the RTL, the patches in `eco/`, the constraints, the layout scripts or the
+sign-off configuration.
 
 ## Repository
 
