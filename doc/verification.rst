@@ -1046,6 +1046,72 @@ found another. The proof of the
 surviving mutant is therefore not finished, and the mutant stays an open
 item. The RTL for these runs was 5281ce5.
 
+Unit equivalence and the joint property
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three further attempts were made on the RTL as it stands at commit 5b363a3
+(the aligner and ingress are those of base-18).
+
+``make mutant-unit-equivalence`` puts the question to the equivalence
+checker on the unit that holds the mutated line rather than on the whole
+block. ``tests/cases/mutants/aligner_unit.sv`` joins the ingress and the
+aligner as the block joins them. Its outputs to the segmenter and the payload
+buffer are driven as zero while their valid or write enable is low, and its
+idle output is the AND of the two units' idle flags, which is all that
+``STATUS.IDLE`` reads of them. The masking stands for two facts of the RTL
+that were read, not proved: the segmenter takes ``ent_*`` into its entry
+queue only under ``ent_valid`` and ``pay_sum`` only under ``pay_valid``
+(``gso_segmenter.sv``, the entry queue), and the payload buffer loads
+``wr_row`` into its write register only through a clock gate enabled by
+``wr_en``, and takes ``wr_addr`` and ``wr_bank`` only under ``wr_en``
+(``gso_payload.sv``). The mutant's unit is synthesized and compared from
+reset with the unmutated unit's reference: ``rst_n`` is held low for six
+cycles, and then every input is free.
+``make mutant-unit-equivalence-fails`` runs the same on the mutant that keeps
+dropping, and passes only if the checker finds it different.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - run
+     - result
+     - time
+   * - ``make mutant-unit-equivalence-fails``
+     - different at the unit's ``idle`` output; the target passes
+     - 1 min
+   * - ``make mutant-unit-equivalence``, budget 1,800 s (a first run of
+       the same job before it was a make target)
+     - no answer (exit 2). The one point that it could not settle is the
+       aligner's ``mode`` register, and no trace reached an output
+     - 22 min
+   * - ``make mutant-unit-equivalence``, budget 2,400 s
+     - no answer (exit 2), at the same point
+     - 26 min
+
+The checker's listing of what stays open, run on the first job with a
+300 s budget, paired every other register by name and proved 19,580 of its
+21,227 goals, but found no relation for the aligner's ``mode``,
+``seg_first``, ``seg_lo``, ``piece_first``, ``piece_rows`` and
+``s2_first``.
+
+The relation that the checker lacks is the one the miter of the induction
+proof states by hand: the design in ``M_DROP`` and the mutant idle, with
+the rest of the dropped tail in the ingress's queue. The checker takes such
+a relation as a hint, but the form of its hints is not described in the
+tool's installation on this machine, and none was written.
+
+The induction proof's 21 assertions were also tried as one property, with
+the open ABC on the model that ``make mutant-proof`` writes
+(``run/model/design_aiger.aig``, the constraints folded in and the
+assertions joined). Induction of one step finds a counterexample to
+induction in under a second, so the assertions are not yet inductive
+together; induction of two steps with distinct states gave no answer in
+44 s, and property directed reachability on the one property gave no
+answer when its 1,400 s limit stopped it, with 3,408 learned clauses in its
+first frame. Those counterexamples were not decoded into signal names, and
+no assertion was added from them.
+
 With ``scan_en`` high the RTL's clock gates are open, the queue head is
 loaded in every cycle, and a dropped beat can reach the aligner in any mode.
 The mutant then differs. The interface document allows ``scan_en`` only at 0
