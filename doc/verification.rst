@@ -1019,7 +1019,8 @@ both designs.
      - result
      - time
    * - ``make mutant-proof-fails``, second mutant
-     - counterexample at step 5, the check passes
+     - counterexample at step 5, the check passes; with the ready-flag
+       assertion of the section below, at step 6 in 5 min
      - 6 min
    * - ``proof.sby`` as ``make mutant-proof`` writes it, the surviving
        mutant, property directed reachability
@@ -1111,6 +1112,19 @@ together; induction of two steps with distinct states gave no answer in
 answer when its 1,400 s limit stopped it, with 3,408 learned clauses in its
 first frame. Those counterexamples were not decoded into signal names, and
 no assertion was added from them.
+
+With the miter's arrays turned into plain registers before the proof
+(``memory_map``), one-step induction with ``smtbmc`` and Yices returns in
+under a minute. ``tests/mutant_proof.py`` writes that job as ``induct.sby``
+beside ``proof.sby``; it is run by hand (``sby -f DIR/induct.sby``), since
+``make mutant-proof`` runs ``proof.sby``, whose engine cannot replay a trace
+of a design with the arrays so turned. Its
+base case passes, and its induction step fails at ``count != 2'd3``, from a
+state with two beats queued and the ingress's registered ready flag high.
+No run reaches that state, because the flag is registered from the next
+count, so the miter now asserts that the flag is low while two beats are
+queued. With that assertion the one-step induction step had not finished
+when its 30-minute limit stopped it.
 
 With ``scan_en`` high the RTL's clock gates are open, the queue head is
 loaded in every cycle, and a dropped beat can reach the aligner in any mode.

@@ -29,6 +29,29 @@ prep -top aligner_drop_miter
 """
 
 
+# one-step induction of the same miter, with its arrays as plain registers so that the solver sees bit vectors
+INDUCT = """[options]
+mode prove
+depth 1
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --allow-hierarchical-const gso_ingress.sv gso_aligner.sv gso_aligner_mutant.sv aligner_drop_miter.sv --top aligner_drop_miter
+prep -top aligner_drop_miter
+flatten
+memory_map -formal
+opt -fast
+
+[files]
+{folder}/gso_ingress.sv
+{folder}/gso_aligner.sv
+{folder}/gso_aligner_mutant.sv
+{miter}
+"""
+
+
 def enables_for_gates(text, name):
     """Each flop behind a gso_icg gets the gate's enable on the ungated clock, and the gate goes. The cell
     latches its enable while the clock is low, so the flop loads at exactly the edges where the gate passes one."""
@@ -69,6 +92,7 @@ def main():
     (folder / "gso_aligner.sv").write_text(enables_for_gates(original, "gso_aligner.sv"))
     (folder / "gso_aligner_mutant.sv").write_text(enables_for_gates(mutant, "gso_aligner_mutant.sv"))
     (folder / "proof.sby").write_text(SBY.format(folder=folder, miter=MITER))
+    (folder / "induct.sby").write_text(INDUCT.format(folder=folder, miter=MITER))
 
 
 if __name__ == "__main__":

@@ -292,6 +292,8 @@ module aligner_drop_miter (
   always_comb begin
     if (started) begin
       assert (count != 2'd3);
+      // the ready flag is registered from the next count, and a queue of two takes no beat
+      assert (!(u_ingress.in_tready_q && (count == 2'd2)));
       // a beat after a non-last one belongs to the same super-packet
       assert (!((count == 2'd2) && !head_last) || (next_drop == (head_drop | head_mis)));
       assert (!((count != 2'd0) && tail_last) || !mid_packet);
