@@ -1123,8 +1123,13 @@ base case passes, and its induction step fails at ``count != 2'd3``, from a
 state with two beats queued and the ingress's registered ready flag high.
 No run reaches that state, because the flag is registered from the next
 count, so the miter now asserts that the flag is low while two beats are
-queued. With that assertion the one-step induction step had not finished
-when its 30-minute limit stopped it.
+queued. With that assertion the one-step induction step did not finish:
+not with Yices' default settings in 90 minutes, nor with ``smtbmc``'s
+``--nopresat`` or ``--unroll`` in 85 minutes, when those runs were stopped.
+Property directed reachability in ABC on the joined assertions, on the
+model that the same script writes (114,759 AND gates, five times fewer than
+without ``memory_map``), gave no answer at its 3,600 s limit, in its fourth
+frame with over 20,000 learned clauses. The proof is still open.
 
 With ``scan_en`` high the RTL's clock gates are open, the queue head is
 loaded in every cycle, and a dropped beat can reach the aligner in any mode.
