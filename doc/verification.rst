@@ -879,7 +879,9 @@ third, in the segmenter, which is argued in the table too.
        ingress, which is not idle until that ``in_tlast`` has been taken.
        The ``descerr`` case runs a pass-whole frame and a segmented
        super-packet past their length, so the mutated line is exercised.
-       The proofs that were tried are in section Aligner mutant below.
+       The design's side of this argument is proved by ``make
+       mutant-invariants``; the proofs that were tried are in section
+       Aligner mutant below.
    * - ``gso_walker.sv`` line 692, ``b_d2_hi`` loaded in every state instead of
        only at a decode (``state == W_DEC`` stuck at 1); base-18
      - the register's inputs change only at a decode or when a first beat is
@@ -1099,8 +1101,10 @@ The checker's listing of what stays open, run on the first job with a
 The relation that the checker lacks is the one the miter of the induction
 proof states by hand: the design in ``M_DROP`` and the mutant idle, with
 the rest of the dropped tail in the ingress's queue. The checker takes such
-a relation as a hint, but the form of its hints is not described in the
-tool's installation on this machine, and none was written.
+a relation as a hint. Its manual for hints is not installed on this machine;
+the form was read from the listing of open goals that the checker writes in
+its own hint language. The relation written in that form is described in
+section The checker with a written relation below.
 
 The induction proof's 21 assertions were also tried as one property, with
 the open ABC on the model that ``make mutant-proof`` writes
@@ -1130,6 +1134,108 @@ Property directed reachability in ABC on the joined assertions, on the
 model that the same script writes (114,759 AND gates, five times fewer than
 without ``memory_map``), gave no answer at its 3,600 s limit, in its fourth
 frame with over 20,000 learned clauses. The proof is still open.
+
+Invariants of the design
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The part of the argument that needs the ingress's state is proved on the
+design alone, where the solver has one aligner instead of two.
+``tests/cases/mutants/aligner_invariants.sv`` joins the ingress and the
+aligner of the design (clock gates replaced by their enables, as for the
+miter) and adds one flag, ``early_idle``: it is set where the aligner, in
+``M_DROP``, pops a dropped beat that does not carry ``in_tlast``, which is
+where the mutant goes idle, and cleared by a reset or when the aligner
+leaves ``M_DROP``. The harness asserts the queue invariants of the miter,
+the aligner's mode invariants, and two properties of the flag: while it is
+set the design stays in ``M_DROP``, and every beat left of the super-packet
+is a dropped beat (the head of the queue is dropped, or the queue is empty,
+the ingress is inside a super-packet and drops its beats). ``make
+mutant-invariants`` runs a bounded check of four cycles from the reset and
+one-step induction from any later state; the two together prove every
+assertion in every state that a run from the reset reaches. ``make
+mutant-invariants-fails`` runs the induction without the invariant on the
+ingress's ready flag, and passes only if the induction fails. Both targets
+run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - run
+     - result
+     - time
+   * - ``make mutant-invariants``, bounded run of four cycles
+     - pass, no assertion fails
+     - 3 s
+   * - ``make mutant-invariants``, one-step induction
+     - pass: the assertions are inductive together
+     - 3 s
+   * - ``make mutant-invariants-fails``
+     - the induction fails at ``count != 2'd3``; the target passes
+     - 3 s
+
+The rest of the argument was read in the RTL, not proved. While
+``early_idle`` is set, the design in ``M_DROP`` and the mutant in idle meet
+only dropped beats, and both only pop them, in the same cycles, since the
+pop waits on the same second stage. At the beat with ``in_tlast`` both are
+idle. In that window the mutant's segment registers take their idle values
+(``seg_lo``, ``rot``, ``seg_first``, ``piece_rows``, ``piece_first``) where
+the design keeps its own, and a reset in the window loads the second stage's
+lane registers with another rotation in each. None of these is read before
+it is written again: in idle the aligner uses the idle values in place of
+the segment registers, and the lane registers are read only while
+``s2_valid`` is high, which the reset clears and only a new step sets, with
+no lane marked valid before then. The aligner's idle flag, the one output
+that differs, is masked by the ingress, which is not idle while a dropped
+tail is left.
+
+The checker with a written relation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same relation was given to the equivalence checker in its hint
+language: the mutant's registers that can differ left unpaired, the mode
+related as above, the segment registers equal unless either aligner is idle,
+the lane registers equal unless the second stage is empty, and the
+invariants of the harness above. These runs were made in a scratch folder
+on the RTL of commit 5b363a3; their hint files are not kept in the
+repository, because no run gave a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 38 16
+
+   * - run
+     - result
+     - time
+   * - two registers with one enable, one behind the library clock gate and
+       one with an enable, related by an invariant
+     - not shown: the checker's induction takes the gate's latch as state
+       of its own
+     - 1 min
+   * - the unit's RTL against its netlist with the clock gates replaced by
+       their enables, the checker taking a library clock gate for the enable
+       of its flops; design, then mutant
+     - equivalent, both
+     - 3 s, 5 s
+   * - the design's RTL against the mutant's netlist, clock gates as
+       enables, the relation as above
+     - not shown: 17,441 of 21,271 goals proved, the rest not shown from
+       the invariants; a whole run with a 900 s budget gave no answer
+     - 2 min, 13 min
+   * - the design's netlist against the mutant's netlist, from the same
+       synthesis, the relation as above
+     - 21,374 of 21,377 goals shown; the three left are the mode register,
+       which the checker paired by name
+     - 2 min
+   * - the same, with the registers that can differ renamed in the
+       mutant's netlist
+     - not shown: the checker paired some of them by their simulated
+       behaviour, which a short simulation does not tell apart; a whole run
+       with a 2,400 s budget gave no answer
+     - 2 min, 19 min
+
+The proof by the equivalence checker is therefore still open, and the mutant
+stays listed.
 
 With ``scan_en`` high the RTL's clock gates are open, the queue head is
 loaded in every cycle, and a dropped beat can reach the aligner in any mode.

@@ -52,6 +52,34 @@ opt -fast
 """
 
 
+# the design's invariants on tests/cases/mutants/aligner_invariants.sv: a bounded run from the reset, and one-step
+# induction from any state after the first cycle; {defines} adds -D options (NO_READY_INV for the run that must fail)
+INVARIANTS_BASE = """[options]
+mode bmc
+depth 4
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang {defines}--allow-hierarchical-const gso_ingress.sv gso_aligner.sv aligner_invariants.sv --top aligner_invariants
+prep -top aligner_invariants
+flatten
+memory_map -formal
+opt -fast
+
+[files]
+{folder}/gso_ingress.sv
+{folder}/gso_aligner.sv
+{invariants}
+"""
+
+INVARIANTS_STEP = INVARIANTS_BASE.replace("mode bmc\ndepth 4", "mode prove\ndepth 1").replace(
+    "smtbmc yices", "smtbmc --induction yices").replace("read_slang {defines}", "read_slang -D INDUCT {defines}")
+
+INVARIANTS = ROOT / "tests" / "cases" / "mutants" / "aligner_invariants.sv"
+
+
 def enables_for_gates(text, name):
     """Each flop behind a gso_icg gets the gate's enable on the ungated clock, and the gate goes. The cell
     latches its enable while the clock is low, so the flop loads at exactly the edges where the gate passes one."""
@@ -93,6 +121,10 @@ def main():
     (folder / "gso_aligner_mutant.sv").write_text(enables_for_gates(mutant, "gso_aligner_mutant.sv"))
     (folder / "proof.sby").write_text(SBY.format(folder=folder, miter=MITER))
     (folder / "induct.sby").write_text(INDUCT.format(folder=folder, miter=MITER))
+    for name, text in (("invariants_base", INVARIANTS_BASE), ("invariants_step", INVARIANTS_STEP)):
+        for suffix, defines in (("", ""), ("_bad", "-D NO_READY_INV ")):
+            (folder / f"{name}{suffix}.sby").write_text(text.format(folder=folder, invariants=INVARIANTS,
+                                                                    defines=defines))
 
 
 if __name__ == "__main__":

@@ -91,3 +91,21 @@ mutant-proof:
 mutant-proof-fails:
 	$(call mutant_proof,tests/cases/mutants/aligner_drop_hold.patch,$(MUTANT_PROOF)/hold); \
 	    test $$status -ne 0 && grep -q "DONE (FAIL" $(MUTANT_PROOF)/hold/sby.log
+
+# The design's invariants behind the aligner mutant (tests/cases/mutants/aligner_invariants.sv): a bounded run from
+# the reset and one-step induction, which together prove them; and the induction without the ready-flag invariant,
+# which must find a counterexample.
+
+.PHONY: mutant-invariants mutant-invariants-fails
+
+mutant-invariants:
+	rm -rf $(MUTANT_PROOF)/invariants && python3 tests/mutant_proof.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_PROOF)/invariants
+	sby -f $(MUTANT_PROOF)/invariants/invariants_base.sby -d $(MUTANT_PROOF)/invariants/base > $(MUTANT_PROOF)/invariants/base.log 2>&1; \
+	    grep -E "DONE" $(MUTANT_PROOF)/invariants/base.log; grep -q "DONE (PASS" $(MUTANT_PROOF)/invariants/base.log
+	sby -f $(MUTANT_PROOF)/invariants/invariants_step.sby -d $(MUTANT_PROOF)/invariants/step > $(MUTANT_PROOF)/invariants/step.log 2>&1; \
+	    grep -E "returned" $(MUTANT_PROOF)/invariants/step.log; grep -q "returned pass for induction" $(MUTANT_PROOF)/invariants/step.log
+
+mutant-invariants-fails:
+	rm -rf $(MUTANT_PROOF)/invariants_bad && python3 tests/mutant_proof.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_PROOF)/invariants_bad
+	sby -f $(MUTANT_PROOF)/invariants_bad/invariants_step_bad.sby -d $(MUTANT_PROOF)/invariants_bad/step > $(MUTANT_PROOF)/invariants_bad/step.log 2>&1; \
+	    grep -E "returned|failed assertion" $(MUTANT_PROOF)/invariants_bad/step.log; grep -q "returned FAIL for induction" $(MUTANT_PROOF)/invariants_bad/step.log

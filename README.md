@@ -80,7 +80,12 @@ target. tx_gso is one level with no partitions.
   gave no answer on the whole block and on the unit of ingress and aligner
   (`make mutant-unit-equivalence`, whose bad-mutant twin it finds different
   in a minute), and the induction proofs with SymbiYosys and ABC did not
-  finish (doc/verification.rst, section Aligner mutant). A hand-made mutant
+  finish (doc/verification.rst, section Aligner mutant). The design's side
+  of the argument is proved: `make mutant-invariants` shows by induction
+  that, from where the mutant would go idle, the design stays in its drop
+  mode and every beat left of the super-packet is a dropped beat. The rest
+  (that the mutant's differing registers are not read before they are
+  written again) is read in the RTL, not proved. A hand-made mutant
   of the final's RTL that drops the walker's wait for window row r+1 also
   survives the final's cases, because at `HDR_BYTES` = 192 that row is
   always in the window; no case runs at 256 or 320.
