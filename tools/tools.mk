@@ -112,5 +112,21 @@ mutant-unit-equivalence:
 mutant-unit-equivalence-fails:
 	$(call prove_mutant_unit,tests/cases/mutants/aligner_drop_hold.patch,$(MUTANT_DIR)/unit_hold,1)
 
+# The same question answered by a chain of checks (tools/mutant_chain.py): each clock gate taken as the enable of its
+# flops, two variants that differ only in registers that are not read, and hints that state the relation of
+# doc/verification.rst (tools/aligner_*.lec, written out by tools/mutant_hints.py). The twin runs the link with the
+# mutant that keeps dropping, which must be found different.
+MUTANT_CHAIN_BUDGET ?= 1800
+
+.PHONY: mutant-relation-equivalence mutant-relation-equivalence-fails
+
+mutant-relation-equivalence:
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/chain_idle \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)"
+
+mutant-relation-equivalence-fails:
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_hold.patch $(MUTANT_DIR)/chain_hold \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --expect-different
+
 # clear the default goal, so that the Makefile's first target stays the default
 .DEFAULT_GOAL :=

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""The aligner mutant against the design by a chain of equivalence checks on the unit of ingress and aligner
+(tests/cases/mutants/aligner_unit.sv). Called by tools/tools.mk (mutant-relation-equivalence and its -fails twin).
+
+tools/mutant_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different]
+
+Links, each one run of eqcheck from a reset held for six cycles, all inputs free after it:
+  L0  the design's RTL, with its clock gates      = design     the clock gates taken as enables
+  L1  design                                      = design_a   second-stage loads      (aligner_stage2.lec)
+  L2  design_a                                    = design_v   rotation                (no register left free)
+  L3  design_v                                    = mutant_v   the mutant's relation   (aligner_mutant.lec)
+  L4  mutant_v                                    = mutant_b   segment resets          (aligner_idle.lec)
+  L5  mutant_b                                    = mutant_a   rotation                (no register left free)
+  L6  mutant_a                                    = mutant     second-stage loads      (aligner_stage2.lec)
+  L7  the mutant's RTL, with its clock gates      = mutant     the clock gates taken as enables
+design and mutant are gatesyn's netlists of the unit with the clock gates replaced by the enables of their flops
+(tests/mutant_proof.py); the others have the changes of tests/mutant_variants.py: _a second-stage loads, _b and _v
+also the rotation, mutant_v also the segment resets. Every link runs; exit 0 when every one is proved equivalent.
+With --expect-different only L3 runs, and exit 0 means the checker found the two different (exit 1).
+"""
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+UNIT = ROOT / "tests" / "cases" / "mutants" / "aligner_unit.sv"
+STAGE2 = ["u_aligner.s2_lane", "u_aligner.s2_hi", "u_aligner.s2_first"]
+SEGMENT = ["u_aligner." + n for n in
+           "seg_lo rot seg_started seg_first flush_pending piece_rows piece_first".split()]
+
+RTL_JOB = """input_paths:
+  - ['in/gold.v', 'in/gold.v.boxes']
+  - ['in/net.v', 'in/gold.v.boxes']
+verilog_design1_top: 'aligner_unit'
+verilog_design2_top: 'aligner_unit'
+liberty_files: [{libs}]
+mode: reset
+reset: {{rst_n: 0}}
+reset_cycles: 6
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+clock_gates: as_enables
+unset_registers: chosen_after_reset
+threads: {threads}
+budget_wall_s: {budget}
+budget_rss_gb: 8
+report_json: report.json
+"""
+
+NET_JOB = """input_paths:
+  - ['in/gold.v']
+  - ['in/net.v']
+verilog_design1_top: 'aligner_unit'
+verilog_design2_top: 'aligner_unit'
+liberty_files: [{libs}]
+mode: reset
+reset: {{rst_n: 0}}
+reset_cycles: 6
+golden_x: free
+clock: ['clk']
+unset_registers: chosen_after_reset
+hints: ['in/h']
+threads: {threads}
+budget_wall_s: {budget}
+budget_rss_gb: 8
+report_json: report.json
+"""
+
+
+def run(cmd, log, cwd=None):
+    with open(log, "w") as out:
+        return subprocess.run(cmd, stdout=out, stderr=subprocess.STDOUT, cwd=cwd).returncode
+
+
+def verdict(log):
+    lines = [l for l in Path(log).read_text().splitlines() if "Verdict:" in l]
+    return lines[-1].split("Verdict:", 1)[1].strip()[:160] if lines else "no verdict in " + str(log)
+
+
+def main():
+    args = [a for a in sys.argv[1:] if not a.startswith("--")]
+    expect_different = "--expect-different" in sys.argv
+    if len(args) != 5:
+        sys.exit(__doc__)
+    patch, work, threads, budget, libs = Path(args[0]), Path(args[1]).resolve(), args[2], args[3], args[4]
+    lib_list = ", ".join(libs.split())
+    shutil.rmtree(work, ignore_errors=True)
+    src = work / "src"
+    subprocess.run([sys.executable, str(ROOT / "tests" / "mutant_proof.py"), str(patch), str(src)], check=True)
+
+    # the aligners of the chain, each with the ingress and the unit's top
+    variants = ROOT / "tests" / "mutant_variants.py"
+    mutant_text = (src / "gso_aligner_mutant.sv").read_text().replace("module gso_aligner_mutant", "module gso_aligner", 1)
+    plan = {"design": ("", []), "mutant": ("", []),
+            "design_a": ("design", ["--stage2-loads"]), "design_v": ("design", ["--stage2-loads", "--rotation"]),
+            "mutant_a": ("mutant", ["--stage2-loads"]), "mutant_b": ("mutant", ["--stage2-loads", "--rotation"]),
+            "mutant_v": ("mutant", ["--stage2-loads", "--rotation", "--idle-resets"])}
+    aligners = {name: work / name / "gso_aligner.sv" for name in plan}
+    for name, (source, changes) in plan.items():
+        aligners[name].parent.mkdir(parents=True)
+        if name == "design":
+            shutil.copy(src / "gso_aligner.sv", aligners[name])
+        elif name == "mutant":
+            aligners[name].write_text(mutant_text)
+        else:
+            subprocess.run([sys.executable, str(variants), str(aligners[source]), str(aligners[name]), *changes],
+                           check=True)
+    nets = {}
+    for name, aligner in aligners.items():
+        folder = aligner.parent
+        (folder / "sources.f").write_text(f"{src / 'gso_ingress.sv'}\n{aligner}\n{UNIT}\n")
+        if run(["gatesyn", str(ROOT / "tools" / "synth_unit.tcl"), "aligner_unit", str(folder / "sources.f"),
+                str(folder / "synth"), threads], folder / "synth.log", cwd=ROOT) != 0:
+            sys.exit(f"synthesis of {name} failed: {folder / 'synth.log'}")
+        nets[name] = folder / "synth" / "synth.v"
+
+    lib_args = [a for lib in libs.split() for a in ("--lib", lib)]
+    refs = {}
+    for name, aligner in (("design", ROOT / "rtl" / "gso_aligner.sv"),
+                          ("mutant", src / "mutated" / "rtl" / "gso_aligner.sv")):
+        refs[name] = work / "ref" / f"{name}.v"
+        refs[name].parent.mkdir(exist_ok=True)
+        if run(["gatesyn", "ref", "--top", "aligner_unit", *lib_args, "--threads", threads, "-o", str(refs[name]),
+                str(ROOT / "rtl" / "gso_icg.sv"), str(ROOT / "rtl" / "gso_ingress.sv"), str(aligner), str(UNIT)],
+               work / "ref" / f"{name}.log") != 0:
+            sys.exit(f"reference of {name} failed")
+
+    links = [("L0", "rtl", refs["design"], nets["design"], None, []),
+             ("L1", "net", nets["design"], nets["design_a"], "aligner_stage2.lec", STAGE2),
+             ("L2", "net", nets["design_a"], nets["design_v"], None, []),
+             ("L3", "net", nets["design_v"], nets["mutant_v"], "aligner_mutant.lec", ["u_aligner.mode"] + SEGMENT),
+             ("L4", "net", nets["mutant_v"], nets["mutant_b"], "aligner_idle.lec", SEGMENT),
+             ("L5", "net", nets["mutant_b"], nets["mutant_a"], None, []),
+             ("L6", "net", nets["mutant_a"], nets["mutant"], "aligner_stage2.lec", STAGE2),
+             ("L7", "rtl", refs["mutant"], nets["mutant"], None, [])]
+    if expect_different:
+        links = [link for link in links if link[0] == "L3"]
+    results = []
+    for name, kind, gold, cand, relation, free in links:
+        folder = work / "links" / name
+        (folder / "in").mkdir(parents=True)
+        if kind == "rtl":
+            shutil.copy(gold, folder / "in" / "gold.v")
+            shutil.copy(str(gold) + ".boxes", folder / "in" / "gold.v.boxes")
+            shutil.copy(cand, folder / "in" / "net.v")
+            job = RTL_JOB
+        else:
+            relation_file = ROOT / "tools" / (relation or "aligner_none.lec")
+            subprocess.run([sys.executable, str(ROOT / "tools" / "mutant_hints.py"), str(gold), str(cand),
+                            str(relation_file), str(folder / "in"), *free], check=True)
+            job = NET_JOB
+        (folder / "job.yaml").write_text(job.format(libs=lib_list, threads=threads, budget=budget))
+        status = run(["eqcheck", "--config", "job.yaml"], folder / "eqcheck.log", cwd=folder)
+        results.append((name, status, verdict(folder / "eqcheck.log")))
+        print(f"{name}: exit {status}: {results[-1][2]}", flush=True)
+    if expect_different:
+        sys.exit(0 if results[0][1] == 1 else 1)
+    sys.exit(0 if len(results) == len(links) and all(s == 0 for _, s, _ in results) else 1)
+
+
+if __name__ == "__main__":
+    main()
