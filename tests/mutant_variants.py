@@ -7,10 +7,12 @@ tests/mutant_variants.py SOURCE DEST CHANGE...
 
 SOURCE is an aligner whose clock gates tests/mutant_proof.py has replaced by enables. DEST has these changes:
   --stage2-loads  a load of the second stage without a step (st_valid low, which only a reset makes) stores fixed
-                  values: each lane the complement of its unrotated input, s2_hi zero and s2_first zero. The second
-                  stage is read only while s2_valid is high, which such a load clears.
-  --rotation      the lanes are rotated by st_rot only with a step, and not at all without one, where the loads of
-                  --stage2-loads (which it needs) do not read the rotation.
+                  values: the data, parity and error bits of each lane the complement of the lane's unrotated
+                  input, and s2_first zero; the lanes' valid bits are loaded as before. The second stage is read
+                  only while s2_valid is high, which such a load clears.
+  --rotation      the lanes are rotated, and s2_hi is set, by st_rot only with a step, and as for no rotation
+                  without one; the loads of --stage2-loads (which it needs) read only the lanes' valid bits then,
+                  which are clear whatever the rotation.
   --idle-resets   the segment registers, which an idle aligner replaces by their idle values wherever it reads them,
                   reset to other values than the idle ones.
 """
@@ -21,15 +23,15 @@ ROTATION = [
     ("  logic [6:0]  st_rot;\n",
      "  logic [6:0]  st_rot;\n  logic [6:0]  st_rot_e;\n  assign st_rot_e = st_valid ? st_rot : 7'd64;\n"),
     ("        rot_stage[s+1][o] = st_rot[s] ?", "        rot_stage[s+1][o] = st_rot_e[s] ?"),
+    ("    s2_hi       <= ~((64'd1 << (7'd64 - st_rot)) - 64'd1) | ((st_rot == 7'd64) ? '1 : '0);",
+     "    s2_hi       <= ~((64'd1 << (7'd64 - st_rot_e)) - 64'd1) | ((st_rot_e == 7'd64) ? '1 : '0);"),
 ]
 
 STAGE2 = [
     ("  logic [10:0] lane_rot [64];\n",
      "  logic [10:0] lane_rot [64];\n  logic [10:0] lane_junk [64];\n"
-     "  always_comb for (int l = 0; l < 64; l++) lane_junk[l] = ~lane_in[l];\n"),
+     "  always_comb for (int l = 0; l < 64; l++) lane_junk[l] = {lane_rot[l][10], ~lane_in[l][9:0]};\n"),
     ("    s2_lane     <= lane_rot;", "    s2_lane     <= st_valid ? lane_rot : lane_junk;"),
-    ("    s2_hi       <= ~((64'd1 << (7'd64 - st_rot)) - 64'd1) | ((st_rot == 7'd64) ? '1 : '0);",
-     "    s2_hi       <= st_valid ? (~((64'd1 << (7'd64 - st_rot)) - 64'd1) | ((st_rot == 7'd64) ? '1 : '0)) : 64'd0;"),
     ("    s2_first    <= st_first;", "    s2_first    <= st_valid & st_first;"),
 ]
 
