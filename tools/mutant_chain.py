@@ -2,21 +2,22 @@
 """The aligner mutant against the design by a chain of equivalence checks on the unit of ingress and aligner
 (tests/cases/mutants/aligner_unit.sv). Called by tools/tools.mk (mutant-relation-equivalence and its -fails twin).
 
-tools/mutant_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different]
+tools/mutant_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different] [--links=L1,L3]
 
 Links, each one run of eqcheck from a reset held for six cycles, all inputs free after it:
   L0  the design's RTL, with its clock gates      = design     the clock gates taken as enables
   L1  design                                      = design_a   second-stage loads      (aligner_stage2.lec)
-  L2  design_a                                    = design_v   rotation                (no register left free)
+  L2  design_a                                    = design_v   rotation                (aligner_rotation.lec)
   L3  design_v                                    = mutant_v   the mutant's relation   (aligner_mutant.lec)
   L4  mutant_v                                    = mutant_b   segment resets          (aligner_idle.lec)
-  L5  mutant_b                                    = mutant_a   rotation                (no register left free)
+  L5  mutant_b                                    = mutant_a   rotation                (aligner_rotation.lec)
   L6  mutant_a                                    = mutant     second-stage loads      (aligner_stage2.lec)
   L7  the mutant's RTL, with its clock gates      = mutant     the clock gates taken as enables
 design and mutant are gatesyn's netlists of the unit with the clock gates replaced by the enables of their flops
 (tests/mutant_proof.py); the others have the changes of tests/mutant_variants.py: _a second-stage loads, _b and _v
 also the rotation, mutant_v also the segment resets. Every link runs; exit 0 when every one is proved equivalent.
-With --expect-different only L3 runs, and exit 0 means the checker found the two different (exit 1).
+With --expect-different only L3 runs, and exit 0 means the checker found the two different (exit 1). --links
+runs only the links named, and passes when those are proved.
 """
 import shutil
 import subprocess
@@ -25,7 +26,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 UNIT = ROOT / "tests" / "cases" / "mutants" / "aligner_unit.sv"
-STAGE2 = ["u_aligner.s2_lane", "u_aligner.s2_hi", "u_aligner.s2_first"]
+STAGE2 = ["u_aligner.s2_lane=9:0", "u_aligner.s2_first"]
 SEGMENT = ["u_aligner." + n for n in
            "seg_lo rot seg_started seg_first flush_pending piece_rows piece_first".split()]
 
@@ -129,14 +130,17 @@ def main():
 
     links = [("L0", "rtl", refs["design"], nets["design"], None, []),
              ("L1", "net", nets["design"], nets["design_a"], "aligner_stage2.lec", STAGE2),
-             ("L2", "net", nets["design_a"], nets["design_v"], None, []),
+             ("L2", "net", nets["design_a"], nets["design_v"], "aligner_rotation.lec", ["u_aligner.s2_hi"]),
              ("L3", "net", nets["design_v"], nets["mutant_v"], "aligner_mutant.lec", ["u_aligner.mode"] + SEGMENT),
              ("L4", "net", nets["mutant_v"], nets["mutant_b"], "aligner_idle.lec", SEGMENT),
-             ("L5", "net", nets["mutant_b"], nets["mutant_a"], None, []),
+             ("L5", "net", nets["mutant_b"], nets["mutant_a"], "aligner_rotation.lec", ["u_aligner.s2_hi"]),
              ("L6", "net", nets["mutant_a"], nets["mutant"], "aligner_stage2.lec", STAGE2),
              ("L7", "rtl", refs["mutant"], nets["mutant"], None, [])]
+    chosen = [a.split("=", 1)[1].split(",") for a in sys.argv if a.startswith("--links=")]
     if expect_different:
         links = [link for link in links if link[0] == "L3"]
+    elif chosen:
+        links = [link for link in links if link[0] in chosen[0]]
     results = []
     for name, kind, gold, cand, relation, free in links:
         folder = work / "links" / name

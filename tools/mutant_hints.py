@@ -7,7 +7,8 @@ tools/mutant_hints.py GOLDEN CANDIDATE RELATION OUT [FREE ...]
 Every register of the two netlists, grouped by its RTL name, gets a word of each design: a_NAME from the golden (A),
 b_NAME from the candidate (B), with dots as underscores. A register named in FREE is left without a partner: the
 relation alone ties it, its cells are renamed NAME_mut in OUT/net.v so that no name pairs them, and a register of
-two dimensions gets one word for each row (a_NAME_ROW). Every other register is mapped to its namesake. A line
+two dimensions gets one word for each row (a_NAME_ROW). NAME=MSB:LSB leaves only those bits of each row free and
+maps the others (a_NAME_kept). Every other register is mapped to its namesake. A line
 '#field WORD REGISTER MSB LSB' in the relation adds the words a_WORD and b_WORD for those bits of a register.
 The checker believes none of it: each map and invariant is proved or the check fails.
 OUT receives gold.v, net.v and h/relation.lec.
@@ -42,7 +43,13 @@ def main():
     if len(sys.argv) < 5:
         sys.exit(__doc__)
     golden, candidate, relation, out = (Path(a) for a in sys.argv[1:5])
-    free = set(sys.argv[5:])
+    free, ranges = set(), {}
+    for item in sys.argv[5:]:
+        name, _, bits = item.partition("=")
+        free.add(name)
+        if bits:
+            msb, lsb = (int(b) for b in bits.split(":"))
+            ranges[name] = set(range(lsb, msb + 1))
     gold_text, cand_text = golden.read_text(), candidate.read_text()
     gold, cand = registers(gold_text), registers(cand_text)
     if set(gold) != set(cand):
@@ -62,18 +69,25 @@ def main():
         rows = {}
         for index in indices:
             rows.setdefault(order(index)[0] if index.count("[") == 2 else None, []).append(index)
-        for row, members in rows.items():
-            suffix = "" if row is None or name not in free else f"_{row}"
-            if row is not None and name not in free and row != next(iter(rows)):
-                continue
-            members = members if (row is None or name in free) else indices
-            a = " ".join(ref("A", *gold[name][i]) for i in members)
-            b = " ".join(ref("B", cand[name][i][0], renamed(cand[name][i][1]) if name in free else cand[name][i][1])
-                         for i in members)
-            lines.append(f"word a_{word}{suffix} = {a}")
-            lines.append(f"word b_{word}{suffix} = {b}")
+        def cell_b(i):
+            return renamed(cand[name][i][1]) if name in free else cand[name][i][1]
+
+        def words(suffix, members):
+            lines.append(f"word a_{word}{suffix} = " + " ".join(ref("A", *gold[name][i]) for i in members))
+            lines.append(f"word b_{word}{suffix} = " + " ".join(ref("B", cand[name][i][0], cell_b(i))
+                                                               for i in members))
+
         if name not in free:
+            words("", indices)
             lines.append(f"map b_{word} = a_{word}")
+            continue
+        kept = [i for i in indices if name in ranges and order(i)[-1] not in ranges[name]]
+        for row, members in rows.items():
+            members = [i for i in members if i not in kept]
+            words("" if row is None else f"_{row}", members)
+        if kept:
+            words("_kept", kept)
+            lines.append(f"map b_{word}_kept = a_{word}_kept")
 
     body = relation.read_text()
     for field in re.finditer(r"^#field\s+(\w+)\s+(\S+)\s+(\d+)\s+(\d+)\s*$", body, re.M):
