@@ -860,8 +860,10 @@ Mutation survivors
 ------------------
 
 Sign-off draws its mutants anew in each run. The draws of base-18 and final-1
-left two control survivors. Neither has a killing test or a finished
-equivalence proof, and both stand as open items. An earlier draw left a
+left two control survivors. Neither has a killing test. The aligner's is
+proved equivalent at the ports of its unit by the equivalence checker (a
+chain of checks, section Aligner mutant), with the step to the block's ports
+read in the RTL; the walker's has no proof and stands as an open item. An earlier draw left a
 third, in the segmenter, which is argued in the table too.
 
 .. list-table::
@@ -879,9 +881,10 @@ third, in the segmenter, which is argued in the table too.
        ingress, which is not idle until that ``in_tlast`` has been taken.
        The ``descerr`` case runs a pass-whole frame and a segmented
        super-packet past their length, so the mutated line is exercised.
-       The design's side of this argument is proved by ``make
-       mutant-invariants``; the proofs that were tried are in section
-       Aligner mutant below.
+       ``make mutant-relation-equivalence`` proves the mutant's unit of
+       ingress and aligner equivalent to the design's with the equivalence
+       checker; the step from the unit to the block's ports is read, not
+       proved (section Aligner mutant below).
    * - ``gso_walker.sv`` line 692, ``b_d2_hi`` loaded in every state instead of
        only at a decode (``state == W_DEC`` stuck at 1); base-18
      - the register's inputs change only at a decode or when a first beat is
@@ -1192,50 +1195,111 @@ tail is left.
 The checker with a written relation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The same relation was given to the equivalence checker in its hint
-language: the mutant's registers that can differ left unpaired, the mode
-related as above, the segment registers equal unless either aligner is idle,
-the lane registers equal unless the second stage is empty, and the
-invariants of the harness above. These runs were made in a scratch folder
-on the RTL of commit 5b363a3; their hint files are not kept in the
-repository, because no run gave a proof.
+The same relation was then given to the equivalence checker as hints in its
+own language (``tools/aligner_mutant.lec``): the mode related as above, the
+segment registers equal unless either aligner is idle, and the invariants of
+the harness. Three findings on the unit shaped the check that came of it.
 
-.. list-table::
+- The checker's induction takes the library clock gate's latch as state of
+  its own. An invariant between a register behind the gate and one with an
+  enable could not be shown even for two registers of four bits. The check
+  therefore compares netlists synthesized from the unit with each clock gate
+  replaced by the enable of its flops (``tests/mutant_proof.py``, as for the
+  induction proof), and links them to the RTL with the checker's option
+  that takes a library clock gate for the enable of its flops.
+- The checker pairs registers by name and then by their behaviour in a
+  short simulation. A register that differs between the two only in rare
+  states (the mutant's segment registers in a dropped tail) was paired, and
+  the step failed. The registers left free are therefore renamed in the
+  candidate's netlist, and a variant of the mutant resets them to other
+  values than the idle ones, which the aligner does not read while idle,
+  so that the simulation tells them apart at once.
+- Invariants over the second stage were not decided where its registers
+  differ between the two aligners in many bits at once: the lanes and
+  ``s2_hi`` that a reset loads from each aligner's own rotation (not
+  decided within 900 s with all 704 lane bits free). The variants therefore
+  change the second stage in two small steps, each checked: a load without
+  a step (only a reset makes one) stores fixed data bits and ``s2_first``,
+  and then the rotation and ``s2_hi`` are taken as none without a step.
+  After both, the second stage of design and mutant is equal in every state.
+
+``tests/mutant_variants.py`` writes the variants; each differs from its
+source only in values that are not read before they are written again, and
+each is compared with its source. ``make mutant-relation-equivalence``
+(``tools/mutant_chain.py``) runs the chain of eight checks below, each from
+a reset held for six cycles with every input free after it, and passes only
+if every link is proved. The hints of each link name the registers left
+free, which only the stated invariants tie; the checker proves those
+invariants with the rest and believes nothing in the hints.
+``make mutant-relation-equivalence-fails`` runs link L3 on the mutant that
+keeps dropping, and passes only if the checker finds the two different.
+
+.. list-table:: ``make mutant-relation-equivalence`` at 6ffe9a2, 14 threads,
+   900 s budget for each link
    :header-rows: 1
-   :widths: 46 38 16
+   :widths: 7 50 27 16
 
-   * - run
+   * - link
+     - compared, and the registers left free
      - result
      - time
-   * - two registers with one enable, one behind the library clock gate and
-       one with an enable, related by an invariant
-     - not shown: the checker's induction takes the gate's latch as state
-       of its own
-     - 1 min
-   * - the unit's RTL against its netlist with the clock gates replaced by
-       their enables, the checker taking a library clock gate for the enable
-       of its flops; design, then mutant
-     - equivalent, both
-     - 3 s, 5 s
-   * - the design's RTL against the mutant's netlist, clock gates as
-       enables, the relation as above
-     - not shown: 17,441 of 21,271 goals proved, the rest not shown from
-       the invariants; a whole run with a 900 s budget gave no answer
-     - 2 min, 13 min
-   * - the design's netlist against the mutant's netlist, from the same
-       synthesis, the relation as above
-     - 21,374 of 21,377 goals shown; the three left are the mode register,
-       which the checker paired by name
+   * - L0
+     - the design's RTL, with its clock gates, against ``design``, its
+       netlist with the clock gates as enables; the checker's own pairing
+     - equivalent
+     - 2 s
+   * - L1
+     - ``design`` against ``design_a`` (second-stage loads); the lanes'
+       data bits and ``s2_first`` free (``aligner_stage2.lec``)
+     - equivalent
+     - 3.7 min
+   * - L2
+     - ``design_a`` against ``design_v`` (rotation); ``s2_hi`` free
+       (``aligner_rotation.lec``)
+     - equivalent
+     - 2.7 min
+   * - L3
+     - ``design_v`` against ``mutant_v``, the mutant with both changes and
+       the segment resets; the mode and the segment registers free
+       (``aligner_mutant.lec``, the relation)
+     - equivalent
+     - 48 s
+   * - L4
+     - ``mutant_v`` against ``mutant_b`` (segment resets); the segment
+       registers free (``aligner_idle.lec``)
+     - equivalent
+     - 9 s
+   * - L5
+     - ``mutant_b`` against ``mutant_a`` (rotation); ``s2_hi`` free
+     - equivalent
      - 2 min
-   * - the same, with the registers that can differ renamed in the
-       mutant's netlist
-     - not shown: the checker paired some of them by their simulated
-       behaviour, which a short simulation does not tell apart; a whole run
-       with a 2,400 s budget gave no answer
-     - 2 min, 19 min
+   * - L6
+     - ``mutant_a`` against ``mutant`` (second-stage loads); the lanes'
+       data bits and ``s2_first`` free
+     - equivalent
+     - 3.9 min
+   * - L7
+     - the mutant's RTL, with its clock gates, against ``mutant``
+     - equivalent
+     - 2 s
+   * - L3, ``-fails``
+     - the same with the mutant that keeps dropping
+     - different (exit 1); the target passes
+     - 1 min
 
-The proof by the equivalence checker is therefore still open, and the mutant
-stays listed.
+Every link was proved, and each is an equivalence of the unit's ports from
+a reset, so the chain proves the mutant's unit equivalent to the design's:
+its outputs to the segmenter and the payload buffer under their valid or
+write enable, the ingress's outputs, and the idle flag ANDed with the
+ingress's, for every input after a reset of six cycles, with ``scan_en`` at
+0 as the interface document allows in use. The step from the unit to the
+block's ports rests on the two facts read in the RTL and stated in section
+Unit equivalence and the joint property: the segmenter and the payload
+buffer read those outputs only under their valid or write enable, and
+``STATUS.IDLE`` reads only the AND. That step is read, not proved. Before
+the chain took this form, the links with the whole second stage free (all
+704 lane bits) and the relation's link with ``s2_hi`` free gave no answer
+within 900 s each; those runs are not in the table.
 
 With ``scan_en`` high the RTL's clock gates are open, the queue head is
 loaded in every cycle, and a dropped beat can reach the aligner in any mode.

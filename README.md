@@ -75,20 +75,18 @@ target. tx_gso is one level with no partitions.
 - Two control mutants survive the mutation check: `gso_aligner.sv:246`
   (`hd_last` stuck at 1 in the dropped-beat branch, in both revisions) and
   `gso_walker.sv:692` (`b_d2_hi` loaded in every state, in the base's draw).
-  Both are argued equivalent at the ports, and neither has a killing test or
-  a finished equivalence proof. For the aligner's, the equivalence checker
-  gave no answer on the whole block and on the unit of ingress and aligner
-  (`make mutant-unit-equivalence`, whose bad-mutant twin it finds different
-  in a minute), and the induction proofs with SymbiYosys and ABC did not
-  finish (doc/verification.rst, section Aligner mutant). The design's side
-  of the argument is proved: `make mutant-invariants` shows by induction
-  that, from where the mutant would go idle, the design stays in its drop
-  mode and every beat left of the super-packet is a dropped beat. The rest
-  (that the mutant's differing registers are not read before they are
-  written again) is read in the RTL, not proved. A hand-made mutant
-  of the final's RTL that drops the walker's wait for window row r+1 also
-  survives the final's cases, because at `HDR_BYTES` = 192 that row is
-  always in the window; no case runs at 256 or 320.
+  Neither has a killing test. The aligner's is now proved equivalent by the
+  equivalence checker at the ports of its unit of ingress and aligner:
+  `make mutant-relation-equivalence` runs a chain of eight checks, each
+  proved (13 min at 6ffe9a2), whose hints state the relation between the
+  two; its twin finds the mutant that keeps dropping different. The step
+  from the unit's ports to the block's is read in the RTL, not proved, and
+  `make mutant-invariants` (in CI) proves the design's side of the argument
+  by induction (doc/verification.rst, section Aligner mutant). The walker's
+  survivor has no proof. A hand-made mutant of the final's RTL that drops
+  the walker's wait for window row r+1 also survives the final's cases,
+  because at `HDR_BYTES` = 192 that row is always in the window; no case
+  runs at 256 or 320.
 - The utilization is below the plan's figures (45.71 % base, 48.39 % final,
   against 48 % and 52 %), for the reasons above.
 - The descriptor's jumbo flag (bit 39) awaits the customer's approval.
