@@ -3,10 +3,10 @@ read_verilog $::env(NETLIST)
 link_design tx_gso
 read_sdc $::env(SDC)
 
-# The outline was fixed at the RTL freeze from the first routed base (doc/floorplan.rst): a 1.6:1 die on the site
-# and row grid, with the core on whole rows and sites. Both revisions are laid out in it.
-set core_width 258.336
-set core_height 159.840
+# The outline is sized on the routed base at 48 % (doc/floorplan.rst): a 1.6:1 die with the core on whole rows and
+# sites. Both revisions are laid out in it.
+set core_width 255.744
+set core_height 158.220
 set margin 2.160
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

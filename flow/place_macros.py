@@ -34,9 +34,9 @@ x = layout_db.snap(core_xmax - row_width - 9 * site, site, core_xmin)
 if x < core_xmin:
     sys.exit(f"core is {core_xmax - core_xmin:.3f} um wide, the column row needs {row_width:.3f}")
 
-# bank A along the north edge, bank B below it with ten M4 tracks between; both stay on the M4 track grid of the
-# pins
-bank_a_y = core_ymax - bank_height
+# bank A along the north edge, bank B below it with ten M4 tracks between. Both stand on the 0.048 um M4 track
+# grid, so that their pins lie on tracks, and bank A drops below the core's north edge by what that takes.
+bank_a_y = layout_db.snap(core_ymax - bank_height + 1e-6, 0.048)
 bank_b_y = bank_a_y - bank_height - 0.48
 placements = []
 columns = {}

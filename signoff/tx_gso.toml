@@ -59,6 +59,9 @@ sources.VSS = [
     ["M9", 7.560, 137.160], ["M9", 29.160, 137.160], ["M9", 50.760, 137.160], ["M9", 72.360, 137.160],
     ["M9", 93.960, 137.160], ["M9", 115.560, 137.160], ["M9", 137.160, 137.160], ["M9", 158.760, 137.160],
     ["M9", 180.360, 137.160], ["M9", 201.960, 137.160], ["M9", 223.560, 137.160], ["M9", 245.160, 137.160],
+    ["M9", 7.560, 158.760], ["M9", 29.160, 158.760], ["M9", 50.760, 158.760], ["M9", 72.360, 158.760],
+    ["M9", 93.960, 158.760], ["M9", 115.560, 158.760], ["M9", 137.160, 158.760], ["M9", 158.760, 158.760],
+    ["M9", 180.360, 158.760], ["M9", 201.960, 158.760], ["M9", 223.560, 158.760], ["M9", 245.160, 158.760],
 ]
 
 [[mode]]
