@@ -109,3 +109,30 @@ mutant-invariants-fails:
 	rm -rf $(MUTANT_PROOF)/invariants_bad && python3 tests/mutant_proof.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_PROOF)/invariants_bad
 	sby -f $(MUTANT_PROOF)/invariants_bad/invariants_step_bad.sby -d $(MUTANT_PROOF)/invariants_bad/step > $(MUTANT_PROOF)/invariants_bad/step.log 2>&1; \
 	    grep -E "returned|failed assertion" $(MUTANT_PROOF)/invariants_bad/step.log; grep -q "returned FAIL for induction" $(MUTANT_PROOF)/invariants_bad/step.log
+
+# The walker's bound invariant behind the mutant of rtl/gso_walker.sv line 692 (tests/cases/mutants/walker_invariants.sv),
+# on the design and on that mutant: a bounded run from the reset and one-step induction, which together prove it; and
+# a bounded run of 20 cycles on the mutant that loads a wrong bound, which must find a run that breaks it.
+
+WALKER_PROOF ?= build/mutant/walker_proof
+
+.PHONY: walker-invariants walker-invariants-fails
+
+# $(call walker_invariants,DIR,PATCH)
+define walker_invariants
+	rm -rf $(1) && python3 tests/walker_proof.py $(1) $(2)
+	sby -f $(1)/invariants_base.sby -d $(1)/base > $(1)/base.log 2>&1; \
+	    grep -E "DONE" $(1)/base.log; grep -q "DONE (PASS" $(1)/base.log
+	sby -f $(1)/invariants_step.sby -d $(1)/step > $(1)/step.log 2>&1; \
+	    grep -E "returned" $(1)/step.log; grep -q "returned pass for induction" $(1)/step.log
+endef
+
+walker-invariants:
+	$(call walker_invariants,$(WALKER_PROOF)/design,)
+	$(call walker_invariants,$(WALKER_PROOF)/every,tests/cases/mutants/walker_d2_every.patch)
+
+walker-invariants-fails:
+	rm -rf $(WALKER_PROOF)/wrong && python3 tests/walker_proof.py $(WALKER_PROOF)/wrong tests/cases/mutants/walker_d2_wrong.patch
+	sby -f $(WALKER_PROOF)/wrong/invariants_deep.sby -d $(WALKER_PROOF)/wrong/deep > $(WALKER_PROOF)/wrong/deep.log 2>&1; \
+	    grep -E "failed assertion|DONE" $(WALKER_PROOF)/wrong/deep.log; grep -q "DONE (FAIL" $(WALKER_PROOF)/wrong/deep.log \
+	    && grep -q "failed assertion walker_invariants.bound_held" $(WALKER_PROOF)/wrong/deep.log
