@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Hints for the equivalence checker on two netlists of the ingress and aligner unit (tools/tools.mk,
-mutant-relation-equivalence), written from the netlists and a relation in the checker's hint language.
+"""Hints for the equivalence checker on two netlists of one unit (tools/tools.mk, mutant-relation-equivalence and
+walker-relation-equivalence), written from the netlists and a relation in the checker's hint language.
 
 tools/mutant_hints.py GOLDEN CANDIDATE RELATION OUT [FREE ...]
 
 Every register of the two netlists, grouped by its RTL name, gets a word of each design: a_NAME from the golden (A),
-b_NAME from the candidate (B), with dots as underscores. A register named in FREE is left without a partner: the
+b_NAME from the candidate (B), with dots and brackets as underscores. A register named in FREE is left without a partner: the
 relation alone ties it, its cells are renamed NAME_mut in OUT/net.v so that no name pairs them, and a register of
 two dimensions gets one word for each row (a_NAME_ROW). NAME=MSB:LSB leaves only those bits of each row free and
 maps the others (a_NAME_kept). Every other register is mapped to its namesake. A line
@@ -65,7 +65,7 @@ def main():
         if set(gold[name]) != set(cand[name]):
             sys.exit(f"{name}: the netlists keep other bits")
         indices = sorted(gold[name], key=order, reverse=True)
-        word = name.replace(".", "_")
+        word = re.sub(r"\W", "_", name)
         rows = {}
         for index in indices:
             rows.setdefault(order(index)[0] if index.count("[") == 2 else None, []).append(index)

@@ -128,5 +128,20 @@ mutant-relation-equivalence-fails:
 	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_hold.patch $(MUTANT_DIR)/chain_hold \
 	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --expect-different
 
+# The walker mutant of rtl/gso_walker.sv line 692 by a chain of three checks on the walker alone
+# (tools/walker_chain.py): the design's and the mutant's RTL each against its netlist, and the two netlists with b_d2_hi
+# left free and the relation of tools/walker_mutant.lec as hints. The twin runs the middle link on the mutant that
+# loads a wrong bound, which must be found different.
+
+.PHONY: walker-relation-equivalence walker-relation-equivalence-fails
+
+walker-relation-equivalence:
+	python3 tools/walker_chain.py tests/cases/mutants/walker_d2_every.patch $(MUTANT_DIR)/walker_every \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)"
+
+walker-relation-equivalence-fails:
+	python3 tools/walker_chain.py tests/cases/mutants/walker_d2_wrong.patch $(MUTANT_DIR)/walker_wrong \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --expect-different
+
 # clear the default goal, so that the Makefile's first target stays the default
 .DEFAULT_GOAL :=
