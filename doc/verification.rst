@@ -860,11 +860,13 @@ Mutation survivors
 ------------------
 
 Sign-off draws its mutants anew in each run. The draws of base-18 and final-1
-left two control survivors. Neither has a killing test. The aligner's is
-proved equivalent at the ports of its unit by the equivalence checker (a
-chain of checks, section Aligner mutant), with the step to the block's ports
-read in the RTL; the walker's has no proof and stands as an open item. An earlier draw left a
-third, in the segmenter, which is argued in the table too.
+left two control survivors. Neither has a killing test. Both are proved
+equivalent to the design by the equivalence checker, each by a chain of
+checks: the aligner's at the ports of its unit of ingress and aligner
+(section Aligner mutant), the walker's at the walker's own ports (section
+Walker mutant). For both the step to the block's ports is read in the RTL.
+An earlier draw left a third, in the segmenter, which is argued in the table
+too.
 
 .. list-table::
    :header-rows: 1
@@ -887,12 +889,15 @@ third, in the segmenter, which is argued in the table too.
        proved (section Aligner mutant below).
    * - ``gso_walker.sv`` line 692, ``b_d2_hi`` loaded in every state instead of
        only at a decode (``state == W_DEC`` stuck at 1); base-18
-     - the register's inputs change only at a decode or when a first beat is
-       taken, and the only reader is the header pass that follows the walk,
-       so a load in other states writes the value that it already holds
-       whenever it is read. The mutant applied by hand to the RTL before
-       and after the early-release fix changed no result of the twelve runs
-       (runs/rtl_freeze.rst, section Early release after a length mismatch).
+     - the register's inputs change only at a decode that goes on with the
+       walk or when a first beat is taken, neither of which happens in
+       ``W_RES`` or ``W_PREP``, and the header pass reads it only in those
+       two states. So both walkers hold the same bound whenever it is read.
+       The mutant changes no result of the twelve runs.
+       ``make walker-relation-equivalence`` proves the mutant's walker
+       equivalent to the design's at the walker's ports with the equivalence
+       checker; the step from the walker's ports to the block's is read, not
+       proved (section Walker mutant below).
    * - ``gso_segmenter.sv`` line 456, ``need_ics`` takes the next set's
        ``csum_inner`` while a segment is being issued; an earlier draw
      - the wait on ``need_ics`` never holds a row. The payload sum of a
@@ -1305,6 +1310,158 @@ With ``scan_en`` high the RTL's clock gates are open, the queue head is
 loaded in every cycle, and a dropped beat can reach the aligner in any mode.
 The mutant then differs. The interface document allows ``scan_en`` only at 0
 in use, so the proof holds it there.
+
+Walker mutant
+~~~~~~~~~~~~~
+
+Sign-off's report gives the walker mutant as number 108 of the control draw
+of base-18 (``mutants/mutants.csv``)::
+
+    rtl/gso_walker.sv:692: 'state == W_DEC' stuck at 1 as the condition of
+    'if (state == W_DEC) begin', in the logic of u_walker.b_d2_hi
+
+The draw changes the load enable of ``b_d2_hi`` alone, so that register is
+loaded in every cycle while the other bounds of the same block keep the
+decode condition. ``tests/cases/mutants/walker_d2_every.patch`` holds this
+change in RTL form: the load of ``b_d2_hi`` is moved out of the block into a
+process of its own under ``if (1'b1)``. ``walker_d2_wrong.patch`` makes the
+same move and loads ``f_din + 8`` after inner IPv4 as well, a bound that is
+wrong for every walk with inner IPv4, so the checks below must find it
+different. ``python3 tests/gen_mutants.py`` writes both patches.
+
+Why no run can tell them apart
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bound is read in one place, the class mask ``m_d``, and the mask is
+latched into ``mask_q`` only by ``prep_issue``. ``prep_issue`` needs
+``rec_push``, which is raised in ``W_RES`` only, or the state ``W_PREP``.
+``f_din`` and ``f_v4`` are written in two places:
+
+- at ``sp_take``, which needs ``W_IDLE``,
+- at a decode of inner IPv4, inner IPv6 or an inner routing header. None of
+  these is a final header, and the update is barred by the depth limit, by
+  a header that ends past the window or the length, and by a problem, so a
+  decode that writes them always goes on with the walk to ``W_READ``.
+
+``W_RES`` is entered only from a decode that stops the walk, and ``W_PREP``
+only from ``W_RES``. In both states no first beat is taken and nothing is
+decoded. So in ``W_RES`` and ``W_PREP`` the design holds the bound it loaded
+at the last decode, the mutant holds the bound it loaded in the cycle before,
+and both equal ``f_din`` plus 8 words for inner IPv6. A reset returns the
+walker to ``W_IDLE``. The errors that ``INJECT`` asks for flip a parity bit
+of a template row or a record and nothing else, dropped beats are never
+taken as a first beat, and a walk under
+``CTRL.PASS_ALL`` ends as pass whole and issues no row. None of them reaches
+``W_RES`` or ``W_PREP`` by another path.
+
+The walker with the mutant passes all twelve runs of the bench, and with the
+wrong bound it fails four of them. The runs were made by hand in the
+simulator at 0f6c545, each patch applied to a copy of the walker (12 s for
+the 24 runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - walker
+     - result of the twelve runs
+   * - design
+     - every run prints ``BENCH PASS``
+   * - ``walker_d2_every.patch``
+     - every run prints ``BENCH PASS``
+   * - ``walker_d2_wrong.patch``
+     - ``chains``, ``random``, ``short`` and ``descerr`` fail, the first with
+       ``BENCH FAIL chains: egress beat 318 differs in data (case chains,
+       cycle 517)``; the other eight pass
+
+Invariant of the walker
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``tests/cases/mutants/walker_invariants.sv`` asserts the bound on one walker:
+in ``W_RES`` and ``W_PREP``, ``b_d2_hi`` equals ``f_din + (f_v4 ? 0 : 8)``.
+``tests/walker_proof.py`` replaces the clock gates by the enables of their
+flops, as for the aligner, and leaves out the walker's two concurrent
+assertions, which the formal front end does not read. ``make
+walker-invariants`` runs a bounded check of four cycles from the reset and
+one-step induction, on the design and on the mutant, which proves the
+assertion for every reachable state of each. ``make walker-invariants-fails``
+runs a bounded check of 20 cycles on the walker with the wrong bound and
+passes only if it fails. Both targets run in CI.
+
+The checker with a written relation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make walker-relation-equivalence`` (``tools/walker_chain.py``) runs three
+checks on the walker alone (top ``gso_walker``, clock gates kept as cells),
+each from a reset of one cycle with every input free after it, ``scan_en``
+and ``rst_n`` included. The walker's outputs are compared unmasked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - link
+     - compared
+     - relation
+   * - L0
+     - the design's RTL against its netlist
+     - the checker's own pairing, with the synthesis stages as hints
+   * - L1
+     - the design's netlist against the mutant's, ``b_d2_hi`` left free
+       (``tools/walker_mutant.lec``)
+     - the bound invariant above in each walker, every other register paired
+       by name, and both walkers powering up with the same ``b_d2_hi``
+   * - L2
+     - the mutant's RTL against its netlist
+     - as L0
+
+The power-up term is needed because ``b_d2_hi`` has no reset, and in the
+first cycle of a reset, with the state still as it powered up,
+``prep_issue`` can load ``mask_q`` from it. The checker's claim lets either
+design power up as the other, so the term is a choice that the claim allows,
+and the checker proves the rest from it. Without it, L1 proved every goal of
+the induction step but not the start of the relation, and gave no answer in
+14.5 minutes. An earlier run, whose hints named the window rows in a form
+that the checker refuses, gave no answer in 13 minutes without reading them.
+
+``make walker-relation-equivalence-fails`` runs L1 on the walker with the
+wrong bound. It passes if the checker finds the two different, or if it
+gives no answer and lists the relation's invariant on the mutant's bound as
+false, which is what it does. The checker did not find the difference
+itself, since no run of its own reached a walk of seven headers. The 20-cycle
+bounded check above reaches the wrong bound in ``W_RES``, and the bench finds
+the difference at the block's ports.
+
+.. list-table:: Runs at 0f6c545, three threads on three cores
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - run
+     - result
+     - time
+   * - ``make walker-invariants``
+     - pass: the bounded checks pass and both inductions pass
+     - 8 s
+   * - ``make walker-invariants-fails``
+     - ``bound_held`` fails at step 16, after a walk of seven headers with
+       inner IPv4 into ``W_RES``; the target passes
+     - 5 s
+   * - ``make walker-relation-equivalence``
+     - L0, L1 and L2 equivalent (exit 0)
+     - 48 s (14, 10 and 14 s)
+   * - ``make walker-relation-equivalence-fails``, budget 900 s
+     - no answer (exit 2) with the invariant on the mutant's bound false
+       under the relation; the target passes
+     - 14 min
+
+Every link was proved, and each is an equivalence of the walker's ports
+from a reset, so the chain proves the mutant's walker equivalent to the
+design's for every input after a reset, with ``scan_en`` free. ``u_walker``
+is the block's only walker, and every other unit is the same in both
+designs, so no output needs a mask. The step from the walker's ports to the
+block's rests on the walker starting from a core reset (``core_rst_n``, the
+retimed output of ``u_rst_core``), as the checker's claim does. That step is
+read, not proved.
 
 Final revision bench
 --------------------

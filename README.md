@@ -83,7 +83,16 @@ target. tx_gso is one level with no partitions.
   from the unit's ports to the block's is read in the RTL, not proved, and
   `make mutant-invariants` (in CI) proves the design's side of the argument
   by induction (doc/verification.rst, section Aligner mutant). The walker's
-  survivor has no proof. A hand-made mutant of the final's RTL that drops
+  is now proved equivalent by the equivalence checker at the walker's own
+  ports: `make walker-relation-equivalence` runs a chain of three checks,
+  each proved (48 s at 0f6c545), whose hints tie `b_d2_hi` to `f_din` and
+  `f_v4` where the header pass reads it, and `make walker-invariants` (in
+  CI) proves that bound on both walkers by induction. Its twin gives no
+  answer on a mutant with a wrong bound and passes because the relation is
+  shown false there; the bench and a 20-cycle bounded check find that
+  mutant different. The step from the walker's ports to the block's is read,
+  not proved (doc/verification.rst, section Walker mutant). A hand-made
+  mutant of the final's RTL that drops
   the walker's wait for window row r+1 also survives the final's cases,
   because at `HDR_BYTES` = 192 that row is always in the window; no case
   runs at 256 or 320.
