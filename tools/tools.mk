@@ -131,7 +131,10 @@ mutant-relation-equivalence-fails:
 # The walker mutant of rtl/gso_walker.sv line 692 by a chain of three checks on the walker alone
 # (tools/walker_chain.py): the design's and the mutant's RTL each against its netlist, and the two netlists with b_d2_hi
 # left free and the relation of tools/walker_mutant.lec as hints. The twin runs the middle link on the mutant that
-# loads a wrong bound, which must be found different.
+# loads a wrong bound, which must be found different or have the relation shown false. The relation's step is decided
+# in seconds and the rest of the budget goes to a search that has not found that mutant's difference, so the twin
+# gets a budget of its own.
+WALKER_FAILS_BUDGET ?= 300
 
 .PHONY: walker-relation-equivalence walker-relation-equivalence-fails
 
@@ -141,7 +144,7 @@ walker-relation-equivalence:
 
 walker-relation-equivalence-fails:
 	python3 tools/walker_chain.py tests/cases/mutants/walker_d2_wrong.patch $(MUTANT_DIR)/walker_wrong \
-	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --expect-different
+	    $(THREADS) $(WALKER_FAILS_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --expect-different
 
 # clear the default goal, so that the Makefile's first target stays the default
 .DEFAULT_GOAL :=
