@@ -1386,7 +1386,8 @@ walker-invariants`` runs a bounded check of four cycles from the reset and
 one-step induction, on the design and on the mutant, which proves the
 assertion for every reachable state of each. ``make walker-invariants-fails``
 runs a bounded check of 20 cycles on the walker with the wrong bound and
-passes only if it fails. Both targets run in CI.
+passes only if it fails. Both targets run in CI, as does
+``make walker-relation-equivalence``.
 
 The checker with a written relation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1432,7 +1433,7 @@ itself, since no run of its own reached a walk of seven headers. The 20-cycle
 bounded check above reaches the wrong bound in ``W_RES``, and the bench finds
 the difference at the block's ports.
 
-.. list-table:: Runs at 0f6c545, three threads on three cores
+.. list-table:: Runs at b595489, three threads on three cores
    :header-rows: 1
    :widths: 40 40 20
 
@@ -1441,18 +1442,21 @@ the difference at the block's ports.
      - time
    * - ``make walker-invariants``
      - pass: the bounded checks pass and both inductions pass
-     - 8 s
+     - 10 s
    * - ``make walker-invariants-fails``
      - ``bound_held`` fails at step 16, after a walk of seven headers with
        inner IPv4 into ``W_RES``; the target passes
-     - 5 s
+     - 6 s
    * - ``make walker-relation-equivalence``
      - L0, L1 and L2 equivalent (exit 0)
-     - 48 s (14, 10 and 14 s)
-   * - ``make walker-relation-equivalence-fails``, budget 900 s
+     - 49 s (15, 9 and 13 s)
+   * - ``make walker-relation-equivalence-fails``, budget 300 s
      - no answer (exit 2) with the invariant on the mutant's bound false
        under the relation; the target passes
-     - 14 min
+     - 4.8 min
+
+The same twin with a budget of 900 s, at 0f6c545, gave the same answer in
+14 minutes.
 
 Every link was proved, and each is an equivalence of the walker's ports
 from a reset, so the chain proves the mutant's walker equivalent to the

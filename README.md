@@ -85,7 +85,7 @@ target. tx_gso is one level with no partitions.
   by induction (doc/verification.rst, section Aligner mutant). The walker's
   is now proved equivalent by the equivalence checker at the walker's own
   ports: `make walker-relation-equivalence` runs a chain of three checks,
-  each proved (48 s at 0f6c545), whose hints tie `b_d2_hi` to `f_din` and
+  each proved (49 s at b595489), whose hints tie `b_d2_hi` to `f_din` and
   `f_v4` where the header pass reads it, and `make walker-invariants` (in
   CI) proves that bound on both walkers by induction. Its twin gives no
   answer on a mutant with a wrong bound and passes because the relation is
