@@ -1322,7 +1322,10 @@ of base-18 (``mutants/mutants.csv``)::
 
 The draw changes the load enable of ``b_d2_hi`` alone, so that register is
 loaded in every cycle while the other bounds of the same block keep the
-decode condition. ``tests/cases/mutants/walker_d2_every.patch`` holds this
+decode condition. In sign-off's mutated netlist (``mutants/mutated.v``) the
+select of mutant 108 is ORed into the decode condition of one 8-bit register,
+whose next value is another register plus the complement of a one-bit
+register shifted by three, the form of ``f_din + (f_v4 ? 0 : 8)``. ``tests/cases/mutants/walker_d2_every.patch`` holds this
 change in RTL form: the load of ``b_d2_hi`` is moved out of the block into a
 process of its own under ``if (1'b1)``. ``walker_d2_wrong.patch`` makes the
 same move and loads ``f_din + 8`` after inner IPv4 as well, a bound that is
