@@ -286,7 +286,7 @@ run (base-18) for the base cases.
        becomes a descriptor error with the flag set.
      - low
      - Corrected. The outer checksum includes the outer pseudo-header, the
-       field is ``ID`` [7:0] throughout, the outline is 262.656 x 164.160 um,
+       field is ``ID`` [7:0] throughout, the outline is 260.064 x 162.540 um,
        and the depth case is stated.
      - floorplan check (outline); ``jumbo_errors`` (12 headers and the
        hop-by-hop header), ``ID`` read in every final case

@@ -676,7 +676,7 @@ cells there, 903 um\ :sup:`2` (7.3 %) more than base-13.
 Floorplan
 ---------
 
-Final is laid out in the frozen outline, die 262.656 x 164.160 um (1.6:1),
+Final is laid out in the outline of base, die 260.064 x 162.540 um (1.6:1),
 with the floorplan of base. Most of its growth lands at the west end, in the
 walker between the header window and the template write bus, and in the
 aligner and ingress. The segmenter and merger region of the band, where the
@@ -706,12 +706,21 @@ cells whose centre lies in the area.
      - 8,148 um\ :sup:`2`
      - 4,268 um\ :sup:`2`
      - 52.4 %
+   * - base-25, routed (x = 2.16 to 50.544 um, 158.22 um high)
+     - 7,655 um\ :sup:`2`
+     - 4,071 um\ :sup:`2`
+     - 53.2 %
+   * - final-2, routed, the same area
+     - 7,655 um\ :sup:`2`
+     - 4,237 um\ :sup:`2`
+     - 55.4 %
 
 The first row is measured on base-13's routed DEF (die 253.152 x 159.840 um).
 Below the columns the area stands at 61.0 %, and beside them at 60.2 %. The
 frozen outline puts column 0 at x = 53.136 um and adds 4.32 um of height, so
-the area grows by 26 %. The other rows are estimates, and no layout in the
-frozen outline has been measured.
+the area grows by 26 %. The next two rows are estimates. The last two are
+measured on the routed DEFs of the outline that was later resized so that
+the base stands at 48 % (``runs/outline_resize.rst``).
 
 The floorplan check of final must report the window density and hold it to
 62 %, on the placed design, as it holds band density. Base-13 routed this area
@@ -724,7 +733,7 @@ Unchanged
 
 - ports, their widths and directions, and the pin order (``pin_order.txt``),
   which the project's pin comparison must find equal to base,
-- outline (die 262.656 x 164.160 um), the 21 macros with their sites and
+- outline (die 260.064 x 162.540 um), the 21 macros with their sites and
   orientations, the power grid, the clock structure and the constraints,
 - register map, access and reset values, except ``ID`` [7:0], which reads 2
   (``ID`` = 0x6750_0C02 at ``HDR_BYTES`` = 192),

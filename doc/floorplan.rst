@@ -19,35 +19,45 @@ Outline
 -------
 
 Utilization is the area of the standard cells, taps included and fill and
-decap excluded, over the core area less the macro area. The outline was fixed
-at the RTL freeze from the routed cells of base-13, the first routed layout of
-the frozen RTL, at 48 %. The specification asks for a 1.6:1 rectangle. The die
-height must be a whole number of 2.16 um steps, which lie on both the 0.27 um
-row and the 0.048 um M4 track pitch, and the die width then is 1.6 times that,
-which is a multiple of 0.432 um and so on both the 0.054 um site and the
-0.048 um M5 track pitch. With the 2.16 um margin on each side the core is on
-whole rows and sites. Of these dies, 76 steps high is the largest within the
-area that the freeze allows, 43,614 um\ :sup:`2`.
+decap excluded, over the core area less the macro area. The outline is sized
+so that the routed base stands at 48 %. The specification asks for a 1.6:1
+rectangle. The core is a whole number of 0.27 um rows high, with a 2.16 um
+margin on each side, and the die is 1.6 times as wide as it is high. Its
+width is then 0.432 um times the number of rows plus six, which lies on the
+0.054 um site and on the 0.048 um M5 track pitch, so the core is on whole
+rows and sites. The payload banks stand on the 0.048 um M4 track grid so
+that their pins lie on tracks, and bank A stands as close under the core's
+north edge as that grid allows.
+
+The routed cell area moves with the outline, because the hold buffers that
+the clock tree and global routing stages add follow the balance of each
+tree. In outlines of 581 to 586 rows the routed base held 7,381 to 9,271 of
+those buffers and 11,556 to 11,813 um\ :sup:`2` of cells, a spread of
+2.2 %, while 48 % when rounded is a window of 2 %. The outline was therefore
+chosen by laying the base out in each and taking the one whose routed cells
+round to 48 % (``runs/outline_resize.rst``). For a given outline and thread
+count the flow repeats exactly.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard cells, base-13 routed, taps included
-     - 12,332 um\ :sup:`2`
+   * - core, 586 rows
+     - 255.744 x 158.220 um (40,464 um\ :sup:`2`, 4,736 sites wide)
+   * - die, with the 2.16 um margin
+     - 260.064 x 162.540 um (42,271 um\ :sup:`2`, within the 43,614 um\ :sup:`2`
+       that the specification allows)
    * - macros
      - 15,840.3 um\ :sup:`2`
-   * - core at 48 %, 15,840.3 + 12,332 / 0.48
-     - 41,532 um\ :sup:`2`
-   * - die, 1.6:1, 76 x 2.16 um high
-     - 262.656 x 164.160 um (43,118 um\ :sup:`2`)
-   * - core, with a 2.16 um margin
-     - 258.336 x 159.840 um (592 rows of 4,784 sites)
-   * - base-13's routed cells in this core
-     - 48.45 %
-   * - next die, 77 steps high
-     - 266.112 x 166.320 um (44,258 um\ :sup:`2`, over the frozen area)
+   * - core less the macros
+     - 24,624 um\ :sup:`2`
+   * - standard cells, base-25 routed, taps included
+     - 11,756 um\ :sup:`2`
+   * - utilization
+     - 47.74 %
+   * - cell area that rounds to 48 % in this core
+     - 11,696 to 11,942 um\ :sup:`2`
 
 Payload columns
 ---------------
@@ -75,15 +85,15 @@ column 3.
      - 6
      - 7
    * - west edge (um)
-     - 44.064
-     - 71.874
-     - 89.100
-     - 116.910
-     - 144.666
-     - 161.838
-     - 189.594
-     - 206.766
-     - 234.522
+     - 50.544
+     - 78.354
+     - 95.526
+     - 123.336
+     - 151.092
+     - 168.264
+     - 196.020
+     - 213.192
+     - 240.948
    * - orientation
      - MY
      - R0
@@ -95,22 +105,23 @@ column 3.
      - MY
      - R0
 
-Bank A is placed at y = 115.68 um and bank B at y = 73.20 um, ten M4 tracks
-(0.48 um) below bank A. Both are on the M4 track grid, so every pin lies on a
-track. Columns that stand back to back (1 and 2, 8 and 4, 5 and 6) are 0.432 um
-apart. The macros' obstructions reach their edges, and abutting macros break
-the M4 spacing rules at the seam. The five channels are 11.04 to 11.09 um wide,
-from 60.784, 105.820, 133.630, 178.558 and 223.486 um. The row of columns is
-207.2 um wide and ends 0.18 um short of the east core edge. The 41.9 um west of
-column 0 hold the header window, beside the ingress pins.
+Bank A is placed at y = 118.368 um, 0.012 um below the core's north edge,
+and bank B at y = 75.888 um, ten M4 tracks (0.48 um) below bank A. Both are
+on the M4 track grid, so every pin lies on a track. Columns that stand back
+to back (1 and 2, 8 and 4, 5 and 6) are 0.432 um apart. The macros'
+obstructions reach their edges, and abutting macros break the M4 spacing
+rules at the seam. The five channels are 11.04 to 11.09 um wide, from
+67.264, 112.246, 140.056, 184.984 and 229.912 um. The row of columns is
+207.1 um wide and ends 0.24 um short of the east core edge. The 48.4 um west
+of column 0 hold the header window, beside the ingress pins.
 
 Band
 ----
 
 The band is the area below the columns, from the west edge of column 0 to the
 east edge of column 7 and from the core's south edge to the bottom of bank B.
-In run base-13 that is 43.632 to 250.756 um by 2.16 to 73.20 um. Its free
-area is 11,514 um\ :sup:`2` once the template macros are taken out. Band
+In run base-25 that is 50.544 to 257.668 um by 2.16 to 75.888 um. Its free
+area is 12,071 um\ :sup:`2` once the template macros are taken out. Band
 density is the area of the cells whose centre lies in the band over that free
 area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
 
@@ -118,10 +129,10 @@ area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
    :header-rows: 1
 
    * - figure
-     - base-13, placed
+     - base-25, routed
      - limit
    * - band density
-     - 50.3 % (5,787 of 11,514 um\ :sup:`2`)
+     - 50.1 % (6,042 of 12,071 um\ :sup:`2`)
      - 62 %
 
 Template site
@@ -129,9 +140,9 @@ Template site
 
 The two 64x256 macros stand upright on the south edge, back to back under the
 parity column (33.25 x 46.8 um each), 0.432 um apart. Data low
-(``u_template/u_data_lo``, R0) is at x = 119.664 um with its pins facing west,
-and data high (MY) at x = 153.360 um with its pins facing east. The 64x28
-macro (R0) stands 15 um east of data high, at x = 201.744 um, with its pins
+(``u_template/u_data_lo``, R0) is at x = 126.144 um with its pins facing west,
+and data high (MY) at x = 159.840 um with its pins facing east. The 64x28
+macro (R0) stands 15 um east of data high, at x = 208.224 um, with its pins
 facing west across that gap. Their x origins are on the 0.432 um grid, and at y = 2.16 um every pin
 lies on an M4 track. The macros were first turned R270 with their pins facing
 north. The pins then stood across the M4 tracks, and detailed routing could
@@ -154,13 +165,13 @@ Pins
      - ``in_tvalid``, ``in_tready``, ``in_tlast``, ``in_tdesc[0..63]``, then
        for each lane ``l`` from 0 to 63: ``in_tdata[8l..8l+7]``,
        ``in_tpar[l]``, ``in_tkeep[l]``
-     - 0.223 um over the core height
+     - 0.224 um over the core height
    * - east
      - 643 egress (``out_*``)
      - M4, M6 alternating
      - ``out_tvalid``, ``out_tready``, ``out_tlast``, then the lanes as on
        the west edge
-     - 0.245 um over the core height
+     - 0.246 um over the core height
    * - south
      - 99: clock, resets, test, register port, scan
      - M5, M7 alternating
@@ -226,7 +237,7 @@ SLVT, except the balancing pads, which are there for their delay.
        channel mouth, one for each side's port registers, one for the SRAMs
        of each channel and one for the template macros
 
-The ingress registers (3,516 in base-17, at the west edge) and the egress
+The ingress registers (3,516 in base-25, at the west edge) and the egress
 registers (650, at the east edge) are those that take a port's input or
 drive an output. Both groups hang on the hub through branches of equal
 length and depth, so that a change of corner moves them alike (design review
@@ -270,33 +281,33 @@ included.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-17, extracted)
+   * - figure (base-25, extracted)
      - slow
      - fast
      - limit
    * - largest insertion delay
-     - 315.6 ps
-     - 209.1 ps
+     - 326.0 ps
+     - 214.0 ps
      - 350 ps at the slow corner
-   * - skew over 13,104 sinks
-     - 39.7 ps
-     - 28.7 ps
+   * - skew over 13,105 sinks
+     - 36.0 ps
+     - 28.8 ps
      - 80 ps
    * - ingress registers from their mean, largest
-     - 10.2 ps
-     - 5.5 ps
+     - 15.8 ps
+     - 9.9 ps
      - 40 ps
    * - egress registers from their mean, largest
-     - 8.3 ps
-     - 2.0 ps
+     - 20.8 ps
+     - 10.5 ps
      - 40 ps
    * - port registers from the mean of both groups, largest
+     - 16.2 ps
      - 9.5 ps
-     - 5.6 ps
      - 40 ps
    * - mean arrival, ingress and egress
-     - 268.1 and 272.3 ps
-     - 177.3 and 176.3 ps
+     - 287.8 and 293.3 ps
+     - 188.1 and 190.1 ps
      -
 
 The hub's output is reached after about 108 ps at the slow corner (the port's
@@ -363,8 +374,9 @@ The block's supply pins are its M9 straps. As a hard block in the DPU it is
 fed from the parent's grid above M9, and that grid is not yet known. Its top
 straps are assumed to run east-west at a pitch of 21.6 um for each net, over
 the block's own M8 straps of the same net, and to feed the block wherever they
-cross one of its M9 straps of that net. That gives 84 feed points a net, 21.6
-um apart both ways. ``make power-sources`` writes them into the ``[power]``
+cross one of its M9 straps of that net. That gives 84 feed points for VDD
+and 96 for VSS, 21.6 um apart both ways, since the VSS straps reach one
+more row of crossings at the north edge. ``make power-sources`` writes them into the ``[power]``
 table of ``signoff/tx_gso.toml`` from the floorplan's straps
 (``flow/power_sources.py``), and must be run again if the parent's pitch or
 the block's straps change.
@@ -378,33 +390,32 @@ project keeps no share of the 3 % for them as a target.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-17 sign-off run)
+   * - figure (base-25 sign-off run)
      - VDD
      - VSS
      - limit
    * - worst drop
-     - 2.48 % at ``u_template.u_parity.u_ram``
-     - 1.76 % at the top of channel 2 (x = 152 um)
+     - 2.47 % at ``u_template.u_parity.u_ram``
+     - 1.89 % at the same SRAM
      - 3 %
-   * - worst SRAM
-     - 2.48 %, the parity SRAM
-     - 1.73 %, the parity SRAM
+   * - worst standard cell
+     - 2.43 % at the top of channel 0 (x = 68.6 um)
+     - 1.59 % in channel 4 (x = 239.8 um, y = 138.8 um)
      -
    * - mean over every supply pin
-     - 0.35 %
-     - 0.31 %
+     - 0.38 %
+     - 0.28 %
      -
    * - power on the workload
-     - 144 mW
+     - 144.9 mW
      -
      -
 
 Base-13, whose grid reached the parity SRAM through only three 0.12 um M5
 straps of each net, read 3.44 % and 3.11 %. The macro grid over that SRAM
 took its drop to 2.48 % on VDD (runs/power_grid.rst). What is left there lies
-mostly in the single VDD M7 strap over the macro. The worst standard cells,
-about 1.7 %, are the SRAM clock tap, its pads and the gate copies at the top
-of channel 2, above the last M8 strap of each net.
+mostly in the single VDD M7 strap over the macro. The worst standard cells
+stand at the top of the channels, above the last M8 strap of VDD.
 
 Keep-outs
 ---------
@@ -421,13 +432,13 @@ Mid-die cut
 -----------
 
 Design review item DR-7 asks for the wires that cross the band at mid-die
-against the tracks that are free there. The figures below are those of run
-base-13, with the template macros upright. The cut is the global router's grid
-line nearest mid-die, x = 126.54 um, over the band's height (2.16 to 73.20 um).
+against the tracks that are free there. The figures below are those of the
+placement of run base-25. The cut is the global router's grid line nearest
+mid-die, x = 129.96 um, over the band's height (2.16 to 75.888 um).
 Wires are the router's guide segments that cross the cut on a horizontal
 layer. Tracks are those of M2, M4 and M6 over the band, less those under a
 supply strap or over a macro that obstructs the layer. At this cut the low
-template macro (x = 119.232 to 152.482 um) takes the M2 and M4 tracks below
+template macro (x = 126.144 to 159.394 um) takes the M2 and M4 tracks below
 y = 48.96 um, so most of the band's wires cross on M6 there.
 
 .. list-table::
@@ -438,24 +449,24 @@ y = 48.96 um, so most of the band's wires cross on M6 there.
      - tracks
      - free tracks
    * - M2
-     - 199
-     - 1,842
-     - 546
+     - 175
+     - 1,912
+     - 606
    * - M4
-     - 242
-     - 1,480
-     - 505
+     - 316
+     - 1,536
+     - 561
    * - M6
-     - 551
-     - 1,110
-     - 969
+     - 543
+     - 1,152
+     - 1,008
    * - all
-     - 992
-     - 4,432
-     - 2,020
+     - 1,034
+     - 4,600
+     - 2,175
 
-The cut is used to 49 % of its free tracks. The global router's estimate
-finds no gcell edge beyond its full capacity, and 523 edges beyond the 25 %
+The cut is used to 48 % of its free tracks. The global router's estimate
+finds no gcell edge beyond its full capacity, and 280 edges beyond the 25 %
 that the platform keeps in reserve. ``make congestion`` writes these figures
 to ``reports/mid_cut.txt``.
 
@@ -491,7 +502,7 @@ Checks
 ``make check-floorplan`` holds the routed DEF (the placed one in CI) and the
 flow's settings to the figures of this document: the outline (at most
 43,614 um\ :sup:`2` at 1.6:1), utilization (48 % for base and 52 % for final,
-rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 50.3 % on base-18), the SLVT share of the
+rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 53.2 % on base-25), the SLVT share of the
 cells, the column order and orientation, the channel widths, the template site
 and orientation, the channel-mouth blockages, rows clear of macros, the pin
 sides and layers, the clock entry, the top routing layer (M7 for signals and

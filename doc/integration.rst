@@ -42,7 +42,7 @@ budgets that it sets against the arrivals given below.
 Outline and pins
 ----------------
 
-The die is 262.656 x 164.160 um, with the core 2.16 um inside each edge. The
+The die is 260.064 x 162.540 um, with the core 2.16 um inside each edge. The
 north edge has no pins. Ingress pins (``in_``) lie on the west edge and egress
 pins (``out_``) on the east edge, on M4 and M6 in turn, in byte-lane order
 from south to north. Clock, resets, test, register port and scan pins lie on
@@ -61,26 +61,26 @@ Clocks
      - entry
      - insertion delay, SS / FF
      - port registers' mean arrival, SS / FF
-   * - ``clk``, base-18
+   * - ``clk``, base-25
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 312.5 / 207.3 ps
-     - ingress 267.4 / 171.7 ps, egress 268.7 / 171.3 ps
-   * - ``clk``, final-1
+     - at most 326.0 / 214.0 ps
+     - ingress 287.8 / 188.1 ps, egress 293.3 / 190.1 ps
+   * - ``clk``, final-2
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 314.9 / 213.3 ps
-     - ingress 268.0 / 176.7 ps, egress 255.6 / 166.5 ps
+     - at most 331.7 / 223.8 ps
+     - ingress 277.6 / 186.8 ps, egress 290.1 / 188.9 ps
    * - ``reg_clk``
      - 10 ns, asynchronous to ``clk``
      - south edge
-     - about 67 / 39 ps (mean)
+     - about 66 / 39 ps (mean)
      -
 
 The ingress and egress port registers are fed from one tap near mid-die by
 branches of equal length and depth, so that they move alike between corners.
-Each group lies within 23.1 ps (SS) and 14.5 ps (FF) of its own mean in
-base-18, and within 12.9 ps and 9.5 ps in final-1. The
+Each group lies within 20.8 ps (SS) and 10.5 ps (FF) of its own mean in
+base-25, and within 16.1 ps and 8.8 ps in final-2. The
 parent's DMA and MAC trees are to be matched to these arrivals.
 
 Port budgets
@@ -120,14 +120,14 @@ The resets are asynchronous, bounded by 1.0 ns from the pin with hold cut.
 Supplies and drop
 -----------------
 
-The sign-off runs read a static drop of 2.48 % on VDD and 1.88 % on VSS for
-base-18, and 2.48 % and 1.99 % for final-1, against the specification's 3 %.
+The sign-off runs read a static drop of 2.47 % on VDD and 1.89 % on VSS for
+both base-25 and final-2, against the specification's 3 %.
 
 The supply pins are the block's M9 straps of VDD and VSS, 1.6 um wide and
 21.6 um apart for each net. The static drop was measured by sign-off with
 the block fed where the parent's top straps are assumed to cross them: straps
 running east-west 21.6 um apart for each net, over the block's own M8 straps
-of that net, which gives 84 feed points a net. Each SRAM counts 2.5 mW on top
+of that net, which gives 84 feed points for VDD and 96 for VSS. Each SRAM counts 2.5 mW on top
 of its Liberty power. The block's own drop from those points is the figure
 against the specification's 3 %; the parent's grid and bumps add their own.
 A different parent pitch changes the feed points and needs a new run

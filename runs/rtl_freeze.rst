@@ -35,6 +35,10 @@ at 54.0 %. The hold buffers of the SRAM inputs and of the shift mode, about
 flow's own sizing in the next layout run, and the final revision must reach
 52 % in it.
 
+The outline was then made exactly 1.6:1 (die 262.656 x 164.160 um), and
+later resized to 260.064 x 162.540 um, where the routed base stands at
+48 % (``outline_resize.rst``).
+
 Backlog hold for short super-packets
 ------------------------------------
 

@@ -240,6 +240,101 @@ them without taps.
      - 0
      - 12,315
      - 91,351
+   * - base-19
+     - 2026-12-21
+     - uncommitted
+     - global route; detailed routing stopped
+     - 
+     - 
+     - 
+     - 0 (938)
+     - 
+     - 
+     - 
+   * - base-20
+     - 2026-12-21
+     - uncommitted
+     - GDS
+     - 15.9
+     - 0
+     - 28.6, 8.9
+     - not kept
+     - not kept
+     - 11,556
+     - 82,970
+   * - base-21
+     - 2026-12-21
+     - uncommitted
+     - GDS
+     - 2.6
+     - 0
+     - 24.7, 8.0
+     - not kept
+     - not kept
+     - 11,765
+     - 85,159
+   * - base-22
+     - 2026-12-21
+     - uncommitted
+     - GDS
+     - 14.8
+     - 0
+     - 27.9, 9.0
+     - not kept
+     - not kept
+     - 11,813
+     - 85,901
+   * - base-23
+     - 2026-12-21
+     - uncommitted
+     - GDS
+     - 25.8
+     - 0
+     - 28.6, 7.5
+     - 0 (853)
+     - 0
+     - 11,560
+     - 83,132
+   * - base-24
+     - 2026-12-21
+     - uncommitted
+     - GDS
+     - 20.3
+     - 0
+     - 28.5, 8.2
+     - 0 (960)
+     - 0
+     - 11,764
+     - 85,278
+   * - base-25
+     - 2026-12-21
+     - e7b80f6
+     - GDS, sign-off
+     - 19.3 (24.3 at sign-off)
+     - 0
+     - 28.6, 8.9 (28.1, 6.7 at sign-off)
+     - 0 (547)
+     - 0
+     - 11,756
+     - 85,311
+   * - final-2
+     - 2026-12-21
+     - e7b80f6 (final)
+     - GDS, sign-off
+     - 2.5 (4.8 at sign-off)
+     - 0
+     - 26.9, 8.0 (27.4, 8.1 at sign-off)
+     - 0 (1,020)
+     - 0
+     - 12,415
+     - 91,949
+
+Base-19 to base-25 are laid out from base-18's synthesized netlist in
+smaller 1.6:1 outlines, to bring the routed base to the specification's
+48 % (``outline_resize.rst``). Base-25's outline (260.064 x 162.540 um) is
+committed, and final-2 is the final revision in it. ``signoff_resized.rst``
+records ``make signoff`` from a clean checkout, which laid both out again
+and read SIGNOFF PASS for both.
 
 Base-14 on are laid out in the frozen outline (262.656 x 164.160 um), with
 the clock tree in SLVT. Base-14 and base-15 were synthesized from the frozen

@@ -1,0 +1,93 @@
+Sign-off in the resized outline
+===============================
+
+``make signoff THREADS=8 SIGNOFF_RECORD=--record`` ran on 2026-12-21 at
+commit e7b80f6, in a clean checkout of that commit whose ``build/`` was an
+empty link to a new folder under ``/var/cache``. It synthesized and laid out
+the base to GDS, ran the project's own checks on the routed netlist and the
+whole sign-off run, did the same for the final revision, and compared the
+two revisions' pins. It took 105 minutes and exited 0. The checkout stood
+outside the project's folder, so sign-off's lock check found no lock to
+compare and reads N/A; the lock is compared by ``signoff lock`` in CI.
+
+The base's layout is base-25, the run that chose the outline
+(``outline_resize.rst``): every stage printed the same figures. The final's
+is final-2. ``runs/signoff.csv`` is this run's record. Every timing, power
+and drop figure rests on the SRAMs' typical-only views and is an estimate.
+
+Sign-off's verdicts and the slowest checks (the run's log, abridged):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 454 s
+   PASS  ir           2 of 2 items passed, 1719 s
+   PASS  drc          3 of 3 items passed, 1812 s
+   PASS  mutants      2 of 2 items passed, 1893 s
+   PASS  clocks       16 of 16 items passed, 2842 s
+   SIGNOFF PASS tx_gso-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  frozen       4 of 4 items passed, 420 s
+   PASS  slack        42 of 42 items passed, 807 s
+   PASS  ir           2 of 2 items passed, 1676 s
+   PASS  drc          3 of 3 items passed, 1915 s
+   PASS  mutants      2 of 2 items passed, 1990 s
+   PASS  clocks       16 of 16 items passed, 2607 s
+   SIGNOFF PASS tx_gso-final: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+   every pin on the same edge, layer and position in all layouts: yes
+
+The project's own checks on each routed netlist, as the run printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - final
+   * - floorplan check
+     - every figure met; utilization 47.74 %, band 50.1 %, window 53.2 %,
+       SLVT 14.3 % of 79,411 cells
+     - every figure met; utilization 50.42 %, band 53.1 %, window 55.4 %,
+       SLVT 10.4 % of 86,049 cells
+   * - clock report, SS
+     - insertion 326.0 ps, skew 36.0 ps over 13,105 sinks, port groups
+       within 20.8 ps
+     - insertion 331.7 ps, skew 49.6 ps over 13,350 sinks, port groups
+       within 16.1 ps
+   * - clock report, FF
+     - insertion 214.0 ps, skew 28.8 ps, port groups within 10.5 ps
+     - insertion 223.8 ps, skew 41.3 ps, port groups within 8.8 ps
+   * - scan shift
+     - SCAN PASS: 8 chains, 3,802 shift cycles, no bit wrong
+     - SCAN PASS: 8 chains, 3,872 shift cycles, no bit wrong
+   * - four-state check after reset
+     - XCHECK PASS, 300 cycles
+     - XCHECK PASS, 300 cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - base-25
+     - final-2
+   * - setup at SS, both modes
+     - +24.3 ps
+     - +4.8 ps
+   * - hold at SS and FF, both modes
+     - +28.1 ps, +6.7 ps
+     - +27.4 ps, +8.1 ps
+   * - static drop, VDD and VSS
+     - 2.47 %, 1.89 %
+     - 2.47 %, 1.89 %
+   * - clock slew, port skew
+     - 26.8 ps, 15.5 ps
+     - 27.1 ps, 17.1 ps
+   * - power on the workload
+     - 144.9 mW
+     - 148.8 mW
+
+The mutation draw left the same control survivors in the base as before
+(``gso_aligner.sv:246`` and ``gso_walker.sv:692``), and in the final only the
+aligner's, since it judged the walker's mutant equivalent
+(``doc/verification.rst``, section Mutation survivors). The run was not
+followed by ``make handoff``.

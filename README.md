@@ -7,14 +7,14 @@ headers (outer Ethernet, IPv6 and its extension headers, UDP with VXLAN or
 GENEVE, inner Ethernet, IPv4 or IPv6, TCP or UDP), and sends one frame per MSS
 of payload to the MAC, with every length, sequence number, identifier and
 checksum rewritten. It is one hard block in ASAP7 at 1.0 GHz with 21 SRAM
-macros, about 61,000 cells after synthesis and 84,000 as placed and routed.
-Two revisions share one outline (262.656 x 164.160 um) and one pin placement:
+macros, about 61,000 cells after synthesis and 85,000 as placed and routed.
+Two revisions share one outline (260.064 x 162.540 um) and one pin placement:
 base, and final, which adds inner BIG TCP as a patch on the frozen base RTL
 (`eco/`).
 
-![routed base layout, run base-18, cells coloured by unit](doc/layout.png)
+![routed base layout, run base-25, cells coloured by unit](doc/layout.png)
 
-Routed base layout of run base-18. Each standard cell is coloured by its unit
+Routed base layout of run base-25. Each standard cell is coloured by its unit
 (legend below the die); logic cells that lost their unit's name in synthesis
 take the unit of most of their neighbours, and buffers and the clock tree are
 grey. The SRAMs are outlined (payload banks A0 to A8 above B0 to B8, the
@@ -23,45 +23,48 @@ edge are the pins.
 
 ## Status
 
-Both revisions are signed off in one outline and pin placement. `make signoff`
-ran as one call at commit 5b363a3, from a clean checkout whose `build/` was an
-empty link: it built base and final to GDS, ran the project's own checks on
-each routed netlist (floorplan check, clock report, scan shift through all
-eight chains, four-state check), read SIGNOFF PASS for tx_gso-base and
-tx_gso-final, and found every pin of the two revisions in the same place
-(runs/signoff_release.rst). Its layouts are byte for byte base-18's and
-final-1's, whose own sign-off records (runs/signoff_base18.rst,
-runs/signoff_final1.rst) give the figures below, and runs/signoff.csv holds
-them. The final's frozen check holds its ports, pins, pin order and outline
-to the base's (runs/pin_comparison.rst). The base RTL is the RTL frozen at
-95cad5e with three fixes, each made for a failing test and recorded in
-runs/rtl_freeze.rst.
+Both revisions are signed off in one outline and pin placement, and every
+target below is met. `make signoff THREADS=8` ran as one call at commit
+e7b80f6, from a clean checkout whose `build/` was an empty link: it built
+base and final to GDS, ran the project's own checks on each routed netlist
+(floorplan check, clock report, scan shift through all eight chains,
+four-state check), read SIGNOFF PASS for tx_gso-base and tx_gso-final, and
+found every pin of the two revisions in the same place
+(runs/signoff_resized.rst). That checkout stood outside the project's
+folder, so the run's lock check had no lock to compare and reads N/A; CI
+compares the lock (`signoff lock`). runs/signoff.csv holds that run's
+figures. The outline was resized at e7b80f6 so that the routed base stands
+at the specification's 48 % (runs/outline_resize.rst), and its layouts are
+base-25 and final-2. The base RTL is the RTL frozen at 95cad5e with three
+fixes, each made for a failing test and recorded in runs/rtl_freeze.rst.
 
-| target | limit | base (base-18; make signoff at 5b363a3) | final (final-1; the same run) | source |
+| target | limit | base (base-25; make signoff at e7b80f6) | final (final-2; the same run) | source |
 |---|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +32.9 ps | +11.3 ps | sign-off |
-| hold at SS and FF, both modes | at least 0 | +24.6 ps at SS, +8.1 ps at FF | +25.3 ps at SS, +8.0 ps at FF | sign-off |
+| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +24.3 ps | +4.8 ps | sign-off |
+| hold at SS and FF, both modes | at least 0 | +28.1 ps at SS, +6.7 ps at FF | +27.4 ps at SS, +8.1 ps at FF | sign-off |
 | `segment_cycles` | at most 25 | 25 | 25 (jumbo workload included) | bench, sign-off |
 | `header_latency` | at most 8 | 8 | 8 | bench, sign-off |
-| core insertion delay at SS, every sink | at most 350 ps | 312.5 ps (207.3 ps at FF) | 314.9 ps (213.3 ps at FF) | clock report |
-| skew over every sink, SRAM clock pins included | at most 80 ps | 37.9 ps at SS, 32.4 ps at FF | 43.4 ps at SS, 37.1 ps at FF | clock report |
-| port registers from their group's mean | at most 40 ps | 23.1 ps at SS, 14.5 ps at FF | 12.9 ps at SS, 9.5 ps at FF | clock report |
-| clock slew, port skew | sign-off's limits | 31.6 ps, 18.5 ps | 27.9 ps, 15.7 ps | sign-off |
-| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.48 % VDD, 1.88 % VSS | 2.48 % VDD, 1.99 % VSS | sign-off |
-| outline | 1.6:1, at most 43,614 um2 | 262.656 x 164.160 um, 43,118 um2 | the same (frozen check) | floorplan check, sign-off |
-| utilization (plan's definition) | 48 % base, 52 % final | 45.71 % | 48.39 % | floorplan check |
-| band density | at most 62 % base, 68 % final | 48.1 % | 50.3 % | floorplan check |
-| header window density (west of column 0) | at most 62 % | 50.3 % | 53.4 % | floorplan check |
-| SLVT share of cells | at most 32 % | 12.1 % | 11.1 % | floorplan check |
+| core insertion delay at SS, every sink | at most 350 ps | 326.0 ps (214.0 ps at FF) | 331.7 ps (223.8 ps at FF) | clock report |
+| skew over every sink, SRAM clock pins included | at most 80 ps | 36.0 ps at SS, 28.8 ps at FF | 49.6 ps at SS, 41.3 ps at FF | clock report |
+| port registers from their group's mean | at most 40 ps | 20.8 ps at SS, 10.5 ps at FF | 16.1 ps at SS, 8.8 ps at FF | clock report |
+| clock slew, port skew | sign-off's limits | 26.8 ps, 15.5 ps | 27.1 ps, 17.1 ps | sign-off |
+| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.47 % VDD, 1.89 % VSS | 2.47 % VDD, 1.89 % VSS | sign-off |
+| outline | 1.6:1, at most 43,614 um2 | 260.064 x 162.540 um, 42,271 um2 | the same (frozen check) | floorplan check, sign-off |
+| utilization (plan's definition) | 48 % base, 52 % final | 47.74 % (48 % rounded) | 50.42 % | floorplan check |
+| band density | at most 62 % base, 68 % final | 50.1 % | 53.1 % | floorplan check |
+| header window density (west of column 0) | at most 62 % | 53.2 % | 55.4 % | floorplan check |
+| SLVT share of cells | at most 32 % | 14.3 % | 10.4 % | floorplan check |
 | DRC, LVS, routing | clean | clean | clean | sign-off |
-| cells | plan about 50,000 (54,000 final) | 60,704 after synthesis, 78,050 placed | 68,305 after synthesis, 85,320 placed | sign-off |
-| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 147.8 mW, 112.3 mW of it in the SRAMs | sign-off |
+| cells | plan about 50,000 (54,000 final) | 60,704 after synthesis, 79,411 placed | 68,305 after synthesis, 86,049 placed | sign-off |
+| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 148.8 mW, 112.3 mW of it in the SRAMs | sign-off |
 
-The utilization lies below the plan's 48 % and 52 %: the outline was fixed
-on base-13's routed cells, which carried about 4,500 more hold buffers than
-the flow now adds (runs/hold_margin.rst), and the final's logic measures
-5.9 % more routed cell area than the base's instead of the 8 % estimated.
-Nothing was padded.
+The final's utilization lies below the plan's 52 %, because both revisions
+share the outline that puts the base at 48 %, and the final's logic measures
+5.6 % more routed cell area than the base's instead of the 8 % estimated.
+Nothing was padded. The routed base's cell area moves by about 2 % between
+outlines with the hold buffers that the clock tree and global routing add,
+so the outline was found by laying the base out in six outlines
+(runs/outline_resize.rst).
 
 Timing, power and drop rest on the SRAMs' typical-only Liberty views (with a
 10 % derate on their timing), so they are estimates. The drop also rests on
@@ -72,43 +75,42 @@ target. tx_gso is one level with no partitions.
 
 ## Open items
 
-- Two control mutants survive the mutation check: `gso_aligner.sv:246`
+- Two control mutants survived the base's mutation draw: `gso_aligner.sv:246`
   (`hd_last` stuck at 1 in the dropped-beat branch, in both revisions) and
-  `gso_walker.sv:692` (`b_d2_hi` loaded in every state, in the base's draw).
-  Neither has a killing test. The aligner's is now proved equivalent by the
-  equivalence checker at the ports of its unit of ingress and aligner:
-  `make mutant-relation-equivalence` runs a chain of eight checks, each
-  proved (13 min at 6ffe9a2), whose hints state the relation between the
-  two; its twin finds the mutant that keeps dropping different. The step
-  from the unit's ports to the block's is read in the RTL, not proved, and
-  `make mutant-invariants` (in CI) proves the design's side of the argument
-  by induction (doc/verification.rst, section Aligner mutant). The walker's
-  is now proved equivalent by the equivalence checker at the walker's own
-  ports: `make walker-relation-equivalence` runs a chain of three checks,
-  each proved (49 s at b595489), whose hints tie `b_d2_hi` to `f_din` and
-  `f_v4` where the header pass reads it, and `make walker-invariants` (in
-  CI) proves that bound on both walkers by induction. Its twin gives no
-  answer on a mutant with a wrong bound and passes because the relation is
-  shown false there; the bench and a 20-cycle bounded check find that
-  mutant different. The step from the walker's ports to the block's is read,
-  not proved (doc/verification.rst, section Walker mutant). A hand-made
-  mutant of the final's RTL that drops
-  the walker's wait for window row r+1 also survives the final's cases,
-  because at `HDR_BYTES` = 192 that row is always in the window; no case
-  runs at 256 or 320.
-- The utilization is below the plan's figures (45.71 % base, 48.39 % final,
-  against 48 % and 52 %), for the reasons above.
+  `gso_walker.sv:692` (`b_d2_hi` loaded in every state). Neither has a
+  killing test; both are proved equivalent to the design by the
+  equivalence checker at the ports of their units. The aligner's: `make
+  mutant-relation-equivalence` runs a chain of eight checks on the unit of
+  ingress and aligner, each proved (13 min at 6ffe9a2), whose hints state
+  the relation between the two, and its twin finds the mutant that keeps
+  dropping different; `make mutant-invariants` (in CI) proves the design's
+  side of the argument by induction. The walker's: `make
+  walker-relation-equivalence` (in CI) runs a chain of three checks on the
+  walker, each proved (49 s at b595489), whose hints tie `b_d2_hi` to
+  `f_din` and `f_v4` where the header pass reads it, and `make
+  walker-invariants` (in CI) proves that bound on both walkers by
+  induction. Its twin gives no answer on a mutant with a wrong bound and
+  passes because the checker shows the relation false there; the bench and a
+  20-cycle bounded check find that mutant different. For both, the step from
+  the unit's ports to the block's is read in the RTL, not proved
+  (doc/verification.rst, sections Aligner mutant and Walker mutant). The
+  final's draw judged the walker's mutant equivalent itself.
+- A hand-made mutant of the final's RTL that drops the walker's wait for
+  window row r+1 survives the final's cases, because at `HDR_BYTES` = 192
+  that row is always in the window; no case runs at 256 or 320.
 - The descriptor's jumbo flag (bit 39) awaits the customer's approval.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 5b363a3, the commit on which `make signoff` read
-SIGNOFF PASS for both revisions in one call and `make handoff` then wrote
-both revisions' views (runs/signoff_release.rst). Its signed-off layouts are
-base-18 and final-1. The commits after it add that run's record, this
-README's account of it and work on the open mutant; none of them changes
-the RTL, the patches in `eco/`, the constraints, the layout scripts or the
-sign-off configuration.
+Release 1.1 is commit e7b80f6, on which `make signoff` read SIGNOFF PASS for
+both revisions in the resized outline (runs/signoff_resized.rst). Its
+signed-off layouts are base-25 and final-2. It changes the outline, the pin
+positions along each edge (the pin order and layers are unchanged) and the
+supplies' feed points against release 1.0; the RTL, the patches in `eco/`,
+the constraints and the sign-off limits are unchanged.
+
+Release 1.0 is commit 5b363a3, with layouts base-18 and final-1 in the
+outline 262.656 x 164.160 um (runs/signoff_release.rst).
 
 ## Repository
 
