@@ -128,5 +128,43 @@ mutant-relation-equivalence-fails:
 	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_hold.patch $(MUTANT_DIR)/chain_hold \
 	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --expect-different
 
+# The step from the unit's ports to the block's: the block's RTL against the netlist of a copy of its top in which
+# the rest of the block reads the unit's outputs as tests/cases/mutants/aligner_unit.sv drives them
+# (tests/mutant_step.py), in the reset mode of the chain's links to the RTL. Both take the macro wrappers of
+# tests/cases/mutants/sram_write.sv, since a core reset loads the payload buffer's write register from wr_row, which
+# the copy masks, and the checker compares a macro's pins in every cycle. PATCH is empty for the design's aligner.
+# $(call prove_mutant_step,PATCH,WORK_DIR,EXPECTED_STATUS,MASK_OPTIONS)
+STEP_RTL = $(filter-out rtl/gso_sram_%,$(RTL))
+MUTANT_STEP_BUDGET ?= 900
+define prove_mutant_step
+	rm -rf $(2) && mkdir -p $(2)/plain/rtl $(2)/masked/rtl $(2)/synth $(2)/in
+	cp $(STEP_RTL) tests/cases/mutants/sram_write.sv $(2)/plain/rtl/
+	$(if $(1),patch -s -p1 -F0 -d $(2)/plain -i $(abspath $(1)))
+	cp $(2)/plain/rtl/*.sv $(2)/masked/rtl/
+	python3 tests/mutant_step.py $(2)/plain/rtl/tx_gso.sv $(2)/masked/rtl/tx_gso.sv $(4)
+	printf '$(2)/plain/rtl/%s\n' sram_write.sv $(notdir $(STEP_RTL)) > $(2)/plain/sources.f
+	sed 's|/plain/|/masked/|' $(2)/plain/sources.f > $(2)/masked/sources.f
+	$(call synthesize,$(2)/masked/sources.f,$(SDC),$(2)/synth) > $(2)/synth/synth.log 2>&1 || { tail -20 $(2)/synth/synth.log; exit 1; }
+	$(SYNTHESIS) ref --top tx_gso $(EQUIVALENCE_LIBS) --threads $(THREADS) -o $(2)/in/ref.v $$(cat $(2)/plain/sources.f) \
+	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	cp $(2)/synth/synth.v $(2)/in/net.v
+	cp -r $(2)/synth/stages $(2)/in/stages
+	sed -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(EQUIVALENCE_LIB_LIST)|' -e 's|@BUDGET@|$(MUTANT_STEP_BUDGET)|' \
+	    tools/mutant_step_job.yaml > $(2)/job.yaml
+	cd $(2) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -E "Verdict|Found difference" $(2)/eqcheck.log; \
+	    test $$status -eq $(3) || { echo "equivalence checker exit $$status, expected $(3)"; exit 1; }
+endef
+
+.PHONY: mutant-step-equivalence mutant-step-equivalence-fails
+
+# the design's aligner and the mutant's, each in the block with and without the masks
+mutant-step-equivalence:
+	$(call prove_mutant_step,,$(MUTANT_DIR)/step_design,0,)
+	$(call prove_mutant_step,tests/cases/mutants/aligner_drop_idle.patch,$(MUTANT_DIR)/step_mutant,0,)
+
+# ent_first masked by pay_valid, which drops a first-segment flag that the segmenter reads, to be found different
+mutant-step-equivalence-fails:
+	$(call prove_mutant_step,,$(MUTANT_DIR)/step_wrong,1,--wrong-enable)
+
 # clear the default goal, so that the Makefile's first target stays the default
 .DEFAULT_GOAL :=
