@@ -155,11 +155,15 @@ define prove_mutant_step
 	    test $$status -eq $(3) || { echo "equivalence checker exit $$status, expected $(3)"; exit 1; }
 endef
 
-.PHONY: mutant-step-equivalence mutant-step-equivalence-fails
+.PHONY: mutant-step-equivalence mutant-step-design mutant-step-mutant mutant-step-equivalence-fails
 
-# the design's aligner and the mutant's, each in the block with and without the masks
-mutant-step-equivalence:
+# the design's aligner and the mutant's, each in the block with and without the masks; make -k runs both
+mutant-step-equivalence: mutant-step-design mutant-step-mutant
+
+mutant-step-design:
 	$(call prove_mutant_step,,$(MUTANT_DIR)/step_design,0,)
+
+mutant-step-mutant:
 	$(call prove_mutant_step,tests/cases/mutants/aligner_drop_idle.patch,$(MUTANT_DIR)/step_mutant,0,)
 
 # ent_first masked by pay_valid, which drops a first-segment flag that the segmenter reads, to be found different
