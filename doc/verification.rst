@@ -862,9 +862,10 @@ Mutation survivors
 Sign-off draws its mutants anew in each run. The draws of base-18 and final-1
 left two control survivors. Neither has a killing test. The aligner's is
 proved equivalent at the ports of its unit by the equivalence checker (a
-chain of checks, section Aligner mutant), with the step to the block's ports
-read in the RTL; the walker's has no proof and stands as an open item. An earlier draw left a
-third, in the segmenter, which is argued in the table too.
+chain of checks, section Aligner mutant). The step to the block's ports is
+not proved: its checks give no answer, and two of its conditions are read
+in the RTL. The walker's has no proof and stands as an open item. An earlier
+draw left a third, in the segmenter, which is argued in the table too.
 
 .. list-table::
    :header-rows: 1
@@ -883,8 +884,12 @@ third, in the segmenter, which is argued in the table too.
        super-packet past their length, so the mutated line is exercised.
        ``make mutant-relation-equivalence`` proves the mutant's unit of
        ingress and aligner equivalent to the design's with the equivalence
-       checker; the step from the unit to the block's ports is read, not
-       proved (section Aligner mutant below).
+       checker. The step from the unit to the block's ports is not proved.
+       ``make mutant-step-equivalence``, which compares the block with a
+       copy that reads the unit through its masks, gives no answer, and the
+       composition with the chain needs two conditions on the first cycles
+       after the reset that were read in the RTL (section From the unit to
+       the block).
    * - ``gso_walker.sv`` line 692, ``b_d2_hi`` loaded in every state instead of
        only at a decode (``state == W_DEC`` stuck at 1); base-18
      - the register's inputs change only at a decode or when a first beat is
@@ -1070,9 +1075,10 @@ queue only under ``ent_valid`` and ``pay_sum`` only under ``pay_valid``
 (``gso_segmenter.sv``, the entry queue), and the payload buffer loads
 ``wr_row`` into its write register only through a clock gate enabled by
 ``wr_en``, and takes ``wr_addr`` and ``wr_bank`` only under ``wr_en``
-(``gso_payload.sv``). The mutant's unit is synthesized and compared from
-reset with the unmutated unit's reference: ``rst_n`` is held low for six
-cycles, and then every input is free.
+(``gso_payload.sv``). The gate is also open during a core reset, which
+this reading missed (section From the unit to the block). The mutant's unit
+is synthesized and compared from reset with the unmutated unit's reference:
+``rst_n`` is held low for six cycles, and then every input is free.
 ``make mutant-unit-equivalence-fails`` runs the same on the mutant that keeps
 dropping, and passes only if the checker finds it different.
 
@@ -1293,10 +1299,7 @@ its outputs to the segmenter and the payload buffer under their valid or
 write enable, the ingress's outputs, and the idle flag ANDed with the
 ingress's, for every input after a reset of six cycles, with ``scan_en`` at
 0 as the interface document allows in use. The step from the unit to the
-block's ports rests on the two facts read in the RTL and stated in section
-Unit equivalence and the joint property: the segmenter and the payload
-buffer read those outputs only under their valid or write enable, and
-``STATUS.IDLE`` reads only the AND. That step is read, not proved. Before
+block's ports is the subject of section From the unit to the block. Before
 the chain took this form, the links with the whole second stage free (all
 704 lane bits) and the relation's link with ``s2_hi`` free gave no answer
 within 900 s each; those runs are not in the table.
@@ -1305,6 +1308,169 @@ With ``scan_en`` high the RTL's clock gates are open, the queue head is
 loaded in every cycle, and a dropped beat can reach the aligner in any mode.
 The mutant then differs. The interface document allows ``scan_en`` only at 0
 in use, so the proof holds it there.
+
+From the unit to the block
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The chain proves the mutant's unit equal to the design's at the unit's ports.
+The block's ports follow from it if the rest of the block (walker, template,
+payload buffer, segmenter, merger, egress, register block and ``STATUS``)
+reads the unit only as the chain compares it. ``make
+mutant-step-equivalence`` puts that question to the equivalence checker.
+``tests/mutant_step.py`` writes a copy of ``rtl/tx_gso.sv`` in which the
+rest of the block reads the ingress and the aligner through the masks of
+``aligner_unit.sv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - outputs of the unit
+     - as the rest of the block reads them in the copy
+   * - ``wr_bank``, ``wr_addr``, ``wr_row``
+     - zero while ``wr_en`` is low
+   * - ``ent_kind``, ``ent_bank``, ``ent_rows``, ``ent_lanes``,
+       ``ent_first``, ``ent_last``, ``ent_err``, ``ent_poison``
+     - zero while ``ent_valid`` is low
+   * - ``pay_sum``
+     - zero while ``pay_valid`` is low
+   * - the ingress's and the aligner's idle flags
+     - their AND in place of the ingress's flag, 1 in place of the aligner's
+   * - ``cap_*``, ``ev_*``, ``res_take``, ``wr_en``, ``ent_valid``,
+       ``pay_valid``
+     - unchanged
+
+The script refuses a top in which another output of the ingress or the
+aligner is read outside the unit, or the idle flags outside the AND that
+sets ``STATUS.IDLE``, so the copy follows the RTL. The block's RTL is the
+reference and the copy's netlist the candidate. They are compared from a
+reset of six cycles on both resets, with ``scan_en`` and ``test_mode`` at 0,
+the clock gates taken as the enables of their flops and the registers
+without reset picked after the reset, as in the chain's links to the RTL.
+``make mutant-step-design`` and ``make mutant-step-mutant`` run the check
+with the design's aligner and with the mutant's, and ``make -k
+mutant-step-equivalence`` runs both. ``make mutant-step-equivalence-fails``
+masks ``ent_first`` with ``pay_valid`` in place of ``ent_valid``, which drops
+segment flags that the segmenter takes, and passes only if the checker finds
+a difference.
+
+Both sides take the macro wrappers of ``tests/cases/mutants/sram_write.sv``,
+which pass a macro its write data only while ``ce`` and ``we`` are high. The
+payload buffer's write register ``wdata_q`` is clocked through a gate enabled
+by ``wr_en | ~rst_n``, so a core reset also loads it from ``wr_row``, which
+the copy holds at zero. The two registers then differ until the next write.
+No macro stores them before it, since ``we_q`` is cleared by the reset and
+set only by a write, but the checker compares a macro's pins in every cycle.
+The wrappers rest on the macros storing ``wd_in`` only with ``ce_in`` and
+``we_in`` high, as their models in ``tb/models/`` do.
+
+.. list-table:: Runs on the RTL of 44ffc15 (unchanged since), 4 threads
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - run
+     - result
+     - time
+   * - ``make mutant-step-equivalence-fails`` at 87d03fa, budget 900 s
+     - no answer (exit 2), the target fails. The 576 bits of ``wdata_q``
+       and four further points differ, and no run was found in which the
+       ports differ
+     - 13 min
+   * - ``make -k mutant-step-equivalence`` at 27dd7d7, budget 900 s, the
+       design's aligner
+     - no answer (exit 2), the target fails, at the same 576 points
+     - 12 min
+   * - the same, the mutant's aligner
+     - no answer (exit 2), the target fails, at the 576 bits of
+       ``wdata_q``
+     - 12 min
+   * - by hand: the block's RTL against its own netlist, both with the
+       wrappers, in the job of the target
+     - equivalent
+     - 24 s
+   * - by hand: the design's pair compared from any power-up instead of
+       from the reset (the checker's replace mode), budget 900 s
+     - no answer, the same 576 points differ
+     - 13 min
+   * - by hand: the same with the invariant that the two write registers
+       are equal while ``we_q`` is set, given as a hint
+     - no answer. The hint's relation, with the other registers paired by
+       the synthesis stages, fails in states that no run reaches
+     - 13 min
+   * - by hand: the payload buffer alone, with and without the masks, from
+       any power-up, without and then with that invariant
+     - no answer in either
+     - 4 min, 32 s
+   * - by hand: a copy that passes ``wr_row`` while ``wr_en`` is high or the
+       core reset is asserted, so that the two write registers hold the same
+       in every state, without the wrappers, in the job of the target
+     - no answer, the same 576 points differ
+     - 13 min
+   * - by hand: the copy of ``tests/mutant_step.py --reset-gate``, which
+       also reads every output of the unit as zero during a core reset,
+       against the block in the job of ``mutant-equivalence``, budget
+       1,500 s
+     - no answer. 2,451 points differ, with the walker's super-packet
+       length among the suspects
+     - 19 min
+
+Every run without an answer but the last stopped at ``wdata_q``. The checker pairs the
+two registers by name and finds their data inputs different, which they are
+while the gate is closed, even where the registers themselves hold the same
+values in every state. The relation that holds, equal whenever a write is
+pending, is inductive in the RTL, since ``we_q`` is set only by a write,
+which loads both registers from the same row. The checker did not find it,
+and did not prove it as a hint. No other register was reported as
+different.
+
+The step would give the block's ports in three links, each a claim of the
+checker's reset mode (for every power-up of one design there is one of the
+other with the same outputs after the reset, both ways), which chain by
+transitivity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - link
+     - by
+   * - the block with the design's aligner against its masked copy
+     - ``make mutant-step-design``, no answer
+   * - the masked copy with the design's aligner against the masked copy
+       with the mutant's
+     - the chain, and the argument below
+   * - the masked copy with the mutant's aligner against the block with it
+     - ``make mutant-step-mutant``, no answer
+
+The two masked copies are the same rest of the block around the design's
+and the mutant's masked unit. Start the two with the rest in one state and
+the units in states that the chain pairs. While the unit's inputs agree, the
+chain gives equal masked outputs from the seventh cycle on. The rest then
+reads the same in both and returns the same, so by induction over the
+cycles the unit's inputs and the block's ports agree. The chain's claim
+holds only from the unit's own reset and compares nothing during it, so the
+induction needs two more conditions, which no check covers:
+
+- The unit's reset must start in the first cycle. The chain holds the
+  unit's ``rst_n`` low from its first cycle, while the block passes its reset
+  to the units through the two retiming flops of ``gso_reset_sync``, which
+  have no reset. The unit's reset starts in the first cycle only when these
+  flops power up low. Otherwise the unit runs for one or two cycles first.
+- During those six cycles the rest of the block must return the same to the
+  unit and keep nothing that it reads later of what the unit drove. Its
+  outputs to the unit come from registers that the core reset clears, and
+  ``walk_need`` and ``walk_hmin`` from the walker's state, which is idle.
+  The walker's window rows, which are clocked through gates that the reset
+  opens, its super-packet fields, which load on ``sp_take``, and the payload
+  buffer's write register do take what the unit drives. Each of them is
+  written again before it is read.
+
+Both conditions were read in the RTL, not proved. A pass of the
+``--reset-gate`` copy against the block would prove the second. The first
+concerns the power-up, and lifting it would need the chain's unit to take
+its reset through the synchronizer as the block does. The step from the
+unit to the block's ports is therefore not proved, and the aligner mutant is
+proved equivalent at its unit's ports only.
 
 Final revision bench
 --------------------

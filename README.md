@@ -80,9 +80,15 @@ target. tx_gso is one level with no partitions.
   `make mutant-relation-equivalence` runs a chain of eight checks, each
   proved (13 min at 6ffe9a2), whose hints state the relation between the
   two; its twin finds the mutant that keeps dropping different. The step
-  from the unit's ports to the block's is read in the RTL, not proved, and
-  `make mutant-invariants` (in CI) proves the design's side of the argument
-  by induction (doc/verification.rst, section Aligner mutant). The walker's
+  from the unit's ports to the block's is not proved. `make
+  mutant-step-equivalence` compares the block with a copy that reads the
+  unit through the unit's masks and gives no answer, at the payload
+  buffer's write register, which a core reset loads from a row that the
+  copy masks; its twin gives none either. The composition with the chain also rests on
+  two conditions on the first cycles of the reset, read in the RTL
+  (doc/verification.rst, section From the unit to the block). `make
+  mutant-invariants` (in CI) proves the design's side of the argument by
+  induction. The walker's
   survivor has no proof. A hand-made mutant of the final's RTL that drops
   the walker's wait for window row r+1 also survives the final's cases,
   because at `HDR_BYTES` = 192 that row is always in the window; no case
