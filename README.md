@@ -79,22 +79,31 @@ target. tx_gso is one level with no partitions.
   (`hd_last` stuck at 1 in the dropped-beat branch, in both revisions) and
   `gso_walker.sv:692` (`b_d2_hi` loaded in every state). Neither has a
   killing test; both are proved equivalent to the design by the
-  equivalence checker at the ports of their units. The aligner's: `make
-  mutant-relation-equivalence` runs a chain of eight checks on the unit of
-  ingress and aligner, each proved (13 min at 6ffe9a2), whose hints state
-  the relation between the two, and its twin finds the mutant that keeps
-  dropping different; `make mutant-invariants` (in CI) proves the design's
-  side of the argument by induction. The walker's: `make
-  walker-relation-equivalence` (in CI) runs a chain of three checks on the
-  walker, each proved (49 s at b595489), whose hints tie `b_d2_hi` to
-  `f_din` and `f_v4` where the header pass reads it, and `make
-  walker-invariants` (in CI) proves that bound on both walkers by
-  induction. Its twin gives no answer on a mutant with a wrong bound and
-  passes because the checker shows the relation false there; the bench and a
-  20-cycle bounded check find that mutant different. For both, the step from
-  the unit's ports to the block's is read in the RTL, not proved
-  (doc/verification.rst, sections Aligner mutant and Walker mutant). The
-  final's draw judged the walker's mutant equivalent itself.
+  equivalence checker at the ports of their units, and neither proof reaches
+  the block's ports.
+  - The aligner's: `make mutant-relation-equivalence` runs a chain of eight
+    checks on the unit of ingress and aligner, each proved (13 min at
+    6ffe9a2), whose hints state the relation between the two; its twin
+    finds the mutant that keeps dropping different. `make
+    mutant-invariants` (in CI) proves the design's side of the argument by
+    induction. The step from the unit's ports to the block's is not proved:
+    `make mutant-step-equivalence` compares the block with a copy that reads
+    the unit through the unit's masks and gives no answer (12 min for each
+    aligner), at the payload buffer's write register, which a core reset
+    loads from a row that the copy masks; its twin gives none either. The
+    composition with the chain also rests on two conditions on the first
+    cycles of the reset, read in the RTL (doc/verification.rst, section From
+    the unit to the block).
+  - The walker's: `make walker-relation-equivalence` (in CI) runs a chain of
+    three checks on the walker, each proved (49 s at b595489), whose hints
+    tie `b_d2_hi` to `f_din` and `f_v4` where the header pass reads it, and
+    `make walker-invariants` (in CI) proves that bound on both walkers by
+    induction. Its twin gives no answer on a mutant with a wrong bound and
+    passes because the checker shows the relation false there; the bench and
+    a 20-cycle bounded check find that mutant different. The step from the
+    walker's ports to the block's is read in the RTL, not proved
+    (doc/verification.rst, section Walker mutant). The final's draw judged
+    the walker's mutant equivalent itself.
 - A hand-made mutant of the final's RTL that drops the walker's wait for
   window row r+1 survives the final's cases, because at `HDR_BYTES` = 192
   that row is always in the window; no case runs at 256 or 320.
