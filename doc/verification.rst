@@ -1300,6 +1300,10 @@ keeps dropping, and passes only if the checker finds the two different.
      - different (exit 1); the target passes
      - 1 min
 
+``make mutant-relation-equivalence THREADS=6`` ran again at 4f9b0bc, after
+the hint writer learned to name generate-block registers for the walker's
+chain, and every link was again proved equivalent, in 20 min at six threads.
+
 Every link was proved, and each is an equivalence of the unit's ports from
 a reset, so the chain proves the mutant's unit equivalent to the design's:
 its outputs to the segmenter and the payload buffer under their valid or
