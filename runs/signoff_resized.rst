@@ -86,8 +86,30 @@ The project's own checks on each routed netlist, as the run printed them:
      - 144.9 mW
      - 148.8 mW
 
+The run was repeated at commit 4f9b0bc, which adds only the records of the
+first, in a clean checkout inside the project's folder, so that the lock is
+compared too. It took 108 minutes, exited 0 and left ``runs/signoff.csv``
+unchanged. Both routed DEFs are byte for byte those of the first run
+(``cmp``), and every figure above stands for it:
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_gso-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed, 526 s
+   SIGNOFF PASS tx_gso-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   every pin on the same edge, layer and position in all layouts: yes
+
 The mutation draw left the same control survivors in the base as before
 (``gso_aligner.sv:246`` and ``gso_walker.sv:692``), and in the final only the
 aligner's, since it judged the walker's mutant equivalent
-(``doc/verification.rst``, section Mutation survivors). The run was not
-followed by ``make handoff``.
+(``doc/verification.rst``, section Mutation survivors).
+
+Hand-off
+--------
+
+``make handoff THREADS=8`` then wrote every view of both revisions from the
+second run's build folder in 40 seconds and exited 0 (``doc/integration.rst``,
+section Views). The two Liberty views were each written in a session with
+one corner loaded, and they differ as they should: the base's
+``in_tready`` rises 407 to 649 ps after the clock in the slow view and 253
+to 367 ps in the fast one, over the views' load points.

@@ -25,20 +25,20 @@ edge are the pins.
 
 Both revisions are signed off in one outline and pin placement, and every
 target below is met. `make signoff THREADS=8` ran as one call at commit
-e7b80f6, from a clean checkout whose `build/` was an empty link: it built
+4f9b0bc, from a clean checkout whose `build/` was an empty link: it built
 base and final to GDS, ran the project's own checks on each routed netlist
 (floorplan check, clock report, scan shift through all eight chains,
-four-state check), read SIGNOFF PASS for tx_gso-base and tx_gso-final, and
-found every pin of the two revisions in the same place
-(runs/signoff_resized.rst). That checkout stood outside the project's
-folder, so the run's lock check had no lock to compare and reads N/A; CI
-compares the lock (`signoff lock`). runs/signoff.csv holds that run's
-figures. The outline was resized at e7b80f6 so that the routed base stands
-at the specification's 48 % (runs/outline_resize.rst), and its layouts are
-base-25 and final-2. The base RTL is the RTL frozen at 95cad5e with three
-fixes, each made for a failing test and recorded in runs/rtl_freeze.rst.
+four-state check), read SIGNOFF PASS for tx_gso-base (28 passed) and
+tx_gso-final (29 passed, the lock and the final's frozen check included),
+and found every pin of the two revisions in the same place
+(runs/signoff_resized.rst). runs/signoff.csv holds that run's figures, and
+`make handoff` then wrote both revisions' views. The outline was resized at
+e7b80f6 so that the routed base stands at the specification's 48 %
+(runs/outline_resize.rst), and the layouts are base-25 and final-2. The
+base RTL is the RTL frozen at 95cad5e with three fixes, each made for a
+failing test and recorded in runs/rtl_freeze.rst.
 
-| target | limit | base (base-25; make signoff at e7b80f6) | final (final-2; the same run) | source |
+| target | limit | base (base-25; make signoff at 4f9b0bc) | final (final-2; the same run) | source |
 |---|---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +24.3 ps | +4.8 ps | sign-off |
 | hold at SS and FF, both modes | at least 0 | +28.1 ps at SS, +6.7 ps at FF | +27.4 ps at SS, +8.1 ps at FF | sign-off |
@@ -111,12 +111,14 @@ target. tx_gso is one level with no partitions.
 
 ## Releases
 
-Release 1.1 is commit e7b80f6, on which `make signoff` read SIGNOFF PASS for
-both revisions in the resized outline (runs/signoff_resized.rst). Its
-signed-off layouts are base-25 and final-2. It changes the outline, the pin
-positions along each edge (the pin order and layers are unchanged) and the
-supplies' feed points against release 1.0; the RTL, the patches in `eco/`,
-the constraints and the sign-off limits are unchanged.
+Release 1.1 is commit 4f9b0bc, on which `make signoff` read SIGNOFF PASS for
+both revisions in the resized outline and `make handoff` wrote their views
+(runs/signoff_resized.rst). Its signed-off layouts are base-25 and final-2.
+Against release 1.0 it changes the outline, the pin positions along each
+edge (the pin order and layers are unchanged) and the supplies' feed
+points; the RTL, the patches in `eco/`, the constraints and the sign-off
+limits are unchanged. The commits after it add the mutant checks and their
+records only.
 
 Release 1.0 is commit 5b363a3, with layouts base-18 and final-1 in the
 outline 262.656 x 164.160 um (runs/signoff_release.rst).
@@ -154,8 +156,11 @@ and mutants of the base and of the final revision, takes the base layout
 through detailed placement, checks the floorplan and scan targets (and that
 the check refuses a damaged copy), shifts a pattern through every scan chain
 of the placed netlist, checks that no control output is unknown after reset
-(RTL and placed netlist), proves the placed netlist equal to the RTL, and runs
-`signoff --early` on the placed design.
+(RTL and placed netlist), proves the placed netlist equal to the RTL, runs
+the proofs behind the two surviving mutants (the invariants of the aligner
+and of the walker by induction, each with a twin that must fail, and the
+walker mutant's chain of equivalence checks), and runs `signoff --early` on
+the placed design. It took 22 minutes at four threads on this machine.
 
 `make signoff` builds both revisions from the checkout to GDS and, for each,
 runs the floorplan check, the clock report, the scan shift and the four-state
