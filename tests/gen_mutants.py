@@ -32,6 +32,10 @@ MUTANTS = [
      [(WALKER_D2_OLD, ""), (WALKER_NEXT, walker_d2_block("f_din + 8'd8"))],
      "the same, with b_d2_hi loaded as for inner IPv6 after inner IPv4 too, a known difference that the proof "
      "must find"),
+    ("payload_we_read", "rtl/gso_payload.sv", "we_q[b] <= wr_en & (wr_bank",
+     [("we_q[b] <= wr_en & (wr_bank", "we_q[b] <= (wr_en | rd_issue) & (wr_bank")],
+     "a read of the other bank sets the payload buffer's write enable, so a macro stores a stale write register, "
+     "a known difference that the write-row check must find"),
 ]
 
 

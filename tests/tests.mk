@@ -136,3 +136,24 @@ walker-invariants-fails:
 	sby -f $(WALKER_PROOF)/wrong/invariants_deep.sby -d $(WALKER_PROOF)/wrong/deep > $(WALKER_PROOF)/wrong/deep.log 2>&1; \
 	    grep -E "failed assertion|DONE" $(WALKER_PROOF)/wrong/deep.log; grep -q "DONE (FAIL" $(WALKER_PROOF)/wrong/deep.log \
 	    && grep -q "failed assertion walker_invariants.bound_held" $(WALKER_PROOF)/wrong/deep.log
+
+# The payload buffer reads wr_row only under wr_en (tests/cases/mutants/payload_row.sv): two buffers from one
+# power-up, fed rows that agree only while wr_en is high, keep equal outputs and macro pins. Proved by a bounded run
+# and induction of four steps. The twin runs it on a buffer whose read of one bank sets the other's write enable,
+# which must fail.
+
+PAYLOAD_PROOF ?= build/mutant/payload_proof
+
+.PHONY: payload-row-proof payload-row-proof-fails
+
+payload-row-proof:
+	rm -rf $(PAYLOAD_PROOF)/design && python3 tests/payload_proof.py $(PAYLOAD_PROOF)/design
+	sby -f $(PAYLOAD_PROOF)/design/payload.sby -d $(PAYLOAD_PROOF)/design/job > $(PAYLOAD_PROOF)/design/job.log 2>&1; \
+	    grep -E "returned|DONE" $(PAYLOAD_PROOF)/design/job.log; grep -q "DONE (PASS" $(PAYLOAD_PROOF)/design/job.log
+
+payload-row-proof-fails:
+	rm -rf $(PAYLOAD_PROOF)/we_read && python3 tests/payload_proof.py $(PAYLOAD_PROOF)/we_read \
+	    tests/cases/mutants/payload_we_read.patch
+	sby -f $(PAYLOAD_PROOF)/we_read/payload.sby -d $(PAYLOAD_PROOF)/we_read/job > $(PAYLOAD_PROOF)/we_read/job.log 2>&1; \
+	    grep -E "Assert failed|DONE" $(PAYLOAD_PROOF)/we_read/job.log; grep -q "DONE (FAIL" $(PAYLOAD_PROOF)/we_read/job.log \
+	    && grep -q "basecase.*Assert failed in payload_row: row_held" $(PAYLOAD_PROOF)/we_read/job.log
