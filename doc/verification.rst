@@ -3,8 +3,10 @@ tx_gso verification
 
 The top-level testbench (``tb/tx_gso_tb.sv``, module ``tx_gso_tb``) is
 written from the interface document and checks tx_gso at its ports alone. It
-instantiates the block once as ``dut`` with its default parameters
-(``HDR_BYTES`` = 192, which the cases are generated for), sends the ingress
+instantiates the block once as ``dut`` and passes its own parameter
+``HDR_BYTES`` down to it. The parameter is 192 unless the run sets it, and
+the cases are generated for 192 except those named for another window
+(section Header windows of 256 and 320 bytes). The testbench sends the ingress
 beats of a case from ``tests/cases/`` and compares every egress beat, in
 order, with the beats that the reference model expects. After each case has
 drained it reads the eight counters and compares them with the model's. A core
@@ -685,7 +687,11 @@ Verilator builds the testbench with the RTL, the macro and cell models in
 
 ``+test=backlog_header`` runs that case alone (about 25,000 cycles),
 ``+test=mismatch_latency`` runs that case alone, and ``+test=many_segments``
-runs ``many_segments`` alone.
+runs ``many_segments`` alone. ``+test=case +case=NAME`` runs any one case
+alone, with the gaps of its ingress beats, and with ``out_tready`` high
+unless ``+ready=random`` is given. The
+header window is set at build time (``-GHDR_BYTES=256``), and the ``ID``
+value that the bench expects follows it.
 ``+cases=DIR`` reads the cases from another folder, and ``+max_failures=N``
 lets a run go on past its first failures while the RTL is brought up. The
 verdict is the same.
@@ -1655,7 +1661,8 @@ cases to them. Every base case therefore also runs on the final revision,
 where it must give the egress beats and counters of base. The patch makes
 these changes and no others:
 
-- ``ID`` must read 0x6750_0C02. It is read once after the power-on reset of
+- ``ID`` must read 0x6750_0C02 (0x6750_1002 and 0x6750_1402 with
+  ``HDR_BYTES`` set to 256 and 320). It is read once after the power-on reset of
   every run and again after the core reset before every case.
 - The ``workload`` run sends ``workload`` and then ``jumbo_workload``, and
   holds both to ``segment_cycles`` 25 and ``header_latency`` 8. It prints
@@ -1861,3 +1868,153 @@ which the 40 seconds of sign-off must hold. From the beats of the cases and
 the pacing of 8,193 closing beats at ``mss`` 64, the final cases add about
 130,000 cycles over all runs, about 3 seconds in Verilator at the speed of
 the base runs.
+
+Header windows of 256 and 320 bytes
+-----------------------------------
+
+With ``jumbo`` set, the header pass writes template row ``r`` from window
+row ``r`` and lanes 0 to 7 of window row ``r + 1`` (Final revision, section
+Header pass). In the final's ``gso_walker.sv`` a row therefore waits while
+window row ``r + 1`` holds header bytes and has not arrived: ``prep_need`` is
+``prep_row + 2`` for such a row, and ``prep_issue`` needs ``rows_cap`` of at
+least ``prep_need``.
+
+At ``HDR_BYTES`` = 192 the wait never holds a row. A flagged chain there has
+``H`` from 152 to 192 and so three header rows, and rows 0 and 1 wait for
+window rows 1 and 2. The step of the inner IPv6 header reads up to byte
+``J + 7``, which is byte 131 or later and lies in row 2, so the walk cannot
+end before both rows are in the window, and the pass starts only after the
+walk. The
+hand-made mutant ``tests/cases/mutants/final_window_wait.patch``, which sets
+``prep_need`` to ``prep_row + 1`` for every row, passes all twelve runs of
+the final bench. It is written by ``tests/gen_mutants.py`` against the
+walker of ``eco/final_rtl.patch``.
+
+With four or five header rows the wait can hold row ``R - 2``, where ``R`` is
+``ceil(H / 64)``, and no row below it. The last step of the walk reads the
+first 14 bytes of the TCP header. When these lie below row ``R - 1`` and the
+TCP header runs into that row, the walk can end before the row arrives. At
+256 this needs a TCP header that starts at byte 178 or earlier and ends past
+byte 192, and row 2 waits for window row 3. At 320 a TCP header that starts
+at byte 242 or earlier and ends past byte 256 also does it, and row 3 waits
+for window row 4.
+
+The row must also arrive after the pass has issued row ``R - 2``, which does
+not happen with ``out_tready`` high and no gap at the port. The ingress holds
+a beat above the walk's least header length until the walk has ended, and
+takes it at the latest in the cycle in which the pass issues row ``R - 2``.
+The row is read in the next cycle, so the mutant still writes the right
+bytes. This was read in the RTL and agrees with the sweep below. The cases
+therefore send the beat of the last header row after 64 idle cycles.
+
+Cases and runs
+~~~~~~~~~~~~~~
+
+``jumbo_window_256`` and ``jumbo_window_320`` are written by the model at
+their window (``tests/cases/index.rst``). Each starts with a reference
+super-packet, so that the window rows hold other bytes when the flagged
+super-packets arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - case
+     - flagged super-packets
+     - a row waits, after the gap
+     - others
+   * - ``jumbo_window_256``
+     - 8, ``H`` from 164 to 256, 8 to 16 headers, ``mss`` 64 to 9,000, 6
+       after the gap
+     - 4, ``H`` from 196 to 236, TCP header from byte 140 to 176 (row 2)
+     - 2 reference super-packets, an unflagged GENEVE chain with ``H`` = 256
+       with and without the gap
+   * - ``jumbo_window_320``
+     - 8, ``H`` from 164 to 320, 8 to 20 headers, ``mss`` 64 to 9,000, 6
+       after the gap
+     - 3 with ``H`` from 260 to 296 and the TCP header from byte 220 to 236
+       (row 3), 1 with ``H`` = 224 (row 2)
+     - as for 256, with ``H`` = 320
+
+The bench runs each case alone with ``+test=case`` and its ``HDR_BYTES``
+set to match (section Running). ``make final-window-bench`` writes the
+final's sources, runs both cases on the final RTL in the simulator and
+passes only if both runs exit without error and print ``BENCH PASS``. ``make
+final-window-bench-fails`` runs them on a copy of the final RTL with the
+mutant applied and passes only if both runs fail on an egress beat that
+differs. Both run in CI.
+
+.. list-table:: Runs on the final RTL of 72a8feb, one thread a run
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - target
+     - result
+     - time
+   * - ``make final-window-bench``
+     - pass. Both runs print ``BENCH PASS`` after 17,057 and 17,217 cycles,
+       every segment within 8 cycles of header latency and the counters
+       matching
+     - 3 s
+   * - ``make final-window-bench-fails``
+     - pass. Both runs fail at the first flagged super-packet
+     - 3 s
+
+The twin prints::
+
+    HDR_BYTES 256: BENCH FAIL case: egress beat 61 differs in data (case jumbo_window_256, cycle 431)
+    mismatch at egress beat 61 of jumbo_window_256 (frame 3, beat 2 of the frame)
+    HDR_BYTES 320: BENCH FAIL case: egress beat 62 differs in data (case jumbo_window_320, cycle 433)
+    mismatch at egress beat 62 of jumbo_window_320 (frame 3, beat 3 of the frame)
+
+With ``+max_failures`` raised, the mutant's runs miss every segment of the
+four super-packets in which a row waits (1,176 of 1,307 segments at 256 and
+1,160 of 1,293 at 320) and no other, and the counters match. The mutant takes
+the header bytes that move into lanes 56 to 63 of template row ``R - 2`` from
+the window row of the super-packet before, and the TCP checksum differs with
+them. Each target was seen to fail once. ``make final-window-bench`` with the
+mutant applied to ``build/final/src`` fails with the two ``BENCH FAIL`` lines
+above, and the twin with a patch that only adds a comment to the walker fails
+with two ``BENCH PASS`` lines.
+
+Sweep
+~~~~~
+
+The rule above was checked by hand in the simulator, with scripts that are
+not part of the repository, on 139 flagged chains with ``H`` above 192 (53
+distinct pairs of ``H`` and TCP offset at 256, 86 at 320). Each chain was
+sent as the smallest legal jumbogram after a reference super-packet, in
+three forms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - form
+     - final RTL
+     - mutant
+   * - ``mss`` 64, no gap, so that the ingress holds the beats past the
+       least header length
+     - 139 pass
+     - 139 pass
+   * - ``mss`` 9,000, no gap
+     - 139 pass
+     - 139 pass
+   * - ``mss`` 9,000, 40 idle cycles before beats 3 and 4
+     - 139 pass
+     - 48 fail, exactly those whose first 14 TCP bytes lie below row
+       ``R - 1`` (19 at 256, 29 at 320), and 91 pass
+
+Backpressure on egress can also hold the row back. Seven of these chains at
+256 sent back to back without gaps, at ``mss`` 64 and 1,344, with
+``+ready=random``, passed on the final RTL with seeds 1 to 5, and the mutant
+failed with seeds 3 and 4. The committed cases do not rely on that.
+
+The bench with the parameter was also built by hand in Verilator with
+``-GHDR_BYTES=256`` and ``-GHDR_BYTES=320`` (14 minutes for each build on
+three or four threads). Both builds pass their case after the same 17,057
+and 17,217 cycles as in the simulator. With the parameter at its default
+the twelve runs of the base bench on the base RTL and of the final bench on
+the final RTL print ``BENCH PASS`` in the simulator. Sign-off runs the bench
+at 192 alone. The window cases run with ``out_tready`` high only, and the
+base revision, synthesis and layout were not run at 256 or 320.

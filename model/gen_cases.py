@@ -19,7 +19,7 @@ CHECKSUM_FLAGS = [(0, 0, 0), (0, 0, 1), (0, 1, 0), (0, 1, 1), (1, 1, 0), (1, 1, 
 
 class Case:
     def __init__(self, name, summary, run, pass_all=False, tcp_flags=model.TCP_FLAGS_RESET, inject=0,
-                 revision="base"):
+                 revision="base", hdr_bytes=model.HDR_BYTES):
         self.name = name
         self.summary = summary
         self.run = run
@@ -27,6 +27,7 @@ class Case:
         self.tcp_flags = tcp_flags
         self.inject = inject
         self.revision = revision
+        self.hdr_bytes = hdr_bytes
         self.beats = []
         self.checks = []
 
@@ -65,8 +66,8 @@ class Case:
         return self.add_chain(chain, payload, seed=seed, **options)
 
     def write(self):
-        result = model.run_case(self.beats, pass_all=self.pass_all, tcp_flags=self.tcp_flags,
-                                inject=self.inject, revision=self.revision)
+        result = model.run_case(self.beats, hdr_bytes=self.hdr_bytes, pass_all=self.pass_all,
+                                tcp_flags=self.tcp_flags, inject=self.inject, revision=self.revision)
         self.self_check(result)
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -123,7 +124,7 @@ class Case:
             if desc is None:
                 continue
             data = b"".join(beat.data[:bin(beat.keep).count("1")] for beat in beats)
-            failed = model.verify_checksums(data, desc.tunnel, check_outer=desc.csum_outer,
+            failed = model.verify_checksums(data, desc.tunnel, self.hdr_bytes, check_outer=desc.csum_outer,
                                             check_inner=desc.csum_inner, check_ipv4=desc.csum_ipv4)
             if failed:
                 raise AssertionError("%s: frame ending at ingress beat %d fails %s"
@@ -1204,6 +1205,113 @@ def case_jumbo_passall():
     return case
 
 
+# final revision at header windows of 256 and 320 bytes
+
+WINDOW_GAP = 64
+DEEP_OUTER = ("hbh", "dstopt", "rt2sl1")
+DEEP_INNER = ("hbh", "dstopt", "dstopt16")
+
+
+def window_gaps(chain):
+    """Idle cycles before the beat of the last header row, so that a walk that does not read it can end first."""
+    last_row = (pk.header_size(chain) - 1) // model.LANES
+    return lambda number: WINDOW_GAP if number == last_row else 0
+
+
+def window_jumbo_specs(hdr_bytes):
+    """Flagged chains as (make_chain options, mss, checksum flags, gap before the last header row)."""
+    if hdr_bytes == 256:
+        return [
+            (dict(outer_vlans=2, outer_ext=("hbh", "dstopt"), inner_vlans=2, inner_ext=("dstopt",),
+                  tcp_option_words=10), REFERENCE_MSS, (1, 1, 1), True),
+            (dict(tunnel=2, geneve_words=5, outer_vlans=2, inner_ext=("dstopt16",), tcp_option_words=0), 9000,
+             (0, 1, 0), True),
+            (dict(tunnel=2, geneve_words=5, outer_vlans=2, inner_ext=("dstopt16",), tcp_option_words=10), 64,
+             (1, 1, 0), True),
+            (dict(outer_vlans=2, tcp_option_words=10), 1001, (0, 0, 0), True),
+            (dict(outer_vlans=2, outer_ext=("hbh", "dstopt"), inner_vlans=2, inner_ext=("dstopt",),
+                  tcp_option_words=10), 9000, (1, 1, 1), False),
+            (dict(tunnel=2, geneve_words=12, outer_vlans=2, outer_ext=("dstopt",), inner_vlans=2,
+                  inner_ext=DEEP_INNER, tcp_option_words=0), 4001, (0, 1, 1), True),
+            (dict(outer_vlans=2, outer_ext=DEEP_OUTER, inner_vlans=2, inner_ext=("dstopt",), tcp_option_words=10),
+             1500, (1, 1, 0), False),
+        ]
+    return [
+        (dict(outer_vlans=2, outer_ext=DEEP_OUTER + ("dstopt",), inner_vlans=2, inner_ext=DEEP_INNER + ("dstopt",),
+              tcp_option_words=10), REFERENCE_MSS, (1, 1, 1), True),
+        (dict(outer_vlans=2, outer_ext=DEEP_OUTER, inner_vlans=2, inner_ext=DEEP_INNER, tcp_option_words=5), 9000,
+         (0, 1, 0), True),
+        (dict(tunnel=2, geneve_words=16, inner_ext=("rt4sl1",), tcp_option_words=2), 64, (1, 1, 0), True),
+        (dict(outer_vlans=2, inner_ext=("hbh", "dstopt16"), tcp_option_words=10), 1001, (0, 0, 0), True),
+        (dict(outer_vlans=2, outer_ext=DEEP_OUTER + ("dstopt",), inner_vlans=2, inner_ext=DEEP_INNER + ("dstopt",),
+              tcp_option_words=10), 9000, (1, 1, 1), False),
+        (dict(tunnel=2, geneve_words=20, outer_vlans=2, outer_ext=DEEP_OUTER, inner_vlans=2, inner_ext=DEEP_INNER,
+              tcp_option_words=0), 4001, (0, 1, 1), True),
+        (dict(tunnel=2, geneve_words=12, outer_vlans=2, outer_ext=DEEP_OUTER, inner_vlans=2, inner_ext=("dstopt",
+              "dstopt16"), tcp_option_words=10), 1500, (1, 1, 0), False),
+    ]
+
+
+def window_plain_spec(hdr_bytes):
+    """An unflagged chain whose header ends at the window: GENEVE options fill it up to HDR_BYTES."""
+    words = (hdr_bytes - pk.header_size(pk.make_chain(tunnel=2, outer_vlans=2, tcp_option_words=10))) // 4
+    return dict(tunnel=2, geneve_words=words, outer_vlans=2, tcp_option_words=10)
+
+
+def case_jumbo_window(hdr_bytes, summary):
+    case = Case("jumbo_window_%d" % hdr_bytes, summary, "test=case case=jumbo_window_%d" % hdr_bytes,
+                revision="final", hdr_bytes=hdr_bytes)
+    seed = 14000 + hdr_bytes
+    case.add_reference(segments=3, seed=seed)
+    generator = random.Random(seed)
+    for number, (spec, mss, checksums, gap) in enumerate(window_jumbo_specs(hdr_bytes)):
+        spec = dict(spec, sequence=generator.getrandbits(32), sport=generator.randrange(49152, 65536),
+                    seed=number)
+        chain = pk.add_jumbo(pk.make_chain(**spec))
+        length = jumbo_offset(chain) + LEAST_JUMBO + generator.randint(0, 3000)
+        add_jumbo_packet(case, chain, length, mss, seed + 1 + number, tunnel=spec.get("tunnel", 1),
+                         checksums=checksums, gaps=window_gaps(chain) if gap else None)
+
+    # the reference jumbogram, with three header rows as at HDR_BYTES 192
+    chain = jumbo_reference(sequence=generator.getrandbits(32))
+    add_jumbo_packet(case, chain, 124 + LEAST_JUMBO + 700, REFERENCE_MSS, seed + 20, gaps=window_gaps(chain))
+
+    plain = pk.make_chain(**window_plain_spec(hdr_bytes), sequence=generator.getrandbits(32))
+    case.add_chain(plain, 3 * 1000 + 321, mss=1000, tunnel=2, seed=seed + 21, gaps=window_gaps(plain))
+    case.add_chain(plain, 2 * 1000 + 17, mss=1000, tunnel=2, seed=seed + 22)
+    case.add_reference(segments=2, seed=seed + 23)
+    return case
+
+
+def case_jumbo_window_256():
+    return case_jumbo_window(256, "For the final revision at HDR_BYTES = 256, after a reference super-packet of 3 "
+                             "segments: seven jumbograms of four header rows, H from 196 to 256, 10 to 16 headers "
+                             "with the hop-by-hop header, mss 64 to 9,000, five of them with 64 idle cycles before "
+                             "the beat of the last header row. In four of those the TCP header starts at byte 140 "
+                             "to 176, so the walk ends before that beat and template row 2 waits for it. Then the "
+                             "reference jumbogram with the same gap before beat 2, an unflagged GENEVE chain whose "
+                             "header ends at byte 256, with and without the gap, and a reference super-packet of 2 "
+                             "segments.")
+
+
+def case_jumbo_window_320():
+    return case_jumbo_window(320, "For the final revision at HDR_BYTES = 320, after a reference super-packet of 3 "
+                             "segments: seven jumbograms, H from 224 to 320, 9 to 20 headers with the hop-by-hop "
+                             "header, mss 64 to 9,000, five of them with 64 idle cycles before the beat of the last "
+                             "header row. In three of those the TCP header starts at byte 220 to 236 and template "
+                             "row 3 waits for window row 4, and in one (H = 224) it starts at byte 164 and row 2 "
+                             "waits for row 3. Then the reference jumbogram with the same gap before beat 2, an "
+                             "unflagged GENEVE chain whose header ends at byte 320, with and without the gap, and a "
+                             "reference super-packet of 2 segments.")
+
+
+def window_cases():
+    return [
+        case_jumbo_window_256,
+        case_jumbo_window_320,
+    ]
+
+
 def final_cases():
     return [
         case_jumbo_example,
@@ -1275,7 +1383,7 @@ def case_table(cases):
     return lines
 
 
-def write_index(cases, final=()):
+def write_index(cases, final=(), window=()):
     lines = [
         ".. generated by model/gen_cases.py, do not edit",
         "",
@@ -1300,6 +1408,19 @@ def write_index(cases, final=()):
             "",
         ]
         lines += case_table(final)
+    if window:
+        lines += [
+            "",
+            "Final revision at other header windows",
+            "--------------------------------------",
+            "",
+            "The cases below are expected from the final revision built with HDR_BYTES = 256 or 320, as their "
+            "names say, and the model generates them at that window. The bench runs each alone with its own "
+            "HDR_BYTES set to match, with the gaps of the case (tx_gso verification, section Header windows of "
+            "256 and 320 bytes).",
+            "",
+        ]
+        lines += case_table(window)
     lines += file_formats()
     (CASES / "index.rst").write_text("\n".join(lines) + "\n")
 
@@ -1357,7 +1478,7 @@ def file_formats():
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     written = {}
-    for group, makers in (("base", all_cases()), ("final", final_cases())):
+    for group, makers in (("base", all_cases()), ("final", final_cases()), ("window", window_cases())):
         written[group] = []
         for make in makers:
             case = make()
@@ -1366,7 +1487,7 @@ def main():
             counters = " ".join("%s=%d" % (name, case.result.counters[name]) for name in model.COUNTER_NAMES)
             print("%-18s ingress %5d  egress %5d  frames %4d  %s" % (case.name, len(case.beats),
                   len(case.result.egress), len(case.result.frames), counters))
-    write_index(written["base"], written["final"])
+    write_index(written["base"], written["final"], written["window"])
     return 0
 
 

@@ -1,4 +1,7 @@
-module tx_gso_tb;
+module tx_gso_tb #(
+  // header window of the DUT, which the vectors were generated for and the ID register reports
+  parameter int HDR_BYTES = 192
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -23,8 +26,6 @@ module tx_gso_tb;
   localparam logic [9:0] ADDR_SCRATCH = 10'h005;
   localparam logic [9:0] ADDR_COUNTERS = 10'h010;
 
-  // header window that the vectors were generated for, which the ID register reports
-  localparam int HDR_BYTES = 192;
   localparam logic [31:0] ID_VALUE = {16'h6750, 8'(HDR_BYTES / 16), 8'h01};
   localparam logic [31:0] TCP_FLAGS_RESET = 32'h007F_76F6;
   localparam logic [31:0] TCP_FLAGS_TEST = 32'h00A5_C3F0;
@@ -61,7 +62,7 @@ module tx_gso_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  tx_gso dut (
+  tx_gso #(.HDR_BYTES(HDR_BYTES)) dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_tdata   (in_tdata),
@@ -94,6 +95,7 @@ module tx_gso_tb;
   // run settings
   string test_name = "";
   string case_root = "tests/cases";
+  string single_case = "";
   int    seed = 1;
   real   period_ns = 1.0;
   bit    use_gaps = 1'b0;
@@ -1231,6 +1233,7 @@ module tx_gso_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("case=%s", single_case));
     void'($value$plusargs("max_failures=%d", max_failures));
     if ($value$plusargs("ready=%s", ready_mode)) begin
       ready_random = ready_mode == "random";
@@ -1266,6 +1269,13 @@ module tx_gso_tb;
       "mismatch_latency": begin
         use_gaps = 1'b1;
         run_case("mismatch_latency", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      end
+      "case": begin
+        if (single_case == "") begin
+          fail("+test=case needs +case=NAME");
+        end
+        use_gaps = 1'b1;
+        run_case(single_case, 32'h0, TCP_FLAGS_RESET, 32'h0);
       end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 import difflib
+import shutil
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -15,6 +18,10 @@ WALKER_NEXT = "  // an ingress parity error in any of the first H bytes poisons 
 def walker_d2_block(value):
     return (f"  always_ff @(posedge clk) begin\n    if (1'b1) begin\n      b_d2_hi <= {value};\n    end\n  end\n\n"
             + WALKER_NEXT)
+
+
+# the final's header pass, whose row r waits for window row r + 1 while that row holds header bytes
+FINAL_WAIT = "  assign prep_need  = (sp_jumbo && prep_row + 3'd1 < prep_rows) ? prep_row + 3'd2 : prep_row + 3'd1;\n"
 
 
 # name, source, text whose first line is reported, edits (text as written, text as mutated), what it is
@@ -32,11 +39,28 @@ MUTANTS = [
      [(WALKER_D2_OLD, ""), (WALKER_NEXT, walker_d2_block("f_din + 8'd8"))],
      "the same, with b_d2_hi loaded as for inner IPv6 after inner IPv4 too, a known difference that the proof "
      "must find"),
+    ("final_window_wait", "final:rtl/gso_walker.sv", FINAL_WAIT,
+     [(FINAL_WAIT, "  assign prep_need  = prep_row + 3'd1;\n")],
+     "the final's header pass without the wait for window row r + 1 (prep_need always prep_row + 1), a known "
+     "difference that the cases at HDR_BYTES 256 and 320 must find"),
 ]
 
 
+def final_text(source):
+    """The file as the final revision has it: the frozen RTL with eco/final_rtl.patch applied."""
+    with tempfile.TemporaryDirectory() as folder:
+        shutil.copytree(ROOT / "rtl", Path(folder) / "rtl")
+        with open(ROOT / "eco" / "final_rtl.patch") as patch:
+            subprocess.run(["patch", "-s", "-p1", "-F0", "-d", folder], stdin=patch, check=True)
+        return (Path(folder) / source).read_text()
+
+
 def patch_text(source, site, edits, summary):
-    text = (ROOT / source).read_text()
+    if source.startswith("final:"):
+        source = source[len("final:"):]
+        text = final_text(source)
+    else:
+        text = (ROOT / source).read_text()
     changed = text
     for original, mutated in [(site, site)] + edits:
         if text.count(original) != 1:

@@ -105,8 +105,13 @@ target. tx_gso is one level with no partitions.
     (doc/verification.rst, section Walker mutant). The final's draw judged
     the walker's mutant equivalent itself.
 - A hand-made mutant of the final's RTL that drops the walker's wait for
-  window row r+1 survives the final's cases, because at `HDR_BYTES` = 192
-  that row is always in the window; no case runs at 256 or 320.
+  window row r+1 passes the final's bench, because at `HDR_BYTES` = 192
+  that row is always in the window. The cases `jumbo_window_256` and
+  `jumbo_window_320` kill it at 256 and 320: `make final-window-bench` (in
+  CI) passes on the final RTL at both windows, and `make
+  final-window-bench-fails` (in CI) finds the mutant different at both
+  (doc/verification.rst, section Header windows of 256 and 320 bytes).
+  Sign-off still runs the bench at 192 only.
 - The descriptor's jumbo flag (bit 39) awaits the customer's approval.
 
 ## Releases
@@ -152,15 +157,17 @@ pytest.
 
 is the test command. It runs the model tests, checks the committed test cases
 against their generator, runs `signoff` on the lock, design, bench, coverage
-and mutants of the base and of the final revision, takes the base layout
-through detailed placement, checks the floorplan and scan targets (and that
-the check refuses a damaged copy), shifts a pattern through every scan chain
-of the placed netlist, checks that no control output is unknown after reset
-(RTL and placed netlist), proves the placed netlist equal to the RTL, runs
-the proofs behind the two surviving mutants (the invariants of the aligner
-and of the walker by induction, each with a twin that must fail, and the
-walker mutant's chain of equivalence checks), and runs `signoff --early` on
-the placed design. It took 22 minutes at four threads on this machine.
+and mutants of the base and of the final revision, runs the final revision at
+header windows of 256 and 320 bytes on its own cases and on the walker mutant
+that these cases must find, takes the base layout through detailed placement,
+checks the floorplan and scan targets (and that the check refuses a damaged
+copy), shifts a pattern through every scan chain of the placed netlist,
+checks that no control output is unknown after reset (RTL and placed
+netlist), proves the placed netlist equal to the RTL, runs the proofs behind
+the two surviving mutants (the invariants of the aligner and of the walker by
+induction, each with a twin that must fail, and the walker mutant's chain of
+equivalence checks), and runs `signoff --early` on the placed design. It took
+22 minutes at four threads on this machine.
 
 `make signoff` builds both revisions from the checkout to GDS and, for each,
 runs the floorplan check, the clock report, the scan shift and the four-state
