@@ -15,6 +15,11 @@ lay_out = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
+# Run of the testbench on the RTL with parameters of its top (NAME=VALUE) and its plusargs, on one thread.
+# $(call simulate_bench,FILE_LIST,TOP,PARAMETERS,PLUSARGS,LOG)
+simulate_bench = $(SIMULATOR) sim -f $(1) --top $(2) $(foreach parameter,$(3),-G $(parameter)) --threads 1 \
+    --build-threads 2 --timescale 1ns/1ps $(4) > $(5) 2>&1
+
 # Four-state run from an unknown start: no register or memory gets a drawn initial value. The cell
 # models' timing checks are off, since the run has no delays to check.
 # $(call simulate_unknown_start,FILE_LIST,TOP,LOG)
