@@ -80,7 +80,7 @@ INVARIANTS_STEP = INVARIANTS_BASE.replace("mode bmc\ndepth 4", "mode prove\ndept
 INVARIANTS = ROOT / "tests" / "cases" / "mutants" / "aligner_invariants.sv"
 
 
-def enables_for_gates(text, name):
+def enables_for_gates(text, name, clocks=("clk",)):
     """Each flop behind a gso_icg gets the gate's enable on the ungated clock, and the gate goes. The cell
     latches its enable while the clock is low, so the flop loads at exactly the edges where the gate passes one."""
     gates = list(ICG.finditer(text))
@@ -92,7 +92,7 @@ def enables_for_gates(text, name):
         if text.count(old) != 1:
             sys.exit(f"{name}: '{old}' found {text.count(old)} times, expected once")
         text = text.replace(old, new).replace(gate.group(0), "")
-    others = set(re.findall(r"@\(posedge\s+(\w+)\)", text)) - {"clk"}
+    others = set(re.findall(r"@\(posedge\s+(\w+)\)", text)) - set(clocks)
     if others:
         sys.exit(f"{name}: flops on {', '.join(sorted(others))} are left")
     return text

@@ -2,10 +2,11 @@
 """Writes a copy of the block's top in which the rest of the block reads the unit of ingress and aligner as
 tests/cases/mutants/aligner_unit.sv drives its outputs.
 
-tests/mutant_step.py TOP OUT [--wrong-enable] [--reset-gate]
+tests/mutant_step.py TOP OUT [--wrong=PORT:ENABLE] [--reset-gate] [--pass-row]
 
---wrong-enable masks ent_first with pay_valid in place of ent_valid, which the block must show. --reset-gate also
-holds every output that the rest reads at zero while the core reset is asserted.
+--wrong masks PORT with the unit's output ENABLE in place of its own mask, which the block must show. --reset-gate also
+holds every output that the rest reads at zero while the core reset is asserted. --pass-row leaves wr_row unmasked,
+for the payload buffer's own check reads it under wr_en.
 """
 import re
 import sys
@@ -48,12 +49,15 @@ def main():
     args = [a for a in sys.argv[1:] if not a.startswith("--")]
     if len(args) != 2:
         sys.exit(__doc__)
-    wrong = "--wrong-enable" in sys.argv
     reset = ["core_rst_n"] if "--reset-gate" in sys.argv else []
     text = Path(args[0]).read_text()
     enables = dict(ENABLES)
-    if wrong:
-        enables["ent_first"] = "pay_valid"
+    for item in sys.argv[1:]:
+        if item.startswith("--wrong="):
+            port, enable = item.split("=", 1)[1].split(":")
+            enables[port] = enable
+    if "--pass-row" in sys.argv:
+        del enables["wr_row"]
 
     # every output of the two is either read through a mask here or stays inside the unit
     for instance, module in (("u_ingress", "gso_ingress"), ("u_aligner", "gso_aligner")):
