@@ -80,18 +80,10 @@ def verdict(log):
     return lines[-1].split("Verdict:", 1)[1].strip()[:160] if lines else "no verdict in " + str(log)
 
 
-def main():
-    args = [a for a in sys.argv[1:] if not a.startswith("--")]
-    expect_different = "--expect-different" in sys.argv
-    if len(args) != 5:
-        sys.exit(__doc__)
-    patch, work, threads, budget, libs = Path(args[0]), Path(args[1]).resolve(), args[2], args[3], args[4]
-    lib_list = ", ".join(libs.split())
-    shutil.rmtree(work, ignore_errors=True)
+def chain_aligners(patch, work):
+    """The aligners of the chain, gates taken as enables, each in WORK/NAME/gso_aligner.sv."""
     src = work / "src"
     subprocess.run([sys.executable, str(ROOT / "tests" / "mutant_proof.py"), str(patch), str(src)], check=True)
-
-    # the aligners of the chain, each with the ingress and the unit's top
     variants = ROOT / "tests" / "mutant_variants.py"
     mutant_text = (src / "gso_aligner_mutant.sv").read_text().replace("module gso_aligner_mutant", "module gso_aligner", 1)
     plan = {"design": ("", []), "mutant": ("", []),
@@ -108,6 +100,18 @@ def main():
         else:
             subprocess.run([sys.executable, str(variants), str(aligners[source]), str(aligners[name]), *changes],
                            check=True)
+    return src, aligners
+
+
+def main():
+    args = [a for a in sys.argv[1:] if not a.startswith("--")]
+    expect_different = "--expect-different" in sys.argv
+    if len(args) != 5:
+        sys.exit(__doc__)
+    patch, work, threads, budget, libs = Path(args[0]), Path(args[1]).resolve(), args[2], args[3], args[4]
+    lib_list = ", ".join(libs.split())
+    shutil.rmtree(work, ignore_errors=True)
+    src, aligners = chain_aligners(patch, work)
     nets = {}
     for name, aligner in aligners.items():
         folder = aligner.parent

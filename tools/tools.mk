@@ -154,8 +154,9 @@ walker-relation-equivalence-fails:
 # The step from the unit's ports to the block's: the block's RTL against the netlist of a copy of its top in which
 # the rest of the block reads the unit's outputs as tests/cases/mutants/aligner_unit.sv drives them
 # (tests/mutant_step.py), in the reset mode of the chain's links to the RTL. Both take the macro wrappers of
-# tests/cases/mutants/sram_write.sv, since a core reset loads the payload buffer's write register from wr_row, which
-# the copy masks, and the checker compares a macro's pins in every cycle. PATCH is empty for the design's aligner.
+# tests/cases/mutants/sram_write.sv, as the block chain does. The targets pass wr_row unmasked (--pass-row): a core
+# reset loads the payload buffer's write register from it, which the checker cannot relate when the copy masks it,
+# and payload-row-proof shows the mask changes nothing the buffer returns. PATCH is empty for the design's aligner.
 # $(call prove_mutant_step,PATCH,WORK_DIR,EXPECTED_STATUS,MASK_OPTIONS)
 STEP_RTL = $(filter-out rtl/gso_sram_%,$(RTL))
 MUTANT_STEP_BUDGET ?= 900
@@ -184,14 +185,27 @@ endef
 mutant-step-equivalence: mutant-step-design mutant-step-mutant
 
 mutant-step-design:
-	$(call prove_mutant_step,,$(MUTANT_DIR)/step_design,0,)
+	$(call prove_mutant_step,,$(MUTANT_DIR)/step_design,0,--pass-row)
 
 mutant-step-mutant:
-	$(call prove_mutant_step,tests/cases/mutants/aligner_drop_idle.patch,$(MUTANT_DIR)/step_mutant,0,)
+	$(call prove_mutant_step,tests/cases/mutants/aligner_drop_idle.patch,$(MUTANT_DIR)/step_mutant,0,--pass-row)
 
-# ent_first masked by pay_valid, which drops a first-segment flag that the segmenter reads, to be found different
+# the super-packet event masked by wr_en, which loses the counts that the register block returns, to be found
+# different; a wrong mask of ent_first, which only the egress shows, gave no answer in 900 s
 mutant-step-equivalence-fails:
-	$(call prove_mutant_step,,$(MUTANT_DIR)/step_wrong,1,--wrong-enable)
+	$(call prove_mutant_step,,$(MUTANT_DIR)/step_wrong,1,--wrong=ev_sp_in:wr_en --pass-row)
+
+# The chain lifted to the block (tools/mutant_block_chain.py): each aligner of the chain in the masked copy of the
+# block's top, so that every link compares the block's ports from the block's own reset. Its links to the netlists
+# give no answer (doc/verification.rst, section From the unit to the block), so it stands as a listed miss, out of
+# CI, and has no twin yet.
+MUTANT_BLOCK_BUDGET ?= 1800
+
+.PHONY: mutant-block-equivalence
+
+mutant-block-equivalence:
+	python3 tools/mutant_block_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/block_idle \
+	    $(THREADS) $(MUTANT_BLOCK_BUDGET) "$(EQUIVALENCE_LIB_FILES)"
 
 # clear the default goal, so that the Makefile's first target stays the default
 .DEFAULT_GOAL :=
