@@ -1,5 +1,5 @@
 module tx_gso_tb #(
-  // header window of the DUT, which the vectors were generated for and the ID register reports
+  // header window that the vectors were generated for and the ID register reports; it must match the DUT's
   parameter int HDR_BYTES = 192
 );
   timeunit 1ns;
@@ -62,7 +62,7 @@ module tx_gso_tb #(
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  tx_gso #(.HDR_BYTES(HDR_BYTES)) dut (
+  tx_gso dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_tdata   (in_tdata),

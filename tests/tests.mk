@@ -75,9 +75,10 @@ xcheck-fails: $(XCHECK_NETLIST)
 	    grep "^XCHECK" $(XCHECK)/cut/sim.log; grep -q "^XCHECK FAIL: a control output was unknown" $(XCHECK)/cut/sim.log
 
 # The final revision built with HDR_BYTES 256 and 320, each run on the case generated for it
-# (tests/cases/jumbo_window_256 and jumbo_window_320) with the bench's HDR_BYTES set to match. The twin runs the
-# same on a walker whose header pass does not wait for window row r + 1
-# (tests/cases/mutants/final_window_wait.patch), and passes only if every run finds an egress beat that differs.
+# (tests/cases/jumbo_window_256 and jumbo_window_320) with the bench's HDR_BYTES set to match. The bench leaves the
+# design's parameter alone, so each window gets a copy of the RTL whose top defaults to it. The twin runs the same
+# on a walker whose header pass does not wait for window row r + 1 (tests/cases/mutants/final_window_wait.patch),
+# and passes only if every run finds an egress beat that differs.
 
 WINDOW_DIR ?= build/window
 WINDOW_SIZES := 256 320
@@ -86,22 +87,22 @@ WINDOW_MODELS := tb/models/DFFASRHQNx1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_
 
 .PHONY: final-window-bench final-window-bench-fails
 
-# $(call window_files,RTL_DIR,DIR)
-define window_files
-	mkdir -p $(2)
-	python3 -c 'import json; print("\n".join(json.load(open("design_final.json"))["files"]))' \
-	    | sed 's|^build/final/src/rtl/|$(1)/|' > $(2)/files.f
-	printf '%s\n' $(WINDOW_MODELS) build/final/src/tb/tx_gso_tb.sv >> $(2)/files.f
-endef
+# $(call window_files,RTL_DIR,DIR,SIZE): DIR/rtl_SIZE and DIR/files_SIZE.f, as one shell command
+window_files = rm -rf $(2)/rtl_$(3) && mkdir -p $(2) && cp -r $(1) $(2)/rtl_$(3) \
+    && sed -i "s/^  parameter int HDR_BYTES = 192$$/  parameter int HDR_BYTES = $(3)/" $(2)/rtl_$(3)/tx_gso.sv \
+    && grep -q "^  parameter int HDR_BYTES = $(3)$$" $(2)/rtl_$(3)/tx_gso.sv \
+    && python3 -c 'import json; print("\n".join(json.load(open("design_final.json"))["files"]))' \
+        | sed "s|^build/final/src/rtl/|$(2)/rtl_$(3)/|" > $(2)/files_$(3).f \
+    && printf '%s\n' $(WINDOW_MODELS) build/final/src/tb/tx_gso_tb.sv >> $(2)/files_$(3).f
 
 # $(call window_run,DIR,SIZE)
-window_run = $(call simulate_bench,$(1)/files.f,tx_gso_tb,HDR_BYTES=$(2),+test=case +case=jumbo_window_$(2),\
+window_run = $(call simulate_bench,$(1)/files_$(2).f,tx_gso_tb,HDR_BYTES=$(2),+test=case +case=jumbo_window_$(2),\
     $(1)/sim_$(2).log)
 
 final-window-bench:
 	$(MAKE) -s revision-sources REVISION=final
-	$(call window_files,build/final/src/rtl,$(WINDOW_DIR)/design)
 	status=0; for size in $(WINDOW_SIZES); do \
+	    $(call window_files,build/final/src/rtl,$(WINDOW_DIR)/design,$$size) || exit 1; \
 	    $(call window_run,$(WINDOW_DIR)/design,$$size); run=$$?; \
 	    echo "HDR_BYTES $$size: $$(grep -E '^(run case:|BENCH)' $(WINDOW_DIR)/design/sim_$$size.log | tr '\n' ' ')"; \
 	    test $$run -eq 0 && grep -q '^BENCH PASS$$' $(WINDOW_DIR)/design/sim_$$size.log || status=1; \
@@ -111,8 +112,8 @@ final-window-bench-fails:
 	$(MAKE) -s revision-sources REVISION=final
 	rm -rf $(WINDOW_DIR)/mutant && mkdir -p $(WINDOW_DIR)/mutant && cp -r build/final/src/rtl $(WINDOW_DIR)/mutant/
 	patch -s -p1 -F0 -d $(WINDOW_DIR)/mutant -i $(abspath $(WINDOW_MUTANT))
-	$(call window_files,$(WINDOW_DIR)/mutant/rtl,$(WINDOW_DIR)/mutant)
 	status=0; for size in $(WINDOW_SIZES); do \
+	    $(call window_files,$(WINDOW_DIR)/mutant/rtl,$(WINDOW_DIR)/mutant,$$size) || exit 1; \
 	    $(call window_run,$(WINDOW_DIR)/mutant,$$size); run=$$?; \
 	    echo "HDR_BYTES $$size: $$(grep -m1 -E '^BENCH' $(WINDOW_DIR)/mutant/sim_$$size.log)"; \
 	    grep -m1 '^mismatch' $(WINDOW_DIR)/mutant/sim_$$size.log; \
