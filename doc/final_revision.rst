@@ -248,7 +248,10 @@ window row ``r`` and lanes 0 to 7 of window row ``r + 1``, with byte
 ``J - 34`` (the inner IPv6 next header) replaced by byte 0 of the hop-by-hop
 header. The window holds every header row in flops, so this is a lane select in
 front of the template write and costs no cycle. A row waits until window row
-``r + 1`` has arrived when that row holds header bytes. The pass writes
+``r + 1`` has arrived when that row holds header bytes. At ``HDR_BYTES`` = 192
+that row has always arrived by then, so only the cases generated for windows
+of 256 and 320 bytes exercise the wait (tx_gso verification, section Header
+windows of 256 and 320 bytes). The pass writes
 ``ceil(H / 64)`` rows, as in base, and the reader reads ``ceil(Hs / 64)`` of
 them for each segment.
 

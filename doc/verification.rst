@@ -3,10 +3,11 @@ tx_gso verification
 
 The top-level testbench (``tb/tx_gso_tb.sv``, module ``tx_gso_tb``) is
 written from the interface document and checks tx_gso at its ports alone. It
-instantiates the block once as ``dut`` and passes its own parameter
-``HDR_BYTES`` down to it. The parameter is 192 unless the run sets it, and
-the cases are generated for 192 except those named for another window
-(section Header windows of 256 and 320 bytes). The testbench sends the ingress
+instantiates the block once as ``dut`` and leaves the block's parameters at
+their defaults. Its own parameter ``HDR_BYTES`` gives the window that the
+cases were generated for and must match the block's. It is 192 unless the
+run sets it, and the cases are generated for 192 except those named for
+another window (section Header windows of 256 and 320 bytes). The testbench sends the ingress
 beats of a case from ``tests/cases/`` and compares every egress beat, in
 order, with the beats that the reference model expects. After each case has
 drained it reads the eight counters and compares them with the model's. A core
@@ -690,8 +691,10 @@ Verilator builds the testbench with the RTL, the macro and cell models in
 runs ``many_segments`` alone. ``+test=case +case=NAME`` runs any one case
 alone, with the gaps of its ingress beats, and with ``out_tready`` high
 unless ``+ready=random`` is given. The
-header window is set at build time (``-GHDR_BYTES=256``), and the ``ID``
-value that the bench expects follows it.
+bench's window is set at build time (``-GHDR_BYTES=256``), and the ``ID``
+value that it expects follows it. The block's window is its own default, so
+a run at another window takes a copy of the RTL whose top defaults to it, as
+``make final-window-bench`` writes one.
 ``+cases=DIR`` reads the cases from another folder, and ``+max_failures=N``
 lets a run go on past its first failures while the RTL is brought up. The
 verdict is the same.
@@ -894,12 +897,10 @@ left a third, in the segmenter, which is argued in the table too.
        super-packet past their length, so the mutated line is exercised.
        ``make mutant-relation-equivalence`` proves the mutant's unit of
        ingress and aligner equivalent to the design's with the equivalence
-       checker. The step from the unit to the block's ports is not proved.
-       ``make mutant-step-equivalence``, which compares the block with a
-       copy that reads the unit through its masks, gives no answer, and the
-       composition with the chain needs two conditions on the first cycles
-       after the reset that were read in the RTL (section From the unit to
-       the block).
+       checker. The step from the unit to the block's ports is proved but
+       for the link that carries the chain to the block, which needs two
+       conditions on the first cycles after the reset that were read in the
+       RTL (section From the unit to the block).
    * - ``gso_walker.sv`` line 692, ``b_d2_hi`` loaded in every state instead of
        only at a decode (``state == W_DEC`` stuck at 1); base-18
      - the register's inputs change only at a decode that goes on with the
@@ -1082,14 +1083,13 @@ block. ``tests/cases/mutants/aligner_unit.sv`` joins the ingress and the
 aligner as the block joins them. Its outputs to the segmenter and the payload
 buffer are driven as zero while their valid or write enable is low, and its
 idle output is the AND of the two units' idle flags, which is all that
-``STATUS.IDLE`` reads of them. The masking stands for two facts of the RTL
-that were read, not proved: the segmenter takes ``ent_*`` into its entry
-queue only under ``ent_valid`` and ``pay_sum`` only under ``pay_valid``
-(``gso_segmenter.sv``, the entry queue), and the payload buffer loads
-``wr_row`` into its write register only through a clock gate enabled by
-``wr_en``, and takes ``wr_addr`` and ``wr_bank`` only under ``wr_en``
-(``gso_payload.sv``). The gate is also open during a core reset, which
-this reading missed (section From the unit to the block). The mutant's unit
+``STATUS.IDLE`` reads of them. The masking stands for two facts of the RTL:
+the segmenter takes ``ent_*`` into its entry queue only under ``ent_valid``
+and ``pay_sum`` only under ``pay_valid`` (``gso_segmenter.sv``, the entry
+queue), and the payload buffer takes ``wr_addr`` and ``wr_bank`` only under
+``wr_en`` and returns nothing of ``wr_row`` that it received with ``wr_en``
+low (``gso_payload.sv``). Section From the unit to the block proves both at
+the block's ports. The mutant's unit
 is synthesized and compared from reset with the unmutated unit's reference:
 ``rst_n`` is held low for six cycles, and then every input is free.
 ``make mutant-unit-equivalence-fails`` runs the same on the mutant that keeps
@@ -1332,11 +1332,9 @@ From the unit to the block
 The chain proves the mutant's unit equal to the design's at the unit's ports.
 The block's ports follow from it if the rest of the block (walker, template,
 payload buffer, segmenter, merger, egress, register block and ``STATUS``)
-reads the unit only as the chain compares it. ``make
-mutant-step-equivalence`` puts that question to the equivalence checker.
-``tests/mutant_step.py`` writes a copy of ``rtl/tx_gso.sv`` in which the
-rest of the block reads the ingress and the aligner through the masks of
-``aligner_unit.sv``:
+reads the unit only as the chain compares it. ``tests/mutant_step.py``
+writes a copy of ``rtl/tx_gso.sv`` in which the rest of the block reads the
+ingress and the aligner through the masks of ``aligner_unit.sv``:
 
 .. list-table::
    :header-rows: 1
@@ -1345,7 +1343,7 @@ rest of the block reads the ingress and the aligner through the masks of
    * - outputs of the unit
      - as the rest of the block reads them in the copy
    * - ``wr_bank``, ``wr_addr``, ``wr_row``
-     - zero while ``wr_en`` is low
+     - zero while ``wr_en`` is low (``wr_row`` unmasked with ``--pass-row``)
    * - ``ent_kind``, ``ent_bank``, ``ent_rows``, ``ent_lanes``,
        ``ent_first``, ``ent_last``, ``ent_err``, ``ent_poison``
      - zero while ``ent_valid`` is low
@@ -1359,29 +1357,215 @@ rest of the block reads the ingress and the aligner through the masks of
 
 The script refuses a top in which another output of the ingress or the
 aligner is read outside the unit, or the idle flags outside the AND that
-sets ``STATUS.IDLE``, so the copy follows the RTL. The block's RTL is the
-reference and the copy's netlist the candidate. They are compared from a
-reset of six cycles on both resets, with ``scan_en`` and ``test_mode`` at 0,
-the clock gates taken as the enables of their flops and the registers
-without reset picked after the reset, as in the chain's links to the RTL.
-``make mutant-step-design`` and ``make mutant-step-mutant`` run the check
-with the design's aligner and with the mutant's, and ``make -k
-mutant-step-equivalence`` runs both. ``make mutant-step-equivalence-fails``
-masks ``ent_first`` with ``pay_valid`` in place of ``ent_valid``, which drops
-segment flags that the segmenter takes, and passes only if the checker finds
-a difference.
+sets ``STATUS.IDLE``, so the copy follows the RTL.
 
-Both sides take the macro wrappers of ``tests/cases/mutants/sram_write.sv``,
-which pass a macro its write data only while ``ce`` and ``we`` are high. The
-payload buffer's write register ``wdata_q`` is clocked through a gate enabled
-by ``wr_en | ~rst_n``, so a core reset also loads it from ``wr_row``, which
-the copy holds at zero. The two registers then differ until the next write.
-No macro stores them before it, since ``we_q`` is cleared by the reset and
-set only by a write, but the checker compares a macro's pins in every cycle.
-The wrappers rest on the macros storing ``wd_in`` only with ``ce_in`` and
-``we_in`` high, as their models in ``tb/models/`` do.
+The step is taken in five links. Each is a claim of the checker's reset mode
+(for every power-up of one design there is one of the other with the same
+outputs after the reset, both ways) or gives one, so they chain by
+transitivity:
 
-.. list-table:: Runs on the RTL of 44ffc15 (unchanged since), 4 threads
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - link
+     - by
+     - result
+   * - 1. the block with the design's aligner against the copy with every
+       mask but the one on ``wr_row``
+     - ``make mutant-step-design``
+     - equivalent
+   * - 2. that copy against the copy with every mask
+     - ``make payload-row-proof``, and the argument below
+     - proved
+   * - 3. the masked copy with the design's aligner against the masked
+       copy with the mutant's
+     - the chain, and the argument below
+     - not proved, rests on two conditions read in the RTL
+   * - 4. the masked copy with the mutant's aligner against the copy
+       without the mask on ``wr_row``
+     - ``make payload-row-proof``, as link 2
+     - proved
+   * - 5. that copy against the block with the mutant's aligner
+     - ``make mutant-step-mutant``
+     - equivalent
+
+Links 1 and 5 compare the block's RTL, the reference, with the copy's
+netlist from a reset of six cycles on both resets, with ``scan_en`` and
+``test_mode`` at 0, the clock gates taken as the enables of their flops and
+the registers without reset picked after the reset, as in the chain's links
+to the RTL. Both sides take the macro wrappers of
+``tests/cases/mutants/sram_write.sv``, which pass a macro its write data only
+while ``ce`` and ``we`` are high. The wrappers rest on the macros storing
+``wd_in`` only with ``ce_in`` and ``we_in`` high, as their models in
+``tb/models/`` do. ``make mutant-step-equivalence-fails`` masks ``ev_sp_in``
+with ``wr_en``, which loses super-packet counts that the register block
+returns, and passes only if the checker finds a difference.
+
+.. list-table:: Runs at 8391ef7 (RTL of 44ffc15, unchanged since), 4 threads
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - run
+     - result
+     - time
+   * - ``make mutant-step-design``
+     - equivalent (exit 0)
+     - 40 s
+   * - ``make mutant-step-mutant``
+     - equivalent (exit 0)
+     - 41 s
+   * - ``make mutant-step-equivalence-fails``
+     - different at ``reg_rdata[0]`` (exit 1), the target passes
+     - 9 min
+   * - by hand: the same twin with ``ent_first`` masked by ``pay_valid``,
+       a difference that only the egress shows, budget 900 s
+     - no answer (exit 2)
+     - 13 min
+   * - by hand: ``ev_desc_err`` masked by ``wr_en``, 2 threads, budget
+       600 s
+     - no answer (exit 2)
+     - 10 min
+
+With ``wr_row`` masked as well, every form of links 1 and 5 that was tried
+gave no answer (section Earlier runs with the write row masked). The
+checker pairs the payload buffer's write register ``wdata_q`` by name in the
+two, and a core reset loads it from ``wr_row`` through a gate enabled by
+``wr_en | ~rst_n``, so the two registers differ until the next write. No
+macro stores them before it, since ``we_q`` is cleared by the reset and set
+only by a write, but the checker compares a macro's pins in every cycle and
+did not find that relation. Links 2 and 4 prove it on the payload buffer
+alone.
+
+Links 2 and 4 differ only in the row that the payload buffer receives while
+``wr_en`` is low. ``tests/cases/mutants/payload_row.sv`` runs two buffers
+side by side from one power-up (every register equal, the write register
+too), one fed ``wr_row`` and the other a row that equals it only while
+``wr_en`` is high, every other input shared and ``scan_en`` free. Its macros
+are stubs whose read register takes any value, and the harness assumes that
+the two buffers' macros return equal data, because two equal macros that
+receive equal pins return equal data, and the assertions below show the
+pins equal in every earlier cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - assertion
+     - holds in every cycle
+   * - ``state_held``
+     - every register of the two but the write register is equal: the read
+       pipeline, the macros' address, chip enable and write enable
+       registers, and the read register
+   * - ``row_held``
+     - while either bank's write enable is set, the two write registers
+       are equal
+   * - ``outputs_held``
+     - ``wr_ok`` and ``rd_row`` are equal
+
+``tests/payload_proof.py`` replaces the clock gates by the enables of their
+flops and writes the job. ``make payload-row-proof`` passes both the bounded
+run of four cycles and induction of four steps (10 s at 6d4a0e6).
+``make payload-row-proof-fails`` runs the same on
+``tests/cases/mutants/payload_we_read.patch``, in which a read of one bank
+sets the other's write enable, and passes only if ``row_held`` fails in the
+bounded run (2 s). Since the two buffers return the same from every common
+state under every input sequence, the two copies of the block, started from
+one power-up, stay in the same state but for the write register and give
+the same ports in every cycle. Each is therefore equal to the other in the
+checker's reset mode, with the same power-up picked for both.
+
+Link 3 is the chain's claim carried to the block. The two masked copies
+are the same rest of the block around the design's and the mutant's masked
+unit. Start the two with the rest in one state and the units in states
+that the chain pairs. While the unit's inputs agree, the chain gives equal
+masked outputs from the seventh cycle on. The rest then reads the same in
+both and returns the same, so by induction over the cycles the unit's
+inputs and the block's ports agree. The chain's claim holds only from the
+unit's own reset and compares nothing during it, so the induction needs two
+more conditions, which no check covers:
+
+- The unit's reset must start in the first cycle. The chain holds the
+  unit's ``rst_n`` low from its first cycle, while the block passes its reset
+  to the units through the two retiming flops of ``gso_reset_sync``, which
+  have no reset. The unit's reset starts in the first cycle only when these
+  flops power up low. Otherwise the unit runs for one or two cycles first.
+- During those six cycles the rest of the block must return the same to the
+  unit and keep nothing that it reads later of what the unit drove. Its
+  outputs to the unit come from registers that the core reset clears, and
+  ``walk_need`` and ``walk_hmin`` from the walker's state, which is idle.
+  The walker's window rows, which are clocked through gates that the reset
+  opens, its super-packet fields, which load on ``sp_take``, and the payload
+  buffer's write register do take what the unit drives. Each of them is
+  written again before it is read.
+
+Both conditions were read in the RTL, not proved. ``make
+mutant-block-equivalence`` puts link 3 to the checker with the block's own
+reset path: ``tools/mutant_block_chain.py`` places each aligner of the
+chain, with the ingress, in the masked copy of the block's top, replaces
+every clock gate of the block by the enable of its flops, synthesizes each
+copy, and runs the chain's eight links on the copies (B0 to B7, the links L0
+to L7 of the chain), every register outside the unit mapped to its namesake
+and both resets held for six cycles.
+
+.. list-table:: Runs of the block's chain on the RTL of 44ffc15, 4 threads
+   :header-rows: 1
+   :widths: 46 38 16
+
+   * - run
+     - result
+     - time
+   * - B3 in a first form of the script: the rest with its clock gates,
+       synthesis with the block's constraints, budget 1,800 s
+     - no answer (exit 2), with ``u_aligner.mode`` the point that differs
+     - 13 min
+   * - B1, the same
+     - no answer. The enables of the rest's clock gates were not decided
+     - 18 min
+   * - B1 and B3, every clock gate of the block replaced by its enable,
+       constraints as before
+     - no answer in both. Every goal of the step was proved under the
+       hints, and no relation was found
+     - 16 min, 14 min
+   * - B1 and B3, the same with synthesis without constraints
+       (``synth_unit.tcl``), as in the chain and as committed
+     - no answer in both, as above
+     - 13 min, 12 min
+   * - ``make mutant-block-equivalence`` at 8a90e65, budget 900 s
+     - B0 equivalent, B1 no answer; stopped during B2
+     - 2 min, 12 min
+   * - B7 at 8a90e65
+     - equivalent
+     - 2 min
+   * - B2, B4, B5 and B6
+     - not run
+     - 
+
+With every gate replaced, the checker proved every goal of the induction
+step under the hints in each link between netlists (55,269 goals in B1),
+and then reported that no relation between the registers was found. A listing of the open goals
+(``eqcheck open``, 1,200 s) left seven bits of the aligner's ``part_q``
+undecided in the step, and synthesis without constraints, which keeps the
+two netlists of a link closer in form, changed nothing. The checker's
+listing of what the reset sets (``eqcheck resets``) gives 2,355 registers
+that no reset sets and a port can show within 32 cycles, among them the
+segmenter's stored header fields, and the run of B1 ended with 1,410
+registers reported without a partner. The cause was not found further.
+The target is a listed miss and is not run in CI.
+
+The step from the unit to the block's ports is therefore proved in links 1,
+2, 4 and 5, and link 3 rests on the chain and the two conditions above. The
+aligner mutant is proved equivalent at its unit's ports, and at the block's
+ports only up to those two conditions.
+
+Earlier runs with the write row masked
+""""""""""""""""""""""""""""""""""""""
+
+Before ``--pass-row``, links 1 and 5 compared the block with the copy that
+masks ``wr_row`` as well, and ``make mutant-step-equivalence-fails`` masked
+``ent_first`` with ``pay_valid``:
+
+.. list-table:: Runs on the RTL of 44ffc15, 4 threads
    :header-rows: 1
    :widths: 44 40 16
 
@@ -1431,63 +1615,10 @@ The wrappers rest on the macros storing ``wd_in`` only with ``ce_in`` and
        length among the suspects
      - 19 min
 
-Every run without an answer but the last stopped at ``wdata_q``. The checker pairs the
-two registers by name and finds their data inputs different, which they are
-while the gate is closed, even where the registers themselves hold the same
-values in every state. The relation that holds, equal whenever a write is
-pending, is inductive in the RTL, since ``we_q`` is set only by a write,
-which loads both registers from the same row. The checker did not find it,
-and did not prove it as a hint. No other register was reported as
-different.
-
-The step would give the block's ports in three links, each a claim of the
-checker's reset mode (for every power-up of one design there is one of the
-other with the same outputs after the reset, both ways), which chain by
-transitivity:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
-
-   * - link
-     - by
-   * - the block with the design's aligner against its masked copy
-     - ``make mutant-step-design``, no answer
-   * - the masked copy with the design's aligner against the masked copy
-       with the mutant's
-     - the chain, and the argument below
-   * - the masked copy with the mutant's aligner against the block with it
-     - ``make mutant-step-mutant``, no answer
-
-The two masked copies are the same rest of the block around the design's
-and the mutant's masked unit. Start the two with the rest in one state and
-the units in states that the chain pairs. While the unit's inputs agree, the
-chain gives equal masked outputs from the seventh cycle on. The rest then
-reads the same in both and returns the same, so by induction over the
-cycles the unit's inputs and the block's ports agree. The chain's claim
-holds only from the unit's own reset and compares nothing during it, so the
-induction needs two more conditions, which no check covers:
-
-- The unit's reset must start in the first cycle. The chain holds the
-  unit's ``rst_n`` low from its first cycle, while the block passes its reset
-  to the units through the two retiming flops of ``gso_reset_sync``, which
-  have no reset. The unit's reset starts in the first cycle only when these
-  flops power up low. Otherwise the unit runs for one or two cycles first.
-- During those six cycles the rest of the block must return the same to the
-  unit and keep nothing that it reads later of what the unit drove. Its
-  outputs to the unit come from registers that the core reset clears, and
-  ``walk_need`` and ``walk_hmin`` from the walker's state, which is idle.
-  The walker's window rows, which are clocked through gates that the reset
-  opens, its super-packet fields, which load on ``sp_take``, and the payload
-  buffer's write register do take what the unit drives. Each of them is
-  written again before it is read.
-
-Both conditions were read in the RTL, not proved. A pass of the
-``--reset-gate`` copy against the block would prove the second. The first
-concerns the power-up, and lifting it would need the chain's unit to take
-its reset through the synchronizer as the block does. The step from the
-unit to the block's ports is therefore not proved, and the aligner mutant is
-proved equivalent at its unit's ports only.
+Every run without an answer but the last stopped at ``wdata_q``. The
+relation that holds there, equal whenever a write is pending, is what
+``make payload-row-proof`` proves on the payload buffer. The checker did
+not find it, and did not prove it as a hint.
 
 Walker mutant
 ~~~~~~~~~~~~~
@@ -1938,13 +2069,14 @@ super-packets arrive.
 
 The bench runs each case alone with ``+test=case`` and its ``HDR_BYTES``
 set to match (section Running). ``make final-window-bench`` writes the
-final's sources, runs both cases on the final RTL in the simulator and
+final's sources, copies the final RTL once for each window with the top's
+``HDR_BYTES`` default set to it, runs both cases in the simulator and
 passes only if both runs exit without error and print ``BENCH PASS``. ``make
 final-window-bench-fails`` runs them on a copy of the final RTL with the
 mutant applied and passes only if both runs fail on an egress beat that
 differs. Both run in CI.
 
-.. list-table:: Runs on the final RTL of 72a8feb, one thread a run
+.. list-table:: Runs at bdc660d (final RTL of 72a8feb), one thread a run
    :header-rows: 1
    :widths: 30 52 18
 
@@ -2010,9 +2142,11 @@ Backpressure on egress can also hold the row back. Seven of these chains at
 ``+ready=random``, passed on the final RTL with seeds 1 to 5, and the mutant
 failed with seeds 3 and 4. The committed cases do not rely on that.
 
-The bench with the parameter was also built by hand in Verilator with
-``-GHDR_BYTES=256`` and ``-GHDR_BYTES=320`` (14 minutes for each build on
-three or four threads). Both builds pass their case after the same 17,057
+The bench with the parameter passed down to the block was also built by
+hand in Verilator with ``-GHDR_BYTES=256`` and ``-GHDR_BYTES=320`` (14
+minutes for each build on three or four threads). Sign-off's design check
+refuses a bench that overrides a parameter of the design, so the committed
+bench leaves it to the RTL copies of the make targets. Both builds pass their case after the same 17,057
 and 17,217 cycles as in the simulator. With the parameter at its default
 the twelve runs of the base bench on the base RTL and of the final bench on
 the final RTL print ``BENCH PASS`` in the simulator. Sign-off runs the bench

@@ -79,21 +79,24 @@ target. tx_gso is one level with no partitions.
   (`hd_last` stuck at 1 in the dropped-beat branch, in both revisions) and
   `gso_walker.sv:692` (`b_d2_hi` loaded in every state). Neither has a
   killing test; both are proved equivalent to the design by the
-  equivalence checker at the ports of their units, and neither proof reaches
-  the block's ports.
+  equivalence checker at the ports of their units, and neither proof yet
+  reaches the block's ports in full.
   - The aligner's: `make mutant-relation-equivalence` runs a chain of eight
     checks on the unit of ingress and aligner, each proved (13 min at
     6ffe9a2), whose hints state the relation between the two; its twin
     finds the mutant that keeps dropping different. `make
     mutant-invariants` (in CI) proves the design's side of the argument by
-    induction. The step from the unit's ports to the block's is not proved:
-    `make mutant-step-equivalence` compares the block with a copy that reads
-    the unit through the unit's masks and gives no answer (12 min for each
-    aligner), at the payload buffer's write register, which a core reset
-    loads from a row that the copy masks; its twin gives none either. The
-    composition with the chain also rests on two conditions on the first
-    cycles of the reset, read in the RTL (doc/verification.rst, section From
-    the unit to the block).
+    induction. The step from the unit's ports to the block's is proved but
+    for one link. `make mutant-step-equivalence` proves the block equal to
+    a copy that reads the unit through its masks (40 s for each aligner,
+    with `wr_row` passed), its twin finds a wrong mask different, and `make
+    payload-row-proof` (in CI, with its twin) proves the `wr_row` mask
+    changes nothing that the payload buffer returns. The remaining link,
+    the chain carried to the block, rests on two conditions on the first
+    cycles of the reset, read in the RTL; `make mutant-block-equivalence`,
+    which would check it with the block's own reset path, gives no answer
+    and is a listed miss (doc/verification.rst, section From the unit to the
+    block).
   - The walker's: `make walker-relation-equivalence` (in CI) runs a chain of
     three checks on the walker, each proved (49 s at b595489), whose hints
     tie `b_d2_hi` to `f_din` and `f_v4` where the header pass reads it, and
@@ -165,9 +168,11 @@ copy), shifts a pattern through every scan chain of the placed netlist,
 checks that no control output is unknown after reset (RTL and placed
 netlist), proves the placed netlist equal to the RTL, runs the proofs behind
 the two surviving mutants (the invariants of the aligner and of the walker by
-induction, each with a twin that must fail, and the walker mutant's chain of
-equivalence checks), and runs `signoff --early` on the placed design. It took
-22 minutes at four threads on this machine.
+induction, each with a twin that must fail, the walker mutant's chain of
+equivalence checks, the payload buffer's write-row proof and its twin, and
+the block's equivalence with the copy that reads the aligner's unit through
+its masks), and runs `signoff --early` on the placed design. At bdc660d it
+took 12 minutes on this machine, with the default of eight threads.
 
 `make signoff` builds both revisions from the checkout to GDS and, for each,
 runs the floorplan check, the clock report, the scan shift and the four-state
