@@ -1528,9 +1528,13 @@ and both resets held for six cycles.
        hints, and no relation was found
      - 16 min, 14 min
    * - B1 and B3, the same with synthesis without constraints
-       (``synth_unit.tcl``), as in the chain and as committed
+       as in the chain, as committed (``tools/synth_unit.tcl``)
      - no answer in both, as above
      - 13 min, 12 min
+   * - B1 as committed, with the registers that no reset sets powered up
+       alike in both
+     - no answer, as above
+     - 12 min
    * - ``make mutant-block-equivalence`` at 8a90e65, budget 900 s
      - B0 equivalent, B1 no answer; stopped during B2
      - 2 min, 12 min
@@ -1543,15 +1547,17 @@ and both resets held for six cycles.
 
 With every gate replaced, the checker proved every goal of the induction
 step under the hints in each link between netlists (55,269 goals in B1),
-and then reported that no relation between the registers was found. A listing of the open goals
-(``eqcheck open``, 1,200 s) left seven bits of the aligner's ``part_q``
-undecided in the step, and synthesis without constraints, which keeps the
-two netlists of a link closer in form, changed nothing. The checker's
-listing of what the reset sets (``eqcheck resets``) gives 2,355 registers
-that no reset sets and a port can show within 32 cycles, among them the
-segmenter's stored header fields, and the run of B1 ended with 1,410
-registers reported without a partner. The cause was not found further.
-The target is a listed miss and is not run in CI.
+and then reported that no relation between the registers was found. The
+checker's listing of the open goals for B1 (1,200 s) left seven bits of the
+aligner's ``part_q`` undecided in the step. Synthesis without constraints,
+which keeps the two netlists of a link closer in form, changed nothing, and
+neither did registers without reset powered up alike in both designs, so
+the power-up of the reset synchronizer is not the whole cause. The checker's
+listing of what the reset sets gives 2,355 registers that no reset sets and
+a port can show within 32 cycles, among them the segmenter's stored header
+fields, and the run of B1 ended with 1,410 registers reported without a
+partner. The cause was not found further. The target is a listed miss and
+is not run in CI.
 
 The step from the unit to the block's ports is therefore proved in links 1,
 2, 4 and 5, and link 3 rests on the chain and the two conditions above. The
