@@ -1552,7 +1552,7 @@ checker's listing of the open goals for B1 (1,200 s) left seven bits of the
 aligner's ``part_q`` undecided in the step. Synthesis without constraints,
 which keeps the two netlists of a link closer in form, changed nothing, and
 neither did registers without reset powered up alike in both designs, so
-the power-up of the reset synchronizer is not the whole cause. The checker's
+the failure does not come from such registers powering up differently. The checker's
 listing of what the reset sets gives 2,355 registers that no reset sets and
 a port can show within 32 cycles, among them the segmenter's stored header
 fields, and the run of B1 ended with 1,410 registers reported without a
