@@ -2,7 +2,7 @@
 """The aligner mutant against the design by a chain of equivalence checks on the unit of ingress and aligner
 (tests/cases/mutants/aligner_unit.sv). Called by tools/tools.mk (mutant-relation-equivalence and its -fails twin).
 
-tools/mutant_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different] [--links=L1,L3]
+tools/mutant_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different] [--links=L1,L3] [--reset-sync]
 
 Links, each one run of eqcheck from a reset held for six cycles, all inputs free after it:
   L0  the design's RTL, with its clock gates      = design     the clock gates taken as enables
@@ -17,7 +17,9 @@ design and mutant are gatesyn's netlists of the unit with the clock gates replac
 (tests/mutant_proof.py); the others have the changes of tests/mutant_variants.py: _a second-stage loads, _b and _v
 also the rotation, mutant_v also the segment resets. Every link runs; exit 0 when every one is proved equivalent.
 With --expect-different only L3 runs, and exit 0 means the checker found the two different (exit 1). --links
-runs only the links named, and passes when those are proved.
+runs only the links named, and passes when those are proved. --reset-sync gives the unit the block's reset path: its
+rst_n goes through the core's gso_reset_sync (u_rst_core, test_mode at 0), which drives the ingress's and the
+aligner's resets as in the block, so each link's reset is the block's.
 """
 import shutil
 import subprocess
@@ -103,7 +105,24 @@ def chain_aligners(patch, work):
     return src, aligners
 
 
+def unit_with_reset_sync(text):
+    """The unit's top with the block's core reset synchronizer between its rst_n and the two units."""
+    edits = [("  input  logic          rst_n,\n  input  logic          rst_async_n,\n", "  input  logic          rst_n,\n"),
+             ("  assign scan_en = 1'b0;\n",
+              "  assign scan_en = 1'b0;\n\n  logic          core_async_n;\n  logic          core_rst_n;\n\n"
+              "  gso_reset_sync u_rst_core (\n    .clk, .arst_n (rst_n), .test_mode (1'b0), .rst_async_n (core_async_n),\n"
+              "    .rst_n (core_rst_n)\n  );\n"),
+             ("    .clk, .rst_n, .rst_async_n, .scan_en,\n", "    .clk, .rst_n (core_rst_n), .rst_async_n (core_async_n), .scan_en,\n"),
+             ("    .clk, .rst_n, .scan_en,\n", "    .clk, .rst_n (core_rst_n), .scan_en,\n")]
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit(f"aligner_unit.sv: '{old.strip()}' found {text.count(old)} times, expected once")
+        text = text.replace(old, new)
+    return text
+
+
 def main():
+    global UNIT
     args = [a for a in sys.argv[1:] if not a.startswith("--")]
     expect_different = "--expect-different" in sys.argv
     if len(args) != 5:
@@ -112,10 +131,15 @@ def main():
     lib_list = ", ".join(libs.split())
     shutil.rmtree(work, ignore_errors=True)
     src, aligners = chain_aligners(patch, work)
+    extra = []
+    if "--reset-sync" in sys.argv:
+        UNIT = work / "aligner_unit.sv"
+        UNIT.write_text(unit_with_reset_sync((ROOT / "tests" / "cases" / "mutants" / "aligner_unit.sv").read_text()))
+        extra = [ROOT / "rtl" / "gso_reset_sync.sv"]
     nets = {}
     for name, aligner in aligners.items():
         folder = aligner.parent
-        (folder / "sources.f").write_text(f"{src / 'gso_ingress.sv'}\n{aligner}\n{UNIT}\n")
+        (folder / "sources.f").write_text("".join(f"{f}\n" for f in [*extra, src / "gso_ingress.sv", aligner, UNIT]))
         if run(["gatesyn", str(ROOT / "tools" / "synth_unit.tcl"), "aligner_unit", str(folder / "sources.f"),
                 str(folder / "synth"), threads], folder / "synth.log", cwd=ROOT) != 0:
             sys.exit(f"synthesis of {name} failed: {folder / 'synth.log'}")
@@ -128,7 +152,8 @@ def main():
         refs[name] = work / "ref" / f"{name}.v"
         refs[name].parent.mkdir(exist_ok=True)
         if run(["gatesyn", "ref", "--top", "aligner_unit", *lib_args, "--threads", threads, "-o", str(refs[name]),
-                str(ROOT / "rtl" / "gso_icg.sv"), str(ROOT / "rtl" / "gso_ingress.sv"), str(aligner), str(UNIT)],
+                *[str(f) for f in extra], str(ROOT / "rtl" / "gso_icg.sv"), str(ROOT / "rtl" / "gso_ingress.sv"),
+                str(aligner), str(UNIT)],
                work / "ref" / f"{name}.log") != 0:
             sys.exit(f"reference of {name} failed")
 

@@ -133,6 +133,14 @@ mutant-relation-equivalence-fails:
 	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_hold.patch $(MUTANT_DIR)/chain_hold \
 	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --expect-different
 
+# The same chain with the unit's reset taken through the block's core reset synchronizer (--reset-sync), which
+# would carry the chain's claim to the block's reset. A listed miss, out of CI: some links give no answer.
+.PHONY: mutant-relation-reset-sync
+
+mutant-relation-reset-sync:
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/chain_sync \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --reset-sync
+
 # The walker mutant of rtl/gso_walker.sv line 692 by a chain of three checks on the walker alone
 # (tools/walker_chain.py): the design's and the mutant's RTL each against its netlist, and the two netlists with b_d2_hi
 # left free and the relation of tools/walker_mutant.lec as hints. The twin runs the middle link on the mutant that
