@@ -1556,8 +1556,43 @@ the failure does not come from such registers powering up differently. The check
 listing of what the reset sets gives 2,355 registers that no reset sets and
 a port can show within 32 cycles, among them the segmenter's stored header
 fields, and the run of B1 ended with 1,410 registers reported without a
-partner. The cause was not found further. The target is a listed miss and
-is not run in CI.
+partner. The target is a listed miss and is not run in CI.
+
+The cause lies in the reset path. ``make mutant-relation-reset-sync`` runs
+the unit's chain with the unit's ``rst_n`` taken through the block's core
+reset synchronizer (``u_rst_core``, ``test_mode`` at 0), which drives the
+ingress's and the aligner's resets as in the block. The links then give the
+same reports as the block's chain: L1 and L3 give no answer, L1 with every
+goal of the step proved and no relation found, and L3 with the relation
+false for the aligner's ``rot`` in a state that no run reaches.
+
+.. list-table:: make mutant-relation-reset-sync (the script of e36e5bd), 6 threads, budget 1,800 s
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - link
+     - result
+     - without the synchronizer
+   * - L0, L2, L4 to L7
+     - equivalent
+     - equivalent
+   * - L1
+     - no answer: every goal of the step proved, no relation found
+     - equivalent
+   * - L3
+     - no answer: the relation false for ``u_aligner.rot`` in a state that
+       no run reaches
+     - equivalent
+
+The whole chain took 53 minutes. The retiming flops of the synchronizer
+have no reset, so they can power up high and let the unit run for one or two
+cycles before its reset starts, which is the first condition above. In those
+cycles registers that no reset sets can take values that a map of each
+register to its namesake does not allow for. That is one reading of the
+reports. It was not traced, and it does not explain why L6, the stage-2 link
+on the mutant's side, passes where L1 does not. Hints that tie such
+registers only once they have been written after the reset were not
+written.
 
 The step from the unit to the block's ports is therefore proved in links 1,
 2, 4 and 5, and link 3 rests on the chain and the two conditions above. The

@@ -99,6 +99,23 @@ unchanged. Both routed DEFs are byte for byte those of the first run
    SIGNOFF PASS tx_gso-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    every pin on the same edge, layer and position in all layouts: yes
 
+A third run at commit bdc660d, after the testbench gained its own
+``HDR_BYTES`` parameter and a run of one named case, went the same way in a
+clean checkout inside the project's folder. It took 83 minutes, exited 0,
+left ``runs/signoff.csv`` unchanged and produced routed DEFs byte for byte
+those of the second run. ``make handoff`` in the same checkout then wrote
+both revisions' views in 25 seconds, their Liberty files byte for byte those
+of the second run's:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1126 s
+   SIGNOFF PASS tx_gso-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed, 320 s
+   PASS  mutants      2 of 2 items passed, 1614 s
+   SIGNOFF PASS tx_gso-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   every pin on the same edge, layer and position in all layouts: yes
+
 The mutation draw left the same control survivors in the base as before
 (``gso_aligner.sv:246`` and ``gso_walker.sv:692``), and in the final only the
 aligner's, since it judged the walker's mutant equivalent

@@ -25,20 +25,21 @@ edge are the pins.
 
 Both revisions are signed off in one outline and pin placement, and every
 target below is met. `make signoff THREADS=8` ran as one call at commit
-4f9b0bc, from a clean checkout whose `build/` was an empty link: it built
+bdc660d (and before it at 4f9b0bc, with byte-identical layouts), from a
+clean checkout whose `build/` was an empty link: it built
 base and final to GDS, ran the project's own checks on each routed netlist
 (floorplan check, clock report, scan shift through all eight chains,
 four-state check), read SIGNOFF PASS for tx_gso-base (28 passed) and
 tx_gso-final (29 passed, the lock and the final's frozen check included),
 and found every pin of the two revisions in the same place
 (runs/signoff_resized.rst). runs/signoff.csv holds that run's figures, and
-`make handoff` then wrote both revisions' views. The outline was resized at
+`make handoff` in the same checkout then wrote both revisions' views. The outline was resized at
 e7b80f6 so that the routed base stands at the specification's 48 %
 (runs/outline_resize.rst), and the layouts are base-25 and final-2. The
 base RTL is the RTL frozen at 95cad5e with three fixes, each made for a
 failing test and recorded in runs/rtl_freeze.rst.
 
-| target | limit | base (base-25; make signoff at 4f9b0bc) | final (final-2; the same run) | source |
+| target | limit | base (base-25; make signoff at bdc660d) | final (final-2; the same run) | source |
 |---|---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +24.3 ps | +4.8 ps | sign-off |
 | hold at SS and FF, both modes | at least 0 | +28.1 ps at SS, +6.7 ps at FF | +27.4 ps at SS, +8.1 ps at FF | sign-off |
@@ -125,8 +126,10 @@ both revisions in the resized outline and `make handoff` wrote their views
 Against release 1.0 it changes the outline, the pin positions along each
 edge (the pin order and layers are unchanged) and the supplies' feed
 points; the RTL, the patches in `eco/`, the constraints and the sign-off
-limits are unchanged. The commits after it add the mutant checks and their
-records only.
+limits are unchanged. The commits after it add the mutant checks, the cases
+at header windows of 256 and 320 bytes with the bench's own `HDR_BYTES`
+parameter, and their records. `make signoff` at bdc660d, after the bench
+change, gave the same layouts byte for byte and SIGNOFF PASS for both.
 
 Release 1.0 is commit 5b363a3, with layouts base-18 and final-1 in the
 outline 262.656 x 164.160 um (runs/signoff_release.rst).
