@@ -88,16 +88,18 @@ target. tx_gso is one level with no partitions.
     finds the mutant that keeps dropping different. `make
     mutant-invariants` (in CI) proves the design's side of the argument by
     induction. The step from the unit's ports to the block's is proved but
-    for one link. `make mutant-step-equivalence` proves the block equal to
-    a copy that reads the unit through its masks (40 s for each aligner,
-    with `wr_row` passed), its twin finds a wrong mask different, and `make
-    payload-row-proof` (in CI, with its twin) proves the `wr_row` mask
-    changes nothing that the payload buffer returns. The remaining link,
-    the chain carried to the block, rests on two conditions on the first
-    cycles of the reset, read in the RTL; `make mutant-block-equivalence`,
-    which would check it with the block's own reset path, gives no answer
-    and is a listed miss (doc/verification.rst, section From the unit to the
-    block).
+    for one link. `make mutant-step-equivalence` (in CI) proves the block
+    equal to a copy that reads the unit through its masks (40 s for each
+    aligner, with `wr_row` passed), its twin finds a wrong mask different,
+    and `make payload-row-proof` (in CI, with its twin) proves the `wr_row`
+    mask changes nothing that the payload buffer returns. The remaining
+    link, the chain carried to the block, rests on two conditions on the
+    first cycles of the reset, read in the RTL. `make
+    mutant-block-equivalence`, which would check it with the block's own
+    reset path, gives no answer, and so does the unit's chain with the
+    block's reset synchronizer in front of it (`make
+    mutant-relation-reset-sync`) in two of its eight links; both are listed
+    misses (doc/verification.rst, section From the unit to the block).
   - The walker's: `make walker-relation-equivalence` (in CI) runs a chain of
     three checks on the walker, each proved (49 s at b595489), whose hints
     tie `b_d2_hi` to `f_din` and `f_v4` where the header pass reads it, and
@@ -108,15 +110,16 @@ target. tx_gso is one level with no partitions.
     walker's ports to the block's is read in the RTL, not proved
     (doc/verification.rst, section Walker mutant). The final's draw judged
     the walker's mutant equivalent itself.
-- A hand-made mutant of the final's RTL that drops the walker's wait for
-  window row r+1 passes the final's bench, because at `HDR_BYTES` = 192
-  that row is always in the window. The cases `jumbo_window_256` and
-  `jumbo_window_320` kill it at 256 and 320: `make final-window-bench` (in
-  CI) passes on the final RTL at both windows, and `make
-  final-window-bench-fails` (in CI) finds the mutant different at both
-  (doc/verification.rst, section Header windows of 256 and 320 bytes).
-  Sign-off still runs the bench at 192 only.
 - The descriptor's jumbo flag (bit 39) awaits the customer's approval.
+
+Closed since release 1.1: a hand-made mutant of the final's RTL that drops
+the walker's wait for window row r+1 passed the final's bench, because at
+`HDR_BYTES` = 192 that row is always in the window. The cases
+`jumbo_window_256` and `jumbo_window_320` kill it: `make final-window-bench`
+(in CI) passes on the final RTL at both windows, and `make
+final-window-bench-fails` (in CI) finds the mutant different at both
+(doc/verification.rst, section Header windows of 256 and 320 bytes).
+Sign-off runs the bench at 192 only.
 
 ## Releases
 
