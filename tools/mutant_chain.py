@@ -3,8 +3,10 @@
 (tests/cases/mutants/aligner_unit.sv). Called by tools/tools.mk (mutant-relation-equivalence and its -fails twin).
 
 tools/mutant_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different] [--links=L1,L3] [--reset-sync]
+    [--reset-cycles=N]
 
-Links, each one run of eqcheck from a reset held for six cycles, all inputs free after it:
+Links, each one run of eqcheck from a reset held for six cycles (--reset-cycles sets another count), all inputs free
+after it:
   L0  the design's RTL, with its clock gates      = design     the clock gates taken as enables
   L1  design                                      = design_a   second-stage loads      (aligner_stage2.lec)
   L2  design_a                                    = design_v   rotation                (aligner_rotation.lec)
@@ -40,7 +42,7 @@ verilog_design2_top: 'aligner_unit'
 liberty_files: [{libs}]
 mode: reset
 reset: {{rst_n: 0}}
-reset_cycles: 6
+reset_cycles: {cycles}
 golden_x: free
 coarse_cells: true
 clock: ['clk']
@@ -60,7 +62,7 @@ verilog_design2_top: 'aligner_unit'
 liberty_files: [{libs}]
 mode: reset
 reset: {{rst_n: 0}}
-reset_cycles: 6
+reset_cycles: {cycles}
 golden_x: free
 clock: ['clk']
 unset_registers: chosen_after_reset
@@ -166,6 +168,7 @@ def main():
              ("L6", "net", nets["mutant_a"], nets["mutant"], "aligner_stage2.lec", STAGE2),
              ("L7", "rtl", refs["mutant"], nets["mutant"], None, [])]
     chosen = [a.split("=", 1)[1].split(",") for a in sys.argv if a.startswith("--links=")]
+    cycles = int(([a.split("=", 1)[1] for a in sys.argv if a.startswith("--reset-cycles=")] or ["6"])[-1])
     if expect_different:
         links = [link for link in links if link[0] == "L3"]
     elif chosen:
@@ -184,7 +187,7 @@ def main():
             subprocess.run([sys.executable, str(ROOT / "tools" / "mutant_hints.py"), str(gold), str(cand),
                             str(relation_file), str(folder / "in"), *free], check=True)
             job = NET_JOB
-        (folder / "job.yaml").write_text(job.format(libs=lib_list, threads=threads, budget=budget))
+        (folder / "job.yaml").write_text(job.format(libs=lib_list, threads=threads, budget=budget, cycles=cycles))
         status = run(["eqcheck", "--config", "job.yaml"], folder / "eqcheck.log", cwd=folder)
         results.append((name, status, verdict(folder / "eqcheck.log")))
         print(f"{name}: exit {status}: {results[-1][2]}", flush=True)

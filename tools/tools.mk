@@ -137,9 +137,11 @@ mutant-relation-equivalence-fails:
 # would carry the chain's claim to the block's reset. A listed miss, out of CI: some links give no answer.
 .PHONY: mutant-relation-reset-sync
 
+MUTANT_RESET_CYCLES ?= 6
+
 mutant-relation-reset-sync:
-	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/chain_sync \
-	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --reset-sync
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/chain_sync$(MUTANT_RESET_CYCLES) \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --reset-sync --reset-cycles=$(MUTANT_RESET_CYCLES)
 
 # The walker mutant of rtl/gso_walker.sv line 692 by a chain of three checks on the walker alone
 # (tools/walker_chain.py): the design's and the mutant's RTL each against its netlist, and the two netlists with b_d2_hi
