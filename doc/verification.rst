@@ -1588,14 +1588,101 @@ The whole chain took 53 minutes. The retiming flops of the synchronizer
 have no reset, so they can power up high and let the unit run for one or two
 cycles before its reset starts, which is the first condition above. In those
 cycles registers that no reset sets can take values that a map of each
-register to its namesake does not allow for. That is one reading of the
-reports. It was not traced, and it does not explain why L6, the stage-2 link
-on the mutant's side, passes where L1 does not. Hints that tie such
-registers only once they have been written after the reset were not
-written.
+register to its namesake does not allow for. That was a first reading of the
+reports, and the runs below on the length of the reset speak against it as
+the whole cause.
+
+Within the block's rules a longer reset only adds cycles of the same core
+reset: with ``rst_n`` held low for N cycles the unit's reset is sampled on at
+least N + 2 clock edges, after at most two edges of running from its power-up.
+The links were therefore run by hand with the unit's ``rst_n`` held low for
+more cycles than six, on the same RTL (44ffc15) and hints. ``make
+mutant-relation-reset-sync MUTANT_RESET_CYCLES=N`` runs the whole chain so,
+in ``build/mutant/chain_syncN``, and the script's ``--links`` picks links.
+
+.. list-table:: Runs of the unit's chain with the reset synchronizer, by
+   length of the reset, budget 1,800 s unless given
+   :header-rows: 1
+   :widths: 48 38 14
+
+   * - run
+     - result
+     - time
+   * - L1, 7 cycles, 4 threads (two runs)
+     - equivalent (exit 0), both times
+     - 7 min, 21 min
+   * - L1, 7 cycles, 8 threads, in the whole chain below
+     - no answer: the checker's memory budget of 8 GB ran out
+     - 12 min
+   * - L1, 8 cycles and 9 cycles, budget 700 s
+     - no answer, both
+     - not recorded
+   * - L1, 10 cycles
+     - equivalent (exit 0)
+     - 4 min
+   * - L1, 6 cycles, the registers that no reset sets powered up alike in
+       both
+     - no answer, as with them free
+     - not recorded
+   * - L3, 7 cycles, 8 threads and 4 threads
+     - no answer, both: every goal of the step proved under the hints, the
+       start of the relation not shown, and the relation then false for
+       ``u_aligner.rot`` in a state that no run reaches
+     - 13 min, 16 min
+   * - L3, 10 cycles
+     - no answer, as at 7 cycles
+     - not recorded
+   * - L3, 6 cycles, budget 3,600 s with a larger share of it for the
+       search of a relation
+     - no answer: the memory budget of 8 GB ran out
+     - not recorded
+   * - the whole chain, 7 cycles, 8 threads
+     - L0, L2, L4, L5 and L7 equivalent; L1 and L6, the two links of the
+       second stage's loads, no answer as the memory budget ran out; L3 no
+       answer
+     - 68 min
+   * - B1 of the block's chain, 6 cycles (as committed, 4 threads,
+       budget 1,500 s), 7 cycles and 10 cycles
+     - no answer in all three: every goal of the step proved (55,269), no
+       relation found, 1,410 registers without a partner (the second
+       stage's registers that the hints leave free among them)
+     - 17 min at 6 cycles
+
+The checker's answer depends on the length of the reset and on the thread
+count, and not in order: L1 is proved at 7 and 10 cycles and not at 6, 8
+or 9, and at 7 cycles with four threads but not with eight, where L6 too
+ran out of memory. A longer reset
+or another thread count does not change what a link claims, so these
+answers come from the checker's search for the start of the relation, not
+from the designs. L3, the link that carries the mutant's relation, gave no
+answer at any length tried.
+
+Two further runs tried to take the retiming flops out of the question. With
+the flops given an asynchronous set by ``rst_n``, so that the unit's reset
+starts in the first cycle, L1 at six cycles gave no answer (stopped after
+21 min) and L3 at 10 cycles the same answer as above. Such a synchronizer
+is not the block's, though: the unit with it, compared with the unit with
+the real one, is different at the ``idle`` output 13 cycles into a run with a
+second reset, which the variant starts two cycles earlier. So it cannot stand
+in for the first condition. The checker's listing of what the reset sets
+gives the same registers and values for ``design_v`` and ``mutant_v`` with
+the synchronizer, but for the segment registers' reset values, which
+``mutant_v`` changes on purpose.
+
+The RTL was read once more for the cycles before the core reset. In the
+one or two cycles between ``rst_n`` falling and the core reset, ``in_tready``
+is already low at the port, but the ingress's internal ``accept``
+(``in_tvalid & in_tready_q``) is not gated by the synchronizer's output, so a
+beat offered then is taken into the ingress and captured for the walker's
+window. The core reset then clears the ingress, the event flags and the
+counters of the register block (``gso_regs.sv`` resets them with
+``core_rst_n``), and the window rows so loaded are among the registers of
+the second condition, written again before they are read. So, given that
+condition, no port shows such a beat.
 
 The step from the unit to the block's ports is therefore proved in links 1,
-2, 4 and 5, and link 3 rests on the chain and the two conditions above. The
+2, 4 and 5, and link 3 rests on the chain and the two conditions above,
+neither of which a check has proved for any length of the reset. The
 aligner mutant is proved equivalent at its unit's ports, and at the block's
 ports only up to those two conditions.
 

@@ -98,8 +98,11 @@ target. tx_gso is one level with no partitions.
     mutant-block-equivalence`, which would check it with the block's own
     reset path, gives no answer, and so does the unit's chain with the
     block's reset synchronizer in front of it (`make
-    mutant-relation-reset-sync`) in two of its eight links; both are listed
-    misses (doc/verification.rst, section From the unit to the block).
+    mutant-relation-reset-sync`) in two of its eight links. Held longer than
+    six cycles, the reset gives the first of those two links an answer at
+    some lengths and not at others, and the second none at any length
+    tried, so neither condition is proved. Both targets are listed misses
+    (doc/verification.rst, section From the unit to the block).
   - The walker's: `make walker-relation-equivalence` (in CI) runs a chain of
     three checks on the walker, each proved (49 s at b595489), whose hints
     tie `b_d2_hi` to `f_din` and `f_v4` where the header pass reads it, and
