@@ -1651,10 +1651,10 @@ in ``build/mutant/chain_syncN``, and the script's ``--links`` picks links.
 The checker's answer depends on the length of the reset and on the thread
 count, and not in order: L1 is proved at 7 and 10 cycles and not at 6, 8
 or 9, and at 7 cycles with four threads but not with eight, where L6 too
-ran out of memory. A longer reset
-or another thread count does not change what a link claims, so these
-answers come from the checker's search for the start of the relation, not
-from the designs. L3, the link that carries the mutant's relation, gave no
+ran out of memory. A longer reset only adds cycles of reset before the
+same comparison, and the thread count changes nothing that is compared, so
+these answers come from the checker's search for the start of the
+relation, not from the designs. L3, the link that carries the mutant's relation, gave no
 answer at any length tried.
 
 Two further runs tried to take the retiming flops out of the question. With
