@@ -116,6 +116,26 @@ of the second run's:
    SIGNOFF PASS tx_gso-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    every pin on the same edge, layer and position in all layouts: yes
 
+A fourth run at commit d0f716f, which adds only records and the checks of
+the aligner mutant, started from an empty build folder after the machine's
+build cache had been lost. It ran in a clean checkout outside the project's
+folder, so that sign-off found no lock to compare (``lock`` not applicable,
+where the runs above passed it). It took 80 minutes and exited 0. Every
+figure that ``runs/signoff.csv`` holds equals the run's own report to the
+digits recorded there. The routed DEFs of the third run were not kept, so
+they were not compared; the fourth run's are recorded by their SHA-256 for
+the next comparison (``build/base/final.def`` ``cec9fbea6470...``,
+``build/final/final.def`` ``7be1394d8417...``):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1199 s
+   SIGNOFF PASS tx_gso-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed, 294 s
+   PASS  mutants      2 of 2 items passed, 1370 s
+   SIGNOFF PASS tx_gso-final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   every pin on the same edge, layer and position in all layouts: yes
+
 The mutation draw left the same control survivors in the base as before
 (``gso_aligner.sv:246`` and ``gso_walker.sv:692``), and in the final only the
 aligner's, since it judged the walker's mutant equivalent

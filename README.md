@@ -25,7 +25,9 @@ edge are the pins.
 
 Both revisions are signed off in one outline and pin placement, and every
 target below is met. `make signoff THREADS=8` ran as one call at commit
-bdc660d (and before it at 4f9b0bc, with byte-identical layouts), from a
+bdc660d (and before it at 4f9b0bc, with byte-identical layouts, and after
+it at d0f716f from an empty build folder, with every figure of
+runs/signoff.csv the same), from a
 clean checkout whose `build/` was an empty link: it built
 base and final to GDS, ran the project's own checks on each routed netlist
 (floorplan check, clock report, scan shift through all eight chains,
