@@ -4,7 +4,7 @@ whose rest reads the unit of ingress and aligner through the masks of tests/case
 (tests/mutant_step.py), so that every link compares the block's ports. Called by tools/tools.mk
 (mutant-block-equivalence).
 
-tools/mutant_block_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different] [--links=B1,B3]
+tools/mutant_block_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different] [--links=B1,B3] [--unset=coupled]
 
 Links, each one run of eqcheck from a reset of six cycles on both resets, scan_en and test_mode at 0:
   B0  the masked block with the design's RTL aligner        = design    the clock gates taken as enables
@@ -18,6 +18,8 @@ Links, each one run of eqcheck from a reset of six cycles on both resets, scan_e
 Each name is gatesyn's netlist of the masked block (tools/synth_unit.tcl, no constraints) with that aligner of the chain, every clock
 gate of the block replaced by the enable of its flops. Every register outside the unit is
 mapped to its namesake. With --expect-different only B3 runs, and exit 0 means the checker found the two different.
+--unset=coupled makes each claim one from any two power-ups alike in the registers the checker pairs, as in
+tools/mutant_chain.py.
 """
 import json
 import shutil
@@ -47,7 +49,7 @@ golden_x: free
 control_rule: off
 constants: {{scan_en: 0, test_mode: 0}}
 clock_gates: as_enables
-unset_registers: chosen_after_reset
+unset_registers: {unset}
 hints: ['{hints}']
 threads: {threads}
 budget_wall_s: {budget}
@@ -90,6 +92,9 @@ def main():
     src, aligners = chain_aligners(patch, work / "unit")
 
     chosen = [a.split("=", 1)[1].split(",") for a in sys.argv if a.startswith("--links=")]
+    unset = ([a.split("=", 1)[1] for a in sys.argv if a.startswith("--unset=")] or ["chosen_after_reset"])[-1]
+    if unset not in ("chosen_after_reset", "coupled"):
+        sys.exit(f"--unset={unset}: chosen_after_reset or coupled")
     links = [("B0", "rtl", "design", "design", None, []),
              ("B1", "net", "design", "design_a", "aligner_stage2.lec", STAGE2),
              ("B2", "net", "design_a", "design_v", "aligner_rotation.lec", ["u_aligner.s2_hi"]),
@@ -137,12 +142,12 @@ def main():
             shutil.copy(nets[cand], folder / "in" / "net.v")
             shutil.copytree(nets[cand].parent / "stages", folder / "in" / "stages")
             job = JOB.format(gold_boxes=", 'in/gold.v.boxes'", net_boxes=", 'in/gold.v.boxes'", coarse="coarse_cells: true\n",
-                             hints="in/stages", libs=lib_list, threads=threads, budget=budget)
+                             hints="in/stages", libs=lib_list, threads=threads, budget=budget, unset=unset)
         else:
             subprocess.run([sys.executable, str(ROOT / "tools" / "mutant_hints.py"), str(nets[gold]), str(nets[cand]),
                             str(ROOT / "tools" / relation), str(folder / "in"), *free], check=True)
             job = JOB.format(gold_boxes="", net_boxes="", coarse="", hints="in/h", libs=lib_list, threads=threads,
-                             budget=budget)
+                             budget=budget, unset=unset)
         (folder / "job.yaml").write_text(job)
         status = run(["eqcheck", "--config", "job.yaml"], folder / "eqcheck.log", cwd=folder)
         results.append((name, status, verdict(folder / "eqcheck.log")))

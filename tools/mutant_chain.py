@@ -3,7 +3,7 @@
 (tests/cases/mutants/aligner_unit.sv). Called by tools/tools.mk (mutant-relation-equivalence and its -fails twin).
 
 tools/mutant_chain.py PATCH DIR THREADS BUDGET LIBS [--expect-different] [--links=L1,L3] [--reset-sync]
-    [--reset-cycles=N]
+    [--reset-cycles=N] [--unset=coupled] [--in-reset]
 
 Links, each one run of eqcheck from a reset held for six cycles (--reset-cycles sets another count), all inputs free
 after it:
@@ -22,6 +22,15 @@ With --expect-different only L3 runs, and exit 0 means the checker found the two
 runs only the links named, and passes when those are proved. --reset-sync gives the unit the block's reset path: its
 rst_n goes through the core's gso_reset_sync (u_rst_core, test_mode at 0), which drives the ingress's and the
 aligner's resets as in the block, so each link's reset is the block's.
+
+--unset=coupled makes each claim one from any two power-ups that are alike in the registers the checker pairs,
+where by default the golden's registers that no reset sets may be picked after the reset. The RTL's clock gates hold
+latches that have no partner in the netlists, so in that form L0 and L7 take as reference the sources that the
+netlists are synthesized from, with the clock gates replaced by enables, instead of the RTL as written.
+
+--in-reset runs one check instead of the links: the design's netlist against the mutant's, register by register
+from the first cycle, with rst_n held low in every cycle. With --expect-different rst_n is free, and exit 0 means
+the checker found the two different.
 """
 import shutil
 import subprocess
@@ -47,7 +56,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 clock_gates: as_enables
-unset_registers: chosen_after_reset
+unset_registers: {unset}
 threads: {threads}
 budget_wall_s: {budget}
 budget_rss_gb: 8
@@ -65,13 +74,43 @@ reset: {{rst_n: 0}}
 reset_cycles: {cycles}
 golden_x: free
 clock: ['clk']
-unset_registers: chosen_after_reset
+unset_registers: {unset}
 hints: ['in/h']
 threads: {threads}
 budget_wall_s: {budget}
 budget_rss_gb: 8
 report_json: report.json
 """
+
+
+IN_RESET_JOB = """input_paths:
+  - ['in/gold.v']
+  - ['in/net.v']
+verilog_design1_top: 'aligner_unit'
+verilog_design2_top: 'aligner_unit'
+liberty_files: [{libs}]
+mode: strict
+{constants}golden_x: free
+clock: ['clk']
+threads: {threads}
+budget_wall_s: {budget}
+budget_rss_gb: 8
+report_json: report.json
+"""
+
+
+def in_reset(nets, work, lib_list, threads, budget, expect_different):
+    """The design's and the mutant's netlists register by register, rst_n held low unless a difference is asked."""
+    folder = work / "links" / "in_reset"
+    (folder / "in").mkdir(parents=True)
+    shutil.copy(nets["design"], folder / "in" / "gold.v")
+    shutil.copy(nets["mutant"], folder / "in" / "net.v")
+    constants = "" if expect_different else "constants: {rst_n: 0}\n"
+    (folder / "job.yaml").write_text(IN_RESET_JOB.format(libs=lib_list, threads=threads, budget=budget,
+                                                          constants=constants))
+    status = run(["eqcheck", "--config", "job.yaml"], folder / "eqcheck.log", cwd=folder)
+    print(f"in_reset: exit {status}: {verdict(folder / 'eqcheck.log')}", flush=True)
+    sys.exit(0 if status == (1 if expect_different else 0) else 1)
 
 
 def run(cmd, log, cwd=None):
@@ -131,8 +170,14 @@ def main():
         sys.exit(__doc__)
     patch, work, threads, budget, libs = Path(args[0]), Path(args[1]).resolve(), args[2], args[3], args[4]
     lib_list = ", ".join(libs.split())
+    unset = ([a.split("=", 1)[1] for a in sys.argv if a.startswith("--unset=")] or ["chosen_after_reset"])[-1]
+    if unset not in ("chosen_after_reset", "coupled"):
+        sys.exit(f"--unset={unset}: chosen_after_reset or coupled")
+    reset_held = "--in-reset" in sys.argv
     shutil.rmtree(work, ignore_errors=True)
     src, aligners = chain_aligners(patch, work)
+    if reset_held:
+        aligners = {name: aligners[name] for name in ("design", "mutant")}
     extra = []
     if "--reset-sync" in sys.argv:
         UNIT = work / "aligner_unit.sv"
@@ -146,6 +191,8 @@ def main():
                 str(folder / "synth"), threads], folder / "synth.log", cwd=ROOT) != 0:
             sys.exit(f"synthesis of {name} failed: {folder / 'synth.log'}")
         nets[name] = folder / "synth" / "synth.v"
+    if reset_held:
+        in_reset(nets, work, lib_list, threads, budget, expect_different)
 
     lib_args = [a for lib in libs.split() for a in ("--lib", lib)]
     refs = {}
@@ -153,9 +200,13 @@ def main():
                           ("mutant", src / "mutated" / "rtl" / "gso_aligner.sv")):
         refs[name] = work / "ref" / f"{name}.v"
         refs[name].parent.mkdir(exist_ok=True)
+        if unset == "coupled":
+            sources = (work / name / "sources.f").read_text().split()
+        else:
+            sources = [*[str(f) for f in extra], str(ROOT / "rtl" / "gso_icg.sv"), str(ROOT / "rtl" / "gso_ingress.sv"),
+                       str(aligner), str(UNIT)]
         if run(["gatesyn", "ref", "--top", "aligner_unit", *lib_args, "--threads", threads, "-o", str(refs[name]),
-                *[str(f) for f in extra], str(ROOT / "rtl" / "gso_icg.sv"), str(ROOT / "rtl" / "gso_ingress.sv"),
-                str(aligner), str(UNIT)],
+                *sources],
                work / "ref" / f"{name}.log") != 0:
             sys.exit(f"reference of {name} failed")
 
@@ -187,7 +238,7 @@ def main():
             subprocess.run([sys.executable, str(ROOT / "tools" / "mutant_hints.py"), str(gold), str(cand),
                             str(relation_file), str(folder / "in"), *free], check=True)
             job = NET_JOB
-        (folder / "job.yaml").write_text(job.format(libs=lib_list, threads=threads, budget=budget, cycles=cycles))
+        (folder / "job.yaml").write_text(job.format(libs=lib_list, threads=threads, budget=budget, cycles=cycles, unset=unset))
         status = run(["eqcheck", "--config", "job.yaml"], folder / "eqcheck.log", cwd=folder)
         results.append((name, status, verdict(folder / "eqcheck.log")))
         print(f"{name}: exit {status}: {results[-1][2]}", flush=True)

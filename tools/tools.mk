@@ -143,6 +143,30 @@ mutant-relation-reset-sync:
 	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/chain_sync$(MUTANT_RESET_CYCLES) \
 	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --reset-sync --reset-cycles=$(MUTANT_RESET_CYCLES)
 
+# Two further forms of the chain's question (doc/verification.rst, section Power-ups alike). mutant-unit-in-reset
+# compares the design's unit with the mutant's register by register while rst_n is held low in every cycle; its twin
+# frees rst_n, and the two must then be found different. mutant-relation-coupled runs the chain from any two
+# power-ups alike in the registers that the checker pairs, with L0 and L7 against references of the netlists' own
+# sources; its twin runs L3 on the mutant that keeps dropping. The chain in that form is a listed miss, out of CI:
+# its second-stage links give no answer.
+.PHONY: mutant-unit-in-reset mutant-unit-in-reset-fails mutant-relation-coupled mutant-relation-coupled-fails
+
+mutant-unit-in-reset:
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/in_reset \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --in-reset
+
+mutant-unit-in-reset-fails:
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/in_reset_free \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --in-reset --expect-different
+
+mutant-relation-coupled:
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_idle.patch $(MUTANT_DIR)/chain_coupled \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --unset=coupled
+
+mutant-relation-coupled-fails:
+	python3 tools/mutant_chain.py tests/cases/mutants/aligner_drop_hold.patch $(MUTANT_DIR)/chain_coupled_hold \
+	    $(THREADS) $(MUTANT_CHAIN_BUDGET) "$(EQUIVALENCE_LIB_FILES)" --unset=coupled --expect-different
+
 # The walker mutant of rtl/gso_walker.sv line 692 by a chain of three checks on the walker alone
 # (tools/walker_chain.py): the design's and the mutant's RTL each against its netlist, and the two netlists with b_d2_hi
 # left free and the relation of tools/walker_mutant.lec as hints. The twin runs the middle link on the mutant that
