@@ -1682,9 +1682,85 @@ condition, no port shows such a beat.
 
 The step from the unit to the block's ports is therefore proved in links 1,
 2, 4 and 5, and link 3 rests on the chain and the two conditions above,
-neither of which a check has proved for any length of the reset. The
-aligner mutant is proved equivalent at its unit's ports, and at the block's
-ports only up to those two conditions.
+neither of which a check has proved for any length of the reset, nor in
+the form of the section below. The aligner mutant is proved equivalent at
+its unit's ports, and at the block's ports only up to those two
+conditions.
+
+Power-ups alike
+"""""""""""""""
+
+Every claim above lets the two designs power up differently: for each
+power-up of one there is one of the other. In the block the rest powers up
+once and sees whatever the unit drives during the reset, so link 3 would
+follow from a chain whose links hold from power-ups that are alike, together
+with a unit that drives the same in both during the reset. Both were put to
+the checker on the RTL of 44ffc15, with the scripts of c61144f:
+
+- ``make mutant-unit-in-reset`` compares the design's unit netlist with the
+  mutant's register by register from the first cycle, with ``rst_n`` held
+  low in every cycle. It passes: while the unit's reset is held the two
+  units are the same machine, as the RTL says, since the mutated line feeds
+  only ``mode_n`` and the reset loads ``mode`` with ``M_IDLE`` in its place
+  (``gso_aligner.sv``, the first stage's registers). Its twin, ``make
+  mutant-unit-in-reset-fails``, frees ``rst_n`` and passes only if the
+  checker finds the two different, which it does at ``mode``. Both run in
+  CI, in seconds.
+- ``make mutant-relation-coupled`` runs the chain's eight links with the
+  checker's claim from any two power-ups alike in the registers it pairs
+  (``--unset=coupled`` of ``tools/mutant_chain.py``). L0 and L7 take as
+  reference the netlists' own sources, with the clock gates replaced by
+  enables: against the RTL as written, L0 gave no answer, because the
+  clock gates' latches have no partner in the netlist. ``make
+  mutant-relation-coupled-fails`` runs L3 so on the mutant that keeps
+  dropping and passes only if the checker finds it different (exit 1, in
+  under a minute).
+
+.. list-table:: ``make mutant-relation-coupled`` at c61144f (RTL of 44ffc15),
+   6 threads, budget 900 s for each link
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - link
+     - result
+     - time
+   * - L0, L7
+     - equivalent
+     - 1 s, 3 s
+   * - L3
+     - equivalent
+     - 66 s
+   * - L4
+     - equivalent
+     - 22 s
+   * - L1, L2, L5, L6
+     - no answer (exit 2): no relation between the registers found; the
+       target fails
+     - 11 to 12 min each
+   * - L1 and L2 again by hand, 4 threads, budget 2,700 s
+     - no answer, as above, after a search of 1,352 s and 1,223 s
+     - 22 min, 20 min
+
+Other runs of the same kind, made by hand at 4 threads, gave no answer: L1
+and L3 with the reset synchronizer in front of the unit, six cycles of
+reset, from power-ups alike; B1 and B3 of the block's chain from power-ups
+alike; L1 to L6 merged into one link from the design to the mutant, from
+power-ups alike; and the unit with the synchronizer against itself, design
+and mutant each, from any two power-ups (the checker's ``unseen`` form,
+which would show that nothing a power-up leaves survives the reset). For
+that unit the checker's listing of what the reset sets gives 2,832
+registers that no reset sets and none that a port can show within 32
+cycles, which is a bounded listing, not a proof.
+
+So the relation link L3, the mutant's own, and the two units' sameness
+during the reset are proved from power-ups alike, and the links of the
+second stage's loads and rotation are not. Were the whole chain proved in
+that form, a golden powered up like the candidate would meet the second
+condition wherever the first holds, since the two units would then drive
+the same in every cycle of the reset. The first would still need the
+retiming flops powered up low, as in a start from zeros, and links 1 and 5
+would be needed in the same form. The two conditions therefore stay as
+they were.
 
 Earlier runs with the write row masked
 """"""""""""""""""""""""""""""""""""""

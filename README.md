@@ -103,8 +103,13 @@ target. tx_gso is one level with no partitions.
     mutant-relation-reset-sync`) in two of its eight links. Held longer than
     six cycles, the reset gives the first of those two links an answer at
     some lengths and not at others, and the second none at any length
-    tried, so neither condition is proved. Both targets are listed misses
-    (doc/verification.rst, section From the unit to the block).
+    tried, so neither condition is proved. From power-ups alike in both
+    designs (`make mutant-relation-coupled`) the chain's relation link is
+    proved but its four second-stage links give no answer, and `make
+    mutant-unit-in-reset` (in CI, with its twin) proves the two units the
+    same machine while their reset is held. The block, synchronizer and
+    power-ups-alike targets are listed misses (doc/verification.rst,
+    sections From the unit to the block and Power-ups alike).
   - The walker's: `make walker-relation-equivalence` (in CI) runs a chain of
     three checks on the walker, each proved (49 s at b595489), whose hints
     tie `b_d2_hi` to `f_din` and `f_v4` where the header pass reads it, and
