@@ -1762,6 +1762,112 @@ retiming flops powered up low, as in a start from zeros, and links 1 and 5
 would be needed in the same form. The two conditions therefore stay as
 they were.
 
+The reset window from power-ups alike
+"""""""""""""""""""""""""""""""""""""
+
+The two conditions concern the cycles before the core reset ends, and the
+checker gave no answer on every form of the chain that takes the block's
+reset path. ``tests/reset_window.py`` puts those cycles to an open bounded
+check instead (Yosys and SymbiYosys with Yices), on the whole block. One copy
+of the block stands for the design and the mutant together: line 246 reads
+``(hd_last | 1'bx)``, an unknown exactly where the two differ, and Yosys's
+``xprop`` pass encodes every unknown as a flag in two-valued logic. Every
+register powers up in any defined state, the same in both designs, the
+retiming flops of the three reset synchronizers included, so the units may
+run for up to two cycles before their reset starts. A bit whose flag can be
+set is a bit that may differ between the design's block and the mutant's.
+``rst_n`` and ``reg_rst_n`` are low for the first six cycles, every other
+input is defined and free, ``test_mode`` and ``scan_en`` are 0, and the
+checks run to cycle 10, the first cycle in which the core reset is high
+again. The model differs from the block in these points, each stated in the
+script: the clock gates are replaced by the enables of their flops,
+``reg_clk`` is ``clk``, the two asynchronous stages of each synchronizer are
+flops whose output the reset clears at once
+(``tests/cases/window/reset_sync_formal.sv``), and the SRAMs are stubs whose
+read register takes any defined value on a read and which keep nothing
+written (``tests/cases/window/sram_stubs.sv``), so that the check asserts
+instead that every pin is defined.
+
+.. list-table:: Runs of the jobs that ``tests/reset_window.py`` writes, by
+   hand with ``sby -f`` (the make targets named run the same jobs), on the
+   RTL of 44ffc15, one thread each
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - run
+     - result
+     - time
+   * - ``make reset-window``: every output port, and the chip enable, write
+       enable and address of all 21 SRAMs and their write data while written,
+       defined in every cycle from 0 to 10 (93 assertions)
+     - pass: none can differ
+     - 10 min
+   * - ``make reset-window-fails``, first run: the aligner's ``mode``
+       defined in cycles 0 to 2
+     - fails at step 1, as it must: the unknown of line 246 is live
+     - 1 min
+   * - ``make reset-window-fails``, second run: the window run on a block
+       whose ``in_tready`` is not gated by the reset's immediate assertion
+     - fails at ``in_tready``, as it must
+     - 4 min
+   * - ``make reset-window-registers``, the 455 registers of the block in one
+       job
+     - stopped after 68 min with 288 failed assertions listed and the run
+       not at its end; the split below stands in for it
+     - 68 min
+   * - the same split by unit (``registers_UNIT.sby``, eleven jobs side by
+       side), each run to its end
+     - ingress (24 registers), egress (9), payload buffer (29), register
+       block (31), template (10) and the top's three: none can differ.
+       Aligner: 66 of 107 may differ, the 64 lanes of its carry row,
+       ``carry_err`` and ``part_q``. Walker: 73 of 102, its window reads,
+       decode fields, field and mask registers and super-packet fields.
+       Segmenter: 29 of 131, its entry's stored fields (``set_*``,
+       ``e_*``, ``ics_*``). Merger: 1 of 9, ``w_hdr``
+     - 2 to 52 min
+
+So from any power-up alike in the two blocks, whatever the retiming flops
+power up as, no port and no SRAM pin differs up to the end of the core
+reset, and the SRAMs' contents are still alike then. The first condition
+above is not needed for that. A first form of the window check also asserted
+that the rest returns the same to the unit in every cycle. It failed in
+cycle 2 at ``res_valid``. In its trace the unit runs from a power-up in
+``M_SEG`` with a dropped beat that is not the last at the head of the queue
+and the retiming flops high; the mutant is idle in cycle 1 and the design
+still in ``M_SEG``, and the walker's result flag differs in cycle 2, the
+first cycle of the unit's reset, until the core reset clears it at the next
+edge.
+What the rest returns during the reset matters only through the registers
+it leaves, which the register run lists, so that assertion was dropped.
+So at the end of the reset the two blocks may differ only in those 169
+registers, all data that the reset leaves as it is, and not in any register
+that a reset sets (the split jobs are written by the script beside
+``registers.sby`` and were run by hand with ``sby -f``; each log names the
+failed assertions, which ``registers_UNIT_checks.txt`` maps to registers).
+Link 3 then needs two things that no
+check has shown: that those registers are written again before they are
+read, which the second condition above says and which was read in the RTL,
+not proved; and that the two units, from states that agree outside those
+registers, give the same masked outputs, which is the chain from power-ups
+alike, whose four second-stage links gave no answer. The reset window
+itself is now proved rather than read, and the first condition is no
+longer needed, but link 3 stays open.
+
+Two first forms of the model were wrong and their runs are not counted
+here. In the first, Yosys's ``setundef`` pass turned the unknown of line 246
+into a free defined value, so nothing could differ (a check of ``mode``
+as in ``make reset-window-fails`` passed on it, which showed the fault). In
+the second, the stubs' read data was an undriven net, which the encoding
+reads as unknown, so the stubs' read registers and what they feed were
+listed as differing. The stubs now take their read data from inputs of
+the harness.
+
+The design's unit was also put to the checker against itself, from any two
+power-ups and without the synchronizer, the design's and the mutant's unit
+each (the ``unseen`` form of the section above, 4 threads, budget 2,700 s):
+both gave no answer after 24 min, with no relation between the registers
+found.
+
 Earlier runs with the write row masked
 """"""""""""""""""""""""""""""""""""""
 

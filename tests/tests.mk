@@ -204,3 +204,45 @@ payload-row-proof-fails:
 	sby -f $(PAYLOAD_PROOF)/we_read/payload.sby -d $(PAYLOAD_PROOF)/we_read/job > $(PAYLOAD_PROOF)/we_read/job.log 2>&1; \
 	    grep -E "Assert failed|DONE" $(PAYLOAD_PROOF)/we_read/job.log; grep -q "DONE (FAIL" $(PAYLOAD_PROOF)/we_read/job.log \
 	    && grep -q "basecase.*Assert failed in payload_row: row_held" $(PAYLOAD_PROOF)/we_read/job.log
+
+# The reset window of the aligner mutant at the block's ports (tests/reset_window.py): one copy of the block in which
+# line 246 reads an unknown where the design and the mutant differ, from any power-up alike in both, the retiming
+# flops of the reset synchronizers included. reset-window proves by a bounded run that every output port, every SRAM
+# pin and every signal that the rest of the block returns to the aligner's unit is the same in both up to the first
+# cycle after the core reset. reset-window-registers lists the registers that may still differ in that cycle.
+# reset-window-fails passes only if two runs fail: the aligner's mode found unknown within three cycles (the unknown
+# is live), and the window run on a block whose in_tready is not gated by the reset found unknown at in_tready.
+
+RESET_WINDOW ?= build/mutant/reset_window
+
+.PHONY: reset-window reset-window-registers reset-window-fails
+
+# $(call reset_window_model,DIR,OPTION)
+reset_window_model = rm -rf $(1) && python3 tests/reset_window.py $(1) $(2) && (cd $(1) && yosys -q -l model.log model.ys > /dev/null) \
+    && python3 tests/reset_window.py $(1) --jobs
+
+# $(call reset_window_failed,LOG,CHECKS,LABEL): the run failed, and at the check of that label
+reset_window_failed = grep -E "Assert failed|DONE" $(1); grep -q "DONE (FAIL" $(1) \
+    && grep -q "Assert failed in window_top: $$(grep " $(3)$$" $(2) | cut -d' ' -f1)$$" $(1)
+
+reset-window:
+	$(call reset_window_model,$(RESET_WINDOW)/mutant,)
+	sby -f $(RESET_WINDOW)/mutant/window.sby -d $(RESET_WINDOW)/mutant/window > $(RESET_WINDOW)/mutant/window.log 2>&1; \
+	    grep -E "returned|DONE" $(RESET_WINDOW)/mutant/window.log; grep -q "DONE (PASS" $(RESET_WINDOW)/mutant/window.log
+
+reset-window-registers:
+	test -f $(RESET_WINDOW)/mutant/registers.sby || { $(call reset_window_model,$(RESET_WINDOW)/mutant,); }
+	sby -f $(RESET_WINDOW)/mutant/registers.sby -d $(RESET_WINDOW)/mutant/registers > $(RESET_WINDOW)/mutant/registers.log 2>&1; \
+	    grep -E "returned|DONE" $(RESET_WINDOW)/mutant/registers.log; grep -q "DONE (" $(RESET_WINDOW)/mutant/registers.log
+	grep -oE "Assert failed in window_top: chk_[0-9]+" $(RESET_WINDOW)/mutant/registers.log | sed 's/.*: //' | sort -u \
+	    | while read c; do grep "^$$c " $(RESET_WINDOW)/mutant/registers_checks.txt; done | cut -d' ' -f2- \
+	    > $(RESET_WINDOW)/mutant/registers_open.txt; wc -l < $(RESET_WINDOW)/mutant/registers_open.txt
+
+reset-window-fails:
+	test -f $(RESET_WINDOW)/mutant/live.sby || { $(call reset_window_model,$(RESET_WINDOW)/mutant,); }
+	sby -f $(RESET_WINDOW)/mutant/live.sby -d $(RESET_WINDOW)/mutant/live > $(RESET_WINDOW)/mutant/live.log 2>&1; \
+	    grep -E "Assert failed|DONE" $(RESET_WINDOW)/mutant/live.log; grep -q "DONE (FAIL" $(RESET_WINDOW)/mutant/live.log
+	$(call reset_window_model,$(RESET_WINDOW)/ready_ungated,--bad)
+	sby -f $(RESET_WINDOW)/ready_ungated/window.sby -d $(RESET_WINDOW)/ready_ungated/window \
+	    > $(RESET_WINDOW)/ready_ungated/window.log 2>&1; \
+	    $(call reset_window_failed,$(RESET_WINDOW)/ready_ungated/window.log,$(RESET_WINDOW)/ready_ungated/window_checks.txt,port in_tready)

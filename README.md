@@ -107,7 +107,14 @@ target. tx_gso is one level with no partitions.
     designs (`make mutant-relation-coupled`) the chain's relation link is
     proved but its four second-stage links give no answer, and `make
     mutant-unit-in-reset` (in CI, with its twin) proves the two units the
-    same machine while their reset is held. The block, synchronizer and
+    same machine while their reset is held. A bounded open check of the whole
+    block from power-ups alike, the reset synchronizers' retiming flops in
+    any state (`make reset-window`, with its twin `make
+    reset-window-fails`), proves that no port and no SRAM pin differs up
+    to the first cycle after the core reset, and lists the 169 data
+    registers of the aligner, walker, segmenter and merger that may still
+    differ then; that they are written again before they are read is read
+    in the RTL, not proved. The block, synchronizer and
     power-ups-alike targets are listed misses (doc/verification.rst,
     sections From the unit to the block and Power-ups alike).
   - The walker's: `make walker-relation-equivalence` (in CI) runs a chain of
