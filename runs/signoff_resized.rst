@@ -141,6 +141,24 @@ The mutation draw left the same control survivors in the base as before
 aligner's, since it judged the walker's mutant equivalent
 (``doc/verification.rst``, section Mutation survivors).
 
+A fifth run at commit 2f717a5, which adds only checks and records, started
+on a replaced machine from an empty build folder, in a clean checkout beside
+the project's folder, so that sign-off found the lock and passed it. It took
+131 minutes at eight threads, with open proof jobs running beside it on the
+other cores, and exited 0. Both routed DEFs have the SHA-256 of the fourth
+run's (``cec9fbea6470...`` and ``7be1394d8417...``), so the layouts rebuilt
+byte for byte on the other machine, and ``runs/signoff.csv`` came out the
+same. The mutation draw left the same survivors as the fourth run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2413 s
+   SIGNOFF PASS tx_gso-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed, 572 s
+   PASS  mutants      2 of 2 items passed, 2607 s
+   SIGNOFF PASS tx_gso-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   every pin on the same edge, layer and position in all layouts: yes
+
 Hand-off
 --------
 
