@@ -258,7 +258,7 @@ UNSEEN_OPTION ?=
 UNSEEN_ENGINE ?= prove
 UNSEEN_DIR ?= $(UNSEEN)/$(UNSEEN_UNIT)$(subst --,_,$(UNSEEN_OPTION))
 # unit:option:engine
-UNSEEN_RUNS := aligner::induct aligner:--mutant:induct walker:--differ:prove segmenter:--differ:prove \
+UNSEEN_RUNS := aligner::induct aligner:--mutant:induct walker:--differ:induct segmenter:--differ:induct \
     template:--differ:prove payload:--differ:prove merger:--differ:prove egress:--differ:prove regs:--differ:prove
 
 .PHONY: unseen unseen-quick unseen-unit unseen-fails unseen-differ
@@ -304,8 +304,15 @@ unseen-differ:
 	  done | sort; } > tests/cases/unseen/differ.txt
 	grep -vc "^#" tests/cases/unseen/differ.txt
 
-# passes only if the payload buffer with a read that sets the other bank's write enable fails the check
+# passes only if both faults fail the check: the payload buffer with a read that sets the other bank's write enable
+# (a contract input read without its valid), and the walker whose idle header bound reads the super-packet's MSS (a
+# register of differ.txt)
 unseen-fails:
 	$(call unseen_model,payload,$(UNSEEN)/payload_bad,--differ --bad)
 	sby -f $(UNSEEN)/payload_bad/prove.sby -d $(UNSEEN)/payload_bad/prove > $(UNSEEN)/payload_bad/prove.log 2>&1; \
 	    grep -E "Assert failed|DONE" $(UNSEEN)/payload_bad/prove.log | head -5; grep -q "DONE (FAIL" $(UNSEEN)/payload_bad/prove.log
+	$(call unseen_model,walker,$(UNSEEN)/walker_bad,--differ --bad)
+	sby -f $(UNSEEN)/walker_bad/induct.sby -d $(UNSEEN)/walker_bad/induct > $(UNSEEN)/walker_bad/induct.log 2>&1; \
+	    grep -E "Assert failed|DONE" $(UNSEEN)/walker_bad/induct.log | head -5; grep -q "DONE (FAIL" $(UNSEEN)/walker_bad/induct.log \
+	    && grep -q "^$$(grep -oE 'Assert failed in unseen_top: chk_[0-9]+' $(UNSEEN)/walker_bad/induct.log | head -1 | sed 's/.*: //') output walk_hmin$$" \
+	        $(UNSEEN)/walker_bad/checks.txt

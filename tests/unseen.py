@@ -78,10 +78,12 @@ FREE = {"rst_async_n"}
 ZERO = {"scan_en", "test_mode"}
 CLOCKS = {"clk", "reg_clk"}
 
-# --bad: a fault for which the check must fail (a read of one bank sets the other's write enable, so the payload
-# buffer writes a macro from a write register that a reset can have loaded with a row sent without wr_en)
+# --bad: a fault for which the check must fail. In the payload buffer a read of one bank sets the other's write
+# enable, so a macro is written from a write register that a reset can have loaded with a row sent without wr_en;
+# the walker reports the super-packet's MSS as its header bound while idle, a register of differ.txt.
 FAULTS = {
     "payload": ("gso_payload.sv", ROOT / "tests" / "cases" / "mutants" / "payload_we_read.patch"),
+    "walker": ("gso_walker.sv", ROOT / "tests" / "cases" / "unseen" / "walker_hmin_idle.patch"),
 }
 
 # the unit through its reset: every input but the reset is unknown, and sim writes the state after the reset back
@@ -386,8 +388,28 @@ def decoders(model):
                   r"    connect \\B (\d+'[01x]+)\n", edit, model)
 
 
+def differing_unknown(model, names):
+    """formalff -ff2anyinit turns every flop without a defined initial value into one that powers up in any
+    defined state, those of differ.txt too; their flags are set here, so that they start unknown after all. A flag
+    whose flop drives a port is found through the module's connection to that port."""
+    aliases = dict(re.findall(r"^  connect (\\\S+) (\\\S+)$", model, re.M))
+    for name in names:
+        wire = aliases.get(f"\\{name}_x", f"\\{name}_x")
+        pattern = re.compile(r"^  attribute \\init \S+\n(  wire (?:width (\d+) )?(?:(?:input|output) \d+ )?"
+                             + re.escape(wire) + r")$", re.M)
+        found = list(pattern.finditer(model))
+        if len(found) != 1:
+            sys.exit(f"model.il: {len(found)} initial flags for {name}, expected one")
+        m = found[0]
+        width = int(m[2] or 1)
+        model = model[:m.start()] + f"  attribute \\init {width}'{'1' * width}\n{m[1]}" + model[m.end():]
+    return model
+
+
 def jobs(folder):
     model = decoders(flags_unknown((folder / "model.il").read_text()))
+    if (folder / "differ.txt").exists():
+        model = differing_unknown(model, (folder / "differ.txt").read_text().split())
     if re.search(r"\d'[01]*x", model.replace("attribute \\init", "")):
         sys.exit("model.il: unknown constants are left")
     found = wires(model)
