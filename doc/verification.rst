@@ -876,7 +876,9 @@ ingress and aligner (section Aligner mutant), the walker's at the walker's
 own ports (section Walker mutant). Neither proof reaches the block's ports.
 For the aligner the step to the block is not proved: its checks give no
 answer, and two of its conditions are read in the RTL (section From the
-unit to the block). For the walker the step is read in the RTL. The draw
+unit to the block). Open checks of each unit's reset insensitivity now
+stand in for them but for the segmenter's, which fails (section Reset
+insensitivity by unit). For the walker the step is read in the RTL. The draw
 of final-2 judged the walker's mutant equivalent itself. An earlier draw
 left a third, in the segmenter, which is argued in the table too.
 
@@ -1685,7 +1687,8 @@ The step from the unit to the block's ports is therefore proved in links 1,
 neither of which a check has proved for any length of the reset, nor in
 the form of the section below. The aligner mutant is proved equivalent at
 its unit's ports, and at the block's ports only up to those two
-conditions.
+conditions, which the sections below narrow to the segmenter's reset
+insensitivity.
 
 Power-ups alike
 """""""""""""""
@@ -1867,6 +1870,152 @@ power-ups and without the synchronizer, the design's and the mutant's unit
 each (the ``unseen`` form of the section above, 4 threads, budget 2,700 s):
 both gave no answer after 24 min, with no relation between the registers
 found.
+
+Reset insensitivity by unit
+"""""""""""""""""""""""""""
+
+What link 3 needs after the reset window can be put as a property of each
+unit alone: what a unit drives after its reset depends neither on what it
+powered up with nor on what its inputs did during the reset.
+``tests/unseen.py`` checks that property one unit at a time with open tools.
+Yosys's ``sim`` pass runs the unit through six cycles of reset with every
+input but the reset unknown and writes the state after it back as the flops'
+initial values, so that every register the reset leaves unknown starts
+unknown, and the ``xprop`` pass encodes the unknowns as in the reset window.
+From there every input is defined and free, the synchronous resets too, so
+later resets are covered, and the check asserts every output defined in
+every cycle. A signal that its producer drives and its reader reads only
+under a valid is a contract: the producer's check asserts it defined under
+the valid, and the reader's check takes it as unknown without it.
+
+.. list-table:: Contracts between units
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - signals
+     - valid
+     - from, to
+   * - ``wr_bank``, ``wr_addr``, ``wr_row``
+     - ``wr_en``
+     - aligner to payload buffer
+   * - ``ent_kind`` to ``ent_poison``
+     - ``ent_valid``
+     - aligner to segmenter
+   * - ``pay_sum``
+     - ``pay_valid``
+     - aligner to segmenter
+   * - ``tw_addr``, ``tw_data``, ``tw_par``
+     - ``tw_load``
+     - walker to template
+   * - ``rec_*`` but ``rec_valid``
+     - ``rec_valid``
+     - walker to segmenter
+   * - ``tr_addr``, and ``rd_addr`` at the readers
+     - ``tr_issue``, ``rd_issue``
+     - segmenter to template and payload buffer
+
+The first three rows are the masks of section From the unit to the block, so
+the readers' checks show at the block what links 2 and 4 show there.
+
+The aligner's unit, the design's and the mutant's (``aligner_unit.sv``, whose
+masked outputs hold the contracts), starts with every register that the reset
+leaves unknown. The other units start with only the registers that may differ
+between the two blocks at the end of the core reset unknown (``--differ``),
+and every other register in any defined state, alike in both.
+``tests/cases/unseen/differ.txt`` lists them, written by ``make
+unseen-differ`` from the reset window's register runs: 73 in the walker, 29
+in the segmenter, and the segmenter's output register ``w_hdr``, which the
+window's runs name after the merger. The split runs of the other units found
+none. Invariants that strengthen the induction are written into a unit's copy
+from ``tests/cases/unseen/MODULE.svh``: each is a wire ``inv_*``, asserted
+defined like an output, of the form "this register is defined wherever that
+valid holds".
+
+.. list-table:: Runs of ``make unseen-unit``, ``make unseen-quick`` and
+   ``make unseen-fails`` on the RTL of 44ffc15, one thread each
+   :header-rows: 1
+   :widths: 34 16 34 16
+
+   * - unit
+     - unknowns
+     - result
+     - time
+   * - aligner's unit, the design's, k-induction (af1f0ef)
+     - all
+     - pass
+     - 20 min
+   * - aligner's unit, the mutant's, k-induction (af1f0ef)
+     - all
+     - pass
+     - 18 min
+   * - walker, k-induction (daf1b3e)
+     - differ.txt
+     - pass
+     - 4 min
+   * - segmenter, first set of invariants (daf1b3e)
+     - differ.txt
+     - fails, see below
+     - 1 min
+   * - template, payload buffer, merger, egress, register block,
+       property directed reachability (``make unseen-quick``, in CI)
+     - differ.txt (none of theirs)
+     - pass, each
+     - 1 min in all
+   * - ``make unseen-fails`` (in CI): the payload buffer with
+       ``payload_we_read.patch``, and the walker with
+       ``walker_hmin_idle.patch``, whose idle header bound reads the
+       super-packet's MSS
+     - differ.txt
+     - both fail, at a macro's ``we_in`` and at ``walk_hmin``, as they must
+     - 1.5 min
+
+A first version of the script made the registers of ``differ.txt`` start in
+a defined state after all, because the pass that lets the other registers
+power up in any state took them too. The differing runs made with it proved
+less than they said and are not counted. The flags of those registers are now
+set after the encoding, and the walker's fault shows it.
+
+The aligner's unit needs the invariants of ``gso_ingress.svh`` and
+``gso_aligner.svh``: every register that the reset sets is defined, the
+queue's entries below its count, the step's lanes where their valid bit is
+set, the carry lanes where the carry mask marks them, and the row's partial
+sums while the third stage holds them. The walker's say that the super-packet
+and field registers are defined outside idle, the read bytes below the read
+length, the bounds in the states that read them, and the sums under their
+valids. Two of them, on the window rows and on ``rs_q``, hold only because
+those registers are not in ``differ.txt``. In the mode with every unknown the
+walker fails there, and a four-state simulation by the same check showed why:
+a super-packet that ends short of its descriptor's length after a long walk
+loads the template from a window row that was last written during the reset.
+The rows are alike in the two blocks, so this does not bear on the mutant,
+and whether such a frame leaves the block was not assessed.
+
+The segmenter's check fails. Its inputs are free in every cycle, and several
+of its failures come from sequences that its producers never send:
+``rec_valid`` that falls before ``rec_take``, an entry while the queue is
+full, ``sums_soon`` without ``rec_sok`` in the next cycle, and header
+lengths outside the interface's range. Those need contracts that the walker's
+and the aligner's checks prove. In reachable traces its outputs ``w_hdr``,
+``w_hb`` and ``w_poison`` carry values of the reset while ``w_valid`` is low,
+and the merger reads them then, so the merger's outputs need a contract under
+``m_valid`` and the egress's check one on its reads. That work is open.
+
+With every check passed, link 3 would follow from the reset window, the chain
+and these checks. From power-ups alike, the two blocks drive the same ports
+up to cycle 10, and in cycle 10 they differ at most in the registers of
+``differ.txt`` and in the aligner's unit. From cycle 10 on every unit is out
+of reset and drives the same in both blocks wherever it is read, as long as
+its inputs are the same wherever they are read: the aligner's unit because
+the chain gives a pair of power-ups of the design's and the mutant's unit with
+the same masked outputs for every input sequence, and its two checks make
+those outputs independent of the power-up and of the inputs during the reset;
+the other units because the registers in which the blocks differ are unknown
+in their checks. By induction over the cycles the ports agree. The induction
+over the units and the lines of ``tx_gso.sv`` between them (``STATUS``'s idle
+register and the AND that feeds it, and the reset synchronizers) were read in
+the RTL, not checked. Every model ties ``reg_clk`` to ``clk`` and replaces the
+clock gates by enables and the SRAMs by stubs. So link 3 now rests on the
+segmenter's check, which fails, and on that reading.
 
 Earlier runs with the write row masked
 """"""""""""""""""""""""""""""""""""""

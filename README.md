@@ -27,7 +27,8 @@ Both revisions are signed off in one outline and pin placement, and every
 target below is met. `make signoff THREADS=8` ran as one call at commit
 bdc660d (and before it at 4f9b0bc, with byte-identical layouts, and after
 it at d0f716f from an empty build folder, with every figure of
-runs/signoff.csv the same), from a
+runs/signoff.csv the same, and at 2f717a5 on a replaced machine, whose
+routed DEFs matched d0f716f's byte for byte), from a
 clean checkout whose `build/` was an empty link: it built
 base and final to GDS, ran the project's own checks on each routed netlist
 (floorplan check, clock report, scan shift through all eight chains,
@@ -113,10 +114,19 @@ target. tx_gso is one level with no partitions.
     reset-window-fails`), proves that no port and no SRAM pin differs up
     to the first cycle after the core reset, and lists the 169 data
     registers of the aligner, walker, segmenter and merger that may still
-    differ then; that they are written again before they are read is read
-    in the RTL, not proved. The block, synchronizer and
-    power-ups-alike targets are listed misses (doc/verification.rst,
-    sections From the unit to the block and Power-ups alike).
+    differ then. Open checks of each unit's reset insensitivity
+    (`tests/unseen.py`, `make unseen`) carry the rest: the aligner's unit of
+    design and mutant, every register the reset leaves unknown, is proved by
+    k-induction (20 and 18 min), and so is the walker with its differing
+    registers unknown (4 min); the template, payload buffer, merger, egress
+    and register block pass in CI (`make unseen-quick`, with the twin `make
+    unseen-fails`). The segmenter's check still fails, on input sequences
+    that its producers never send and on header outputs that the merger
+    reads without their valid, so link 3 rests on it and on the composition
+    of the units, read in the RTL. The block, synchronizer,
+    power-ups-alike and segmenter targets are listed misses
+    (doc/verification.rst, sections From the unit to the block, Power-ups
+    alike and Reset insensitivity by unit).
   - The walker's: `make walker-relation-equivalence` (in CI) runs a chain of
     three checks on the walker, each proved (49 s at b595489), whose hints
     tie `b_d2_hi` to `f_din` and `f_v4` where the header pass reads it, and
@@ -194,8 +204,11 @@ the two surviving mutants (the invariants of the aligner and of the walker by
 induction, each with a twin that must fail, the walker mutant's chain of
 equivalence checks, the payload buffer's write-row proof and its twin, and
 the block's equivalence with the copy that reads the aligner's unit through
-its masks), and runs `signoff --early` on the placed design. At bdc660d it
-took 12 minutes on this machine, with the default of eight threads.
+its masks, the reset insensitivity of the template, payload buffer, merger,
+egress and register block, and its two twins), and runs `signoff --early` on
+the placed design. At bdc660d it took 12 minutes on this machine, with the
+default of eight threads. Yosys with SymbiYosys and Yices runs the open
+proofs.
 
 `make signoff` builds both revisions from the checkout to GDS and, for each,
 runs the floorplan check, the clock report, the scan shift and the four-state
