@@ -1952,10 +1952,10 @@ valid holds".
      - differ.txt
      - pass
      - 4 min
-   * - segmenter, first set of invariants (daf1b3e)
+   * - segmenter, first set of invariants, k-induction (94a78f0)
      - differ.txt
-     - fails, see below
-     - 1 min
+     - fails in the base case at ``w_hdr``, see below
+     - 30 s
    * - template, payload buffer, merger, egress, register block,
        property directed reachability (``make unseen-quick``, in CI)
      - differ.txt (none of theirs)
