@@ -1997,8 +1997,13 @@ full, ``sums_soon`` without ``rec_sok`` in the next cycle, and header
 lengths outside the interface's range. Those need contracts that the walker's
 and the aligner's checks prove. In reachable traces its outputs ``w_hdr``,
 ``w_hb`` and ``w_poison`` carry values of the reset while ``w_valid`` is low,
-and the merger reads them then, so the merger's outputs need a contract under
-``m_valid`` and the egress's check one on its reads. That work is open.
+and the merger reads them then. With contracts on them and on the merger's
+outputs under ``m_valid`` (tried by hand, not kept), the merger's check
+passes and the egress's fails at ``out_tdata`` and ``out_tpar``: a later reset
+loads the egress's output register from the merger while ``m_valid`` is low,
+so the port would show such a value while ``out_tvalid`` is low. Whether the
+two blocks can differ there, at the data of an invalid beat, is open, and so
+is the segmenter's check.
 
 With every check passed, link 3 would follow from the reset window, the chain
 and these checks. From power-ups alike, the two blocks drive the same ports
