@@ -206,8 +206,9 @@ equivalence checks, the payload buffer's write-row proof and its twin, and
 the block's equivalence with the copy that reads the aligner's unit through
 its masks, the reset insensitivity of the template, payload buffer, merger,
 egress and register block, and its two twins), and runs `signoff --early` on
-the placed design. At bdc660d it took 12 minutes on this machine, with the
-default of eight threads. Yosys with SymbiYosys and Yices runs the open
+the placed design. At bdc660d it took 12 minutes on the earlier machine, and
+at daf1b3e 24 minutes on the present one, with the default of eight
+threads. Yosys with SymbiYosys and Yices runs the open
 proofs.
 
 `make signoff` builds both revisions from the checkout to GDS and, for each,
