@@ -92,7 +92,8 @@ module gso_egress (
   end
 
   assign {out_tlast, out_tkeep, out_tpar, out_tdata} = o_q[BW-2:0];
-  assign out_tvalid = o_valid & rst_async_n;
+  // closed from the reset's assertion until the retimed reset has cleared the frame behind it
+  assign out_tvalid = o_valid & rst_async_n & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

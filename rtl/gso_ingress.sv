@@ -62,11 +62,11 @@ module gso_ingress #(
   logic in_tready_q;
   logic accept;
 
-  // The port's ready falls at once with the asynchronously asserted reset,
-  // while the logic behind it takes beats by the flop alone. A beat taken
-  // inside in the cycles before the synchronized reset arrives is discarded
-  // by that reset, so the reset's raw assertion reaches no register.
-  assign in_tready = in_tready_q & rst_async_n;
+  // The port's ready falls at once with the asynchronously asserted reset
+  // and rises only once the retimed reset has cleared the logic behind it,
+  // while that logic takes beats by the flop alone, so the reset's raw
+  // assertion reaches no register.
+  assign in_tready = in_tready_q & rst_async_n & rst_n;
   assign accept    = in_tvalid & in_tready_q;
 
   // lane checks and descriptor

@@ -6,6 +6,7 @@ module gso_regs #(
   input  logic        core_rst_n,
   input  logic        xing_rst_n,
   input  logic        reg_clk,
+  input  logic        reg_async_n,
   input  logic        reg_rst_n_sync,
   input  logic        scan_en,
   input  logic        reg_req,
@@ -60,8 +61,15 @@ module gso_regs #(
   assign start    = reg_req & ~reg_ack & ~req_q & ~ack_sync;
   assign complete = req_q & ack_sync;
 
-  always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n_sync) begin
+  // Cleared at once as reg_rst_n falls, so that no access abandoned by the
+  // reset completes in the cycles before the retimed reset arrives, and
+  // released by the retimed reset as the core side is.
+  always_ff @(posedge reg_clk or negedge reg_async_n) begin
+    if (!reg_async_n) begin
+      req_q     <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else if (!reg_rst_n_sync) begin
       req_q     <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;

@@ -296,7 +296,7 @@ module gso_walker #(
           hlen        = 12'd40;
           next_header = rd[6];
         end else begin
-          hlen        = {1'b0, rd[1] + 8'd1, 3'd0};
+          hlen        = {9'(rd[1]) + 9'd1, 3'd0};
           next_header = rd[0];
           jumbo       = (extk == EXT_HBH) && (rd[2] == 8'hC2);
           if (extk == EXT_RT && rd[3] != 8'd0) begin

@@ -546,6 +546,7 @@ module tx_gso #(
     .core_rst_n     (core_rst_n),
     .xing_rst_n     (xing_rst_n),
     .reg_clk        (reg_clk),
+    .reg_async_n    (reg_async_n),
     .reg_rst_n_sync (reg_rst_n_sync),
     .scan_en        (scan_en),
     .reg_req        (reg_req),
