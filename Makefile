@@ -28,7 +28,7 @@ content = $(shell mkdir -p $(STAMPS); hash=$$({ sha256sum $(2); echo '$(3)'; } |
     [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
 PLATFORM_SCRIPTS := flow/platform.tcl flow/design.tcl flow/modes.tcl
 
-.PHONY: synth floorplan place clock_tree global_route route eco final gds handoff signoff clock-report clock-report-fails \
+.PHONY: synth floorplan place clock_tree global_route route eco final gds handoff signoff clock-report clock-report-fails handoff-sdc-fails \
     equivalence check-floorplan check-floorplan-fails congestion picture layout-picture flow-clean power-sources pin-order revision-sources revision-signoff revision-handoff pin-comparison
 
 synth: $(BASE)/synth/tx_gso.v
@@ -155,10 +155,23 @@ $(HANDOFF)/tx_gso.v: $(BASE)/final.v
 $(HANDOFF)/tx_gso_%.spef: $(BASE)/final.spef
 	mkdir -p $(HANDOFF) && cp $< $@
 
-# one SDC a mode, each sourcing the constraints as they stand in the project
-$(HANDOFF)/tx_gso_%.sdc: $(CONSTRAINTS)
-	mkdir -p $(HANDOFF)/constraints && cp $(CONSTRAINTS) $(HANDOFF)/constraints/
-	printf 'source [file join [file dirname [info script]] constraints $*.sdc]\n' > $@
+# Each mode's constraints written out whole on the routed block, then read back alone in a new session, where every
+# port and endpoint slack must come out as with the project's constraints.
+HANDOFF_SDC_SCRIPTS := flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl flow/port_slacks.tcl flow/platform.tcl
+$(HANDOFF)/tx_gso_%.sdc: $(BASE)/final.spef $(call content,handoff_sdc,$(HANDOFF_SDC_SCRIPTS) $(CONSTRAINTS))
+	mkdir -p $(HANDOFF) && rm -f $@
+	MODE=$* HANDOFF_SDC=$@.new $(LAYOUT_ENV) $(call lay_out,flow/handoff_sdc.tcl,$(BASE)/handoff_sdc_$*.log)
+	MODE=$* HANDOFF_SDC=$@.new $(LAYOUT_ENV) $(call lay_out,flow/check_handoff_sdc.tcl,$(BASE)/check_handoff_sdc_$*.log)
+	grep "^handoff sdc" $(BASE)/check_handoff_sdc_$*.log
+	mv $@.new $@
+
+# The check must refuse an SDC that sources the project's constraints without the routed clocks.
+handoff-sdc-fails: $(BASE)/final.spef
+	rm -rf $(BASE)/sdc_sourced && mkdir -p $(BASE)/sdc_sourced && cp -r constraints $(BASE)/sdc_sourced/
+	printf 'source [file join [file dirname [info script]] constraints func.sdc]\n' > $(BASE)/sdc_sourced/tx_gso_func.sdc
+	MODE=func HANDOFF_SDC=$(BASE)/sdc_sourced/tx_gso_func.sdc $(LAYOUT_ENV) \
+	    $(LAYOUT) flow/check_handoff_sdc.tcl > $(BASE)/sdc_sourced/check.log 2>&1; status=$$?; \
+	    grep -E "^handoff sdc|ideal" $(BASE)/sdc_sourced/check.log; test $$status -ne 0
 
 # Sign-off from a clean checkout: each revision to GDS, the project's own checks on its routed layout, then its
 # whole sign-off run, which needs most of the memory and runs alone. The final's frozen check reads the base.

@@ -32,12 +32,17 @@ Views
      - extracted parasitics (the kit has one set of extraction rules, so
        both corners carry the same wires)
    * - ``tx_gso_func.sdc``, ``tx_gso_shift.sdc``
-     - the block's constraints for the functional and the scan shift mode
+     - the block's constraints for the functional and the scan shift mode,
+       resolved on the routed block
 
-The constraints place the port budgets against the register nearest the
-mean clock arrival, with a helper that the sign-off installation provides
-(``/opt/signoff/sdc.tcl``). The parent's flow needs the same helper, or
-budgets that it sets against the arrivals given below.
+Each mode's SDC is written from the routed block and its extracted wires with
+the project's constraints applied as at sign-off. Both clocks are propagated,
+and every port budget is set against a reference pin, the clock pin of the
+register nearest the mean clock arrival of its clock. The file stands alone
+and sources nothing. ``make handoff`` reads it back in a new session with the
+routed netlist and SPEF, and stops unless the worst setup and hold slack of
+every port, and of the block, match those of the project's constraints at
+both corners.
 
 Outline and pins
 ----------------
