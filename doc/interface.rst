@@ -282,7 +282,8 @@ super-packets leave in the order they arrived.
 Every other header byte is sent as the template holds it. The TCP flags mask
 is ``TCP_FLAGS[7:0]`` for the first segment, ``[15:8]`` for the middle ones and
 ``[23:16]`` for the last; a super-packet of one segment uses the OR of the
-first and last masks. Checksums are the Internet checksum over the TCP or UDP
+first and last masks. The place of a segment follows from the descriptor's
+``length``, also when a length mismatch drops the later segments. Checksums are the Internet checksum over the TCP or UDP
 pseudo-header, where the IPv6 destination is the final destination when a
 routing header with a nonzero Segments Left lies between the IPv6 header and the
 transport header (section Header walker of the specification).
@@ -326,7 +327,8 @@ Header bytes that failed on ingress leave with parity generated afresh, and
 only the poisoned last beats show the error. ``PAR_IN`` counts accepted beats
 with at least one failing lane, those of dropped super-packets included. ``PAR_BANK``
 counts rows read from a bank with at least one failing lane among the lanes
-that the row sends as payload, whatever the cause. ``PAR_TMPL`` counts segments
+that the row sends as payload, whatever the cause. A pass-whole frame's rows
+are payload rows for ``PAR_BANK`` and ``INJECT[0]``. ``PAR_TMPL`` counts segments
 whose template rows or record failed a check; every segment reads them again,
 so a stored error counts once for each segment sent after it. A payload byte
 that failed on ingress counts in ``PAR_IN`` and again in ``PAR_BANK`` when its
@@ -367,12 +369,14 @@ Every register is in the ``clk`` domain and is reset by ``rst_n``.
      - ``INJECT``
      - RW
      - 0x0000_0000
-     - parity error injection, see below; each bit clears itself once used
+     - parity error injection, see below; each bit clears itself once used;
+       other bits read 0
    * - 0x004
      - ``STATUS``
      - RO
      -
-     - [0] idle: no super-packet or frame is held in the block
+     - [0] idle: no super-packet or frame is held in the block; other bits
+       read 0
    * - 0x005
      - ``SCRATCH``
      - RW
@@ -425,8 +429,8 @@ counter reads 1 afterwards.
 
 ``INJECT`` bits:
 
-- [0] inverts the stored parity of all 64 lanes of the next bank row written
-  that holds a payload byte,
+- [0] inverts the parity of all 64 lanes of the first bank row read after the
+  write that holds a payload byte,
 - [1] inverts the stored parity of word 0 of the next template row written,
 - [2] inverts the parity of the next parse record written.
 
@@ -438,7 +442,8 @@ An access is a four-phase handshake on ``reg_clk``. The host raises
 them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high
 after a read. The host then lowers ``reg_req``, and tx_gso lowers ``reg_ack``.
 The next access may start once ``reg_ack`` is low. An access takes up to about
-eight ``reg_clk`` cycles, longer while the core is in reset.
+eight ``reg_clk`` cycles, longer while the core is in reset. The core does not
+need ``reg_clk``, which may be stopped while no access is in progress.
 
 Every access is performed in the core exactly once. A register write and an
 update of the same register by the core in one cycle end with the write's value,
@@ -452,7 +457,8 @@ Resets
 any time.
 
 While ``rst_n`` is low, ``in_tready`` and ``out_tvalid`` are low, from the
-cycle in which it falls. Every super-packet and frame held in the block is
+cycle in which it falls, and they stay low until the reset has cleared the
+logic behind them, also after a pulse that holds no rising ``clk`` edge. Every super-packet and frame held in the block is
 lost, and every register returns to its reset value. A frame that was open on
 egress stays unterminated, so the MAC's transmit side must be reset with
 ``rst_n``. A super-packet that was open on ingress is not completed either, so
@@ -467,9 +473,9 @@ values after ``rst_n`` rises. Apart from the acknowledge of such a completed
 access, which can still rise up to three ``reg_clk`` cycles after ``rst_n``
 falls, ``reg_ack`` does not rise while the core is in reset.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low from the third ``reg_clk`` edge
-after it falls (the latency of its synchronizer), and an access not
-acknowledged by then is abandoned, whether or not its write has reached the core. The core keeps
+While ``reg_rst_n`` is low, ``reg_ack`` is low, from the moment it falls,
+and an access not acknowledged before the fall is abandoned, whether or not
+its write has reached the core. The core keeps
 running, and its registers keep their values. The first access after
 ``reg_rst_n`` rises is served normally.
 
@@ -493,6 +499,9 @@ for the reference traffic, with two exceptions that no design can meet:
   count starts at the cycle in which the predecessor's last beat is sent.
 - A single-segment super-packet whose last payload byte lies in a beat that
   also holds header bytes (beat ``(H - 1) / 64`` or earlier) needs that beat
-  for its walk. Its first beat leaves within ``2 * n + 12`` cycles of the
+  for its walk. When the DMA offers the super-packet's beats without gaps,
+  its first beat leaves within ``2 * n + 8 + ceil(H / 64) + w`` cycles of the
   acceptance of the super-packet's first beat, where ``n`` is the number of
-  headers walked.
+  headers walked and ``w``, the number of beats that the walk waited for, is
+  at most 1 at ``HDR_BYTES`` = 192 (so the bound is ``2 * n + 12`` there) and
+  at most ``ceil(H / 64) - 2`` at the larger windows.

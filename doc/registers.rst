@@ -77,17 +77,23 @@ the receiving clock before the data is used.
      - 4
    * - ``reg_req`` raised to ``reg_ack`` high, write
      - 4
-   * - one request taken to the next, with a host that answers in one cycle
-     - 6
+   * - one request raised to the next, with a host that lowers ``reg_req`` on
+       the edge after it sees ``reg_ack`` high and raises the next request on
+       the edge after it sees ``reg_ack`` low
+     - 7
 
-The core part takes four ``clk`` cycles, well inside one ``reg_clk`` cycle,
-so the latency does not depend on the phase between the clocks. Read and
-write take the same path and the same time.
+Cycles are counted from the ``reg_clk`` edge after which the host raises
+``reg_req`` to the edge after which ``reg_ack`` is high. The core part takes
+four ``clk`` cycles, well inside one ``reg_clk`` cycle, so the latency does
+not depend on the phase between the clocks. Read and write take the same path
+and the same time.
 
 Resets
 ------
 
-The register side is reset by ``reg_rst_n`` through ``u_rst_reg``. The core
+The register side is reset by ``reg_rst_n`` through ``u_rst_reg``. Its flops
+are cleared by the synchronizer's output (``reg_async_n``) as ``reg_rst_n``
+falls, and released by the retimed reset (``reg_rst_n_sync``). The core
 side of the crossing (request synchronizer, command, ``read_data_q`` and
 ``ack_q``) is reset by ``reg_rst_n`` through ``u_rst_reg_core``, in the
 ``clk`` domain. The registers and counters are reset by ``rst_n``. A core
@@ -97,10 +103,9 @@ neither dropped nor repeated by it.
 The core side performs an access only in a cycle where ``core_rst_n`` is
 high. A request seen during a core reset waits with its command captured, and
 is performed in the first cycle after the reset. When the core side leaves
-its own reset, it waits for the request to be low before it accepts one. A
-short ``reg_rst_n`` pulse can end in ``clk`` before the register side has
-applied it, and the request still high at that time belongs to the access
-that the reset abandons.
+its own reset, it waits for the synchronized request to be low before it
+accepts one, so that the request of an access that the reset abandoned is
+never taken again.
 
 .. list-table:: Reset cases
    :header-rows: 1
@@ -125,10 +130,6 @@ that the reset abandons.
    * - ``reg_rst_n`` after the core part
      - ``ack_q`` cleared
      - the write stays in the core, no ``reg_ack``
-   * - ``reg_rst_n`` pulse that ends in ``clk`` before the register side
-       applies it
-     - waits for ``req_q`` to fall
-     - as the two cases above, the access is not performed again
    * - ``reg_rst_n`` alone, no access
      - idle
      - the core runs on, registers and counters keep their values
@@ -141,12 +142,16 @@ done before it. The core also serves an access in the two ``clk`` cycles
 between the fall of ``rst_n`` and that of ``core_rst_n``, and such an access
 counts as done before the reset.
 
-``reg_ack`` and ``reg_rdata`` are reset synchronously, so ``reg_ack`` is low
-from the third ``reg_clk`` edge after ``reg_rst_n`` falls. An acknowledge
-that arrives before that edge can still raise it for a cycle. The host must
-hold ``reg_req`` low while ``reg_rst_n`` is low, because a request that is
-high when the register side leaves reset is taken as a new access. A request
-raised in the first cycle after ``reg_rst_n`` rises is served normally.
+``reg_ack`` is low from the moment ``reg_rst_n`` falls, also after a pulse
+shorter than one ``reg_clk`` cycle, and an acknowledge that arrives later
+belongs to the abandoned access and is dropped. The host must hold
+``reg_req`` low while ``reg_rst_n`` is low, because a request that is high
+when the register side leaves reset is taken as a new access. A request
+raised in the first cycle after ``reg_rst_n`` rises is served normally. The
+register side leaves its reset on the fourth ``reg_clk`` edge after
+``reg_rst_n`` rises and takes a request raised before that edge only after
+it, so such a request is acknowledged up to four cycles later than the table
+gives (one cycle less for each cycle by which it is raised later).
 
 Counters
 --------

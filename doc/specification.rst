@@ -138,9 +138,11 @@ A routing header of type 2 or 4 with a nonzero Segments Left holds the final
 destination at its bytes 8 to 23. The TCP or UDP pseudo-header then takes its
 destination from there, for the outer UDP checksum when the header follows the
 outer IPv6 header, and for the inner checksum when it follows the inner one.
-Otherwise the destination is the IPv6 header's own (bytes 24 to 39). An inner
-IPv4 header's options are not parsed, so a source-routed inner IPv4 packet must
-not be offered for segmentation.
+Otherwise the destination is the IPv6 header's own (bytes 24 to 39). Such a
+routing header shorter than 24 bytes is malformed, and the checksum that takes
+its destination is then undefined. An inner IPv4 header's options are not
+parsed, so a source-routed inner IPv4 packet must not be offered for
+segmentation.
 
 The walk stops at the first header that ends it. For each header the checks
 are made in this order: the depth (a header beyond ``HDR_BYTES`` / 16 passes
@@ -193,14 +195,18 @@ Resets
 Each reset input passes through a synchronizer of two flops with asynchronous
 clear (``gso_reset_sync``), bypassed by ``test_mode``, and then through two
 plain flops of the same clock before any synchronous reset or clock-gate enable
-uses it. The synchronizer's output also forces ``in_tready`` and ``out_tvalid``
-low in the cycle in which ``rst_n`` falls. The logic behind the ports is reset
-two cycles later, and no transfer can happen in between because both ports are
-held idle.
+uses it. The synchronizer's output forces ``in_tready`` and ``out_tvalid`` low
+in the cycle in which ``rst_n`` falls, and the retimed reset keeps them low
+until the logic behind the ports has been reset. No transfer can therefore
+happen while that logic is in reset, also after a pulse that holds no rising
+``clk`` edge, which the synchronizer releases two cycles before the retimed
+reset has acted.
 
 The core side of the register crossing is reset by ``reg_rst_n``, brought into
 the ``clk`` domain by its own synchronizer, so that a core reset neither
-repeats nor drops an access.
+repeats nor drops an access. The register side's flops are cleared by the
+output of the ``reg_clk`` synchronizer as ``reg_rst_n`` falls, and released by
+its retimed reset, so that no access completes after the fall.
 
 Units and data flow
 -------------------
@@ -744,14 +750,16 @@ segment closed by its predecessor's beat is read right after the predecessor.
 A single segment whose payload ends in a header beat has its last beat taken
 during the walk. The last decode is at ``D`` = ``F + 2 * n + w``, where
 ``F`` is the cycle of the first beat and ``w`` is the number of cycles that
-the walk waited for beats, at most 1 at ``HDR_BYTES`` = 192. The record and
-the first header row go out at ``D + 1``, the class sums are written at
-``D + 6``, the field set is claimed with the issue of row 0 at ``D + 6``, and
-the first beat is valid at ``D + 11``, within the bound of ``2 * n + 12``
-when ``w`` is at most 1. This count needs the rows of earlier frames issued by
-``D + 5``, and their template rows read before the header pass starts at
-``D + 1``. The ingress holds the first beat of every super-packet of at most
-``HDR_BYTES`` bytes until the backlog allows both (section Ingress and
+the walk waited for beats, at most 1 at ``HDR_BYTES`` = 192 and at most
+``R - 2`` at the larger windows, where ``R`` = ``ceil(H / 64)`` is the number
+of header rows. The record and the first header row go out at ``D + 1``, the
+class sums are written at ``D + R + 3``, the field set is claimed with the
+issue of row 0 at ``D + R + 3``, and the first beat is valid at ``D + R + 8``
+(``D + 11`` for three rows), that is ``2 * n + 8 + R + w`` cycles after
+``F``, the interface document's bound. This count needs the rows of earlier
+frames issued by ``D + R + 2``, and their template rows read before the
+header pass starts at ``D + 1``. The ingress holds the first beat of every
+super-packet of at most ``HDR_BYTES`` bytes until the backlog allows both (section Ingress and
 descriptor check).
 
 Egress buffer
