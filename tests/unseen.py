@@ -73,7 +73,8 @@ for _table in sorted((ROOT / "tests" / "cases" / "unseen").glob("contracts_*.txt
             _signal, _valid = _line.split(None, 1)
             CONTRACTS[_signal] = _valid.strip()
 
-SYNC_RESETS = {"rst_n", "core_rst_n", "xing_rst_n", "reg_rst_n_sync"}
+# reg_async_n clears the register side asynchronously; held and freed as the synchronous resets are
+SYNC_RESETS = {"rst_n", "core_rst_n", "xing_rst_n", "reg_rst_n_sync", "reg_async_n"}
 FREE = {"rst_async_n"}
 ZERO = {"scan_en", "test_mode"}
 CLOCKS = {"clk", "reg_clk"}
@@ -100,6 +101,7 @@ write_rtlil reset.il
 
 # the encoding of the unknowns, from the state after the reset
 ENCODE = """read_rtlil {source}
+async2sync
 formalff -clk2ff{anyinit}
 xprop -split-ports -split-public -assume-def-inputs
 opt_clean
