@@ -217,16 +217,16 @@
    input  logic          hd_pop,
  
    output logic          ev_sp_in,
-@@ -55,7 +57,7 @@
- 
+@@ -56,7 +58,7 @@
    localparam logic [1:0] KIND_SEG  = 2'd0;
+   localparam logic [1:0] KIND_PASS = 2'd1;
    localparam logic [1:0] KIND_DROP = 2'd2;
 -  localparam int         EW        = 1 + 1 + 1 + 11 + 14 + 20 + 64 + 64 + 64 + 512;
 +  localparam int         EW        = 1 + 1 + 1 + 1 + 14 + 14 + 20 + 64 + 64 + 64 + 512;
    localparam logic [4:0] LONG_ONLY  = 5'd17;
-   localparam logic [4:0] LONG_OTHER = 5'd6;
- 
-@@ -75,6 +77,7 @@
+   // every header row beyond three adds a row to a later segment and to a short last segment
+   localparam logic [4:0] LONG_OTHER = 5'(12 - 2 * (HDR_BYTES / 64));
+@@ -77,6 +79,7 @@
    logic [511:0] kept_data;
    logic [13:0]  desc_mss;
    logic [19:0]  desc_len;
@@ -234,7 +234,7 @@
    logic         static_err;
  
    always_comb begin
-@@ -86,43 +89,44 @@
+@@ -88,43 +91,44 @@
  
    assign desc_mss   = in_tdesc[13:0];
    assign desc_len   = in_tdesc[33:14];
@@ -291,7 +291,7 @@
    logic        closes_q;
    logic [8:0]  h_q;
    logic [2:0]  gap_q;
-@@ -131,14 +135,14 @@
+@@ -133,15 +137,15 @@
    logic        seg0_q;
    logic        open_long;
    logic        closing_now;
@@ -304,14 +304,15 @@
 -  assign seg_end_step = ((seg_end_q + 17'(mss_q)) >= 17'(len_q)) ? 17'(len_q) : (seg_end_q + 17'(mss_q));
 +  assign close_idx    = 14'((seg_end_q - 20'd1) >> 6);
 +  assign seg_end_step = ((seg_end_q + 20'(mss_q)) >= len_q) ? len_q : (seg_end_q + 20'(mss_q));
-   // the only segment's rows are its beats, while a later or second closed segment adds header rows
+   // the only segment's rows are its beats, while a later or second closed segment adds header rows;
+   // a pass-whole frame's rows reach the backlog flag only after its last beat, and it holds a bank
    assign open_long    = (open_q >= LONG_ONLY)
--                      | ((open_q >= LONG_OTHER) & ~(seg0_q & (seg_end_q == 17'(len_q))));
-+                      | ((open_q >= LONG_OTHER) & ~(seg0_q & (seg_end_q == len_q)));
+-                      | ((open_q >= LONG_OTHER) & ~(seg0_q & (seg_end_q == 17'(len_q))))
++                      | ((open_q >= LONG_OTHER) & ~(seg0_q & (seg_end_q == len_q)))
+                       | (wdone_q & (wkind_q == KIND_PASS));
    assign closing_now  = accept & ~exp_first & wdone_q & (wkind_q == KIND_SEG) & closes_q & (cur_idx == close_idx);
  
-   always_ff @(posedge clk) begin
-@@ -163,7 +167,7 @@
+@@ -167,7 +171,7 @@
      end else begin
        if (accept) begin
          exp_first <= in_tlast;
@@ -320,7 +321,7 @@
          if (exp_first) begin
            beats_q   <= cur_beats;
            len_q     <= desc_len;
-@@ -205,9 +209,9 @@
+@@ -209,9 +213,9 @@
          wkind_q   <= walk_kind;
          h_q       <= walk_h;
          closes_q  <= (walk_kind == KIND_SEG);
@@ -332,7 +333,7 @@
            closes_q <= 1'b0;
          end else begin
            seg_end_q <= seg_end_step;
-@@ -242,6 +246,7 @@
+@@ -246,6 +250,7 @@
    assign cap_data  = kept_data;
    assign cap_err   = lane_err;
    assign cap_desc  = in_tdesc[38:0];
@@ -340,7 +341,7 @@
  
    // skid queue, head in a fixed register
  
-@@ -256,7 +261,8 @@
+@@ -260,7 +265,8 @@
    logic          gclk0;
    logic          gclk1;
  
@@ -350,7 +351,7 @@
                       (exp_first ? desc_mss : mss_q), in_tkeep, lane_err, in_tpar, in_tdata};
  
    assign pop        = hd_pop & (count != 2'd0);
-@@ -298,7 +304,7 @@
+@@ -302,7 +308,7 @@
    logic [63:0] hd_keep;
  
    assign hd_valid = (count != 2'd0);
@@ -359,7 +360,7 @@
  
    always_comb begin
      hd_lanes = '0;
-@@ -310,7 +316,7 @@
+@@ -314,7 +320,7 @@
    // acceptance for the next cycle
  
    logic        first_next;
@@ -368,7 +369,7 @@
    logic        drop_next;
    logic        wdone_next;
    logic        window_free;
-@@ -322,10 +328,10 @@
+@@ -326,10 +332,10 @@
    logic        hold_first;
    logic        ok_next;
    logic [13:0] mss_next;
@@ -381,7 +382,7 @@
    assign drop_next   = accept ? (cur_drop | (cur_mis & ~in_tlast)) : (sp_drop_q | mis_drop_q);
    assign wdone_next  = wdone_q & ~(accept & exp_first);
    assign mss_next    = (accept & exp_first) ? desc_mss : mss_q;
-@@ -333,11 +339,11 @@
+@@ -337,11 +343,11 @@
    assign window_free = walk_free & ~(accept & exp_first & ~static_err);
    // before the walk ends, a beat below the least header length holds header bytes and cannot close
    // segment 0 unless it is the last beat, whose segment is then timed from the first beat
@@ -397,7 +398,7 @@
  
    // closing beats are spaced so that the ready flag has seen the previous segment's entry
    assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)
-@@ -358,7 +364,7 @@
+@@ -362,7 +368,7 @@
        ok_next = header_beat | early_ok | walk_wait;
      end else if (wkind_q == KIND_SEG && closes_q) begin
        ok_next = (close_idx >= idx_next)
@@ -428,7 +429,7 @@
  
    localparam logic [1:0] ENT_SEG   = 2'd0;
    localparam logic [1:0] ENT_PIECE = 2'd1;
-@@ -186,7 +186,7 @@
+@@ -188,7 +188,7 @@
    logic [2:0]  e_st;
    logic        e_set;
    logic [KW-1:0] e_k;
@@ -437,7 +438,7 @@
    logic [31:0] e_seq;
    logic [15:0] e_id;
    logic [1:0]  e_tag;
-@@ -276,7 +276,7 @@
+@@ -278,7 +278,7 @@
            set_wp <= ~set_wp;
            e_seq  <= e_seq + {18'd0, rec_mss};
            e_id   <= e_id + 16'd1;
@@ -446,7 +447,7 @@
            if (e_last) begin
              e_k      <= '0;
              e_tag    <= e_tag + 2'd1;
-@@ -317,8 +317,8 @@
+@@ -319,8 +319,8 @@
    always_ff @(posedge clk) begin
      case (e_st)
        3'd1: begin

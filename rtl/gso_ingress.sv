@@ -54,10 +54,12 @@ module gso_ingress #(
 );
 
   localparam logic [1:0] KIND_SEG  = 2'd0;
+  localparam logic [1:0] KIND_PASS = 2'd1;
   localparam logic [1:0] KIND_DROP = 2'd2;
   localparam int         EW        = 1 + 1 + 1 + 11 + 14 + 20 + 64 + 64 + 64 + 512;
   localparam logic [4:0] LONG_ONLY  = 5'd17;
-  localparam logic [4:0] LONG_OTHER = 5'd6;
+  // every header row beyond three adds a row to a later segment and to a short last segment
+  localparam logic [4:0] LONG_OTHER = 5'(12 - 2 * (HDR_BYTES / 64));
 
   logic in_tready_q;
   logic accept;
@@ -136,9 +138,11 @@ module gso_ingress #(
 
   assign close_idx    = 11'((seg_end_q - 17'd1) >> 6);
   assign seg_end_step = ((seg_end_q + 17'(mss_q)) >= 17'(len_q)) ? 17'(len_q) : (seg_end_q + 17'(mss_q));
-  // the only segment's rows are its beats, while a later or second closed segment adds header rows
+  // the only segment's rows are its beats, while a later or second closed segment adds header rows;
+  // a pass-whole frame's rows reach the backlog flag only after its last beat, and it holds a bank
   assign open_long    = (open_q >= LONG_ONLY)
-                      | ((open_q >= LONG_OTHER) & ~(seg0_q & (seg_end_q == 17'(len_q))));
+                      | ((open_q >= LONG_OTHER) & ~(seg0_q & (seg_end_q == 17'(len_q))))
+                      | (wdone_q & (wkind_q == KIND_PASS));
   assign closing_now  = accept & ~exp_first & wdone_q & (wkind_q == KIND_SEG) & closes_q & (cur_idx == close_idx);
 
   always_ff @(posedge clk) begin

@@ -180,6 +180,8 @@ module gso_segmenter #(
   logic       end_discard;
   logic       end_abort;
   logic       end_seen;
+  logic [1:0] end_tag_q;
+  logic [1:0] end_tag;
 
   // field engine
 
@@ -362,20 +364,24 @@ module gso_segmenter #(
   // an end entry first discards the prepared sets of its super-packet, then its record
   assign end_head    = (q_count != 3'd0) && (q_kind[q_rd] == ENT_END) && !iss_busy;
   assign end_now     = end_head || end_next_q;
-  assign end_discard = end_now && (set_state[set_cp] == SET_READY) && (set_tag[set_cp] == iss_tag);
-  assign end_hold    = end_now && (e_tag == iss_tag);
-  assign end_abort   = end_now && !end_discard && (e_tag == iss_tag) && (e_st == 3'd0)
+  assign end_tag     = end_next_q ? end_tag_q : iss_tag;
+  assign end_discard = end_now && (set_state[set_cp] == SET_READY) && (set_tag[set_cp] == end_tag);
+  assign end_hold    = end_now && (e_tag == end_tag);
+  assign end_abort   = end_now && !end_discard && (e_tag == end_tag) && (e_st == 3'd0)
                      && rec_valid && !rec_take;
   assign end_seen    = end_head && !end_discard && (e_tag != iss_tag);
 
   // An end entry directly behind the entry being issued frees the sets and record of its super-packet before
   // it reaches the head, since no set of that super-packet is claimed later. Waiting for the head keeps the
   // field engine on dropped sets while that entry is read, and the next super-packet's first header waits too.
+  // Its super-packet is the next one when the entry being issued is the last segment of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_next_q <= 1'b0;
+      end_tag_q  <= '0;
     end else begin
       end_next_q <= iss_busy && (q_count >= 3'd2) && (q_kind[q_rd + 2'd1] == ENT_END);
+      end_tag_q  <= iss_tag + {1'b0, (q_kind[q_rd] == ENT_SEG) && q_last[q_rd]};
     end
   end
 
@@ -592,8 +598,9 @@ module gso_segmenter #(
       pend_rows   <= '0;
       seg_waiting <= '0;
     end else begin
-      pend_rows <= pend_rows + ((ent_valid && ent_kind != ENT_END) ? {3'd0, ent_rows} : 12'd0)
-                 - {11'd0, row_issued};
+      // an end entry takes an issue cycle of its own at the head, so it counts as a row
+      pend_rows <= pend_rows + (!ent_valid ? 12'd0 : (ent_kind == ENT_END) ? 12'd1 : {3'd0, ent_rows})
+                 - {11'd0, row_issued | end_seen};
       seg_waiting <= seg_waiting + {2'd0, ent_valid && ent_kind == ENT_SEG} - {2'd0, set_claim};
     end
   end
