@@ -338,9 +338,11 @@ could delay its header. A first beat is held when either of these holds:
 - the segmenter's backlog flag is set, which it is when more than 16 rows wait
   to be issued,
 - the previous super-packet's last beat was taken less than seven cycles
-  before and ended a long segment, that is one of 18 beats or more when it is
-  the super-packet's only segment, or of 7 beats or more otherwise, counting
-  the beats after the previous closing beat, or from the first beat.
+  before and ended a pass-whole frame or a long segment, that is one of 18
+  beats or more when it is the super-packet's only segment, or of
+  ``13 - 2 * HDR_BYTES / 64`` beats or more otherwise (7 at ``HDR_BYTES`` =
+  192), counting the beats after the previous closing beat, or from the first
+  beat.
 
 A first beat whose descriptor is on the port with a ``length`` above
 ``HDR_BYTES`` is never held.
@@ -356,7 +358,10 @@ cycle after the last beat, end one cycle before they could delay row 0 of the
 short super-packet. A later segment adds its header rows, and a short last
 segment closed by the same beat adds its own after the rows of its
 predecessor, where the header pass can meet them, so the limit for these is
-seven beats.
+seven beats at three header rows and two fewer for each further header row.
+A pass-whole frame's rows enter the count only with its piece entry, after its
+last beat, and the frame holds a bank, so the hold follows every pass-whole
+frame.
 
 Because ``in_tready`` is a flop, a first beat offered in the cycle after the
 last beat is held before its descriptor can be seen, and a long super-packet
@@ -734,8 +739,11 @@ super-packet that no segment has claimed are discarded, one a cycle, and then
 the record is dropped, so that the engine can start on the next super-packet.
 This is done at the head of the queue, or earlier, from the cycle after the
 end entry comes to stand directly behind the entry whose rows are being
-issued. No set of the super-packet is claimed after that entry, so no set that
-is still needed is lost. The first set of the next super-packet is then
+issued; the end entry's super-packet is then that entry's, or the next one when
+that entry is the last segment of its own. No set of the super-packet is
+claimed after that entry, so no set that is still needed is lost. At the head
+the end entry takes an issue cycle of its own, so the row counts of the ready
+flag and the backlog flag count it as one row. The first set of the next super-packet is then
 prepared while that entry is read, rather than after it, and the ready flag
 no longer counts the dropped sets as spare.
 
