@@ -741,11 +741,11 @@ This is done at the head of the queue, or earlier, from the cycle after the
 end entry comes to stand directly behind the entry whose rows are being
 issued; the end entry's super-packet is then that entry's, or the next one when
 that entry is the last segment of its own. No set of the super-packet is
-claimed after that entry, so no set that is still needed is lost. At the head
-the end entry takes an issue cycle of its own, so the row counts of the ready
-flag and the backlog flag count it as one row. The first set of the next super-packet is then
-prepared while that entry is read, rather than after it, and the ready flag
-no longer counts the dropped sets as spare.
+claimed after that entry, so no set that is still needed is lost. The first set of the next
+super-packet is then prepared while that entry is read, rather than after it,
+and the ready flag no longer counts the dropped sets as spare. At the head the
+end entry takes an issue cycle of its own, so the row count of the ready flag
+and the backlog flag counts it as one row.
 
 Two cases of the interface document are counted differently. A short last
 segment closed by its predecessor's beat is read right after the predecessor.
