@@ -388,11 +388,42 @@ def patched(chain, fields):
     return chain
 
 
+def long_options(front, size):
+    """An options area of size bytes that starts with front and is filled with PadN options of up to 255."""
+    options = bytes(front)
+    while len(options) < size:
+        room = min(size - len(options), 257)
+        options += bytes([1, room - 2]) + bytes(room - 2) if room > 1 else b"\x00"
+    return options
+
+
+LONGEST_EXTENSION = 2048
+
+
+def longest_extension_chains():
+    """Destination options headers of Hdr Ext Len 255, with what a walk that takes them as 0 bytes finds."""
+    # behind the inner IPv6 header, byte 12 reads as the data offset of a 20-byte TCP header
+    inner = pk.reference_chain(sequence=0x40000000)
+    fake_tcp = bytes([1, 8]) + bytes(8) + bytes([0x50, 0x18])
+    inner.insert(len(inner) - 1, pk.header("dstopt", size=LONGEST_EXTENSION,
+                                           options=long_options(fake_tcp, LONGEST_EXTENSION - 2)))
+
+    # behind the outer IPv6 header, the header's own bytes read as UDP, VXLAN, inner Ethernet, IPv6 and TCP
+    outer = pk.reference_chain(sequence=0x40010000)
+    behind, _ = pk.build(outer, b"")
+    outer.insert(2, pk.header("dstopt", size=LONGEST_EXTENSION,
+                              options=long_options(behind[56:REFERENCE_HEADER], LONGEST_EXTENSION - 2)))
+    return [inner, outer]
+
+
 def case_passwhole():
     case = Case("passwhole", "Chains that pass whole: unknown headers and types, fragments, routing type 0, "
                 "chains that leave the window, exceed 12 headers or the length, end at the length, three "
-                "100-byte frames that wait behind a segmented super-packet, and a 40,000-byte frame, each "
-                "followed by a reference super-packet.", "test=passwhole")
+                "100-byte frames that wait behind a segmented super-packet, a 40,000-byte frame, and a "
+                "destination options header of Hdr Ext Len 255 (2,048 bytes) behind the inner IPv6 header, "
+                "with byte 12 shaped as a TCP data offset, and behind the outer one, with its first bytes "
+                "shaped as UDP, VXLAN, inner Ethernet, IPv6 and TCP, each followed by a reference "
+                "super-packet.", "test=passwhole")
     seed = 6000
     for entry in pass_whole_kinds():
         label, chain, tunnel, payload = entry[:4]
@@ -420,6 +451,11 @@ def case_passwhole():
     chain = pk.make_chain(outer_ext=("esp",))
     case.add_chain(chain, 40000 - pk.header_size(chain), seed=seed)
     case.add_reference(segments=2, seed=seed + 1)
+
+    # an extension header of 2,048 bytes ends far beyond the window
+    for number, chain in enumerate(longest_extension_chains()):
+        case.add_chain(chain, 600, seed=seed + 2 + 2 * number)
+        case.add_reference(segments=2, seed=seed + 3 + 2 * number)
     return case
 
 
@@ -752,6 +788,15 @@ def add_long_segment(case, beats, last, seed, gap):
     case.add_chain(chain, payload, mss=mss, seed=seed, gaps=gap)
 
 
+HOLD_WHOLE_BEATS = ((17, 6), (20, 10), (24, 15), (28, 12), (31, 15), (32, 15))
+
+
+def add_pass_whole_beats(case, beats, seed):
+    """A pass-whole frame of full beats whose outer Ethernet type is ARP."""
+    chain = pk.make_chain(outer_type=0x0806)
+    case.add_chain(chain, beats * model.LANES - pk.header_size(chain), seed=seed)
+
+
 def add_header_beat_pair(case, chain, tunnel, seed, gap=0):
     """Two single segments ending in a header beat, of 1 byte and of as many as the header beat holds."""
     header = pk.header_size(chain)
@@ -768,8 +813,11 @@ def case_backlog_header():
                 "their bound of 2 * n + 12 cycles (tx_gso verification, section Header latency under backlog). "
                 "Then the same two right after a long reference super-packet, over the same chains: one "
                 "segment of 16 to 143 beats at mss 9,000, or two segments of 6 to 18 beats whose last beat "
-                "closes segment 0 and a last segment of 1 or 40 bytes. Last, for the reference chain, the "
-                "two after 1 to 6 idle cycles (section Header latency after a long segment).", "test=short")
+                "closes segment 0 and a last segment of 1 or 40 bytes. Then, for the reference chain, the "
+                "two after 1 to 6 idle cycles (section Header latency after a long segment). Last, a single "
+                "segment of 17 to 32 beats at mss 9,000, a pass-whole frame of 6 to 15 beats (outer "
+                "Ethernet type 0x0806) and a reference super-packet of 157 to 192 bytes after 0 to 2 idle "
+                "cycles, held to 2 * 7 + 12 = 26 cycles.", "test=short")
     seed = 11000
     previous = 0
     for chain, tunnel in BACKLOG_CHAINS:
@@ -803,6 +851,15 @@ def case_backlog_header():
             add_header_beat_pair(case, chain, tunnel, seed, gap)
             previous = beats + 4
             seed += 100
+
+    # a pass-whole frame between the long segment and the short super-packet
+    for beats, whole in HOLD_WHOLE_BEATS:
+        for gap, size in enumerate((157, 192, 175)):
+            add_long_segment(case, beats, None, seed, min(255, 40 + previous))
+            add_pass_whole_beats(case, whole, seed + 1)
+            case.add_reference(payload=size - REFERENCE_HEADER, mss=9000, seed=seed + 2, gaps=gap)
+            previous = beats + whole
+            seed += 100
     return case
 
 
@@ -829,7 +886,10 @@ def case_mismatch_latency():
                 "after 2 idle cycles. Then super-packets that run 1 or 8 beats past their length or end with "
                 "a wrong keep, and early ends followed by early ends. The RTL of ccadff1 takes 25 of these "
                 "435 segments past their bound (tx_gso verification, section Header latency after a length "
-                "mismatch).", "test=short")
+                "mismatch). Last, a 199-byte reference super-packet, one segment closed by beat 3, right "
+                "or 1 to 3 idle cycles after a mismatch at mss 9,000 whose in_tlast on beat 173 drops "
+                "segment 1, and right or 1 to 2 idle cycles after a whole 144-beat segment and a mismatch "
+                "at mss 3,000 whose in_tlast on beat 9 comes before its segment 0 closes.", "test=short")
     seed = 16000
 
     # an early in_tlast after segment 0 closes
@@ -859,7 +919,26 @@ def case_mismatch_latency():
             case.add(data[:(close_beat(256) + 2 + 1) * model.LANES], desc)
             case.add_reference(payload=2 * 256 + 300, mss=256, seed=seed + 2)
             seed += 3
+
+    # segment 1 of 9,000 bytes dropped by an in_tlast on beat 173, then a single segment closed by beat 3
+    for gap in (0, 1, 2, 3):
+        data, desc = mismatch_packet(seed, 9000, 18000)
+        case.add(data[:174 * model.LANES], desc, 60)
+        case.add_reference(payload=SHORT_SINGLE, mss=REFERENCE_MSS, seed=seed + 1, gaps=gap)
+        seed += 2
+
+    # a mismatch whose end entry follows a whole 144-beat segment, then the same single segment
+    for gap in (0, 1, 2):
+        case.add_reference(payload=9000, mss=9000, seed=seed, gaps=200)
+        data, desc = mismatch_packet(seed + 1, 3000, 3000)
+        case.add(data[:10 * model.LANES], desc)
+        case.add_reference(payload=SHORT_SINGLE, mss=REFERENCE_MSS, seed=seed + 2, gaps=gap)
+        seed += 3
     return case
+
+
+# 199 bytes of the reference chain, one segment that beat 3 closes
+SHORT_SINGLE = 43
 
 
 LENGTH_LIMIT = 65535 + model.HDR_BYTES
@@ -1280,6 +1359,17 @@ def case_jumbo_window(hdr_bytes, summary):
     case.add_chain(plain, 3 * 1000 + 321, mss=1000, tunnel=2, seed=seed + 21, gaps=window_gaps(plain))
     case.add_chain(plain, 2 * 1000 + 17, mss=1000, tunnel=2, seed=seed + 22)
     case.add_reference(segments=2, seed=seed + 23)
+
+    # five header rows in the segments before a short super-packet held to its first-beat bound
+    if hdr_bytes == 320:
+        seed += 30
+        for mss, payload in ((330, 661), (200, 601)):
+            for gap, size in enumerate((157, 192, 157)):
+                chain = pk.reference_chain(sequence=generator.getrandbits(32))
+                chain[2:2] = [pk.header("dstopt", size=80), pk.header("dstopt", size=80)]
+                case.add_chain(chain, payload, mss=mss, seed=seed, gaps=60)
+                case.add_reference(payload=size - REFERENCE_HEADER, mss=9000, seed=seed + 1, gaps=gap)
+                seed += 2
     return case
 
 
@@ -1302,7 +1392,11 @@ def case_jumbo_window_320():
                              "row 3 waits for window row 4, and in one (H = 224) it starts at byte 164 and row 2 "
                              "waits for row 3. Then the reference jumbogram with the same gap before beat 2, an "
                              "unflagged GENEVE chain whose header ends at byte 320, with and without the gap, and a "
-                             "reference super-packet of 2 segments.")
+                             "reference super-packet of 2 segments. Last, a chain of H = 316 with two 80-byte outer "
+                             "destination options headers, at mss 330 with 661 payload bytes and at mss 200 with "
+                             "601, whose last two segments are closed by one beat, each followed after 0 to 2 idle "
+                             "cycles by a reference super-packet of 157 or 192 bytes, held to its bound of 26 "
+                             "cycles from its first beat.")
 
 
 def window_cases():

@@ -126,6 +126,34 @@ def test_pass_whole_on_length(length):
     assert (info.outcome, info.reason) == ("pass", "bounds")
 
 
+@pytest.mark.parametrize("place", [0, 1], ids=["inner", "outer"])
+def test_longest_extension_header_passes_whole(place):
+    chain = gen_cases.longest_extension_chains()[place]
+    data, offsets = pk.build(chain, pk.payload_bytes(600, 5))
+    start = offsets[next(n for n, item in enumerate(chain) if item["kind"] == "dstopt")]
+    assert data[start + 1] == 255
+    assert pk.header_size(chain) == 156 + 2048
+
+    # (255 + 1) * 8 bytes, not the 0 that an 8-bit sum gives
+    info = model.walk(data, len(data), 1)
+    assert (info.outcome, info.reason) == ("pass", "bounds")
+    assert info.headers[-1] == ("inner_ext" if place == 0 else "outer_ext", start)
+    result = run(data, Descriptor(length=len(data)))
+    assert len(result.frames) == 1 and result.frames[0].pass_whole
+    assert frame_bytes(result, 0) == data
+
+
+@pytest.mark.parametrize("units", [0, 1, 17, 254])
+def test_extension_header_length_units(units):
+    chain = pk.reference_chain()
+    chain.insert(len(chain) - 1, pk.header("dstopt", size=8 * (units + 1),
+                                           options=gen_cases.long_options(b"", 8 * units + 6)))
+    data, _ = pk.build(chain, bytes(100))
+    info = model.walk(data, len(data), 1, hdr_bytes=4096)
+    assert info.outcome == "segment"
+    assert info.transport == 124 + 8 * (units + 1)
+
+
 def test_one_payload_byte_segments():
     data = reference(1)
     assert model.walk(data, len(data), 1).outcome == "segment"
