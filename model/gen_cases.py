@@ -584,6 +584,15 @@ def case_reset(name, segments, seed):
     return case
 
 
+def case_reset_pulse():
+    case = Case("reset_pulse", "A reference super-packet of 700 payload bytes at mss 300 (3 segments), offered "
+                "from the first cycle after an rst_n pulse that holds no rising clk edge, then a reference "
+                "super-packet of 3 segments.", "test=core_reset")
+    case.add_reference(payload=700, mss=300, seed=9200)
+    case.add_reference(segments=3, seed=9201)
+    return case
+
+
 def case_random():
     case = Case("random", "Sixty seeded random super-packets over every legal chain kind, mss 64 to 9,000, "
                 "64 bytes to 20 KB, about one in ten passing whole, with random gaps.", "test=random")
@@ -1444,6 +1453,7 @@ def all_cases():
                             "the parity of the first parse record inverted"),
         lambda: case_reset("reset_a", 16, 9000),
         lambda: case_reset("reset_b", 4, 9100),
+        case_reset_pulse,
     ]
 
 

@@ -142,6 +142,13 @@ module tx_gso_tb #(
   int           ready_percent = 100;
   int           cases_sent = 0;
 
+  // rst_n pulses between two clk edges
+  localparam int PULSE_QUIET_EDGES = 4;
+  bit           ready_low = 1'b0;
+  int           pulse_edges = -1;
+  int           pulse_width_ps = 0;
+  bit           pulse_discard = 1'b0;
+
   // register port supervision
   bit           access_open = 1'b0;
   bit           access_abandoned = 1'b0;
@@ -422,6 +429,10 @@ module tx_gso_tb #(
   // egress back-pressure
 
   task automatic drive_out_ready();
+    if (ready_low) begin
+      out_tready <= 1'b0;
+      return;
+    end
     if (!ready_random) begin
       out_tready <= 1'b1;
       return;
@@ -458,6 +469,23 @@ module tx_gso_tb #(
     end
     if (reset_seen && rst_n && $isunknown(in_tready)) begin
       fail("in_tready is unknown");
+    end
+
+    // the ports stay idle until the core reset has acted on the logic behind them
+    if (pulse_edges >= 0) begin
+      pulse_edges++;
+      if (in_tready !== 1'b0 || out_tvalid !== 1'b0) begin
+        fail($sformatf("in_tready %b and out_tvalid %b at clk edge %0d after a %0d ps rst_n pulse, %s%s%s",
+                       in_tready, out_tvalid, pulse_edges, pulse_width_ps, "before the core reset acted",
+                       in_tready === 1'b1 && in_tvalid ? $sformatf(": ingress beat %0d is taken", ingress_index) : "",
+                       out_tvalid === 1'b1 && out_tready ? ": a beat of a frame held before the reset is taken" : ""));
+      end
+      if (pulse_edges >= PULSE_QUIET_EDGES) begin
+        pulse_edges = -1;
+      end
+    end
+    if (pulse_discard && out_tvalid === 1'b1 && out_tready) begin
+      fail($sformatf("egress beat taken after a %0d ps rst_n pulse that discarded every frame", pulse_width_ps));
     end
 
     if (cycle - last_progress > STALL_LIMIT) begin
@@ -1044,6 +1072,118 @@ module tx_gso_tb #(
     reg_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH read in the first reg_clk cycle after rst_n");
     finish_case();
     check_latency();
+    reset_pulses();
+  endtask
+
+  // rst_n low for width_ps from offset_ps after a rising clk edge, released before the next one; the DMA and
+  // the MAC are reset by the same pulse
+  task automatic core_reset_pulse(input int offset_ps, input int width_ps);
+    if (offset_ps + width_ps >= int'(period_ns * 1000.0)) begin
+      fail($sformatf("an rst_n pulse of %0d ps at %0d ps does not fit in one clk cycle", width_ps, offset_ps));
+    end
+    @(posedge clk);
+    #(offset_ps * 1ps);
+    rst_n = 1'b0;
+    pulse_width_ps = width_ps;
+    pulse_edges = 0;
+    ingress_active = 1'b0;
+    in_tvalid <= 1'b0;
+    ready_low = 1'b0;
+    out_tready <= 1'b1;
+    last_progress = cycle;
+    #(width_ps * 1ps);
+    rst_n = 1'b1;
+    since_release = 0;
+  endtask
+
+  // a frame waits on egress with out_tready low, and out_tready is high from the pulse on
+  task automatic pulse_on_held_frame(input int offset_ps, input int width_ps);
+    core_reset(6);
+    load_case("reset_b");
+    ready_low = 1'b1;
+    start_case();
+    do begin
+      @(posedge clk);
+    end while (out_tvalid !== 1'b1);
+    repeat (20) @(posedge clk);
+
+    egress_armed = 1'b0;
+    pulse_discard = 1'b1;
+    core_reset_pulse(offset_ps, width_ps);
+    repeat (40) @(posedge clk);
+    pulse_discard = 1'b0;
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, $sformatf("STATUS.idle after a %0d ps rst_n pulse", width_ps));
+  endtask
+
+  // the block idle, and a super-packet offered from the first cycle after the pulse
+  task automatic pulse_before_packet(input int offset_ps, input int width_ps);
+    core_reset(6);
+    load_case("reset_pulse");
+    arm_egress();
+    core_reset_pulse(offset_ps, width_ps);
+    start_ingress();
+    finish_case();
+    check_latency();
+  endtask
+
+  task automatic reset_pulses();
+    int offsets_ps [3] = '{850, 400, 100};
+    int widths_ps [3] = '{50, 250, 450};
+
+    foreach (widths_ps[i]) begin
+      $display("rst_n pulse of %0d ps, %0d ps after a clk edge", widths_ps[i], offsets_ps[i]);
+      pulse_on_held_frame(offsets_ps[i], widths_ps[i]);
+      pulse_before_packet(offsets_ps[i], widths_ps[i]);
+    end
+  endtask
+
+  // Write B, pulse reg_rst_n while its acknowledge may be on its way, and write C at once: C must land and
+  // be acknowledged once. The 0.8 ns pulses fall between two reg_clk edges, the others hold one.
+  task automatic reg_reset_pulses();
+    realtime widths [2] = '{0.8ns, REG_PERIOD};
+    realtime offset;
+    logic [31:0] first;
+    logic [31:0] abandoned;
+    logic [31:0] wanted;
+    logic [31:0] value;
+    string name;
+    int count;
+
+    name = case_name;
+    count = 0;
+    foreach (widths[w]) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int f = 0; f < 6; f++) begin
+          offset = REG_PERIOD - REG_HOLD + c * REG_PERIOD + 0.5ns + f * 1.5ns;
+          case_name = $sformatf("reg_rst_n pulse of %0.1f ns, %0.1f ns into a write", widths[w], offset);
+          first = 32'hA000_0000 | 32'(count);
+          abandoned = 32'hB000_0000 | 32'(count);
+          wanted = 32'hC000_0000 | 32'(count);
+          count++;
+
+          reg_write(ADDR_SCRATCH, first);
+          reg_begin(1'b1, ADDR_SCRATCH, abandoned);
+          #(offset);
+          reg_rst_n = 1'b0;
+          reg_req = 1'b0;
+          #(widths[w]);
+          reg_rst_n = 1'b1;
+          access_open = 1'b0;
+          while (reg_ack !== 1'b0) begin
+            @(posedge reg_clk);
+          end
+
+          reg_write(ADDR_SCRATCH, wanted);
+          reg_read(ADDR_SCRATCH, value);
+          if (value !== wanted) begin
+            fail($sformatf("SCRATCH reads %08h after a write of %08h raised right after the pulse %s", value,
+                           wanted, value === abandoned ? "(the abandoned write's value)" : ""));
+          end
+        end
+      end
+    end
+    case_name = name;
+    $display("%0d writes after a reg_rst_n pulse landed", count);
   endtask
 
   task automatic run_reg_reset();
@@ -1110,6 +1250,7 @@ module tx_gso_tb #(
 
     finish_case();
     check_latency();
+    reg_reset_pulses();
   endtask
 
   // raise an access 20 cycles into a core reset and finish it after the reset
@@ -1201,7 +1342,7 @@ module tx_gso_tb #(
 
   // port assertions
 
-  a_out_hold: assert property (@(posedge clk) disable iff (!rst_n)
+  a_out_hold: assert property (@(posedge clk) disable iff (!rst_n || pulse_edges >= 0)
       out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tpar) &&
                                     $stable(out_tkeep) && $stable(out_tlast))
     else fail("egress outputs changed while out_tvalid was high and out_tready low");

@@ -403,7 +403,7 @@ def test_backlog_hold_groups():
         groups += [(headers, beats, True, 0) for beats in gen_cases.HOLD_ONLY_BEATS]
         groups += [(headers, beats, False, 0) for beats in gen_cases.HOLD_PAIR_BEATS]
     groups += [(7, beats, beats == 24, gap) for gap in gen_cases.HOLD_GAPS for beats in (24, 14)]
-    assert len(spans) == 3 * len(groups)
+    assert len(spans) == 3 * len(groups) + 3 * 3 * len(gen_cases.HOLD_WHOLE_BEATS)
     position = 0
     for number, (headers, beats, only, gap) in enumerate(groups):
         (first, last), short, longer = spans[3 * number:3 * number + 3]
@@ -422,15 +422,29 @@ def test_backlog_hold_groups():
         assert pair[0].ingress_beat == short[1] and pair[1].ingress_beat == longer[1]
         assert short[0] == last + 1 and case.beats[short[0]].gap == gap
         assert case.beats[longer[0]].gap == 0
-    assert position == len(frames)
+
+    # a pass-whole frame between a long single segment and a short super-packet
+    spans = spans[3 * len(groups):]
+    frames = frames[position:]
+    groups = [(beats, whole, gap, size) for beats, whole in gen_cases.HOLD_WHOLE_BEATS
+              for gap, size in enumerate((157, 192, 175))]
+    assert len(frames) == len(spans) == 3 * len(groups)
+    for number, (beats, whole, gap, size) in enumerate(groups):
+        (first, last), (whole_first, whole_last), (short_first, short_last) = spans[3 * number:3 * number + 3]
+        segment, passed, short = frames[3 * number:3 * number + 3]
+        assert last - first + 1 == beats and case.beats[first].gap >= 40 and not segment.header_beat
+        assert whole_first == last + 1 and whole_last - whole_first + 1 == whole and case.beats[whole_first].gap == 0
+        assert passed.pass_whole and passed.length == whole * model.LANES
+        assert short_first == whole_last + 1 and case.beats[short_first].gap == gap
+        assert (short.header_beat, short.headers, short.length) == (True, 7, size)
 
 
 def test_mismatch_latency_groups():
     case = gen_cases.case_mismatch_latency()
     result = model.run_case(case.beats)
     spans = packet_spans(case.beats)
-    assert len(spans) == 2 * 72 + 2 * 9 + 3 * 6
-    assert result.counters["DESC_ERR"] == 72 + 9 + 2 * 6 and result.counters["SP_IN"] == len(spans)
+    assert len(spans) == 2 * 72 + 2 * 9 + 3 * 6 + 2 * 4 + 3 * 3
+    assert result.counters["DESC_ERR"] == 72 + 9 + 2 * 6 + 4 + 3 and result.counters["SP_IN"] == len(spans)
     assert not any(frame.pass_whole or frame.header_beat for frame in result.frames)
 
     # an early in_tlast cut beats after the closing beat of segment 0: the segments closed before it are sent
@@ -444,6 +458,19 @@ def test_mismatch_latency_groups():
         sent = [frame.length for frame in result.frames if first <= frame.ingress_beat <= last]
         closed = [k for k in range(4) if (header + (k + 1) * mss - 1) // model.LANES < last - first]
         assert sent == [header + mss] * len(closed) and (cut == 0) == (not closed)
+
+    # a 199-byte single segment behind a mismatch at mss 9,000 and behind a whole segment and a mismatch
+    tail = spans[2 * 72 + 2 * 9 + 3 * 6:]
+    lengths = lambda span: [frame.length for frame in result.frames if span[0] <= frame.ingress_beat <= span[1]]
+    for number in range(4):
+        cut, short = tail[2 * number:2 * number + 2]
+        assert cut[1] - cut[0] == 173 and lengths(cut) == [header + 9000]
+        assert case.beats[short[0]].gap == number and lengths(short) == [199] and short[1] - short[0] == 3
+    for number in range(3):
+        whole, cut, short = tail[8 + 3 * number:8 + 3 * number + 3]
+        assert whole[1] - whole[0] == 143 and lengths(whole) == [header + 9000]
+        assert cut[0] == whole[1] + 1 and cut[1] - cut[0] == 9 and lengths(cut) == []
+        assert case.beats[short[0]].gap == number and lengths(short) == [199]
 
 
 def test_many_segments_beyond_1024():
