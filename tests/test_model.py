@@ -978,3 +978,20 @@ def test_jumbo_inner_routing_destination():
     pseudo = model.pseudo_header(pk.INNER_SRC, pk.INNER_DST, len(segment) - 148, 6)
     assert model.ones_sum(segment[148:], model.ones_sum(pseudo)) == 0xFFFF
     assert segment[90] == 43 and segment[124:148] == data[132:156]
+
+
+def test_window_320_five_header_rows():
+    case = gen_cases.case_jumbo_window_320()
+    result = model.run_case(case.beats, hdr_bytes=320, revision="final")
+    spans = packet_spans(case.beats)[-12:]
+    frames = result.frames
+    for number, (mss, payload) in enumerate([(330, 661)] * 3 + [(200, 601)] * 3):
+        (first, last), (short_first, short_last) = spans[2 * number:2 * number + 2]
+        data = b"".join(beat.data[:bin(beat.keep).count("1")] for beat in case.beats[first:last + 1])
+        info = model.walk(data, len(data), 1, hdr_bytes=320)
+        assert (info.header_length, len(info.headers), len(data) - 316) == (316, 9, payload)
+        sent = [frame.length - 316 for frame in frames if first <= frame.ingress_beat <= last]
+        assert sent == [mss] * (payload // mss) + [1]
+        short = [frame for frame in frames if short_first <= frame.ingress_beat <= short_last]
+        assert len(short) == 1 and (short[0].header_beat, short[0].headers) == (True, 7)
+        assert short[0].length in (157, 192) and case.beats[short_first].gap == number % 3
