@@ -126,6 +126,34 @@ def test_pass_whole_on_length(length):
     assert (info.outcome, info.reason) == ("pass", "bounds")
 
 
+@pytest.mark.parametrize("place", [0, 1], ids=["inner", "outer"])
+def test_longest_extension_header_passes_whole(place):
+    chain = gen_cases.longest_extension_chains()[place]
+    data, offsets = pk.build(chain, pk.payload_bytes(600, 5))
+    start = offsets[next(n for n, item in enumerate(chain) if item["kind"] == "dstopt")]
+    assert data[start + 1] == 255
+    assert pk.header_size(chain) == 156 + 2048
+
+    # (255 + 1) * 8 bytes, not the 0 that an 8-bit sum gives
+    info = model.walk(data, len(data), 1)
+    assert (info.outcome, info.reason) == ("pass", "bounds")
+    assert info.headers[-1] == ("inner_ext" if place == 0 else "outer_ext", start)
+    result = run(data, Descriptor(length=len(data)))
+    assert len(result.frames) == 1 and result.frames[0].pass_whole
+    assert frame_bytes(result, 0) == data
+
+
+@pytest.mark.parametrize("units", [0, 1, 17, 254])
+def test_extension_header_length_units(units):
+    chain = pk.reference_chain()
+    chain.insert(len(chain) - 1, pk.header("dstopt", size=8 * (units + 1),
+                                           options=gen_cases.long_options(b"", 8 * units + 6)))
+    data, _ = pk.build(chain, bytes(100))
+    info = model.walk(data, len(data), 1, hdr_bytes=4096)
+    assert info.outcome == "segment"
+    assert info.transport == 124 + 8 * (units + 1)
+
+
 def test_one_payload_byte_segments():
     data = reference(1)
     assert model.walk(data, len(data), 1).outcome == "segment"
@@ -375,7 +403,7 @@ def test_backlog_hold_groups():
         groups += [(headers, beats, True, 0) for beats in gen_cases.HOLD_ONLY_BEATS]
         groups += [(headers, beats, False, 0) for beats in gen_cases.HOLD_PAIR_BEATS]
     groups += [(7, beats, beats == 24, gap) for gap in gen_cases.HOLD_GAPS for beats in (24, 14)]
-    assert len(spans) == 3 * len(groups)
+    assert len(spans) == 3 * len(groups) + 3 * 3 * len(gen_cases.HOLD_WHOLE_BEATS)
     position = 0
     for number, (headers, beats, only, gap) in enumerate(groups):
         (first, last), short, longer = spans[3 * number:3 * number + 3]
@@ -394,15 +422,29 @@ def test_backlog_hold_groups():
         assert pair[0].ingress_beat == short[1] and pair[1].ingress_beat == longer[1]
         assert short[0] == last + 1 and case.beats[short[0]].gap == gap
         assert case.beats[longer[0]].gap == 0
-    assert position == len(frames)
+
+    # a pass-whole frame between a long single segment and a short super-packet
+    spans = spans[3 * len(groups):]
+    frames = frames[position:]
+    groups = [(beats, whole, gap, size) for beats, whole in gen_cases.HOLD_WHOLE_BEATS
+              for gap, size in enumerate((157, 192, 175))]
+    assert len(frames) == len(spans) == 3 * len(groups)
+    for number, (beats, whole, gap, size) in enumerate(groups):
+        (first, last), (whole_first, whole_last), (short_first, short_last) = spans[3 * number:3 * number + 3]
+        segment, passed, short = frames[3 * number:3 * number + 3]
+        assert last - first + 1 == beats and case.beats[first].gap >= 40 and not segment.header_beat
+        assert whole_first == last + 1 and whole_last - whole_first + 1 == whole and case.beats[whole_first].gap == 0
+        assert passed.pass_whole and passed.length == whole * model.LANES
+        assert short_first == whole_last + 1 and case.beats[short_first].gap == gap
+        assert (short.header_beat, short.headers, short.length) == (True, 7, size)
 
 
 def test_mismatch_latency_groups():
     case = gen_cases.case_mismatch_latency()
     result = model.run_case(case.beats)
     spans = packet_spans(case.beats)
-    assert len(spans) == 2 * 72 + 2 * 9 + 3 * 6
-    assert result.counters["DESC_ERR"] == 72 + 9 + 2 * 6 and result.counters["SP_IN"] == len(spans)
+    assert len(spans) == 2 * 72 + 2 * 9 + 3 * 6 + 2 * 4 + 3 * 3
+    assert result.counters["DESC_ERR"] == 72 + 9 + 2 * 6 + 4 + 3 and result.counters["SP_IN"] == len(spans)
     assert not any(frame.pass_whole or frame.header_beat for frame in result.frames)
 
     # an early in_tlast cut beats after the closing beat of segment 0: the segments closed before it are sent
@@ -416,6 +458,19 @@ def test_mismatch_latency_groups():
         sent = [frame.length for frame in result.frames if first <= frame.ingress_beat <= last]
         closed = [k for k in range(4) if (header + (k + 1) * mss - 1) // model.LANES < last - first]
         assert sent == [header + mss] * len(closed) and (cut == 0) == (not closed)
+
+    # a 199-byte single segment behind a mismatch at mss 9,000 and behind a whole segment and a mismatch
+    tail = spans[2 * 72 + 2 * 9 + 3 * 6:]
+    lengths = lambda span: [frame.length for frame in result.frames if span[0] <= frame.ingress_beat <= span[1]]
+    for number in range(4):
+        cut, short = tail[2 * number:2 * number + 2]
+        assert cut[1] - cut[0] == 173 and lengths(cut) == [header + 9000]
+        assert case.beats[short[0]].gap == number and lengths(short) == [199] and short[1] - short[0] == 3
+    for number in range(3):
+        whole, cut, short = tail[8 + 3 * number:8 + 3 * number + 3]
+        assert whole[1] - whole[0] == 143 and lengths(whole) == [header + 9000]
+        assert cut[0] == whole[1] + 1 and cut[1] - cut[0] == 9 and lengths(cut) == []
+        assert case.beats[short[0]].gap == number and lengths(short) == [199]
 
 
 def test_many_segments_beyond_1024():
@@ -923,3 +978,20 @@ def test_jumbo_inner_routing_destination():
     pseudo = model.pseudo_header(pk.INNER_SRC, pk.INNER_DST, len(segment) - 148, 6)
     assert model.ones_sum(segment[148:], model.ones_sum(pseudo)) == 0xFFFF
     assert segment[90] == 43 and segment[124:148] == data[132:156]
+
+
+def test_window_320_five_header_rows():
+    case = gen_cases.case_jumbo_window_320()
+    result = model.run_case(case.beats, hdr_bytes=320, revision="final")
+    spans = packet_spans(case.beats)[-12:]
+    frames = result.frames
+    for number, (mss, payload) in enumerate([(330, 661)] * 3 + [(200, 601)] * 3):
+        (first, last), (short_first, short_last) = spans[2 * number:2 * number + 2]
+        data = b"".join(beat.data[:bin(beat.keep).count("1")] for beat in case.beats[first:last + 1])
+        info = model.walk(data, len(data), 1, hdr_bytes=320)
+        assert (info.header_length, len(info.headers), len(data) - 316) == (316, 9, payload)
+        sent = [frame.length - 316 for frame in frames if first <= frame.ingress_beat <= last]
+        assert sent == [mss] * (payload // mss) + [1]
+        short = [frame for frame in frames if short_first <= frame.ingress_beat <= short_last]
+        assert len(short) == 1 and (short[0].header_beat, short[0].headers) == (True, 7)
+        assert short[0].length in (157, 192) and case.beats[short_first].gap == number % 3
