@@ -92,6 +92,13 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_regs.req_q", "u_regs.reg_ack", "u_regs.reg_rdata"]
+modes = ["func"]
+reason = "the register side's flops are cleared asynchronously by the reg_clk reset synchronizer's output, which follows reg_rst_n down at once and rises only on a reg_clk edge, and are released by the retimed reset two edges later; the release is timed as recovery and removal, and the bench's reg_reset run pulses reg_rst_n during writes"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
