@@ -103,17 +103,20 @@ Runs
        inner UDP segments whose payload ends in a beat shared with the bytes
        before them, and short super-packets of random chains, all held to
        their latency bounds. Then single segments ending in a header beat
-       right behind a backlog on egress and right after a long segment
-       (sections Header latency under backlog and Header latency after a
-       long segment). Last, the segments that follow length mismatches
-       (section Header latency after a length mismatch).
+       right behind a backlog on egress, right after a long segment and
+       right after a pass-whole frame (sections Header latency under backlog
+       and Header latency after a long segment). Last, the segments that
+       follow length mismatches, among them those closed while a mismatched
+       super-packet drains (section Header latency after a length mismatch).
      - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
      - Pass-whole frames in their place among segments, then ``passall`` with
        ``CTRL.PASS_ALL`` = 1. Among them are a TCP header that starts 12 bytes
-       before the end of the window, and three 100-byte frames whose walks end
-       while the aligner still holds the segments before them.
+       before the end of the window, three 100-byte frames whose walks end
+       while the aligner still holds the segments before them, and two
+       2,048-byte extension headers (Hdr Ext Len 255), after the inner and
+       after the outer IPv6 header, that must pass whole.
      - DR-13, R2-4, R2-6; interface, Pass whole
    * - ``+test=descerr``
      - ``descerr``, ``many_segments``
@@ -137,22 +140,24 @@ Runs
        writes, and counters cleared by a write.
      - interface, Registers
    * - ``+test=core_reset``
-     - ``reset_a``, ``reset_b``
+     - ``reset_a``, ``reset_b``, ``reset_pulse``
      - The idle block is first reset once with ``test_mode`` high, which
        bypasses the synchronizers. Then ``rst_n`` falls in mid-traffic of
        ``reset_a`` with a frame open on egress. The ports must be idle within that cycle. ``reset_b`` is
        offered in the first cycle after ``rst_n`` rises, and ``SCRATCH`` is
        read in the first ``reg_clk`` cycle after it and must hold its reset
-       value.
+       value. Last, ``rst_n`` pulses of 50, 250 and 450 ps that hold no
+       rising ``clk`` edge (section Short reset pulses).
      - DR-4, R2-3, R2-5; interface, Resets
    * - ``+test=reg_reset``
      - ``reset_a``
      - ``reg_rst_n`` falls during a read, later during a write and then
        while ``reg_ack`` is high, all in mid-traffic. The read must not
-       complete, ``reg_ack`` must fall by the third ``reg_clk`` edge, the traffic and
-       counters are unaffected, ``SCRATCH`` keeps its value, and the access
-       in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served.
-       ``STATUS.idle`` reads 0 in mid-traffic.
+       complete, ``reg_ack`` must fall by the third ``reg_clk`` edge, the
+       traffic and counters are unaffected, ``SCRATCH`` keeps its value, and
+       the access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is
+       served. ``STATUS.idle`` reads 0 in mid-traffic. Last, short
+       ``reg_rst_n`` pulses during a write (section Short reset pulses).
      - DR-5, R2-5; interface, Resets
    * - ``+test=reg_cross``
      - ``reset_b``, ``passall``
@@ -239,6 +244,36 @@ the value from before the reset. The write must be cleared by the
 reset and not repeated, so ``CTRL`` reads 0 and ``reset_b`` is segmented
 normally. This timing holds for the 1.0 ns period, at which every ``reg_clk``
 edge meets ``clk`` at the same phase.
+
+Short reset pulses
+------------------
+
+The ``core_reset`` run ends with ``rst_n`` pulses of 50, 250 and 450 ps, each
+between two rising ``clk`` edges. In the first, a frame of ``reset_b`` waits
+on egress with ``out_tready`` low, and ``out_tready`` is high from the pulse
+on. No egress beat may be taken after the pulse, and ``STATUS.idle`` must
+read 1 after it. In the second the block is idle, and ``reset_pulse`` (700
+bytes of payload at mss 300, then a super-packet of three segments) is offered
+from the first cycle after the pulse and must be segmented whole. In both,
+``in_tready`` and ``out_tvalid`` must be low on the first four ``clk`` edges
+after the pulse. On the RTL before the port gates took the retimed reset, the
+run failed at the third edge:
+
+.. code-block:: text
+
+   BENCH FAIL core_reset: in_tready 0 and out_tvalid 1 at clk edge 3 after a 50 ps rst_n pulse, before the core reset acted: a beat of a frame held before the reset is taken (case reset_b, cycle 1902)
+
+The ``reg_reset`` run ends with 36 writes of ``SCRATCH``, each raised right
+after a ``reg_rst_n`` pulse that abandons a write of another value. The
+pulses last 0.8 ns, between two ``reg_clk`` edges, or one ``reg_clk`` cycle,
+and fall 9.5 to 37 ns into the abandoned write, in steps of 1.5 ns over three
+cycles. ``SCRATCH`` must read the later write. On the RTL before the register
+side was cleared at the fall, ``reg_ack`` fell while ``reg_req`` was high at
+19.5 ns, and 18 of the 36 writes were lost:
+
+.. code-block:: text
+
+   BENCH FAIL reg_reset: reg_ack fell while reg_req was high (case reg_rst_n pulse of 0.8 ns, 19.5 ns into a write, cycle 3968)
 
 Figures
 -------
@@ -469,6 +504,26 @@ and for the second::
 The frozen RTL, which has no hold, takes 76 of the 296 header-beat frames
 past their bound in Verilator. The case was not run in the simulator.
 
+The case ends with 18 groups in which a single segment of 17 to 32 beats at
+mss 9,000 is followed by a pass-whole frame of 6 to 15 beats (outer Ethernet
+type 0x0806) and then by a reference super-packet of 157, 175 or 192 bytes,
+after 0, 1 or 2 idle cycles. The bound is 26 cycles. A pass-whole frame's rows
+reach the backlog flag only after its last beat, so on the RTL before the hold
+followed every pass-whole frame 14 of these frames left late, at 27 to 35
+cycles:
+
+.. code-block:: text
+
+   BENCH FAIL short: 14 segments above their header latency bound (case backlog_header, cycle 52578)
+
+At ``HDR_BYTES`` = 320 the final's case ``jumbo_window_320`` holds the same
+test for later segments of five header rows: chains of ``H`` = 316 at mss 330
+with 661 bytes of payload, and at mss 200 with 601, whose last two segments
+are closed by one beat, each followed by the same short super-packet after 0
+to 2 idle cycles. With the limit for later segments fixed for three header
+rows, four of them left at 27 to 29 cycles against 26 (``make
+final-window-bench``). Every frame of both now meets its bound.
+
 Header latency after a length mismatch
 --------------------------------------
 
@@ -585,6 +640,23 @@ mismatch).
 All 435 segments of the case then leave within 8 cycles and the ``short`` run
 passes. ``stress_random``, sent outside the bench with ``out_tready`` high,
 also keeps all 953 of its segments within 8 cycles.
+
+The case ends with segments closed while a super-packet with a length
+mismatch drains. A reference super-packet of ``length`` 18,156 at mss 9,000
+ends on beat 173, so segment 0 is sent and segment 1 dropped, and a 199-byte
+reference super-packet follows after 0 to 3 idle cycles. In the second group
+a 144-beat segment is followed by a super-packet of ``length`` 3,156 at mss
+3,000 that ends on beat 9, and then by the same 199-byte super-packet after
+0 to 2 idle cycles. On the RTL before the row count took the end entry's
+issue cycle and the early release followed the end entry's own super-packet,
+the first group's segments left at 9 cycles and the second group's at 10:
+
+.. code-block:: text
+
+   BENCH FAIL case: 7 segments above their header latency bound (case mismatch_latency, cycle 14888)
+
+All of them now leave within 8 cycles (runs/rtl_freeze.rst, section Reset
+gates, extension header length and latency holds).
 
 Super-packets of more than 1,024 segments
 -----------------------------------------

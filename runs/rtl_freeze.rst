@@ -338,3 +338,69 @@ first beat leaves 30 cycles after it instead of 35. The ``mismatch_latency``
 case as a whole drains one cycle sooner. No case measures throughput after a
 mismatch. No layout, equivalence proof, four-state check or scan simulation
 was run on the changed RTL, so its timing after layout is not known.
+
+Reset gates, extension header length and latency holds
+------------------------------------------------------
+
+Simulation at the ports against the interface document found five faults,
+each on input that the interface allows. Each change below answers a test
+that the project's bench now holds and that failed on the RTL before it. The
+final revision takes each change through its patch in ``eco/``, which was
+regenerated where its context moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - fault
+     - change
+     - test, before and after
+   * - a write raised right after a short ``reg_rst_n`` pulse was
+       acknowledged by the abandoned write's acknowledge and never performed
+     - ``gso_regs``: ``req_q``, ``reg_ack`` and ``reg_rdata`` cleared
+       asynchronously by ``reg_async_n``, the synchronizer's output, and
+       released by ``reg_rst_n_sync`` as before
+     - ``+test=reg_reset``, 36 writes after pulses of 0.8 and 10 ns: 18 lost
+       and ``reg_ack`` falling under ``reg_req``; all 36 land
+   * - an ``rst_n`` pulse with no rising ``clk`` edge inside reopened both
+       ports for the cycle before the retimed reset acted
+     - ``gso_ingress``, ``gso_egress``: ``in_tready`` and ``out_tvalid`` also
+       gated by the retimed core reset
+     - ``+test=core_reset``, pulses of 50 to 450 ps: a held frame's beat
+       taken and a first beat lost at the third edge; ports idle, frames
+       whole
+   * - an extension header with Hdr Ext Len 255 was walked as 0 bytes long
+     - ``gso_walker``: the length summed on nine bits, 2,048 bytes
+     - ``+test=passwhole``: egress beat 1,894 differs; both frames pass whole
+   * - segments closed while a mismatched super-packet drains left at 9 or
+       10 cycles
+     - ``gso_segmenter``: an end entry counts as one row of the ready and
+       backlog flags, and the early release compares the end entry's own
+       super-packet (``end_tag_q``)
+     - ``mismatch_latency``: 7 segments above 8; all within 8
+   * - the first-beat hold missed a pass-whole frame's backlog, and at the
+       larger windows the rows of later segments
+     - ``gso_ingress``: ``open_long`` also after every pass-whole frame, and
+       ``LONG_OTHER`` = 12 - 2 * ``HDR_BYTES`` / 64 (6, 4 and 2 at 192, 256
+       and 320 bytes)
+     - ``backlog_header``: 14 frames at 27 to 35 cycles against 26;
+       ``jumbo_window_320``: 4 at 27 to 29. All within their bound
+
+Before the committed cases were written, the two latency changes were also
+run on wider sweeps outside the repository, built with the case generator's
+functions. Behind a pass-whole frame (segments of 3 to 32 beats, pass-whole
+frames of 1 to 15 beats, three lengths, gaps of 0 to 2 cycles) 989 of 4,209
+frames were late before, up to 38 cycles, and none after. At ``HDR_BYTES`` =
+320 50 of 930 were late before, up to 29, and at 256 5 of 684, and none after
+at either. A super-packet of at most ``HDR_BYTES`` bytes that follows a
+pass-whole frame can now wait up to five more cycles for its first beat.
+``segment_cycles`` and ``header_latency`` on the workload stay 25 and 8.
+
+Synthesis of the base with the two latency changes gave 60,916 cells against
+60,725, and an estimated slack of +1 ps against +3 ps; the latest path,
+``u_walker.rs_q`` to ``u_segmenter.e_v4csum``, passes none of the changed
+logic. The reset gates add an AND input on the ``in_tready`` and
+``out_tvalid`` outputs and 34 flops with asynchronous clear, which the scan
+chains leave out as they leave out the reset synchronizers. All five changes
+were laid out together as base-26 and final-3 and signed off
+(``signoff_port_fixes.rst``).
