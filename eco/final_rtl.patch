@@ -234,7 +234,7 @@
    logic         static_err;
  
    always_comb begin
-@@ -88,43 +91,44 @@
+@@ -88,43 +91,52 @@
  
    assign desc_mss   = in_tdesc[13:0];
    assign desc_len   = in_tdesc[33:14];
@@ -279,8 +279,16 @@
    assign tail_keep = (cur_len[5:0] == 6'd0) ? '1 : ((64'd1 << cur_len[5:0]) - 64'd1);
 -  assign cur_mis   = ~cur_drop & (((cur_idx < cur_beats - 11'd1) & in_tlast)
 -                                | ((cur_idx == cur_beats - 11'd1) & (~in_tlast | (in_tkeep != tail_keep))));
-+  assign cur_mis   = ~cur_drop & (((cur_idx < cur_beats - 14'd1) & in_tlast)
-+                                | ((cur_idx == cur_beats - 14'd1) & (~in_tlast | (in_tkeep != tail_keep))));
++
++  // The first beat is beat 0, so its checks compare the length alone, and later beats take the count stored with
++  // the first. This keeps the beat count's adder off the paths from the descriptor pins.
++  logic first_mis;
++  logic later_mis;
++
++  assign first_mis = ((desc_len > 20'd64) & in_tlast) | ((desc_len <= 20'd64) & (~in_tlast | (in_tkeep != tail_keep)));
++  assign later_mis = ((idx_q < beats_q - 14'd1) & in_tlast)
++                   | ((idx_q == beats_q - 14'd1) & (~in_tlast | (in_tkeep != tail_keep)));
++  assign cur_mis   = ~cur_drop & (exp_first ? first_mis : later_mis);
  
    // walk state of the super-packet being accepted
  
@@ -291,7 +299,7 @@
    logic        closes_q;
    logic [8:0]  h_q;
    logic [2:0]  gap_q;
-@@ -133,15 +137,15 @@
+@@ -133,15 +145,15 @@
    logic        seg0_q;
    logic        open_long;
    logic        closing_now;
@@ -312,7 +320,7 @@
                        | (wdone_q & (wkind_q == KIND_PASS));
    assign closing_now  = accept & ~exp_first & wdone_q & (wkind_q == KIND_SEG) & closes_q & (cur_idx == close_idx);
  
-@@ -167,7 +171,7 @@
+@@ -167,7 +179,7 @@
      end else begin
        if (accept) begin
          exp_first <= in_tlast;
@@ -321,7 +329,7 @@
          if (exp_first) begin
            beats_q   <= cur_beats;
            len_q     <= desc_len;
-@@ -209,9 +213,9 @@
+@@ -209,9 +221,9 @@
          wkind_q   <= walk_kind;
          h_q       <= walk_h;
          closes_q  <= (walk_kind == KIND_SEG);
@@ -333,7 +341,7 @@
            closes_q <= 1'b0;
          end else begin
            seg_end_q <= seg_end_step;
-@@ -246,6 +250,7 @@
+@@ -246,6 +258,7 @@
    assign cap_data  = kept_data;
    assign cap_err   = lane_err;
    assign cap_desc  = in_tdesc[38:0];
@@ -341,7 +349,7 @@
  
    // skid queue, head in a fixed register
  
-@@ -260,7 +265,8 @@
+@@ -260,7 +273,8 @@
    logic          gclk0;
    logic          gclk1;
  
@@ -351,7 +359,7 @@
                       (exp_first ? desc_mss : mss_q), in_tkeep, lane_err, in_tpar, in_tdata};
  
    assign pop        = hd_pop & (count != 2'd0);
-@@ -302,7 +308,7 @@
+@@ -302,7 +316,7 @@
    logic [63:0] hd_keep;
  
    assign hd_valid = (count != 2'd0);
@@ -360,7 +368,7 @@
  
    always_comb begin
      hd_lanes = '0;
-@@ -314,7 +320,7 @@
+@@ -314,7 +328,7 @@
    // acceptance for the next cycle
  
    logic        first_next;
@@ -369,7 +377,7 @@
    logic        drop_next;
    logic        wdone_next;
    logic        window_free;
-@@ -326,10 +332,10 @@
+@@ -326,10 +340,10 @@
    logic        hold_first;
    logic        ok_next;
    logic [13:0] mss_next;
@@ -382,7 +390,7 @@
    assign drop_next   = accept ? (cur_drop | (cur_mis & ~in_tlast)) : (sp_drop_q | mis_drop_q);
    assign wdone_next  = wdone_q & ~(accept & exp_first);
    assign mss_next    = (accept & exp_first) ? desc_mss : mss_q;
-@@ -337,11 +343,11 @@
+@@ -337,11 +351,11 @@
    assign window_free = walk_free & ~(accept & exp_first & ~static_err);
    // before the walk ends, a beat below the least header length holds header bytes and cannot close
    // segment 0 unless it is the last beat, whose segment is then timed from the first beat
@@ -398,7 +406,7 @@
  
    // closing beats are spaced so that the ready flag has seen the previous segment's entry
    assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)
-@@ -362,7 +368,7 @@
+@@ -362,7 +376,7 @@
        ok_next = header_beat | early_ok | walk_wait;
      end else if (wkind_q == KIND_SEG && closes_q) begin
        ok_next = (close_idx >= idx_next)
