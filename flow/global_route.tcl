@@ -31,6 +31,44 @@ set_clock_uncertainty -hold 18 $sram_clock_pins
 repair_timing -hold -hold_margin 8
 unset_clock_uncertainty -hold $sram_clock_pins
 
+# Setup repair can remove the buffer that buffer_ports put behind an input and join its logic to the port net,
+# and sign-off wants a buffer between every port and its logic. Such an input gets a buffer back at its pin. The
+# clocks and the inputs under case analysis are left out, as buffer_ports leaves them.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach port [all_inputs] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(clk|reg_clk|scan_en|test_mode|scan_in\[\d+\])$} [get_full_name $port]]} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box xMin] <= [$die xMin]} {
+        set x [expr {$x + 1.0}]
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set x [expr {$x - 1.0}]
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set y [expr {$y + 1.0}]
+    } else {
+        set y [expr {$y - 1.0}]
+    }
+    set name port_buffer_[regsub -all {\W} [get_full_name $port] _]
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    puts "port buffer: [get_full_name $port] buffered again"
+}
+
 # Hold buffers on long nets broke the slew limit, and the clock gates' copies load the scan_en tree's nets.
 source tools/repair_design.tcl
 detailed_placement
