@@ -359,6 +359,13 @@ keeps its interface and widens the index, and final widens the same index for
 its own segment count. No error rule is added for it, so final segments such a
 super-packet as base does.
 
+The final's ingress also checks a first beat's length without the beat count:
+a first beat is beat 0, so its mismatch checks compare ``length`` with 64,
+and later beats compare their index with the count stored with the first
+beat. The count's 20-bit adder then stays off the paths from the descriptor
+pins, which with the wider length missed setup by 11.9 ps at SS in run
+final-3. Base keeps its 11-bit count on those paths.
+
 Latency and pacing
 ------------------
 
@@ -709,14 +716,14 @@ cells whose centre lies in the area.
      - 8,148 um\ :sup:`2`
      - 4,268 um\ :sup:`2`
      - 52.4 %
-   * - base-25, routed (x = 2.16 to 50.544 um, 158.22 um high)
+   * - base-26, routed (x = 2.16 to 50.544 um, 158.22 um high)
      - 7,655 um\ :sup:`2`
-     - 4,071 um\ :sup:`2`
-     - 53.2 %
-   * - final-2, routed, the same area
+     - 4,165 um\ :sup:`2`
+     - 54.4 %
+   * - final-5, routed, the same area
      - 7,655 um\ :sup:`2`
-     - 4,237 um\ :sup:`2`
-     - 55.4 %
+     - 4,302 um\ :sup:`2`
+     - 56.2 %
 
 The first row is measured on base-13's routed DEF (die 253.152 x 159.840 um).
 Below the columns the area stands at 61.0 %, and beside them at 60.2 %. The

@@ -52,10 +52,10 @@ count the flow repeats exactly.
      - 15,840.3 um\ :sup:`2`
    * - core less the macros
      - 24,624 um\ :sup:`2`
-   * - standard cells, base-25 routed, taps included
-     - 11,756 um\ :sup:`2`
+   * - standard cells, base-26 routed, taps included
+     - 11,831 um\ :sup:`2`
    * - utilization
-     - 47.74 %
+     - 48.05 %
    * - cell area that rounds to 48 % in this core
      - 11,696 to 11,942 um\ :sup:`2`
 
@@ -120,7 +120,7 @@ Band
 
 The band is the area below the columns, from the west edge of column 0 to the
 east edge of column 7 and from the core's south edge to the bottom of bank B.
-In run base-25 that is 50.544 to 257.668 um by 2.16 to 75.888 um. Its free
+In run base-26 that is 50.544 to 257.668 um by 2.16 to 75.888 um. Its free
 area is 12,071 um\ :sup:`2` once the template macros are taken out. Band
 density is the area of the cells whose centre lies in the band over that free
 area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
@@ -129,10 +129,10 @@ area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
    :header-rows: 1
 
    * - figure
-     - base-25, routed
+     - base-26, routed
      - limit
    * - band density
-     - 50.1 % (6,042 of 12,071 um\ :sup:`2`)
+     - 49.7 % (5,998 of 12,071 um\ :sup:`2`)
      - 62 %
 
 Template site
@@ -237,8 +237,8 @@ SLVT, except the balancing pads, which are there for their delay.
        channel mouth, one for each side's port registers, one for the SRAMs
        of each channel and one for the template macros
 
-The ingress registers (3,516 in base-25, at the west edge) and the egress
-registers (650, at the east edge) are those that take a port's input or
+The ingress registers (3,517 in base-26, at the west edge) and the egress
+registers (651, at the east edge) are those that take a port's input or
 drive an output. Both groups hang on the hub through branches of equal
 length and depth, so that a change of corner moves them alike (design review
 item DR-9). The clock gates hang on their spine, or on their port branch,
@@ -281,33 +281,33 @@ included.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-25, extracted)
+   * - figure (base-26, extracted)
      - slow
      - fast
      - limit
    * - largest insertion delay
-     - 326.0 ps
-     - 214.0 ps
+     - 345.9 ps
+     - 230.4 ps
      - 350 ps at the slow corner
-   * - skew over 13,105 sinks
-     - 36.0 ps
-     - 28.8 ps
+   * - skew over 13,107 sinks
+     - 52.5 ps
+     - 36.5 ps
      - 80 ps
    * - ingress registers from their mean, largest
-     - 15.8 ps
-     - 9.9 ps
+     - 29.3 ps
+     - 19.9 ps
      - 40 ps
    * - egress registers from their mean, largest
-     - 20.8 ps
-     - 10.5 ps
+     - 20.7 ps
+     - 14.3 ps
      - 40 ps
    * - port registers from the mean of both groups, largest
-     - 16.2 ps
-     - 9.5 ps
+     - 27.9 ps
+     - 19.0 ps
      - 40 ps
    * - mean arrival, ingress and egress
-     - 287.8 and 293.3 ps
-     - 188.1 and 190.1 ps
+     - 300.1 and 291.5 ps
+     - 199.3 and 193.7 ps
      -
 
 The hub's output is reached after about 108 ps at the slow corner (the port's
@@ -390,7 +390,7 @@ project keeps no share of the 3 % for them as a target.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-25 sign-off run)
+   * - figure (base-26 sign-off run)
      - VDD
      - VSS
      - limit
@@ -399,8 +399,8 @@ project keeps no share of the 3 % for them as a target.
      - 1.89 % at the same SRAM
      - 3 %
    * - worst standard cell
-     - 2.43 % at the top of channel 0 (x = 68.6 um)
-     - 1.59 % in channel 4 (x = 239.8 um, y = 138.8 um)
+     - 2.32 % at the top of channel 0 (x = 69.1 um)
+     - 1.78 % in channel 4 (x = 239.6 um, y = 138.8 um)
      -
    * - mean over every supply pin
      - 0.38 %
@@ -473,28 +473,31 @@ to ``reports/mid_cut.txt``.
 Scan
 ----
 
-Every flop but the reset synchronizer cells and the first stage of each data
-synchronizer (``meta_q``) is replaced by its scan twin after the floorplan.
-Eight chains are stitched after a first global placement. Chains 0 to 6 take
-the ``clk`` flops in seven slices of equal count from west to east, and chain
-7 the 81 ``reg_clk`` flops. Each chain snakes north through its slice in
-5.4 um bands. ``scan_en`` reaches the 13,148 SE pins through a buffer tree.
+Every flop but the reset synchronizer cells, the register side's flops with
+an asynchronous clear (``req_q``, ``reg_ack``, ``reg_rdata``) and the first
+stage of each data synchronizer (``meta_q``) is replaced by its scan twin
+after the floorplan, since the kit has no scan twin of a flop with an
+asynchronous clear. Eight chains are stitched after a first global placement.
+Chains 0 to 6 take the ``clk`` flops in seven slices of equal count from west
+to east, and chain 7 the 46 ``reg_clk`` scan flops. Each chain snakes north
+through its slice in 5.4 um bands. ``scan_en`` reaches the 13,127 SE pins of
+base-26 through a buffer tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - chain
+   * - chain (base-26)
      - clock
      - flops
    * - 0, 3
      - ``clk``
-     - 1,866 each
+     - 1,868 each
    * - 1, 2, 4, 5, 6
      - ``clk``
-     - 1,867 each
+     - 1,869 each
    * - 7
      - ``reg_clk``
-     - 81
+     - 46
 
 Checks
 ------
@@ -502,7 +505,7 @@ Checks
 ``make check-floorplan`` holds the routed DEF (the placed one in CI) and the
 flow's settings to the figures of this document: the outline (at most
 43,614 um\ :sup:`2` at 1.6:1), utilization (48 % for base and 52 % for final,
-rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 53.2 % on base-25), the SLVT share of the
+rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 54.4 % on base-26), the SLVT share of the
 cells, the column order and orientation, the channel widths, the template site
 and orientation, the channel-mouth blockages, rows clear of macros, the pin
 sides and layers, the clock entry, the top routing layer (M7 for signals and

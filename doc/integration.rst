@@ -66,26 +66,26 @@ Clocks
      - entry
      - insertion delay, SS / FF
      - port registers' mean arrival, SS / FF
-   * - ``clk``, base-25
+   * - ``clk``, base-26
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 326.0 / 214.0 ps
-     - ingress 287.8 / 188.1 ps, egress 293.3 / 190.1 ps
-   * - ``clk``, final-2
+     - at most 345.9 / 230.4 ps
+     - ingress 300.1 / 199.3 ps, egress 291.5 / 193.7 ps
+   * - ``clk``, final-5
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 331.7 / 223.8 ps
-     - ingress 277.6 / 186.8 ps, egress 290.1 / 188.9 ps
+     - at most 324.9 / 216.5 ps
+     - ingress 282.2 / 185.9 ps, egress 284.4 / 184.0 ps
    * - ``reg_clk``
      - 10 ns, asynchronous to ``clk``
      - south edge
-     - about 66 / 39 ps (mean)
+     - about 70 / 41 ps (mean)
      -
 
 The ingress and egress port registers are fed from one tap near mid-die by
 branches of equal length and depth, so that they move alike between corners.
-Each group lies within 20.8 ps (SS) and 10.5 ps (FF) of its own mean in
-base-25, and within 16.1 ps and 8.8 ps in final-2. The
+Each group lies within 29.3 ps (SS) and 19.9 ps (FF) of its own mean in
+base-26, and within 14.6 ps and 10.9 ps in final-5. The
 parent's DMA and MAC trees are to be matched to these arrivals.
 
 Port budgets
@@ -126,7 +126,7 @@ Supplies and drop
 -----------------
 
 The sign-off runs read a static drop of 2.47 % on VDD and 1.89 % on VSS for
-both base-25 and final-2, against the specification's 3 %.
+base-26, and 2.71 % and 1.89 % for final-5, against the specification's 3 %.
 
 The supply pins are the block's M9 straps of VDD and VSS, 1.6 um wide and
 21.6 um apart for each net. The static drop was measured by sign-off with
@@ -141,8 +141,11 @@ A different parent pitch changes the feed points and needs a new run
 Test
 ----
 
-Scan is full, in eight chains: chains 0 to 6 on ``clk`` (about 1,870 flops
-each) and chain 7 on ``reg_clk`` (80 flops). Each chain runs from
+Scan is full but for the synchronizers, in eight chains: chains 0 to 6 on
+``clk`` (about 1,870 flops each in base, 1,905 in final) and chain 7 on ``reg_clk``
+(46 flops). The register side's 34 flops with an asynchronous clear
+(``req_q``, ``reg_ack``, ``reg_rdata``) have no scan twin and stand outside
+the chains, as the reset synchronizers do. Each chain runs from
 ``scan_in[n]`` to ``scan_out[n]``, and a chain may invert, since the scan
 flops have only an inverted output. The layout's chain table
 (``build/<revision>/scan_chains.txt``) gives the order and polarity. Shift
@@ -157,10 +160,11 @@ Resets and register port
 Each passes a two-flop synchronizer inside the block. While ``rst_n`` is low,
 ``in_tready`` and ``out_tvalid`` are low from the cycle in which it falls,
 and every frame held in the block is lost, so the DMA's stream side and the
-MAC's transmit side must be reset with ``rst_n``. ``in_tready`` rises within
-8 cycles after ``rst_n`` rises, and the first beat then opens a super-packet.
-``reg_rst_n`` resets the register port alone, and ``reg_ack`` is low from the
-third ``reg_clk`` edge after it falls. The interface document gives the
+MAC's transmit side must be reset with ``rst_n``. ``in_tready`` and
+``out_tvalid`` stay low until the reset has cleared the logic behind them,
+also after a pulse shorter than one cycle. ``in_tready`` rises within 8 cycles after ``rst_n`` rises, and the
+first beat then opens a super-packet. ``reg_rst_n`` resets the register port
+alone, and ``reg_ack`` is low from the moment it falls. The interface document gives the
 full rules (``doc/interface.rst``, section Resets).
 
 The register port is a four-phase handshake in the ``reg_clk`` domain: the

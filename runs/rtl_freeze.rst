@@ -402,5 +402,9 @@ Synthesis of the base with the two latency changes gave 60,916 cells against
 logic. The reset gates add an AND input on the ``in_tready`` and
 ``out_tvalid`` outputs and 34 flops with asynchronous clear, which the scan
 chains leave out as they leave out the reset synchronizers. All five changes
-were laid out together as base-26 and final-3 and signed off
-(``signoff_port_fixes.rst``).
+were laid out together as base-26 and final-3. Final-3 missed setup on the
+paths from the descriptor pins, and the final's patch then took the beat
+count's adder off them: a first beat is beat 0, so its length checks
+compare the length with 64, and later beats take the count stored with the
+first, which always equals the count of the stored length. Base-26 and
+final-5 are signed off (``signoff_port_fixes.rst``).

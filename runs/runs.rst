@@ -328,6 +328,50 @@ them without taps.
      - 0
      - 12,415
      - 91,949
+   * - base-26
+     - 2026-12-23
+     - 008c637
+     - GDS, sign-off
+     - 19.0 (20.4 at sign-off)
+     - 0
+     - 28.3, 8.9 (27.4, 8.6 at sign-off)
+     - 0 (745)
+     - 0
+     - 11,831
+     - 86,225
+   * - final-3
+     - 2026-12-23
+     - 008c637 (final)
+     - GDS
+     - -11.9
+     - -23.8
+     - 28.6, 8.9
+     - not kept
+     - 0
+     - 12,397
+     - 91,881
+   * - final-4
+     - 2026-12-23
+     - 2307706 (final)
+     - GDS, sign-off failed on one port buffer
+     - 29.2
+     - 0
+     - 28.4, 8.9
+     - 0 (1,100)
+     - 0
+     - 12,416
+     - 91,959
+   * - final-5
+     - 2026-12-23
+     - 193f1b8 (final)
+     - GDS, sign-off
+     - 18.9 (22.7 at sign-off)
+     - 0
+     - 27.7, 8.4 (26.8, 7.5 at sign-off)
+     - 0 (1,077)
+     - 0
+     - 12,412
+     - 91,892
 
 Base-19 to base-25 are laid out from base-18's synthesized netlist in
 smaller 1.6:1 outlines, to bring the routed base to the specification's
@@ -335,6 +379,17 @@ smaller 1.6:1 outlines, to bring the routed base to the specification's
 committed, and final-2 is the final revision in it. ``signoff_resized.rst``
 records ``make signoff`` from a clean checkout, which laid both out again
 and read SIGNOFF PASS for both.
+
+Base-26 and final-3 are the first layouts of the RTL with the reset gates,
+the extension header length and the latency holds (``rtl_freeze.rst``), in
+the same outline and pin placement. Final-3 missed setup on the paths from
+the descriptor pins through the beat count's adder, which the final's patch
+then took off those paths, and final-4 is laid out from that patch. Final-4
+failed sign-off on one input whose port buffer setup repair had removed, and
+final-5 is laid out again from the global route with the flow's step that
+gives such an input its buffer back. On base-26 that step changes nothing:
+its global route database and routed DEF came out byte for byte the same.
+``signoff_port_fixes.rst`` records the sign-off of base-26 and final-5.
 
 Base-14 on are laid out in the frozen outline (262.656 x 164.160 um), with
 the clock tree in SLVT. Base-14 and base-15 were synthesized from the frozen
@@ -392,3 +447,6 @@ something:
 - ``signoff_base13.rst``: the second whole sign-off run, on base-13.
 - ``rtl_freeze.rst``: the RTL freeze and the outline that base-13's routed
   cell area gives at 48 %.
+- ``signoff_port_fixes.rst``: base-26 and final-3 to final-5, the RTL for
+  the port faults, the final's descriptor paths, the port-buffer step and
+  their sign-off.

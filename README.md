@@ -7,14 +7,14 @@ headers (outer Ethernet, IPv6 and its extension headers, UDP with VXLAN or
 GENEVE, inner Ethernet, IPv4 or IPv6, TCP or UDP), and sends one frame per MSS
 of payload to the MAC, with every length, sequence number, identifier and
 checksum rewritten. It is one hard block in ASAP7 at 1.0 GHz with 21 SRAM
-macros, about 61,000 cells after synthesis and 85,000 as placed and routed.
+macros, about 61,000 cells after synthesis and 86,000 as placed and routed.
 Two revisions share one outline (260.064 x 162.540 um) and one pin placement:
 base, and final, which adds inner BIG TCP as a patch on the frozen base RTL
 (`eco/`).
 
-![routed base layout, run base-25, cells coloured by unit](doc/layout.png)
+![routed base layout, run base-26, cells coloured by unit](doc/layout.png)
 
-Routed base layout of run base-25. Each standard cell is coloured by its unit
+Routed base layout of run base-26. Each standard cell is coloured by its unit
 (legend below the die); logic cells that lost their unit's name in synthesis
 take the unit of most of their neighbours, and buffers and the clock tree are
 grey. The SRAMs are outlined (payload banks A0 to A8 above B0 to B8, the
@@ -24,47 +24,54 @@ edge are the pins.
 ## Status
 
 Both revisions are signed off in one outline and pin placement, and every
-target below is met. `make signoff THREADS=8` ran as one call at commit
-bdc660d (and before it at 4f9b0bc, with byte-identical layouts, and after
-it at d0f716f from an empty build folder, with every figure of
-runs/signoff.csv the same, and at 2f717a5 on a replaced machine, whose
-routed DEFs matched d0f716f's byte for byte), from a
-clean checkout whose `build/` was an empty link: it built
-base and final to GDS, ran the project's own checks on each routed netlist
-(floorplan check, clock report, scan shift through all eight chains,
-four-state check), read SIGNOFF PASS for tx_gso-base (28 passed) and
-tx_gso-final (29 passed, the lock and the final's frozen check included),
-and found every pin of the two revisions in the same place
-(runs/signoff_resized.rst). runs/signoff.csv holds that run's figures, and
-`make handoff` in the same checkout then wrote both revisions' views. The outline was resized at
+target below is met. The layouts are base-26 and final-5, laid out from the
+RTL with the five changes that the port faults of runs/rtl_freeze.rst
+(section Reset gates, extension header length and latency holds) asked for:
+the register side cleared as `reg_rst_n` falls, both ports held closed until
+the retimed core reset acts, a nine-bit extension header length, and the
+segmenter's and ingress's latency holds. `make signoff THREADS=8` laid both
+out from a clean checkout at 008c637. There the base failed only sign-off's
+crossing search, on the register side's asynchronous clear, which is now
+listed as a crossing of its own (see Open items), and the final missed setup
+on its descriptor paths. The final's patch then took the beat count's adder
+off those paths (2307706), and the flow gives an input its port buffer back
+when setup repair has removed it (193f1b8). Sign-off then read SIGNOFF PASS
+for tx_gso-base (28 passed, the lock included) at 847189c's configuration
+and for tx_gso-final (29 passed, the lock and the final's frozen check
+included) at 193f1b8, and every pin of the two revisions was in the same
+place. The flow step of 193f1b8 changes nothing in
+base-26 (its routed DEF is byte for byte the same), so every figure below
+holds at 193f1b8. runs/signoff_port_fixes.rst records the runs, and
+runs/signoff.csv holds their figures. `make handoff` then wrote both
+revisions' views, and each mode's SDC read back alone matched the project's
+constraints on all 5,798 port and block slacks. The outline was resized at
 e7b80f6 so that the routed base stands at the specification's 48 %
-(runs/outline_resize.rst), and the layouts are base-25 and final-2. The
-base RTL is the RTL frozen at 95cad5e with three fixes, each made for a
-failing test and recorded in runs/rtl_freeze.rst.
+(runs/outline_resize.rst). The base RTL is the RTL frozen at 95cad5e with
+the changes recorded in runs/rtl_freeze.rst, each made for a failing test.
 
-| target | limit | base (base-25; make signoff at bdc660d) | final (final-2; the same run) | source |
+| target | limit | base (base-26) | final (final-5) | source |
 |---|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +24.3 ps | +4.8 ps | sign-off |
-| hold at SS and FF, both modes | at least 0 | +28.1 ps at SS, +6.7 ps at FF | +27.4 ps at SS, +8.1 ps at FF | sign-off |
+| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +20.4 ps | +22.7 ps | sign-off |
+| hold at SS and FF, both modes | at least 0 | +27.4 ps at SS, +8.6 ps at FF | +26.8 ps at SS, +7.5 ps at FF | sign-off |
 | `segment_cycles` | at most 25 | 25 | 25 (jumbo workload included) | bench, sign-off |
 | `header_latency` | at most 8 | 8 | 8 | bench, sign-off |
-| core insertion delay at SS, every sink | at most 350 ps | 326.0 ps (214.0 ps at FF) | 331.7 ps (223.8 ps at FF) | clock report |
-| skew over every sink, SRAM clock pins included | at most 80 ps | 36.0 ps at SS, 28.8 ps at FF | 49.6 ps at SS, 41.3 ps at FF | clock report |
-| port registers from their group's mean | at most 40 ps | 20.8 ps at SS, 10.5 ps at FF | 16.1 ps at SS, 8.8 ps at FF | clock report |
-| clock slew, port skew | sign-off's limits | 26.8 ps, 15.5 ps | 27.1 ps, 17.1 ps | sign-off |
-| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.47 % VDD, 1.89 % VSS | 2.47 % VDD, 1.89 % VSS | sign-off |
+| core insertion delay at SS, every sink | at most 350 ps | 345.9 ps (230.4 ps at FF) | 324.9 ps (216.5 ps at FF) | clock report |
+| skew over every sink, SRAM clock pins included | at most 80 ps | 52.5 ps at SS, 36.5 ps at FF | 39.6 ps at SS, 29.8 ps at FF | clock report |
+| port registers from their group's mean | at most 40 ps | 29.3 ps at SS, 19.9 ps at FF | 14.6 ps at SS, 10.9 ps at FF | clock report |
+| clock slew, port skew | sign-off's limits | 27.7 ps, 27.9 ps | 27.4 ps, 18.6 ps | sign-off |
+| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.47 % VDD, 1.89 % VSS | 2.71 % VDD, 1.89 % VSS | sign-off |
 | outline | 1.6:1, at most 43,614 um2 | 260.064 x 162.540 um, 42,271 um2 | the same (frozen check) | floorplan check, sign-off |
-| utilization (plan's definition) | 48 % base, 52 % final | 47.74 % (48 % rounded) | 50.42 % | floorplan check |
-| band density | at most 62 % base, 68 % final | 50.1 % | 53.1 % | floorplan check |
-| header window density (west of column 0) | at most 62 % | 53.2 % | 55.4 % | floorplan check |
-| SLVT share of cells | at most 32 % | 14.3 % | 10.4 % | floorplan check |
+| utilization (plan's definition) | 48 % base, 52 % final | 48.05 % | 50.41 % | floorplan check |
+| band density | at most 62 % base, 68 % final | 49.7 % | 52.1 % | floorplan check |
+| header window density (west of column 0) | at most 62 % | 54.4 % | 56.2 % | floorplan check |
+| SLVT share of cells | at most 32 % | 11.4 % | 11.4 % | floorplan check |
 | DRC, LVS, routing | clean | clean | clean | sign-off |
-| cells | plan about 50,000 (54,000 final) | 60,704 after synthesis, 79,411 placed | 68,305 after synthesis, 86,049 placed | sign-off |
-| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 148.8 mW, 112.3 mW of it in the SRAMs | sign-off |
+| cells | plan about 50,000 (54,000 final) | 61,391 after synthesis, 80,325 placed | 67,663 after synthesis, 85,992 placed | sign-off |
+| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 148.4 mW, 112.3 mW of it in the SRAMs | sign-off |
 
 The final's utilization lies below the plan's 52 %, because both revisions
 share the outline that puts the base at 48 %, and the final's logic measures
-5.6 % more routed cell area than the base's instead of the 8 % estimated.
+4.9 % more routed cell area than the base's instead of the 8 % estimated.
 Nothing was padded. The routed base's cell area moves by about 2 % between
 outlines with the hold buffers that the clock tree and global routing add,
 so the outline was found by laying the base out in six outlines
@@ -86,8 +93,8 @@ target. tx_gso is one level with no partitions.
   equivalence checker at the ports of their units, and neither proof yet
   reaches the block's ports in full.
   - The aligner's: `make mutant-relation-equivalence` runs a chain of eight
-    checks on the unit of ingress and aligner, each proved (13 min at
-    6ffe9a2), whose hints state the relation between the two; its twin
+    checks on the unit of ingress and aligner, each proved (8 min at
+    2307706), whose hints state the relation between the two; its twin
     finds the mutant that keeps dropping different. `make
     mutant-invariants` (in CI) proves the design's side of the argument by
     induction. The step from the unit's ports to the block's is proved but
@@ -117,8 +124,8 @@ target. tx_gso is one level with no partitions.
     differ then. Open checks of each unit's reset insensitivity
     (`tests/unseen.py`, `make unseen`) carry the rest: the aligner's unit of
     design and mutant, every register the reset leaves unknown, is proved by
-    k-induction (20 and 18 min), and so is the walker with its differing
-    registers unknown (4 min); the template, payload buffer, merger, egress
+    k-induction (7 and 5 min at 008c637), and so is the walker with its
+    differing registers unknown (2 min); the template, payload buffer, merger, egress
     and register block pass in CI (`make unseen-quick`, with the twin `make
     unseen-fails`). The segmenter's check still fails, on input sequences
     that its producers never send and on header outputs that the merger
@@ -138,6 +145,14 @@ target. tx_gso is one level with no partitions.
     (doc/verification.rst, section Walker mutant). The final's draw judged
     the walker's mutant equivalent itself.
 - The descriptor's jumbo flag (bit 39) awaits the customer's approval.
+- Sign-off's crossing search cannot judge the register side's asynchronous
+  clear (`req_q`, `reg_ack`, `reg_rdata`), which the reg_clk reset
+  synchronizer's output asserts with `reg_rst_n` and releases on a `reg_clk`
+  edge. It is listed in `signoff/tx_gso.toml` as a crossing of scheme
+  `other` with its reason, which sign-off takes as listed and not verified.
+  Its release is timed as recovery and removal in the sign-off's slack, and
+  the bench's `reg_reset` run pulses `reg_rst_n` during 36 writes
+  (doc/verification.rst, section Short reset pulses).
 
 Closed since release 1.1: a hand-made mutant of the final's RTL that drops
 the walker's wait for window row r+1 passed the final's bench, because at
@@ -149,6 +164,14 @@ final-window-bench-fails` (in CI) finds the mutant different at both
 Sign-off runs the bench at 192 only.
 
 ## Releases
+
+The layouts base-26 and final-5 follow release 1.1 with the RTL changes for
+the port faults, the final's descriptor paths, the port-buffer step of the
+global route, the crossing entry of the register side and the hand-off SDC
+(runs/signoff_port_fixes.rst). The outline, the pin placement and the
+sign-off limits are those of release 1.1. No script or patch of an earlier
+ECO is retired by these layouts: the ECO stage (`flow/eco.tcl`) is part of
+the flow and ran on both.
 
 Release 1.1 is commit 4f9b0bc, on which `make signoff` read SIGNOFF PASS for
 both revisions in the resized outline and `make handoff` wrote their views
@@ -206,9 +229,8 @@ equivalence checks, the payload buffer's write-row proof and its twin, and
 the block's equivalence with the copy that reads the aligner's unit through
 its masks, the reset insensitivity of the template, payload buffer, merger,
 egress and register block, and its two twins), and runs `signoff --early` on
-the placed design. At bdc660d it took 12 minutes on the earlier machine, and
-at daf1b3e 24 minutes on the present one, with the default of eight
-threads. Yosys with SymbiYosys and Yices runs the open
+the placed design. At 008c637 it took 11 minutes on the present machine,
+with the default of eight threads. Yosys with SymbiYosys and Yices runs the open
 proofs.
 
 `make signoff` builds both revisions from the checkout to GDS and, for each,
@@ -217,4 +239,8 @@ check on the routed netlist, then the whole sign-off run (`make signoff
 SIGNOFF_RECORD=--record` renews `runs/signoff.csv`). `make handoff` writes for
 each revision the GDS, LEF, Liberty at SS and FF, routed netlist, SPEF and the
 SDC of each mode under `build/<revision>/handoff/` (doc/integration.rst).
+Each SDC is written from the routed block with the clocks propagated and the
+port budgets against their resolved reference pins, and is read back alone
+against the project's constraints (`make handoff-sdc-fails` shows that check
+refusing the earlier SDC, which only sourced the constraints).
 Make `build/` a link to a folder under `/var/cache` first.
