@@ -80,6 +80,22 @@ line that sources the constraints, and must see it differ; it differed on
 ``runs/signoff.csv`` holds the base rows of the first of these runs and the
 final rows of the second.
 
+``make signoff THREADS=8 SIGNOFF_RECORD=--record`` then ran as one call at
+ce8673e, the commit that records these runs, in another clean checkout with
+an empty ``build/`` link. It took 60 minutes and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_gso-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tx_gso-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   every pin on the same edge, layer and position in all layouts: yes
+
+Both routed DEFs were byte for byte those of base-26 and final-5 (SHA-256
+8246b0e434222cf2... and 9a0d7e44257a998a...), and ``runs/signoff.csv`` came
+out unchanged. ``make handoff`` in the same checkout wrote both revisions'
+views, and each mode's SDC matched the project's constraints on all 5,798
+slacks in both.
+
 Figures
 -------
 

@@ -44,7 +44,10 @@ base-26 (its routed DEF is byte for byte the same), so every figure below
 holds at 193f1b8. runs/signoff_port_fixes.rst records the runs, and
 runs/signoff.csv holds their figures. `make handoff` then wrote both
 revisions' views, and each mode's SDC read back alone matched the project's
-constraints on all 5,798 port and block slacks. The outline was resized at
+constraints on all 5,798 port and block slacks. `make signoff THREADS=8` then
+ran as one call at ce8673e from a clean checkout whose `build/` was an empty
+link, in 60 minutes: SIGNOFF PASS for both, every pin in the same place, both
+routed DEFs byte for byte those above, and runs/signoff.csv unchanged. The outline was resized at
 e7b80f6 so that the routed base stands at the specification's 48 %
 (runs/outline_resize.rst). The base RTL is the RTL frozen at 95cad5e with
 the changes recorded in runs/rtl_freeze.rst, each made for a failing test.
