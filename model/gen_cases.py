@@ -895,10 +895,17 @@ def case_mismatch_latency():
                 "after 2 idle cycles. Then super-packets that run 1 or 8 beats past their length or end with "
                 "a wrong keep, and early ends followed by early ends. The RTL of ccadff1 takes 25 of these "
                 "435 segments past their bound (tx_gso verification, section Header latency after a length "
-                "mismatch). Last, a 199-byte reference super-packet, one segment closed by beat 3, right "
+                "mismatch). Then a 199-byte reference super-packet, one segment closed by beat 3, right "
                 "or 1 to 3 idle cycles after a mismatch at mss 9,000 whose in_tlast on beat 173 drops "
                 "segment 1, and right or 1 to 2 idle cycles after a whole 144-beat segment and a mismatch "
-                "at mss 3,000 whose in_tlast on beat 9 comes before its segment 0 closes.", "test=short")
+                "at mss 3,000 whose in_tlast on beat 9 comes before its segment 0 closes. Last, 46 runs of "
+                "a single segment of 87 beats (length 5,558 at mss 9,000), two or three super-packets "
+                "dropped whole by an in_tlast before their segment 0 closes, and a reference super-packet "
+                "of length 5,432 at mss 1,344 (four segments, segment 0 closed by beat 23), with no idle "
+                "cycle or one between them. The dropped ones have length 9,156 at mss 9,000 and 8 to 32 "
+                "beats, or a length of two or three segments at mss 9,000 or 1,344 and 8 to 32 beats. The "
+                "RTL of 6017083 takes segment 0 of the last super-packet past its bound in 44 of the 46 "
+                "runs, by 1 to 10 cycles (section Header latency after a length mismatch).", "test=short")
     seed = 16000
 
     # an early in_tlast after segment 0 closes
@@ -943,11 +950,85 @@ def case_mismatch_latency():
         case.add(data[:10 * model.LANES], desc)
         case.add_reference(payload=SHORT_SINGLE, mss=REFERENCE_MSS, seed=seed + 2, gaps=gap)
         seed += 3
+
+    # super-packets dropped whole between a long segment and four segments
+    for run in DROPPED_RUNS:
+        for gap in (0, 1):
+            add_dropped_run(case, run, seed, gap)
+            seed += 5
     return case
 
 
 # 199 bytes of the reference chain, one segment that beat 3 closes
 SHORT_SINGLE = 43
+
+# length 5,558 at mss 9,000, one segment of 87 beats
+DROPPED_LEAD_PAYLOAD = 5402
+
+# length 5,432 at mss 1,344, segments of 1,500, 1,500, 1,500 and 1,400 bytes, segment 0 closed by beat 23
+DROPPED_NEXT_PAYLOAD = 5276
+
+# the dropped super-packets of a run: mss, payload that their length gives, and the beats sent of each
+DROPPED_PAIRS = [(9000, 9000, (first, second)) for first in (8, 16, 32) for second in (8, 16, 26)]
+DROPPED_RUNS = DROPPED_PAIRS + [(9000, 9000, (8, 8, 8)), (9000, 9000, (16, 16, 16))] \
+    + [(9000, segments * 9000, beats) for segments in (2, 3) for beats in ((8, 8), (32, 26), (8, 8, 8))] \
+    + [(REFERENCE_MSS, (segments - 1) * REFERENCE_MSS + 700, beats) for segments in (2, 3)
+       for beats in ((8, 8), (22, 22), (8, 8, 8))]
+
+DROPPED_RANDOM = 24
+
+
+def add_dropped_run(case, run, seed, gap):
+    """The single segment of 87 beats, then the dropped super-packets of the run, each cut by an in_tlast on
+    its last beat before segment 0 closes, then the super-packet of four segments. All but the first follow
+    after gap idle cycles."""
+    mss, payload, beats = run
+    case.add_reference(payload=DROPPED_LEAD_PAYLOAD, mss=9000, seed=seed, gaps=100)
+    for number, count in enumerate(beats):
+        data, desc = mismatch_packet(seed + 1 + number, mss, payload)
+        case.add(data[:count * model.LANES], desc, gap)
+    case.add_reference(payload=DROPPED_NEXT_PAYLOAD, mss=REFERENCE_MSS, seed=seed + 1 + len(beats), gaps=gap)
+
+
+def random_fitting_chain(generator, hdr_bytes, seed):
+    while True:
+        spec = random_chain_spec(generator)
+        spec.update(sequence=generator.getrandbits(32), ident=generator.getrandbits(16),
+                    sport=generator.randrange(49152, 65536), seed=seed)
+        chain = pk.make_chain(**spec)
+        if fits(chain, spec["tunnel"], hdr_bytes):
+            return chain, spec["tunnel"]
+
+
+def add_dropped_random(case, generator, count, seed, hdr_bytes):
+    """Random chains: a single segment of 40 to 140 beats at mss 9,000, two super-packets of mss 1,000 to
+    9,000 and 2 to 4 segments whose in_tlast falls on one of the 41 beats after the header beats and before
+    segment 0 closes, then a super-packet of 2 to 4 segments whose segment 0 is 1,520 bytes, each of the last
+    three after 0 or 1 idle cycles."""
+    for number in range(count):
+        chain, tunnel = random_fitting_chain(generator, hdr_bytes, seed)
+        header = pk.header_size(chain)
+        size = generator.randint(40, 140) * model.LANES - generator.randint(0, model.LANES - 1)
+        case.add_chain(chain, size - header, mss=9000, tunnel=tunnel, seed=seed,
+                       checksums=generator.choice(CHECKSUM_FLAGS), gaps=100)
+
+        for part in range(2):
+            chain, tunnel = random_fitting_chain(generator, hdr_bytes, seed + 1 + part)
+            header = pk.header_size(chain)
+            mss = generator.randint(1000, 9000)
+            data, _ = pk.build(chain, pk.payload_bytes(generator.randint(2, 4) * mss, seed + 1 + part))
+            outer, inner, ipv4 = generator.choice(CHECKSUM_FLAGS)
+            desc = Descriptor(mss=mss, length=len(data), tunnel=tunnel, csum_outer=outer, csum_inner=inner,
+                              csum_ipv4=ipv4)
+            first = -(-header // model.LANES)
+            last = generator.randint(first, min(first + 40, (header + mss - 1) // model.LANES - 1))
+            case.add(data[:(last + 1) * model.LANES], desc, generator.randint(0, 1))
+
+        chain, tunnel = random_fitting_chain(generator, hdr_bytes, seed + 3)
+        mss = 1520 - pk.header_size(chain)
+        case.add_chain(chain, generator.randint(1, 3) * mss + generator.randint(1, mss), mss=mss, tunnel=tunnel,
+                       seed=seed + 3, checksums=generator.choice(CHECKSUM_FLAGS), gaps=generator.randint(0, 1))
+        seed += 4
 
 
 LENGTH_LIMIT = 65535 + model.HDR_BYTES
@@ -1379,6 +1460,14 @@ def case_jumbo_window(hdr_bytes, summary):
                 case.add_chain(chain, payload, mss=mss, seed=seed, gaps=60)
                 case.add_reference(payload=size - REFERENCE_HEADER, mss=9000, seed=seed + 1, gaps=gap)
                 seed += 2
+
+        # super-packets dropped whole between a long segment and four segments, directed and random
+        seed += 100
+        for run in DROPPED_PAIRS:
+            for gap in (0, 1):
+                add_dropped_run(case, run, seed, gap)
+                seed += 5
+        add_dropped_random(case, random.Random(seed), DROPPED_RANDOM, seed + 100, hdr_bytes)
     return case
 
 
@@ -1401,11 +1490,15 @@ def case_jumbo_window_320():
                              "row 3 waits for window row 4, and in one (H = 224) it starts at byte 164 and row 2 "
                              "waits for row 3. Then the reference jumbogram with the same gap before beat 2, an "
                              "unflagged GENEVE chain whose header ends at byte 320, with and without the gap, and a "
-                             "reference super-packet of 2 segments. Last, a chain of H = 316 with two 80-byte outer "
+                             "reference super-packet of 2 segments. Then a chain of H = 316 with two 80-byte outer "
                              "destination options headers, at mss 330 with 661 payload bytes and at mss 200 with "
                              "601, whose last two segments are closed by one beat, each followed after 0 to 2 idle "
                              "cycles by a reference super-packet of 157 or 192 bytes, held to its bound of 26 "
-                             "cycles from its first beat.")
+                             "cycles from its first beat. Last, the 18 runs of ``mismatch_latency`` with two "
+                             "dropped super-packets of length 9,156, and 24 random runs of a single segment of 40 "
+                             "to 140 beats, two super-packets of 2 to 4 segments dropped whole by an in_tlast on one "
+                             "of the 41 beats after their header beats, and a super-packet whose segment 0 is 1,520 "
+                             "bytes, with no idle cycle or one between them.")
 
 
 def window_cases():

@@ -443,8 +443,10 @@ def test_mismatch_latency_groups():
     case = gen_cases.case_mismatch_latency()
     result = model.run_case(case.beats)
     spans = packet_spans(case.beats)
-    assert len(spans) == 2 * 72 + 2 * 9 + 3 * 6 + 2 * 4 + 3 * 3
-    assert result.counters["DESC_ERR"] == 72 + 9 + 2 * 6 + 4 + 3 and result.counters["SP_IN"] == len(spans)
+    runs = gen_cases.DROPPED_RUNS
+    assert len(spans) == 2 * 72 + 2 * 9 + 3 * 6 + 2 * 4 + 3 * 3 + sum(2 * (len(beats) + 2) for _, _, beats in runs)
+    assert result.counters["DESC_ERR"] == 72 + 9 + 2 * 6 + 4 + 3 + sum(2 * len(beats) for _, _, beats in runs)
+    assert result.counters["SP_IN"] == len(spans)
     assert not any(frame.pass_whole or frame.header_beat for frame in result.frames)
 
     # an early in_tlast cut beats after the closing beat of segment 0: the segments closed before it are sent
@@ -471,6 +473,31 @@ def test_mismatch_latency_groups():
         assert whole[1] - whole[0] == 143 and lengths(whole) == [header + 9000]
         assert cut[0] == whole[1] + 1 and cut[1] - cut[0] == 9 and lengths(cut) == []
         assert case.beats[short[0]].gap == number and lengths(short) == [199]
+
+    check_dropped_runs(case, result, spans[2 * 72 + 2 * 9 + 3 * 6 + 2 * 4 + 3 * 3:], runs)
+
+
+def check_dropped_runs(case, result, spans, runs):
+    """Each run: the 87-beat segment, super-packets that send nothing, and four segments whose first is closed by
+    beat 23, all after 0 or 1 idle cycles but the first."""
+    header = gen_cases.REFERENCE_HEADER
+    lengths = lambda span: [frame.length for frame in result.frames if span[0] <= frame.ingress_beat <= span[1]]
+    closing = lambda span: [frame.ingress_beat - span[0] for frame in result.frames
+                            if span[0] <= frame.ingress_beat <= span[1]]
+    position = 0
+    for mss, payload, beats in runs:
+        for gap in (0, 1):
+            lead, *dropped, last = spans[position:position + len(beats) + 2]
+            position += len(beats) + 2
+            assert lead[1] - lead[0] == 86 and lengths(lead) == [5558] and case.beats[lead[0]].gap == 100
+            for span, count in zip(dropped, beats):
+                desc = Descriptor.decode(case.beats[span[0]].desc)
+                assert (desc.mss, desc.length) == (mss, header + payload) and case.beats[span[0]].gap == gap
+                assert span[1] - span[0] + 1 == count and count - 1 < (header + mss - 1) // model.LANES
+                assert lengths(span) == []
+            assert lengths(last) == [1500, 1500, 1500, 1400] and closing(last)[0] == 23
+            assert case.beats[last[0]].gap == gap
+    assert position == len(spans)
 
 
 def test_many_segments_beyond_1024():
@@ -980,10 +1007,36 @@ def test_jumbo_inner_routing_destination():
     assert segment[90] == 43 and segment[124:148] == data[132:156]
 
 
+# the runs with dropped super-packets at the end of jumbo_window_320, four super-packets each
+WINDOW_DROPPED_RUNS = 2 * len(gen_cases.DROPPED_PAIRS) + gen_cases.DROPPED_RANDOM
+
+
+def test_window_320_dropped_runs():
+    case = gen_cases.case_jumbo_window_320()
+    result = model.run_case(case.beats, hdr_bytes=320, revision="final")
+    spans = packet_spans(case.beats)[-4 * WINDOW_DROPPED_RUNS:]
+    directed = 4 * 2 * len(gen_cases.DROPPED_PAIRS)
+    check_dropped_runs(case, result, spans[:directed], gen_cases.DROPPED_PAIRS)
+
+    frames = lambda span: [frame for frame in result.frames if span[0] <= frame.ingress_beat <= span[1]]
+    data = lambda span: b"".join(beat.data[:bin(beat.keep).count("1")] for beat in case.beats[span[0]:span[1] + 1])
+    for number in range(gen_cases.DROPPED_RANDOM):
+        lead, *dropped, last = spans[directed + 4 * number:directed + 4 * number + 4]
+        assert 40 <= lead[1] - lead[0] + 1 <= 140 and case.beats[lead[0]].gap == 100
+        assert len(frames(lead)) == 1 and not frames(lead)[0].pass_whole
+        for span in dropped:
+            desc = Descriptor.decode(case.beats[span[0]].desc)
+            header = model.walk(data(span), desc.length, desc.tunnel, hdr_bytes=320).header_length
+            assert -(-header // model.LANES) <= span[1] - span[0] < (header + desc.mss - 1) // model.LANES
+            assert desc.length > header + desc.mss and frames(span) == [] and case.beats[span[0]].gap in (0, 1)
+        sent = frames(last)
+        assert 2 <= len(sent) <= 4 and sent[0].length == 1520 and case.beats[last[0]].gap in (0, 1)
+
+
 def test_window_320_five_header_rows():
     case = gen_cases.case_jumbo_window_320()
     result = model.run_case(case.beats, hdr_bytes=320, revision="final")
-    spans = packet_spans(case.beats)[-12:]
+    spans = packet_spans(case.beats)[-12 - 4 * WINDOW_DROPPED_RUNS:-4 * WINDOW_DROPPED_RUNS]
     frames = result.frames
     for number, (mss, payload) in enumerate([(330, 661)] * 3 + [(200, 601)] * 3):
         (first, last), (short_first, short_last) = spans[2 * number:2 * number + 2]
