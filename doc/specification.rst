@@ -342,7 +342,8 @@ first beat. Its first beat is therefore held while the rows queued ahead of it
 could delay its header. A first beat is held when either of these holds:
 
 - the segmenter's backlog flag is set, which it is when more than 16 rows wait
-  to be issued,
+  to be issued, or while a super-packet with a queued end entry still holds a
+  written set or its record,
 - the previous super-packet's last beat was taken less than seven cycles
   before and ended a pass-whole frame or a long segment, that is one of 18
   beats or more when it is the super-packet's only segment, or of
@@ -729,7 +730,8 @@ super-packet.
 The ingress holds the closing beat of a segment until its header can leave
 within 8 cycles. The ready flag is registered two cycles ahead of the
 acceptance, so it looks five cycles ahead of the issue. It is set when at
-most five rows of earlier segments are left to read, and either a written set
+most five rows of earlier segments are left to read, no super-packet with a
+queued end entry holds a written set or its record, and either a written set
 is spare beyond the segments already queued, or the set being filled (or
 started in that cycle) has its class sums in the record or arriving. Closing
 beats are taken at least six cycles apart, so that the flag has seen the
@@ -740,18 +742,23 @@ reference workload gives ``segment_cycles`` = 25 and ``header_latency`` = 8.
 
 The field engine runs ahead of the entries, so a super-packet that ends early
 can leave written sets for segments that are dropped while the engine still
-holds its record. The end entry frees both. The written sets of its
-super-packet that no segment has claimed are discarded, one a cycle, and then
-the record is dropped, so that the engine can start on the next super-packet.
-This is done at the head of the queue, or earlier, from the cycle after the
-end entry comes to stand directly behind the entry whose rows are being
-issued; the end entry's super-packet is then that entry's, or the next one when
-that entry is the last segment of its own. No set of the super-packet is
-claimed after that entry, so no set that is still needed is lost. The first set of the next
-super-packet is then prepared while that entry is read, rather than after it,
-and the ready flag no longer counts the dropped sets as spare. At the head the
-end entry takes an issue cycle of its own, so the row count of the ready flag
-and the backlog flag counts it as one row.
+holds its record. The end entry frees both, wherever it stands in the queue.
+Each queued entry's super-packet is known from the one being issued and the
+last segments and end entries ahead of it. Once a super-packet's end entry is
+queued, the engine starts no set for it beyond those that its queued segments
+can still claim, and drops its record when those are written. Its written sets
+are discarded, one a cycle, as soon as no segment of it is left in the queue
+to claim one, so no set that is still needed is lost. This runs while earlier
+entries are read, so the engine can go on to the next super-packet, and in
+the common case an end entry leaves the head in a cycle of its own. The row
+count of the ready flag and the backlog flag counts an end entry as one row.
+While a super-packet with a queued end entry still holds a written set or its
+record, both flags are held (the ready flag low, the backlog flag high). The
+end entry could then take more cycles at the head, up to the time the engine
+waits for the record's class sums. The entries' super-packets are registered,
+so the release follows the queue one cycle late. Tags of three bits name the
+super-packets, since the engine can run several of them ahead of the issue
+when dropped ones lie between.
 
 Two cases of the interface document are counted differently. A short last
 segment closed by its predecessor's beat is read right after the predecessor.

@@ -437,7 +437,7 @@
  
    localparam logic [1:0] ENT_SEG   = 2'd0;
    localparam logic [1:0] ENT_PIECE = 2'd1;
-@@ -188,7 +188,7 @@
+@@ -187,7 +187,7 @@
    logic [2:0]  e_st;
    logic        e_set;
    logic [KW-1:0] e_k;
@@ -445,8 +445,8 @@
 +  logic [19:0] e_rem;
    logic [31:0] e_seq;
    logic [15:0] e_id;
-   logic [1:0]  e_tag;
-@@ -278,7 +278,7 @@
+   logic [2:0]  e_tag;
+@@ -277,7 +277,7 @@
            set_wp <= ~set_wp;
            e_seq  <= e_seq + {18'd0, rec_mss};
            e_id   <= e_id + 16'd1;
@@ -454,8 +454,8 @@
 +          e_rem  <= e_rem - 20'(e_p);
            if (e_last) begin
              e_k      <= '0;
-             e_tag    <= e_tag + 2'd1;
-@@ -319,8 +319,8 @@
+             e_tag    <= e_tag + 3'd1;
+@@ -318,8 +318,8 @@
    always_ff @(posedge clk) begin
      case (e_st)
        3'd1: begin

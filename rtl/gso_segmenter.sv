@@ -151,7 +151,7 @@ module gso_segmenter #(
   // field sets, filled ahead of their segments
 
   logic [1:0]  set_state [2];
-  logic [1:0]  set_tag   [2];
+  logic [2:0]  set_tag   [2];
   logic [8:0]  set_h     [2];
   logic [7:0]  set_o6    [2];
   logic [7:0]  set_ou    [2];
@@ -169,19 +169,18 @@ module gso_segmenter #(
   logic        set_full  [2];
 
   logic       iss_busy;
-  logic [1:0] iss_tag;
+  logic [2:0] iss_tag;
   logic       set_claim;
   logic       set_claim_idx;
   logic       set_done;
   logic       set_done_idx;
   logic       end_head;
-  logic       end_next_q;
-  logic       end_now;
   logic       end_discard;
   logic       end_abort;
   logic       end_seen;
-  logic [1:0] end_tag_q;
-  logic [1:0] end_tag;
+  logic [7:0] ended_q;
+  logic [7:0] spent_q;
+  logic [7:0] dead_q;
 
   // field engine
 
@@ -191,7 +190,7 @@ module gso_segmenter #(
   logic [16:0] e_rem;
   logic [31:0] e_seq;
   logic [15:0] e_id;
-  logic [1:0]  e_tag;
+  logic [2:0]  e_tag;
   logic [13:0] e_p;
   logic        e_last;
   logic [15:0] e_oip6;
@@ -281,7 +280,7 @@ module gso_segmenter #(
           e_rem  <= e_rem - 17'(e_p);
           if (e_last) begin
             e_k      <= '0;
-            e_tag    <= e_tag + 2'd1;
+            e_tag    <= e_tag + 3'd1;
             rec_take <= 1'b1;
           end else begin
             e_k <= e_k + KW'(1);
@@ -295,7 +294,7 @@ module gso_segmenter #(
       // an end entry for the super-packet being prepared drops its record
       if (end_abort) begin
         e_k      <= '0;
-        e_tag    <= e_tag + 2'd1;
+        e_tag    <= e_tag + 3'd1;
         rec_take <= 1'b1;
       end
     end
@@ -361,29 +360,64 @@ module gso_segmenter #(
   // set bookkeeping
 
 
-  // an end entry first discards the prepared sets of its super-packet, then its record
-  assign end_head    = (q_count != 3'd0) && (q_kind[q_rd] == ENT_END) && !iss_busy;
-  assign end_now     = end_head || end_next_q;
-  assign end_tag     = end_next_q ? end_tag_q : iss_tag;
-  assign end_discard = end_now && (set_state[set_cp] == SET_READY) && (set_tag[set_cp] == end_tag);
-  assign end_hold    = end_now && (e_tag == end_tag);
-  assign end_abort   = end_now && !end_discard && (e_tag == end_tag) && (e_st == 3'd0)
-                     && rec_valid && !rec_take;
-  assign end_seen    = end_head && !end_discard && (e_tag != iss_tag);
+  // A super-packet whose end entry is queued gets no set beyond those its queued segments can still claim,
+  // and its record is dropped once those are written. Its other sets are discarded, one a cycle, as soon as
+  // no segment of it is left to claim one, so that the end entry normally leaves the head in its own cycle.
+  // Tags are three bits wide, since the engine runs several super-packets ahead when dropped ones lie between.
+  logic [2:0] entry_tag   [4];
+  logic [7:0] ended;
+  logic [2:0] waiting     [8];
+  logic [1:0] prepared    [8];
 
-  // An end entry directly behind the entry being issued frees the sets and record of its super-packet before
-  // it reaches the head, since no set of that super-packet is claimed later. Waiting for the head keeps the
-  // field engine on dropped sets while that entry is read, and the next super-packet's first header waits too.
-  // Its super-packet is the next one when the entry being issued is the last segment of its own.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_next_q <= 1'b0;
-      end_tag_q  <= '0;
-    end else begin
-      end_next_q <= iss_busy && (q_count >= 3'd2) && (q_kind[q_rd + 2'd1] == ENT_END);
-      end_tag_q  <= iss_tag + {1'b0, (q_kind[q_rd] == ENT_SEG) && q_last[q_rd]};
+  always_comb begin
+    logic [1:0] index;
+    logic       valid;
+    logic       closes;
+
+    ended = '0;
+    for (int t = 0; t < 8; t++) begin
+      waiting[t]  = '0;
+      prepared[t] = {1'b0, (e_st != 3'd0) && (e_tag == 3'(t)) && (set_state[e_set] == SET_FREE)};
+      for (int s = 0; s < 2; s++) begin
+        prepared[t] = prepared[t] + {1'b0, (set_state[s] == SET_READY) && (set_tag[s] == 3'(t))};
+      end
+    end
+
+    closes = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      index = q_rd + 2'(k);
+      valid = (q_count > 3'(k));
+      entry_tag[k] = (k == 0) ? iss_tag : entry_tag[k - 1] + {2'd0, closes};
+      closes = valid && (q_kind[index] == ENT_END || (q_kind[index] == ENT_SEG && q_last[index]));
+      if (valid && q_kind[index] == ENT_END) begin
+        ended[entry_tag[k]] = 1'b1;
+      end
+      if (valid && q_kind[index] == ENT_SEG && !(k == 0 && iss_busy)) begin
+        waiting[entry_tag[k]] = waiting[entry_tag[k]] + 3'd1;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ended_q <= '0;
+      spent_q <= '0;
+      dead_q  <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        ended_q[t] <= ended[t];
+        spent_q[t] <= ended[t] && ({1'b0, prepared[t]} >= waiting[t]);
+        dead_q[t]  <= ended[t] && (waiting[t] == 3'd0);
+      end
+    end
+  end
+
+  assign end_head    = (q_count != 3'd0) && (q_kind[q_rd] == ENT_END) && !iss_busy;
+  assign end_discard = (set_state[set_cp] == SET_READY) && dead_q[set_tag[set_cp]];
+  assign end_hold    = spent_q[e_tag];
+  assign end_abort   = spent_q[e_tag] && (e_st == 3'd0) && rec_valid && !rec_take;
+  assign end_seen    = end_head && (e_tag != iss_tag)
+                     && !((set_state[set_cp] == SET_READY) && (set_tag[set_cp] == iss_tag));
 
   // a set can be claimed while it is filled, so a claim outranks the write
   always_ff @(posedge clk) begin
@@ -607,17 +641,25 @@ module gso_segmenter #(
 
   assign sets_ready = {2'd0, set_state[0] == SET_READY} + {2'd0, set_state[1] == SET_READY};
 
+  // An end entry leaves the head in its own cycle only once its super-packet holds no set and no record.
+  // Until then both flags are held, since the engine may still wait on the record's sums for a set.
+  logic end_pending;
+
+  assign end_pending = ended_q[e_tag]
+                    || ((set_state[0] == SET_READY) && ended_q[set_tag[0]])
+                    || ((set_state[1] == SET_READY) && ended_q[set_tag[1]]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hdr_ready <= 1'b0;
       backlog   <= 1'b0;
     end else begin
       // two registers lie between this count and the acceptance of the closing beat
-      hdr_ready <= (pend_rows <= 12'd5)
+      hdr_ready <= (pend_rows <= 12'd5) && !end_pending
                 && ((sets_ready > seg_waiting)
                     || ((sets_ready == seg_waiting) && (rec_sok || sums_soon)
                         && (e_start || (e_st != 3'd0 && set_state[e_set] == SET_FREE))));
-      backlog   <= (pend_rows > BACKLOG_ROWS);
+      backlog   <= (pend_rows > BACKLOG_ROWS) || end_pending;
     end
   end
 
@@ -635,7 +677,7 @@ module gso_segmenter #(
         bank_free[q_bank[q_rd]] <= 1'b1;
       end
       if ((issue_now && last_row && h_kind == ENT_SEG && q_last[q_rd]) || end_seen) begin
-        iss_tag      <= iss_tag + 2'd1;
+        iss_tag      <= iss_tag + 3'd1;
         slot_release <= 1'b1;
       end
     end

@@ -1,7 +1,8 @@
   // control state, defined in every cycle
-  (* keep *) logic [88:0] inv_control;
+  (* keep *) logic [113:0] inv_control;
   assign inv_control = {q_rd, q_wr, q_count, q_payok[0], q_payok[1], q_payok[2], q_payok[3], e_st, e_k, e_tag,
-                        set_wp, rec_take, end_next_q, set_state[0], set_state[1], set_full[0], set_full[1], set_cp,
+                        set_wp, rec_take, ended_q, spent_q, dead_q, set_state[0], set_state[1], set_full[0],
+                        set_full[1], set_cp,
                         iss_busy, iss_row, iss_set, ics_started, ics_s1, pend_rows, seg_waiting, hdr_ready, backlog,
                         iss_tag, slot_release, bank_free, w_valid, w_keep, w_last, w_bank_row, seg_tmpl_err,
                         seg_bad_q, seg_rec_q, sp_tmpl_bad, ev_par_tmpl, set_done, set_done_idx};
