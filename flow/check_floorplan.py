@@ -241,6 +241,27 @@ scan_flops = {i.getName(): i for i in cells if i.getMaster().getName().startswit
 plain_flops = [i for i in cells if re.match(r"^DFFH", i.getMaster().getName())]
 strays = [i.getName() for i in plain_flops if "meta_q" not in i.getName()]
 figure("unswapped_flops", f"{len(strays)} plain flops besides synchronizer first stages", not strays)
+
+# every flop but the reset synchronizer cells and the first stages of the data synchronizers
+flops = [i for i in cells if re.match(r"^(DFF|SDF)", i.getMaster().getName())]
+synchronizer = re.compile(r"(\.u_stage[12]$|meta_q)")
+scanned = {i.getName() for i in flops if not synchronizer.search(i.getName())}
+
+
+def scan_target(iterm):
+    """The flop whose scan input a load pin is: SI of a scan flop, or B1 of the multiplexer in front of
+    a flop with an asynchronous clear."""
+    pin = iterm.getMTerm().getName()
+    inst = iterm.getInst()
+    if pin == "SI":
+        return inst
+    if pin == "B1" and inst.getName().startswith("scan_mux_"):
+        out = inst.findITerm("Y").getNet()
+        loads = [t for t in out.getITerms() if not t.isOutputSignal()] if out is not None else []
+        if len(loads) == 1 and loads[0].getMTerm().getName() == "D":
+            return loads[0].getInst()
+    return None
+
 membership = {}
 chain_sizes = []
 chain_faults = []
@@ -251,7 +272,8 @@ for chain in range(CORE_CHAINS + 1):
     clocks = set()
     while net is not None:
         targets = sinks(net, {net.getName()})
-        scan_ins = [t for t in targets if not isinstance(t, tuple) and t.getMTerm().getName() == "SI"]
+        scan_ins = [scan_target(t) for t in targets if not isinstance(t, tuple)]
+        scan_ins = [inst for inst in scan_ins if inst is not None]
         ports = [t for t in targets if isinstance(t, tuple)]
         if len(scan_ins) > 1:
             chain_faults.append(f"chain {chain} forks at {net.getName()}")
@@ -260,7 +282,7 @@ for chain in range(CORE_CHAINS + 1):
             if (f"port", f"scan_out[{chain}]") not in ports:
                 chain_faults.append(f"chain {chain} ends without reaching scan_out[{chain}]")
             break
-        inst = scan_ins[0].getInst()
+        inst = scan_ins[0]
         if inst.getName() in membership or inst.getName() in members:
             chain_faults.append(f"{inst.getName()} in two chains")
             break
@@ -275,10 +297,12 @@ for chain in range(CORE_CHAINS + 1):
     if members and "meta_q" in members[-1]:
         chain_faults.append(f"chain {chain} ends on a synchronizer's first stage")
     chain_sizes.append(len(members))
-left_out = [n for n in scan_flops if n not in membership]
+left_out = sorted(n for n in scanned if n not in membership)
 figure("chains", " ".join(map(str, chain_sizes)) + (f"; {'; '.join(chain_faults[:3])}" if chain_faults else ""),
        not chain_faults and len(chain_sizes) == CORE_CHAINS + 1, "one clock a chain, chain 7 on reg_clk")
-figure("flops_in_one_chain", f"{len(membership)} of {len(scan_flops)} scan flops", not left_out)
+figure("flops_in_one_chain", f"{len(membership)} of {len(scanned)} flops" + (f"; {len(left_out)} outside, "
+       f"such as {', '.join(left_out[:3])}" if left_out else ""), not left_out,
+       "all but the reset synchronizer cells and the data synchronizers' first stages")
 core_sizes = chain_sizes[:CORE_CHAINS]
 spread = max(core_sizes) - min(core_sizes) if core_sizes else 0
 figure("chain_balance", f"clk chains {min(core_sizes)} to {max(core_sizes)}", spread <= 1 + max(core_sizes) // 100)

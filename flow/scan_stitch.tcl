@@ -27,9 +27,25 @@ proc clock_source {iterm} {
     return ""
 }
 
+# a flop with an asynchronous clear takes its scan input on the AO22 that the swap put in front of D
+proc scan_input {inst} {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        return [$inst findITerm SI]
+    }
+    if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match scan_mux_* [[$iterm getInst] getName]]} {
+                return [[$iterm getInst] findITerm B1]
+            }
+        }
+    }
+    return ""
+}
+
 set flops {clk {} reg_clk {}}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    set scan_pin [scan_input $inst]
+    if {$scan_pin eq ""} {
         continue
     }
     set source [clock_source [$inst findITerm CLK]]
@@ -37,7 +53,7 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] is clocked from '$source'"
     }
     set location [$inst getLocation]
-    dict lappend flops $source [list $inst {*}$location]
+    dict lappend flops $source [list $inst {*}$location $scan_pin]
 }
 
 proc snake {entries band_height} {
@@ -82,7 +98,7 @@ dict for {chain members} $chains {
     }
     foreach entry $members {
         set inst [lindex $entry 0]
-        [$inst findITerm SI] connect $previous
+        [lindex $entry 3] connect $previous
         set previous [[$inst findITerm QN] getNet]
         puts $report "$chain [$inst getName]"
     }

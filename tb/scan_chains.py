@@ -13,6 +13,13 @@ from pathlib import Path
 
 CHAINS = 8
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+RESET_STAGE = re.compile(r"\.u_stage[12]$")
+
+
+def is_chained(name, cell):
+    """Scan flops, and flops with an asynchronous clear outside the reset synchronizers, which the swap
+    gives a scan multiplexer."""
+    return cell.startswith("SDFH") or (cell.startswith("DFFASRHQN") and not RESET_STAGE.search(name))
 
 
 def main():
@@ -39,7 +46,8 @@ def main():
     listed = [name for chain in members.values() for name in chain]
     for name in sorted(name for name, count in Counter(listed).items() if count > 1):
         errors.append(f"{name} is listed more than once")
-    for name in sorted(set(name for name, cell in cells.items() if cell.startswith("SDFH")) - set(listed)):
+    chained = set(name for name, cell in cells.items() if is_chained(name, cell))
+    for name in sorted(chained - set(listed)):
         errors.append(f"{name} is a scan flop on no chain")
 
     for chain in range(CHAINS):
@@ -48,10 +56,10 @@ def main():
             cell = cells.get(name)
             if cell is None:
                 errors.append(f"chain {chain}: {name} is not in the netlist")
-            elif not cell.startswith("SDFH"):
+            elif not is_chained(name, cell):
                 errors.append(f"chain {chain}: {name} is a {cell}, not a scan flop")
             else:
-                # the kit's scan flops have only the inverted output
+                # the kit's scan flops, and the flops with a clear, have only the inverted output
                 inverted += 1
         lengths.append(len(members[chain]))
         inversions.append(inverted % 2)
