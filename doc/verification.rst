@@ -107,7 +107,8 @@ Runs
        right after a pass-whole frame (sections Header latency under backlog
        and Header latency after a long segment). Last, the segments that
        follow length mismatches, among them those closed while a mismatched
-       super-packet drains (section Header latency after a length mismatch).
+       super-packet drains and those behind two or three super-packets
+       dropped whole (section Header latency after a length mismatch).
      - DR-2, R2-1; interface, Throughput and latency
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
@@ -641,7 +642,7 @@ All 435 segments of the case then leave within 8 cycles and the ``short`` run
 passes. ``stress_random``, sent outside the bench with ``out_tready`` high,
 also keeps all 953 of its segments within 8 cycles.
 
-The case ends with segments closed while a super-packet with a length
+The case then sends segments closed while a super-packet with a length
 mismatch drains. A reference super-packet of ``length`` 18,156 at mss 9,000
 ends on beat 173, so segment 0 is sent and segment 1 dropped, and a 199-byte
 reference super-packet follows after 0 to 3 idle cycles. In the second group
@@ -657,6 +658,86 @@ the first group's segments left at 9 cycles and the second group's at 10:
 
 All of them now leave within 8 cycles (runs/rtl_freeze.rst, section Reset
 gates, extension header length and latency holds).
+
+Last come 46 runs of super-packets dropped whole. Each run starts after 100
+idle cycles with a reference super-packet of ``length`` 5,558 at mss 9,000,
+one segment of 87 beats. Two or three reference super-packets follow whose
+``in_tlast`` comes before their segment 0 closes, so that each is dropped
+whole. The run ends with a reference super-packet of ``length`` 5,432 at mss
+1,344, whose segments of 1,500, 1,500, 1,500 and 1,400 bytes are held to the
+bound of 8 and whose segment 0 is closed by beat 23. Every run is sent once
+with no idle cycle between its super-packets and once with one.
+``jumbo_window_320`` ends with the nine runs of two dropped super-packets of
+``length`` 9,156 at both gaps, and with 24 random runs over chains that fit
+the window of 320 bytes. A random run holds a single segment of 40 to 140
+beats, two super-packets of 2 to 4 segments at mss 1,000 to 9,000 whose
+``in_tlast`` falls on one of the 41 beats after their header beats, and a
+super-packet of 2 to 4 segments whose segment 0 is 1,520 bytes.
+
+The bench was run in the simulator on the RTL of 6017083 and on that of
+6f4e1af, with the final's sources patched from ``eco/`` and a copy of the
+final RTL at ``HDR_BYTES`` = 320 made as ``make final-window-bench`` makes
+it. The figures for each run come from a copy of the bench that lists every
+late segment rather than the first ten. On 6017083 the ``short`` run of the
+base bench and of the final bench both fail on ``mismatch_latency`` with 44
+late segments. Each is segment 0 of the last super-packet of a run, and 44 of
+the 46 runs have one:
+
+.. list-table:: Segment 0 of the last super-packet at 6017083, in cycles from its closing beat
+   :header-rows: 1
+   :widths: 30 10 24 18 18
+
+   * - dropped super-packets
+     - mss
+     - beats of each
+     - no idle cycle
+     - one idle cycle
+   * - two of ``length`` 9,156
+     - 9,000
+     - 8, 16 or 32, then 8, 16 or 26
+     - 9
+     - 9
+   * - three of ``length`` 9,156
+     - 9,000
+     - 8 each, or 16 each
+     - 9
+     - within 8
+   * - two of ``length`` 18,156 or 2,200
+     - 9,000 or 1,344
+     - 8 and 8, 32 and 26 (mss 9,000), 22 and 22 (mss 1,344)
+     - 11
+     - 11
+   * - three of ``length`` 18,156 or 2,200
+     - 9,000 or 1,344
+     - 8 each
+     - 18
+     - 17
+   * - two of ``length`` 27,156 or 3,544
+     - 9,000 or 1,344
+     - 8 and 8, 32 and 26 (mss 9,000), 22 and 22 (mss 1,344)
+     - 14
+     - 14
+   * - three of ``length`` 27,156 or 3,544
+     - 9,000 or 1,344
+     - 8 each
+     - 14
+     - 13
+
+The base bench prints:
+
+.. code-block:: text
+
+   BENCH FAIL short: 44 segments above their header latency bound (case mismatch_latency, cycle 83758)
+
+On 6017083 the final at ``HDR_BYTES`` = 320 fails ``jumbo_window_320`` with
+30 late segments. They are segment 0 of the last super-packet in all 18 directed runs
+at 9 cycles, and segment 0 of 1,520 bytes in 12 of the 24 random runs, five
+at 11 cycles and seven at 14. The segments before the added runs stay within
+their bounds in both cases. On 6f4e1af the ``short`` runs of both benches
+pass after 83,627 and 84,007 cycles, and ``jumbo_window_320`` passes at 320
+after 32,687 cycles. Every segment of both cases then leaves within 8 cycles
+and the counters match. ``jumbo_window_256``, which is unchanged, passes at
+256 after 17,057 cycles as before.
 
 Super-packets of more than 1,024 segments
 -----------------------------------------
@@ -2601,7 +2682,8 @@ super-packets arrive.
        after the gap
      - 3 with ``H`` from 260 to 296 and the TCP header from byte 220 to 236
        (row 3), 1 with ``H`` = 224 (row 2)
-     - as for 256, with ``H`` = 320
+     - as for 256, with ``H`` = 320, then the runs of super-packets dropped
+       whole (section Header latency after a length mismatch)
 
 The bench runs each case alone with ``+test=case`` and its ``HDR_BYTES``
 set to match (section Running). ``make final-window-bench`` writes the
