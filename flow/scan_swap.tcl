@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     }
     set data [[$inst findITerm D] getNet]
     set mux [odb::dbInst_create $block $ao22 scan_mux_$wrapped]
-    set muxed [odb::dbNet_create $block scan_mux_$wrapped]
+    set muxed [odb::dbNet_create $block scan_data_$wrapped]
     [$inst findITerm D] disconnect
     [$inst findITerm D] connect $muxed
     [$mux findITerm Y] connect $muxed
