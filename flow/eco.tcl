@@ -25,7 +25,20 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold
 # extracted after each round. A round that loses is taken back.
 set eco_hold_margin 3
 set eco_setup_margin 2
+
+# Case analysis holds scan_en constant in both modes, and a constant net shows no slew, so the slew of the
+# scan_en tree as routed would go unseen. The repair runs with scan_en free, which also times the scan inputs
+# in the functional mode, where their hold is that of the shift mode.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
 source tools/routed_repair.tcl
+set_mode func
+set_case_analysis 0 [get_ports scan_en]
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
 timing_summary eco
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/eco_paths.rpt
