@@ -52,10 +52,10 @@ count the flow repeats exactly.
      - 15,840.3 um\ :sup:`2`
    * - core less the macros
      - 24,624 um\ :sup:`2`
-   * - standard cells, base-26 routed, taps included
-     - 11,831 um\ :sup:`2`
+   * - standard cells, base-28 routed, taps included
+     - 11,856 um\ :sup:`2`
    * - utilization
-     - 48.05 %
+     - 48.15 %
    * - cell area that rounds to 48 % in this core
      - 11,696 to 11,942 um\ :sup:`2`
 
@@ -120,7 +120,7 @@ Band
 
 The band is the area below the columns, from the west edge of column 0 to the
 east edge of column 7 and from the core's south edge to the bottom of bank B.
-In run base-26 that is 50.544 to 257.668 um by 2.16 to 75.888 um. Its free
+In run base-28 that is 50.544 to 257.668 um by 2.16 to 75.888 um. Its free
 area is 12,071 um\ :sup:`2` once the template macros are taken out. Band
 density is the area of the cells whose centre lies in the band over that free
 area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
@@ -129,10 +129,10 @@ area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
    :header-rows: 1
 
    * - figure
-     - base-26, routed
+     - base-28, routed
      - limit
    * - band density
-     - 49.7 % (5,998 of 12,071 um\ :sup:`2`)
+     - 51.0 % (6,152 of 12,071 um\ :sup:`2`)
      - 62 %
 
 Template site
@@ -237,7 +237,7 @@ SLVT, except the balancing pads, which are there for their delay.
        channel mouth, one for each side's port registers, one for the SRAMs
        of each channel and one for the template macros
 
-The ingress registers (3,517 in base-26, at the west edge) and the egress
+The ingress registers (3,517 in base-28, at the west edge) and the egress
 registers (651, at the east edge) are those that take a port's input or
 drive an output. Both groups hang on the hub through branches of equal
 length and depth, so that a change of corner moves them alike (design review
@@ -270,7 +270,10 @@ A pad is counted as 25 ps at the slow corner and 15 ps at the fast one. Setup
 and hold are then repaired at both corners and in both modes, with a hold
 margin of 10 ps, and the cells are placed again. At the global route hold is
 repaired with 8 ps in hand, and 10 ps more at the SRAM inputs. The ECO stage
-then mends the last hold and setup ends on the routed and extracted design.
+then mends the last hold and setup ends and the slew and capacitance limits
+on the routed and extracted design. Case analysis holds ``scan_en``
+constant, and a constant net shows no slew, so the ECO stage lifts it for
+the repair to see the slew of the ``scan_en`` tree as routed.
 
 ``flow/clock_report.tcl`` measures the tree on the extracted routed design
 (``make clock-report``) and fails on a miss. Arrival is the mean of the early
@@ -281,33 +284,33 @@ included.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-26, extracted)
+   * - figure (base-28, extracted)
      - slow
      - fast
      - limit
    * - largest insertion delay
-     - 345.9 ps
-     - 230.4 ps
+     - 328.0 ps
+     - 218.4 ps
      - 350 ps at the slow corner
-   * - skew over 13,107 sinks
-     - 52.5 ps
-     - 36.5 ps
+   * - skew over 13,132 sinks
+     - 46.8 ps
+     - 35.2 ps
      - 80 ps
    * - ingress registers from their mean, largest
-     - 29.3 ps
-     - 19.9 ps
+     - 9.5 ps
+     - 5.7 ps
      - 40 ps
    * - egress registers from their mean, largest
-     - 20.7 ps
-     - 14.3 ps
+     - 13.1 ps
+     - 10.5 ps
      - 40 ps
    * - port registers from the mean of both groups, largest
-     - 27.9 ps
-     - 19.0 ps
+     - 10.5 ps
+     - 7.5 ps
      - 40 ps
    * - mean arrival, ingress and egress
-     - 300.1 and 291.5 ps
-     - 199.3 and 193.7 ps
+     - 274.4 and 266.8 ps
+     - 180.2 and 174.1 ps
      -
 
 The hub's output is reached after about 108 ps at the slow corner (the port's
@@ -390,20 +393,20 @@ project keeps no share of the 3 % for them as a target.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-26 sign-off run)
+   * - figure (base-28 sign-off run)
      - VDD
      - VSS
      - limit
    * - worst drop
      - 2.47 % at ``u_template.u_parity.u_ram``
-     - 1.89 % at the same SRAM
+     - 1.90 % at the same SRAM
      - 3 %
    * - worst standard cell
-     - 2.32 % at the top of channel 0 (x = 69.1 um)
-     - 1.78 % in channel 4 (x = 239.6 um, y = 138.8 um)
+     - 2.13 % at the top of the core (x = 77.0 um, y = 158.5 um)
+     - 1.75 % in channel 4 (x = 239.7 um, y = 138.8 um)
      -
    * - mean over every supply pin
-     - 0.38 %
+     - 0.39 %
      - 0.28 %
      -
    * - power on the workload
@@ -473,31 +476,33 @@ to ``reports/mid_cut.txt``.
 Scan
 ----
 
-Every flop but the reset synchronizer cells, the register side's flops with
-an asynchronous clear (``req_q``, ``reg_ack``, ``reg_rdata``) and the first
-stage of each data synchronizer (``meta_q``) is replaced by its scan twin
-after the floorplan, since the kit has no scan twin of a flop with an
-asynchronous clear. Eight chains are stitched after a first global placement.
-Chains 0 to 6 take the ``clk`` flops in seven slices of equal count from west
-to east, and chain 7 the 46 ``reg_clk`` scan flops. Each chain snakes north
-through its slice in 5.4 um bands. ``scan_en`` reaches the 13,127 SE pins of
-base-26 through a buffer tree.
+Every flop but the reset synchronizer cells and the first stage of each data
+synchronizer (``meta_q``) is in a chain. After the floorplan each plain flop
+is replaced by its scan twin. The kit has no scan twin of a flop with an
+asynchronous clear, so each of the register side's cleared flops (``req_q``,
+``reg_ack``, ``reg_rdata``, 34 in all) gets an AO22 in front of D instead,
+selected by ``scan_en`` and its complement from one shared inverter. Eight
+chains are stitched after a first global placement. Chains 0 to 6 take the
+``clk`` flops in seven slices of equal count from west to east, and chain 7
+the 80 ``reg_clk`` flops. Each chain snakes north through its slice in 5.4 um
+bands. ``scan_en`` reaches the 13,152 SE pins and the 34 multiplexers of
+base-27 through a buffer tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - chain (base-26)
+   * - chain (base-27)
      - clock
      - flops
-   * - 0, 3
+   * - 0, 1, 2, 4, 5
      - ``clk``
-     - 1,868 each
-   * - 1, 2, 4, 5, 6
+     - 1,872 each
+   * - 3, 6
      - ``clk``
-     - 1,869 each
+     - 1,873 each
    * - 7
      - ``reg_clk``
-     - 46
+     - 80
 
 Checks
 ------
@@ -505,12 +510,13 @@ Checks
 ``make check-floorplan`` holds the routed DEF (the placed one in CI) and the
 flow's settings to the figures of this document: the outline (at most
 43,614 um\ :sup:`2` at 1.6:1), utilization (48 % for base and 52 % for final,
-rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 54.4 % on base-26), the SLVT share of the
+rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 53.7 % on base-28), the SLVT share of the
 cells, the column order and orientation, the channel widths, the template site
 and orientation, the channel-mouth blockages, rows clear of macros, the pin
 sides and layers, the clock entry, the top routing layer (M7 for signals and
-clock), and the chains traced through the netlist (each scan flop in exactly
-one chain, one clock a chain, balanced clock chains, a tree on ``scan_en``).
+clock), and the chains traced through the netlist (every flop but the
+synchronizer cells above in exactly one chain, one clock a chain, balanced
+clock chains, a tree on ``scan_en``).
 It prints each figure and fails on a miss.
 
 Picture

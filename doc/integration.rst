@@ -66,16 +66,16 @@ Clocks
      - entry
      - insertion delay, SS / FF
      - port registers' mean arrival, SS / FF
-   * - ``clk``, base-26
+   * - ``clk``, base-28
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 345.9 / 230.4 ps
-     - ingress 300.1 / 199.3 ps, egress 291.5 / 193.7 ps
-   * - ``clk``, final-5
+     - at most 328.0 / 218.4 ps
+     - ingress 274.4 / 180.2 ps, egress 266.8 / 174.1 ps
+   * - ``clk``, final-6
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 324.9 / 216.5 ps
-     - ingress 282.2 / 185.9 ps, egress 284.4 / 184.0 ps
+     - at most 309.0 / 206.0 ps
+     - ingress 275.8 / 178.2 ps, egress 261.9 / 169.7 ps
    * - ``reg_clk``
      - 10 ns, asynchronous to ``clk``
      - south edge
@@ -84,8 +84,8 @@ Clocks
 
 The ingress and egress port registers are fed from one tap near mid-die by
 branches of equal length and depth, so that they move alike between corners.
-Each group lies within 29.3 ps (SS) and 19.9 ps (FF) of its own mean in
-base-26, and within 14.6 ps and 10.9 ps in final-5. The
+Each group lies within 13.1 ps (SS) and 10.5 ps (FF) of its own mean in
+base-28, and within 17.0 ps and 12.0 ps in final-6. The
 parent's DMA and MAC trees are to be matched to these arrivals.
 
 Port budgets
@@ -125,8 +125,8 @@ The resets are asynchronous, bounded by 1.0 ns from the pin with hold cut.
 Supplies and drop
 -----------------
 
-The sign-off runs read a static drop of 2.47 % on VDD and 1.89 % on VSS for
-base-26, and 2.71 % and 1.89 % for final-5, against the specification's 3 %.
+The sign-off runs read a static drop of 2.47 % on VDD and 1.90 % on VSS for
+base-28, and 2.47 % and 1.89 % for final-6, against the specification's 3 %.
 
 The supply pins are the block's M9 straps of VDD and VSS, 1.6 um wide and
 21.6 um apart for each net. The static drop was measured by sign-off with
@@ -141,11 +141,12 @@ A different parent pitch changes the feed points and needs a new run
 Test
 ----
 
-Scan is full but for the synchronizers, in eight chains: chains 0 to 6 on
-``clk`` (about 1,870 flops each in base, 1,905 in final) and chain 7 on ``reg_clk``
-(46 flops). The register side's 34 flops with an asynchronous clear
-(``req_q``, ``reg_ack``, ``reg_rdata``) have no scan twin and stand outside
-the chains, as the reset synchronizers do. Each chain runs from
+Scan is full but for the reset synchronizer cells and the first stage of each
+data synchronizer, in eight chains: chains 0 to 6 on ``clk`` (about 1,870
+flops each in base, 1,905 in final) and chain 7 on ``reg_clk`` (80 flops).
+The register side's flops with an asynchronous clear (``req_q``, ``reg_ack``,
+``reg_rdata``) are in chain 7 behind a scan multiplexer, and their clear
+follows ``reg_rst_n`` directly in test mode. Each chain runs from
 ``scan_in[n]`` to ``scan_out[n]``, and a chain may invert, since the scan
 flops have only an inverted output. The layout's chain table
 (``build/<revision>/scan_chains.txt``) gives the order and polarity. Shift

@@ -858,7 +858,7 @@ Scan shift simulation
 The scan shift testbench (``tb/scan_shift_tb.sv``, module ``scan_shift_tb``)
 checks the eight scan chains of the stitched netlist, placed or routed. It
 holds ``test_mode`` and ``scan_en`` high and both resets released, runs
-``clk`` and ``reg_clk`` in phase at 10 ns, and shifts 3,766 bits (twice the
+``clk`` and ``reg_clk`` in phase at 10 ns, and shifts 3,810 bits (twice the
 longest chain plus 64) into every ``scan_in`` pin. Once a chain is full,
 every bit on its ``scan_out`` is compared with the bit that entered the chain
 as many cycles before as the chain has flops. The bit is expected inverted
@@ -876,15 +876,23 @@ The chain lengths and inversions are taken from the chain list that the
 stitch step writes (``scan_chains.txt`` in the layout's build folder), never
 from the netlist's connections, so a broken stitch cannot change what is
 expected. ``tb/scan_chains.py`` checks that every member of the list is a
-scan flop of the netlist and that every scan flop is on exactly one chain,
-and writes the lengths and inversions as an include file for the testbench.
+scan flop of the netlist, or one of the register side's flops with an
+asynchronous clear, which shift through the AO22 in front of D, and that every
+such flop is on exactly one chain. It writes the lengths and inversions as an
+include file for the testbench. The floorplan check traces the chains through
+the netlist and counts every flop but the reset synchronizer cells and the
+data synchronizers' first stages (``flops_in_one_chain``). On base-26, whose
+34 cleared flops stood outside the chains, the check reads ``MISS
+flops_in_one_chain 13127 of 13161 flops; 34 outside`` and the chain script
+refuses the netlist with the same 34 flops. On base-28 the check reads 13,186
+of 13,186 flops.
 
 The cell models are written for each run by ``tb/gate_models.py`` into the
 run's folder. The combinational cells are copies of the kit's RVT models,
 renamed to the L and SL flavours of the netlist. The scan flops and the
 synchronizer's first stage have small behavioural models, and the clock
-gate, the reset synchronizer flop and the macros use the models in
-``tb/models/``. The run is zero-delay, so shift timing and hold are left to
+gate, the flop with an asynchronous clear (in the L and SL flavours) and the
+macros use the models in ``tb/models/``. The run is zero-delay, so shift timing and hold are left to
 timing analysis in the shift mode.
 
 The run is started from the repository root, on the placed netlist by
@@ -894,8 +902,8 @@ default::
     make scan-shift NETLIST=build/base/route.v
 
 It ends with ``SCAN PASS`` and one line a chain, and any other ending fails
-the target. The log is ``build/scan/shift/shift.log``. On the placed netlist
-the run takes about 3 s:
+the target. The log is ``build/scan/shift/shift.log``. The run takes a few
+seconds. On base-28's routed netlist (``make revision-signoff``) it gave:
 
 .. list-table::
    :header-rows: 1
@@ -908,21 +916,21 @@ the run takes about 3 s:
      - wrong
    * - 0, 1, 2, 4, 5
      - ``clk``
-     - 1,850
+     - 1,872
      - no
-     - 1,916
+     - 1,938
      - 0
    * - 3, 6
      - ``clk``
-     - 1,851
+     - 1,873
      - yes
-     - 1,915
+     - 1,937
      - 0
    * - 7
      - ``reg_clk``
-     - 81
-     - yes
-     - 3,685
+     - 80
+     - no
+     - 3,730
      - 0
 
 ``make scan-shift-fails`` runs the same testbench on a copy of the netlist

@@ -408,3 +408,44 @@ count's adder off them: a first beat is beat 0, so its length checks
 compare the length with 64, and later beats take the count stored with the
 first, which always equals the count of the stored length. Base-26 and
 final-5 are signed off (``signoff_port_fixes.rst``).
+
+Dropped super-packets in a row
+------------------------------
+
+A segment closed behind two super-packets in a row that a length mismatch
+dropped whole could leave 9 cycles after its closing beat. The early release
+served only the end entry directly behind the entry being issued, so the
+second end entry found its super-packet's prepared set still in place at the
+head, discarded it there and was popped a cycle later, while the row count
+of the ready flag had taken it as one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - fault
+     - change
+     - test, before and after
+   * - the end entry of a dropped super-packet that stood behind another end
+       entry freed its set and record only at the head
+     - ``gso_segmenter``: each queued entry's super-packet is worked out from
+       the one being issued. A super-packet whose end entry is queued gets no
+       set beyond those its queued segments can claim, its record is dropped
+       once those are written, and its other sets are discarded as soon as no
+       segment of it is left to claim one. The ready flag is low and the
+       backlog flag high while such a super-packet still holds a set or its
+       record. Tags are three bits wide.
+     - ``mismatch_latency``, 46 runs of two or three dropped super-packets
+       after an 87-beat segment: 44 late, at 9 to 18 cycles; all within 8.
+       ``jumbo_window_320``, 18 directed and 24 random runs: 30 late, at 9
+       to 14 cycles; all within 8
+
+The bench was run on the RTL of 6017083 and of 6f4e1af (doc/verification.rst,
+section Header latency after a length mismatch). On 6f4e1af every run of the
+base bench and of the final bench passes, ``make final-window-bench`` passes
+at 256 and 320 bytes, and random runs of seeds 2 to 9 with random egress
+ready pass on both revisions. ``segment_cycles`` and ``header_latency`` on
+the workload stay 25 and 8. Synthesis of the base gave 25 more flops (the
+three masks of eight super-packets and the wider tags, less the old release
+registers). Base-27 and final-6 are laid out from this RTL with the register
+side's cleared flops in the scan chains (``signoff_dropped_runs.rst``).

@@ -372,6 +372,39 @@ them without taps.
      - 0
      - 12,412
      - 91,892
+   * - base-27
+     - 2026-12-23
+     - 58d71c9
+     - GDS, sign-off failed on slew
+     - 16.4
+     - 0
+     - 28.0, 8.8
+     - 0 (743)
+     - 0
+     - 11,856
+     - 86,158
+   * - base-28
+     - 2026-12-23
+     - 14ea70a
+     - GDS, sign-off
+     - 16.4 (22.7 at sign-off)
+     - 0
+     - 28.0, 8.8 (27.2, 8.9 at sign-off)
+     - 0 (743)
+     - 0
+     - 11,856
+     - 86,159
+   * - final-6
+     - 2026-12-23
+     - 58d71c9 (final), the same at 14ea70a
+     - GDS, sign-off
+     - 16.7 (16.8 at sign-off)
+     - 0
+     - 27.9, 9.1 (27.6, 8.7 at sign-off)
+     - 0 (1,665)
+     - 0
+     - 12,443
+     - 92,090
 
 Base-19 to base-25 are laid out from base-18's synthesized netlist in
 smaller 1.6:1 outlines, to bring the routed base to the specification's
@@ -390,6 +423,15 @@ final-5 is laid out again from the global route with the flow's step that
 gives such an input its buffer back. On base-26 that step changes nothing:
 its global route database and routed DEF came out byte for byte the same.
 ``signoff_port_fixes.rst`` records the sign-off of base-26 and final-5.
+
+Base-27 and final-6 are laid out from the RTL whose segmenter frees a
+dropped super-packet's sets and record wherever its end entry is queued, with
+the register side's cleared flops in the scan chains behind an AO22 each.
+Base-27 failed sign-off on the slew of six SE pins of the ``scan_en`` tree,
+which case analysis hid from the routed repair. Base-28 is base-27 again from
+the ECO stage on, with ``scan_en`` free for that repair. The same ECO stage
+found nothing to repair on final-6, whose routed DEF it left byte for byte
+the same. ``signoff_dropped_runs.rst`` records both sign-off runs.
 
 Base-14 on are laid out in the frozen outline (262.656 x 164.160 um), with
 the clock tree in SLVT. Base-14 and base-15 were synthesized from the frozen
@@ -450,3 +492,6 @@ something:
 - ``signoff_port_fixes.rst``: base-26 and final-3 to final-5, the RTL for
   the port faults, the final's descriptor paths, the port-buffer step and
   their sign-off.
+- ``signoff_dropped_runs.rst``: base-27, base-28 and final-6, the release of
+  dropped super-packets, the register side in scan, the slew of the
+  ``scan_en`` tree and their sign-off.

@@ -1,31 +1,31 @@
 name,figure,value
 tx_gso-base,bench_header_latency,8
 tx_gso-base,bench_segment_cycles,25
-tx_gso-base,cell_area_um2,11658.5
+tx_gso-base,cell_area_um2,11684.1
 tx_gso-base,core_area_um2,40463.8
 tx_gso-base,die_area_um2,42270.8
-tx_gso-base,excepted_endpoints,514
+tx_gso-base,excepted_endpoints,450
 tx_gso-base,exceptions,12
-tx_gso-base,hold_slack_ns,0.008577
+tx_gso-base,hold_slack_ns,0.008854
 tx_gso-base,max_delays_ns,1
 tx_gso-base,period_ns,1
-tx_gso-base,power_mw,144.944
-tx_gso-base,setup_slack_ns,0.020439
-tx_gso-base,synth_cells,61391
-tx_gso-base,timed_endpoints,57871
-tx_gso-base,wire_length_um,838332
+tx_gso-base,power_mw,144.869
+tx_gso-base,setup_slack_ns,0.022709
+tx_gso-base,synth_cells,62365
+tx_gso-base,timed_endpoints,57957
+tx_gso-base,wire_length_um,864179
 tx_gso-final,bench_header_latency,8
 tx_gso-final,bench_segment_cycles,25
-tx_gso-final,cell_area_um2,12239.7
+tx_gso-final,cell_area_um2,12271
 tx_gso-final,core_area_um2,40463.8
 tx_gso-final,die_area_um2,42270.8
-tx_gso-final,excepted_endpoints,514
+tx_gso-final,excepted_endpoints,450
 tx_gso-final,exceptions,12
-tx_gso-final,hold_slack_ns,0.007451
+tx_gso-final,hold_slack_ns,0.008716
 tx_gso-final,max_delays_ns,1
 tx_gso-final,period_ns,1
-tx_gso-final,power_mw,148.356
-tx_gso-final,setup_slack_ns,0.022687
-tx_gso-final,synth_cells,67663
-tx_gso-final,timed_endpoints,58851
-tx_gso-final,wire_length_um,898779
+tx_gso-final,power_mw,148.406
+tx_gso-final,setup_slack_ns,0.016775
+tx_gso-final,synth_cells,67732
+tx_gso-final,timed_endpoints,58945
+tx_gso-final,wire_length_um,901874

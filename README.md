@@ -7,14 +7,14 @@ headers (outer Ethernet, IPv6 and its extension headers, UDP with VXLAN or
 GENEVE, inner Ethernet, IPv4 or IPv6, TCP or UDP), and sends one frame per MSS
 of payload to the MAC, with every length, sequence number, identifier and
 checksum rewritten. It is one hard block in ASAP7 at 1.0 GHz with 21 SRAM
-macros, about 61,000 cells after synthesis and 86,000 as placed and routed.
+macros, about 62,000 cells after synthesis and 86,000 as placed and routed.
 Two revisions share one outline (260.064 x 162.540 um) and one pin placement:
 base, and final, which adds inner BIG TCP as a patch on the frozen base RTL
 (`eco/`).
 
-![routed base layout, run base-26, cells coloured by unit](doc/layout.png)
+![routed base layout, run base-28, cells coloured by unit](doc/layout.png)
 
-Routed base layout of run base-26. Each standard cell is coloured by its unit
+Routed base layout of run base-28. Each standard cell is coloured by its unit
 (legend below the die); logic cells that lost their unit's name in synthesis
 take the unit of most of their neighbours, and buffers and the clock tree are
 grey. The SRAMs are outlined (payload banks A0 to A8 above B0 to B8, the
@@ -24,57 +24,49 @@ edge are the pins.
 ## Status
 
 Both revisions are signed off in one outline and pin placement, and every
-target below is met. The layouts are base-26 and final-5, laid out from the
-RTL with the five changes that the port faults of runs/rtl_freeze.rst
-(section Reset gates, extension header length and latency holds) asked for:
-the register side cleared as `reg_rst_n` falls, both ports held closed until
-the retimed core reset acts, a nine-bit extension header length, and the
-segmenter's and ingress's latency holds. `make signoff THREADS=8` laid both
-out from a clean checkout at 008c637. There the base failed only sign-off's
-crossing search, on the register side's asynchronous clear, which is now
-listed as a crossing of its own (see Open items), and the final missed setup
-on its descriptor paths. The final's patch then took the beat count's adder
-off those paths (2307706), and the flow gives an input its port buffer back
-when setup repair has removed it (193f1b8). Sign-off then read SIGNOFF PASS
-for tx_gso-base (28 passed, the lock included) at 847189c's configuration
-and for tx_gso-final (29 passed, the lock and the final's frozen check
-included) at 193f1b8, and every pin of the two revisions was in the same
-place. The flow step of 193f1b8 changes nothing in
-base-26 (its routed DEF is byte for byte the same), so every figure below
-holds at 193f1b8. runs/signoff_port_fixes.rst records the runs, and
-runs/signoff.csv holds their figures. `make handoff` then wrote both
-revisions' views, and each mode's SDC read back alone matched the project's
-constraints on all 5,798 port and block slacks. `make signoff THREADS=8` then
-ran as one call at ce8673e from a clean checkout whose `build/` was an empty
-link, in 60 minutes: SIGNOFF PASS for both, every pin in the same place, both
-routed DEFs byte for byte those above, and runs/signoff.csv unchanged. The outline was resized at
-e7b80f6 so that the routed base stands at the specification's 48 %
-(runs/outline_resize.rst). The base RTL is the RTL frozen at 95cad5e with
-the changes recorded in runs/rtl_freeze.rst, each made for a failing test.
+target below is met. The layouts are base-28 and final-6, laid out at
+14ea70a from the RTL whose segmenter frees a dropped super-packet's sets and
+record wherever its end entry stands in the queue (runs/rtl_freeze.rst,
+section Dropped super-packets in a row), with the register side's 34
+asynchronously cleared flops in scan chain 7 behind a scan multiplexer each.
+`make revision-signoff` read SIGNOFF PASS for tx_gso-base (28 passed, the
+lock included) and for tx_gso-final (29 passed, the lock and the final's
+frozen check included), every pin of the two revisions is in the same place,
+and `make handoff` wrote both revisions' views, whose SDCs matched the
+project's constraints on all 5,798 slacks in each mode. The first layout,
+base-27, failed sign-off on the slew of six pins of the `scan_en` tree, which
+case analysis had hidden from the routed repair; the ECO stage now lifts that
+case analysis for its repair, and base-28 is base-27 from the ECO stage on.
+runs/signoff_dropped_runs.rst records the runs, and runs/signoff.csv holds
+their figures. The outline was resized at e7b80f6 so that the routed base
+stands at the specification's 48 % (runs/outline_resize.rst). The base RTL is
+the RTL frozen at 95cad5e with the changes recorded in runs/rtl_freeze.rst,
+each made for a failing test.
 
-| target | limit | base (base-26) | final (final-5) | source |
+| target | limit | base (base-28) | final (final-6) | source |
 |---|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +20.4 ps | +22.7 ps | sign-off |
-| hold at SS and FF, both modes | at least 0 | +27.4 ps at SS, +8.6 ps at FF | +26.8 ps at SS, +7.5 ps at FF | sign-off |
+| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +22.7 ps | +16.8 ps | sign-off |
+| hold at SS and FF, both modes | at least 0 | +27.2 ps at SS, +8.9 ps at FF | +27.6 ps at SS, +8.7 ps at FF | sign-off |
 | `segment_cycles` | at most 25 | 25 | 25 (jumbo workload included) | bench, sign-off |
 | `header_latency` | at most 8 | 8 | 8 | bench, sign-off |
-| core insertion delay at SS, every sink | at most 350 ps | 345.9 ps (230.4 ps at FF) | 324.9 ps (216.5 ps at FF) | clock report |
-| skew over every sink, SRAM clock pins included | at most 80 ps | 52.5 ps at SS, 36.5 ps at FF | 39.6 ps at SS, 29.8 ps at FF | clock report |
-| port registers from their group's mean | at most 40 ps | 29.3 ps at SS, 19.9 ps at FF | 14.6 ps at SS, 10.9 ps at FF | clock report |
-| clock slew, port skew | sign-off's limits | 27.7 ps, 27.9 ps | 27.4 ps, 18.6 ps | sign-off |
-| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.47 % VDD, 1.89 % VSS | 2.71 % VDD, 1.89 % VSS | sign-off |
+| core insertion delay at SS, every sink | at most 350 ps | 328.0 ps (218.4 ps at FF) | 309.0 ps (206.0 ps at FF) | clock report |
+| skew over every sink, SRAM clock pins included | at most 80 ps | 46.8 ps at SS, 35.2 ps at FF | 41.7 ps at SS, 30.9 ps at FF | clock report |
+| port registers from their group's mean | at most 40 ps | 13.1 ps at SS, 10.5 ps at FF | 17.0 ps at SS, 12.0 ps at FF | clock report |
+| clock slew, port skew | sign-off's limits | 27.1 ps, 18.0 ps | 26.5 ps, 20.1 ps | sign-off |
+| static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.47 % VDD, 1.90 % VSS | 2.47 % VDD, 1.89 % VSS | sign-off |
+| full scan: every flop in a chain but the reset synchronizer cells and the data synchronizers' first stages | all | 13,186 of 13,186 | 13,431 of 13,431 | floorplan check, scan shift |
 | outline | 1.6:1, at most 43,614 um2 | 260.064 x 162.540 um, 42,271 um2 | the same (frozen check) | floorplan check, sign-off |
-| utilization (plan's definition) | 48 % base, 52 % final | 48.05 % | 50.41 % | floorplan check |
-| band density | at most 62 % base, 68 % final | 49.7 % | 52.1 % | floorplan check |
-| header window density (west of column 0) | at most 62 % | 54.4 % | 56.2 % | floorplan check |
-| SLVT share of cells | at most 32 % | 11.4 % | 11.4 % | floorplan check |
+| utilization (plan's definition) | 48 % base, 52 % final | 48.15 % | 50.53 % | floorplan check |
+| band density | at most 62 % base, 68 % final | 51.0 % | 52.2 % | floorplan check |
+| header window density (west of column 0) | at most 62 % | 53.7 % | 56.6 % | floorplan check |
+| SLVT share of cells | at most 32 % | 11.5 % | 11.7 % | floorplan check |
 | DRC, LVS, routing | clean | clean | clean | sign-off |
-| cells | plan about 50,000 (54,000 final) | 61,391 after synthesis, 80,325 placed | 67,663 after synthesis, 85,992 placed | sign-off |
-| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 148.4 mW, 112.3 mW of it in the SRAMs | sign-off |
+| cells | plan about 50,000 (54,000 final) | 62,365 after synthesis, 80,259 placed | 67,732 after synthesis, 86,190 placed | sign-off |
+| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 148.4 mW, 112.4 mW of it in the SRAMs | sign-off |
 
 The final's utilization lies below the plan's 52 %, because both revisions
 share the outline that puts the base at 48 %, and the final's logic measures
-4.9 % more routed cell area than the base's instead of the 8 % estimated.
+5.0 % more routed cell area than the base's instead of the 8 % estimated.
 Nothing was padded. The routed base's cell area moves by about 2 % between
 outlines with the hold buffers that the clock tree and global routing add,
 so the outline was found by laying the base out in six outlines
@@ -168,13 +160,16 @@ Sign-off runs the bench at 192 only.
 
 ## Releases
 
-The layouts base-26 and final-5 follow release 1.1 with the RTL changes for
-the port faults, the final's descriptor paths, the port-buffer step of the
-global route, the crossing entry of the register side and the hand-off SDC
-(runs/signoff_port_fixes.rst). The outline, the pin placement and the
-sign-off limits are those of release 1.1. No script or patch of an earlier
-ECO is retired by these layouts: the ECO stage (`flow/eco.tcl`) is part of
-the flow and ran on both.
+The layouts base-28 and final-6 follow release 1.1 with the RTL changes for
+the port faults and for dropped super-packets in a row, the final's
+descriptor paths, the port-buffer step of the global route, the crossing
+entry of the register side, the hand-off SDC, the register side's flops in
+the scan chains and the ECO stage's repair of the `scan_en` tree's slew
+(runs/signoff_port_fixes.rst, runs/signoff_dropped_runs.rst). The outline,
+the pin placement and the sign-off limits are those of release 1.1. No
+script or patch of an earlier ECO is retired by these layouts: the ECO stage
+(`flow/eco.tcl`) is part of the flow and ran on both. The previous signed-off
+layouts, base-26 and final-5, were made at 193f1b8.
 
 Release 1.1 is commit 4f9b0bc, on which `make signoff` read SIGNOFF PASS for
 both revisions in the resized outline and `make handoff` wrote their views
