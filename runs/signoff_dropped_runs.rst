@@ -168,3 +168,17 @@ project's constraints on all 5,798 slacks.
 Timing, power and drop rest on the SRAMs' typical-only views, so they are
 estimates. The clock figures are those of ``make clock-report`` on the
 extracted routed design.
+
+Clean rebuild
+-------------
+
+``make signoff THREADS=8`` then ran as one call from a clean checkout of
+fdfa952 whose ``build/`` was an empty link. Both routed DEFs came out byte
+for byte those of base-28 and final-6, and both runs passed with the record
+compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tx_gso-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tx_gso-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   every pin on the same edge, layer and position in all layouts: yes

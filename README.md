@@ -37,8 +37,10 @@ project's constraints on all 5,798 slacks in each mode. The first layout,
 base-27, failed sign-off on the slew of six pins of the `scan_en` tree, which
 case analysis had hidden from the routed repair; the ECO stage now lifts that
 case analysis for its repair, and base-28 is base-27 from the ECO stage on.
-runs/signoff_dropped_runs.rst records the runs, and runs/signoff.csv holds
-their figures. The outline was resized at e7b80f6 so that the routed base
+`make signoff THREADS=8` then rebuilt both from a clean checkout of fdfa952,
+with the same routed DEFs byte for byte and SIGNOFF PASS for both, the
+record included. runs/signoff_dropped_runs.rst records the runs, and
+runs/signoff.csv holds their figures. The outline was resized at e7b80f6 so that the routed base
 stands at the specification's 48 % (runs/outline_resize.rst). The base RTL is
 the RTL frozen at 95cad5e with the changes recorded in runs/rtl_freeze.rst,
 each made for a failing test.
@@ -227,7 +229,7 @@ equivalence checks, the payload buffer's write-row proof and its twin, and
 the block's equivalence with the copy that reads the aligner's unit through
 its masks, the reset insensitivity of the template, payload buffer, merger,
 egress and register block, and its two twins), and runs `signoff --early` on
-the placed design. At 008c637 it took 11 minutes on the present machine,
+the placed design. At fdfa952 it took 11 minutes on the present machine,
 with the default of eight threads. Yosys with SymbiYosys and Yices runs the open
 proofs.
 
