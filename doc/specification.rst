@@ -339,17 +339,19 @@ one that the walk needs.
 A super-packet of at most ``HDR_BYTES`` bytes can be a single segment whose
 payload ends in a header beat, and the latency of that segment counts from its
 first beat. Its first beat is therefore held while the rows queued ahead of it
-could delay its header. A first beat is held when either of these holds:
+could delay its header. A first beat is held when any of these holds:
 
 - the segmenter's backlog flag is set, which it is when more than 16 rows wait
   to be issued, or while a super-packet with a queued end entry still holds a
   written set or its record,
-- the previous super-packet's last beat was taken less than seven cycles
-  before and ended a pass-whole frame or a long segment, that is one of 18
-  beats or more when it is the super-packet's only segment, or of
-  ``13 - 2 * HDR_BYTES / 64`` beats or more otherwise (7 at ``HDR_BYTES`` =
-  192), counting the beats after the previous closing beat, or from the first
-  beat.
+- the previous super-packet's last beat, or one of its closing beats, was
+  taken less than seven cycles before and ended a pass-whole frame or a long
+  segment, that is one of 18 beats or more when it is the super-packet's only
+  segment, or of ``13 - 2 * HDR_BYTES / 64`` beats or more otherwise (7 at
+  ``HDR_BYTES`` = 192), counting the beats after the previous closing beat, or
+  from the first beat,
+- a beat of the previous super-packet that was taken two or more cycles
+  before is still in the skid queue.
 
 A first beat whose descriptor is on the port with a ``length`` above
 ``HDR_BYTES`` is never held.
@@ -358,17 +360,20 @@ The flag is registered from the count of rows that wait for the reader, two
 cycles before the first beat can be taken. Up to 16 rows are then issued at
 least one cycle before the last decode of a walk of seven headers, the
 shortest chain that segments, so the header pass after the walk finds the
-template port free. The entries made from a last beat reach the flag within
-five cycles of it, and the hold after a long segment covers those cycles. The
-rows of an only segment are its beats, and 17 of them, issued from the third
-cycle after the last beat, end one cycle before they could delay row 0 of the
-short super-packet. A later segment adds its header rows, and a short last
+template port free. The entries made from a last or closing beat reach the
+flag within five cycles of it, and the hold after a long segment covers those
+cycles, also when the last beat that follows closes nothing, as a beat with a
+length mismatch does. The rows of an only segment are its beats, and 17 of
+them, issued from the third cycle after the last beat, end one cycle before
+they could delay row 0 of the short super-packet. A later segment adds its header rows, and a short last
 segment closed by the same beat adds its own after the rows of its
 predecessor, where the header pass can meet them, so the limit for these is
 seven beats at three header rows and two fewer for each further header row.
 A pass-whole frame's rows enter the count only with its piece entry, after its
 last beat, and the frame holds a bank, so the hold follows every pass-whole
-frame.
+frame. A frame that is taken whole while no bank is free keeps its beats in the
+skid queue until a bank frees, and the first beat behind it is held until they
+have left.
 
 Because ``in_tready`` is a flop, a first beat offered in the cycle after the
 last beat is held before its descriptor can be seen, and a long super-packet

@@ -377,7 +377,7 @@
    logic        drop_next;
    logic        wdone_next;
    logic        window_free;
-@@ -326,10 +340,10 @@
+@@ -327,10 +341,10 @@
    logic        hold_first;
    logic        ok_next;
    logic [13:0] mss_next;
@@ -390,7 +390,7 @@
    assign drop_next   = accept ? (cur_drop | (cur_mis & ~in_tlast)) : (sp_drop_q | mis_drop_q);
    assign wdone_next  = wdone_q & ~(accept & exp_first);
    assign mss_next    = (accept & exp_first) ? desc_mss : mss_q;
-@@ -337,11 +351,11 @@
+@@ -338,11 +352,11 @@
    assign window_free = walk_free & ~(accept & exp_first & ~static_err);
    // before the walk ends, a beat below the least header length holds header bytes and cannot close
    // segment 0 unless it is the last beat, whose segment is then timed from the first beat
@@ -406,7 +406,7 @@
  
    // closing beats are spaced so that the ready flag has seen the previous segment's entry
    assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)
-@@ -362,7 +376,7 @@
+@@ -366,7 +380,7 @@
        ok_next = header_beat | early_ok | walk_wait;
      end else if (wkind_q == KIND_SEG && closes_q) begin
        ok_next = (close_idx >= idx_next)

@@ -197,8 +197,8 @@ module gso_ingress #(
         seg0_q <= exp_first | (seg0_q & ~closing_now);
       end
 
-      // the entries of a super-packet's last beat reach the backlog flag within five cycles
-      if (accept && in_tlast && open_long) begin
+      // the entries of a closing or last beat reach the backlog flag within five cycles
+      if (accept && (in_tlast || closing_now) && open_long) begin
         settle_q <= 3'd5;
       end else if (settle_q != 3'd0) begin
         settle_q <= settle_q - 3'd1;
@@ -323,6 +323,7 @@ module gso_ingress #(
   logic        walk_wait;
   logic        pace_ok;
   logic        desc_seen;
+  logic        q_earlier;
   logic        hold_first;
   logic        ok_next;
   logic [13:0] mss_next;
@@ -349,8 +350,11 @@ module gso_ingress #(
 
   // A super-packet of at most HDR_BYTES can end in a header beat, and its header must not queue behind the
   // backlog. A first beat not yet offered is held as if it were that short, since its length is not known.
+  // Beats of an earlier super-packet that stay in the skid queue have made no entry yet, so its rows are not
+  // in the backlog count.
   assign desc_seen  = in_tvalid & exp_first & ~accept;
-  assign hold_first = (backlog | (accept & in_tlast & open_long) | (settle_q != 3'd0))
+  assign q_earlier  = (count == 2'd2) | ((count == 2'd1) & ~pop);
+  assign hold_first = (backlog | (accept & in_tlast & open_long) | (settle_q != 3'd0) | q_earlier)
                     & ~(desc_seen & (desc_len > 20'(HDR_BYTES)));
 
   always_comb begin

@@ -893,7 +893,7 @@ module gso_segmenter #(
     end
   end
 
-  assign idle = (q_count == 3'd0) && !p_q.valid && !m_q.valid && !d_q.valid && (e_st == 3'd0)
+  assign idle = (q_count == 3'd0) && !p_q.valid && !m_q.valid && !d_q.valid && !w_valid && (e_st == 3'd0)
               && (set_state[0] != SET_INUSE) && (set_state[1] != SET_INUSE);
 
 endmodule
