@@ -366,6 +366,16 @@ beat. The count's 20-bit adder then stays off the paths from the descriptor
 pins, which with the wider length missed setup by 11.9 ps at SS in run
 final-3. Base keeps its 11-bit count on those paths.
 
+The final's ready flop takes the next cycle's acceptance worked out twice,
+for a beat taken in the cycle and for none, and ``in_tvalid`` only selects
+between the two. For a first beat taken, the next beat is beat 1, and it is
+the last by count when ``length`` is 65 to 128 bytes, so the beat count's
+adder stays off this flop's paths too. Without this, the port's valid led
+through the 14-bit index compares and missed setup by 14.9 ps at SS after
+the routed repair in run final-7. The equivalence checker proved the placed
+netlist of run final-8 equal to the final RTL of the single form. Base keeps
+the single form.
+
 Latency and pacing
 ------------------
 

@@ -368,53 +368,136 @@
  
    always_comb begin
      hd_lanes = '0;
-@@ -314,7 +328,7 @@
+@@ -313,70 +327,76 @@
+ 
    // acceptance for the next cycle
  
-   logic        first_next;
+-  logic        first_next;
 -  logic [10:0] idx_next;
-+  logic [13:0] idx_next;
-   logic        drop_next;
-   logic        wdone_next;
-   logic        window_free;
-@@ -327,10 +341,10 @@
-   logic        hold_first;
-   logic        ok_next;
-   logic [13:0] mss_next;
+-  logic        drop_next;
+-  logic        wdone_next;
+-  logic        window_free;
+-  logic        header_beat;
+-  logic        early_ok;
+-  logic        walk_wait;
+-  logic        pace_ok;
+-  logic        desc_seen;
+-  logic        q_earlier;
+-  logic        hold_first;
+-  logic        ok_next;
+-  logic [13:0] mss_next;
 -  logic [10:0] beats_next;
-+  logic [13:0] beats_next;
- 
-   assign first_next  = accept ? in_tlast : exp_first;
+-
+-  assign first_next  = accept ? in_tlast : exp_first;
 -  assign idx_next    = accept ? (in_tlast ? 11'd0 : cur_idx + 11'd1) : idx_q;
-+  assign idx_next    = accept ? (in_tlast ? 14'd0 : cur_idx + 14'd1) : idx_q;
-   assign drop_next   = accept ? (cur_drop | (cur_mis & ~in_tlast)) : (sp_drop_q | mis_drop_q);
-   assign wdone_next  = wdone_q & ~(accept & exp_first);
-   assign mss_next    = (accept & exp_first) ? desc_mss : mss_q;
-@@ -338,11 +352,11 @@
-   assign window_free = walk_free & ~(accept & exp_first & ~static_err);
-   // before the walk ends, a beat below the least header length holds header bytes and cannot close
-   // segment 0 unless it is the last beat, whose segment is then timed from the first beat
+-  assign drop_next   = accept ? (cur_drop | (cur_mis & ~in_tlast)) : (sp_drop_q | mis_drop_q);
+-  assign wdone_next  = wdone_q & ~(accept & exp_first);
+-  assign mss_next    = (accept & exp_first) ? desc_mss : mss_q;
+-  assign beats_next  = (accept & exp_first) ? cur_beats : beats_q;
+-  assign window_free = walk_free & ~(accept & exp_first & ~static_err);
+-  // before the walk ends, a beat below the least header length holds header bytes and cannot close
+-  // segment 0 unless it is the last beat, whose segment is then timed from the first beat
 -  assign header_beat = ({3'd0, idx_next, 6'd0} < 20'(walk_hmin));
 -  assign early_ok    = ({3'd0, idx_next + 11'd1, 6'd0} < (20'(walk_hmin) + 20'(mss_next)))
 -                     & (idx_next != beats_next - 11'd1);
-+  assign header_beat = ({idx_next, 6'd0} < 20'(walk_hmin));
-+  assign early_ok    = ({idx_next + 14'd1, 6'd0} < (20'(walk_hmin) + 20'(mss_next)))
-+                     & (idx_next != beats_next - 14'd1);
-   // only the beat that the walk reads next, not the one after it
+-  // only the beat that the walk reads next, not the one after it
 -  assign walk_wait   = ({3'd0, idx_next, 6'd0} < 20'(walk_need));
-+  assign walk_wait   = ({idx_next, 6'd0} < 20'(walk_need));
+-
+-  // closing beats are spaced so that the ready flag has seen the previous segment's entry
+-  assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)
+-                     & ((count_next == 2'd0) | ((count_next == 2'd1) & al_ready));
++  // The ready flop's input is worked out both for a beat taken in this cycle and for none, and the port's valid
++  // only selects between the two. With 14-bit beat indices the valid otherwise led through the index compares.
++  function automatic logic ready_for(input logic first_n, input logic [13:0] idx_n, input logic last_n,
++                                     input logic drop_n, input logic wdone_n, input logic [13:0] mss_n,
++                                     input logic window_free_n, input logic hold_n, input logic closing_n,
++                                     input logic [1:0] count_n);
++    logic header_beat;
++    logic early_ok;
++    logic walk_wait;
++    logic pace_ok;
++    logic ok;
++
++    // before the walk ends, a beat below the least header length holds header bytes and cannot close
++    // segment 0 unless it is the last beat, whose segment is then timed from the first beat
++    header_beat = ({idx_n, 6'd0} < 20'(walk_hmin));
++    early_ok    = ({idx_n + 14'd1, 6'd0} < (20'(walk_hmin) + 20'(mss_n))) & ~last_n;
++    // only the beat that the walk reads next, not the one after it
++    walk_wait   = ({idx_n, 6'd0} < 20'(walk_need));
++
++    // closing beats are spaced so that the ready flag has seen the previous segment's entry
++    pace_ok     = hdr_ready & ~closing_n & (gap_q == 3'd0) & ((count_n == 2'd0) | ((count_n == 2'd1) & al_ready));
++
++    if (first_n) begin
++      ok = window_free_n & ~hold_n;
++    end else if (drop_n) begin
++      ok = 1'b1;
++    end else if (!wdone_n) begin
++      ok = header_beat | early_ok | walk_wait;
++    end else if (wkind_q == KIND_SEG && closes_q) begin
++      ok = (close_idx >= idx_n) & ((close_idx != idx_n) | pace_ok | ({idx_n, 6'd0} < 20'(h_q)));
++    end else begin
++      ok = 1'b1;
++    end
++    return (count_n != 2'd2) & ok;
++  endfunction
  
-   // closing beats are spaced so that the ready flag has seen the previous segment's entry
-   assign pace_ok     = hdr_ready & ~closing_now & (gap_q == 3'd0)
-@@ -366,7 +380,7 @@
-       ok_next = header_beat | early_ok | walk_wait;
-     end else if (wkind_q == KIND_SEG && closes_q) begin
-       ok_next = (close_idx >= idx_next)
+   // A super-packet of at most HDR_BYTES can end in a header beat, and its header must not queue behind the
+   // backlog. A first beat not yet offered is held as if it were that short, since its length is not known.
+   // Beats of an earlier super-packet that stay in the skid queue have made no entry yet, so its rows are not
+   // in the backlog count.
+-  assign desc_seen  = in_tvalid & exp_first & ~accept;
+-  assign q_earlier  = (count == 2'd2) | ((count == 2'd1) & ~pop);
+-  assign hold_first = (backlog | (accept & in_tlast & open_long) | (settle_q != 3'd0) | q_earlier)
+-                    & ~(desc_seen & (desc_len > 20'(HDR_BYTES)));
++  logic        q_earlier;
++  logic        hold_idle;
++  logic        hold_taken;
++  logic        ready_idle;
++  logic        ready_taken;
++  logic [13:0] idx_taken;
++  logic        last_taken;
+ 
+-  always_comb begin
+-    if (first_next) begin
+-      ok_next = window_free & ~hold_first;
+-    end else if (drop_next) begin
+-      ok_next = 1'b1;
+-    end else if (!wdone_next) begin
+-      ok_next = header_beat | early_ok | walk_wait;
+-    end else if (wkind_q == KIND_SEG && closes_q) begin
+-      ok_next = (close_idx >= idx_next)
 -              & ((close_idx != idx_next) | pace_ok | ({idx_next, 6'd0} < 17'(h_q)));
-+              & ((close_idx != idx_next) | pace_ok | ({idx_next, 6'd0} < 20'(h_q)));
+-    end else begin
+-      ok_next = 1'b1;
+-    end
+-  end
++  assign q_earlier  = (count == 2'd2) | ((count == 2'd1) & ~pop);
++  assign hold_idle  = (backlog | (settle_q != 3'd0) | q_earlier)
++                    & ~(in_tvalid & exp_first & (desc_len > 20'(HDR_BYTES)));
++  assign hold_taken = backlog | (in_tlast & open_long) | (settle_q != 3'd0) | q_earlier;
++
++  // a first beat taken makes beat 1 next, the last by count when the length is 65 to 128 bytes
++  assign idx_taken  = in_tlast ? 14'd0 : exp_first ? 14'd1 : idx_q + 14'd1;
++  assign last_taken = exp_first ? ((desc_len > 20'd64) & (desc_len <= 20'd128)) : (idx_q + 14'd1 == beats_q - 14'd1);
++
++  assign ready_idle  = ready_for(exp_first, idx_q, idx_q == beats_q - 14'd1, sp_drop_q | mis_drop_q, wdone_q, mss_q,
++                                 walk_free, hold_idle, 1'b0, count - {1'b0, pop});
++  assign ready_taken = ready_for(in_tlast, idx_taken, last_taken, cur_drop | (cur_mis & ~in_tlast),
++                                 wdone_q & ~exp_first, exp_first ? desc_mss : mss_q,
++                                 walk_free & ~(exp_first & ~static_err), hold_taken,
++                                 ~exp_first & wdone_q & (wkind_q == KIND_SEG) & closes_q & (idx_q == close_idx),
++                                 count + 2'd1 - {1'b0, pop});
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       in_tready_q <= 1'b0;
      end else begin
-       ok_next = 1'b1;
+-      in_tready_q <= (count_next != 2'd2) & ok_next;
++      in_tready_q <= accept ? ready_taken : ready_idle;
      end
+   end
+ 
 --- a/rtl/gso_segmenter.sv
 +++ b/rtl/gso_segmenter.sv
 @@ -21,7 +21,7 @@
