@@ -28,12 +28,14 @@ of ``clk``. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 The ingress driver offers the beats of ``ingress.hex`` as an AXI4-Stream
 master. A beat is held unchanged until ``in_tready`` takes it. In the
-``workload``, ``random``, ``short``, ``backlog_header`` and
-``mismatch_latency`` runs the driver leaves ``in_tvalid`` low for the beat's
-gap cycles before it offers the beat. The other runs offer
-their beats back to back. ``out_tready`` is high, or random in the ``random`` run
-and with ``+ready=random``, in phases of 0% to 100% ready that last 1 to 64
-cycles, drawn from ``+seed``. Each case after the first of a run restarts the
+``workload``, ``random`` and ``short`` runs, when one of their cases runs
+alone, and with ``+test=case``, the driver leaves ``in_tvalid`` low for the
+beat's gap cycles before it offers the beat. The other runs offer their
+beats back to back. In ``status_idle`` the driver also waits at the start of
+each trial until the bench releases it (section STATUS.idle at a frame's
+last beat). ``out_tready`` is high, or random in the ``random`` run and with
+``+ready=random``, in phases of 0% to 100% ready that last 1 to 64 cycles,
+drawn from ``+seed``. Each case after the first of a run restarts the
 pattern from the seed and the case's number, so a case meets the same pattern
 however long the cases before it took.
 
@@ -57,6 +59,8 @@ The following rules are checked in every run:
   cycles in core reset,
 - ``STATUS.idle`` reads 1 once a case has drained, and the counters then
   match ``counters.hex``,
+- in ``status_idle``, ``STATUS.idle`` reads 0 whenever the core samples it
+  with a frame in the block (section STATUS.idle at a frame's last beat),
 - in a run with ``out_tready`` high, every segment meets its header latency
   bound (section Header latency),
 - something moves (an ingress or egress beat, or a change of ``reg_ack``) at
@@ -97,7 +101,8 @@ Runs
      - DR-10, DR-14; interface, Streams
    * - ``+test=short``
      - ``short``, ``stress_short``, ``backlog_header``,
-       ``mismatch_latency``
+       ``mismatch_latency``, ``close_mismatch``, ``queued_pass``,
+       ``status_idle``
      - Short and latency-critical super-packets after idle and back to back,
        among them single segments whose payload ends in a header beat. Then
        inner UDP segments whose payload ends in a beat shared with the bytes
@@ -108,8 +113,14 @@ Runs
        and Header latency after a long segment). Last, the segments that
        follow length mismatches, among them those closed while a mismatched
        super-packet drains and those behind two or three super-packets
-       dropped whole (section Header latency after a length mismatch).
-     - DR-2, R2-1; interface, Throughput and latency
+       dropped whole (section Header latency after a length mismatch). Then
+       single segments ending in a header beat right behind a mismatch beat
+       that follows a closing beat, and right behind a pass-whole frame taken
+       while no bank is free. Last, ``STATUS`` reads in the cycles around a
+       frame's last beat (sections Header latency behind a closing beat,
+       Header latency behind a queued pass-whole frame and STATUS.idle at a
+       frame's last beat).
+     - DR-2, R2-1; interface, Throughput and latency, and Registers
    * - ``+test=passwhole``
      - ``passwhole``, ``passall``
      - Pass-whole frames in their place among segments, then ``passall`` with
@@ -739,6 +750,260 @@ after 32,687 cycles. Every segment of both cases then leaves within 8 cycles
 and the counters match. ``jumbo_window_256``, which is unchanged, passes at
 256 after 17,057 cycles as before.
 
+Header latency behind a closing beat
+------------------------------------
+
+The hold after a long segment covers the five cycles in which the entries
+of a closing beat reach the backlog flag, also when the last beat that
+follows closes nothing (specification, section Ingress and descriptor
+check). ``close_mismatch`` sends that case. Each run starts after 40 idle
+cycles with a reference super-packet of three segments (``length`` 156 + 3 *
+mss) whose ``in_tlast`` comes on the beat right after the one that closes
+segment 0. That beat is a length mismatch, so segment 0 is sent and the rest
+is dropped. A single segment of the reference chain at mss 9,000 follows
+with no idle cycle. Its 1, 20 or 36 payload bytes end in beat 2, a header
+beat, so its bound is 2 * 7 + 12 = 26 cycles from its first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat that closes segment 0
+     - mss, for segment 0 ending 0, 30 or 63 bytes before that beat's end
+     - mismatch beat
+   * - 29
+     - 1,764, 1,734, 1,701
+     - 30
+   * - 59
+     - 3,684, 3,654, 3,621
+     - 60
+   * - 101
+     - 6,372, 6,342, 6,309
+     - 102
+
+With three payloads that makes 27 runs. ``jumbo_window_256`` and
+``jumbo_window_320`` send the same 27 runs at their windows (section Header
+windows of 256 and 320 bytes).
+
+.. list-table:: The single segment, in cycles from its first beat
+   :header-rows: 1
+
+   * - segment 0
+     - runs
+     - RTL of cd7f107
+     - RTL of 4bde60a
+   * - 30 beats
+     - 9
+     - 35
+     - 25
+   * - 60 beats
+     - 9
+     - 65
+     - 25
+   * - 102 beats
+     - 9
+     - 107
+     - 25
+
+On the RTL of cd7f107 every one of the 27 single segments waits behind the
+whole of segment 0, whatever its payload and wherever segment 0 ends in its
+beat. The counts are the same in the base bench on the base RTL, in the final
+bench on the final RTL, and in both window cases. The ``short`` run of the
+base bench prints::
+
+    case close_mismatch: frame 1 (157 bytes, 7 headers) ends in a header beat, 35 cycles from its first beat, bound 26, 30 earlier beats waiting
+    case close_mismatch: frame 37 (157 bytes, 7 headers) ends in a header beat, 107 cycles from its first beat, bound 26, 102 earlier beats waiting
+    BENCH FAIL short: 27 segments above their header latency bound (case close_mismatch, cycle 88108)
+
+With the hold also armed by a closing beat (4bde60a), all 27 leave after 25
+cycles in every build.
+
+Header latency behind a queued pass-whole frame
+-----------------------------------------------
+
+A pass-whole frame that is taken whole while no payload bank is free keeps
+its beats in the skid queue until a bank frees, and its rows are not yet in
+the backlog count (specification, section Ingress and descriptor check).
+``queued_pass`` sends 108 runs of three super-packets with no idle cycle
+between them, each run after 40 idle cycles:
+
+1. a reference super-packet of ``length`` 1,913 at mss 1,756, whose last beat
+   (beat 29) closes segment 0 and a short last segment of 1 byte, so that
+   both payload banks are taken,
+2. the reference chain with its inner IPv6 next header set to 57, which the
+   walk passes whole, with ``length`` ``HDR_BYTES`` + 200 and ``in_tlast`` on
+   beat 0, 1 or 2. That beat holds 56 bytes, so the frame is sent as 56, 120
+   or 184 bytes with poisoned parity on its last beat,
+3. a single segment of the reference chain at mss 9,000 with 1 to 36 bytes
+   of payload, which ends in a header beat and is held to 26 cycles from its
+   first beat.
+
+The window cases send the same 108 runs, with pass-whole frames of
+``length`` 456 and 520.
+
+.. list-table:: The single segment, in cycles from its first beat
+   :header-rows: 1
+
+   * - ``in_tlast`` of the pass-whole frame
+     - runs
+     - RTL of cd7f107
+     - RTL of 4bde60a
+   * - beat 0
+     - 36
+     - 26
+     - 26
+   * - beat 1
+     - 36
+     - 30
+     - 25
+   * - beat 2
+     - 36
+     - 25
+     - 25
+
+On the RTL of cd7f107 the 36 segments behind a frame cut on beat 1 leave 30
+cycles after their first beat, whatever their payload. Those behind beat 0
+leave at the bound, and those behind beat 2 within it. The counts are the
+same in all four builds. With ``+max_failures`` raised, the ``short`` run of
+the base bench prints::
+
+    case queued_pass: frame 147 (157 bytes, 7 headers) ends in a header beat, 30 cycles from its first beat, bound 26, 20 earlier beats waiting
+    BENCH FAIL short: 36 segments above their header latency bound (case queued_pass, cycle 100778)
+
+With the first beat also held while the skid queue holds beats of the
+super-packet before (4bde60a), no segment of the case is above its bound.
+
+STATUS.idle at a frame's last beat
+----------------------------------
+
+``STATUS.idle`` must be 0 while a super-packet or frame is held in the block
+(interface, section Registers). A read returns one sample, so the bench
+works out from the register port which ``clk`` cycle the sample stands for.
+The core side of the crossing samples ``STATUS`` in the ``clk`` cycle that
+ends at the fourth ``clk`` edge after the ``reg_clk`` edge at which the
+register side raises its request: two edges for the request synchronizer,
+one for the command capture, and the read (Register port, section Crossing).
+The value sampled is ``sts_idle`` of ``tx_gso.sv``, registered from the
+units' idle flags, so a read tells of the cycle before the sampling cycle.
+The bench counts these edges at its own clocks and does not look inside the
+block. A copy of the bench that also printed the register block's read
+strobe (``u_regs.perform``) found each of the 112 reads of the case at the
+counted cycle, on the base and final RTL of cd7f107 and 4bde60a. That copy
+is not part of the repository.
+
+A frame is in the block from the ``clk`` edge that takes its last payload
+beat on ingress (the ingress beat that ``frames.hex`` names) to the edge
+that takes its last egress beat. A read must return 0 when a frame was in
+the block during the cycle before the sampling cycle, or when ``out_tvalid``
+was high in that cycle or in the sampling cycle. A beat taken at the edge
+that ends the cycle before is not counted, because no idle flag holds it yet
+in that cycle. A copy of the bench that counted it found reads of 1 on the
+RTL of 4bde60a in four trials, each with the frame's beat taken at that
+edge. The rule never asks for a read of 1, and a frame whose last payload
+beat has not been taken is not counted.
+
+``status_idle`` holds 112 trials, and the ``status_idle`` run reads
+``STATUS`` once in each. A trial starts at a first beat that follows 16 idle
+cycles or more. The bench holds the ingress driver there until the frames of
+the trial before have left and 40 more cycles have passed, releases it on a
+``reg_clk`` edge and raises the read on the third ``reg_clk`` edge after
+that. The driver then counts the trial's gap, so the core samples
+``STATUS`` ``42 - gap`` cycles after the trial's first beat is taken. Gaps
+of 20 to 47 cycles move the sample from 22 cycles after that beat to 5
+cycles before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - trials
+   * - one pass-whole frame of one beat (``length`` 40, outer Ethernet type
+       0x0806)
+     - 28
+   * - two such frames back to back, then a reference super-packet of three
+       segments after 8, 9 or 10 idle cycles
+     - 84
+
+The run fails on any read of 1 that the rule forbids, and also when no read
+of the case was sampled with a beat on ``out_tvalid``, so that the trials
+must reach the cycle of the fault. As in every case, ``STATUS.idle`` must
+read 1 once the case has drained.
+
+.. list-table:: Reads of ``status_idle``
+   :header-rows: 1
+
+   * - reads
+     - RTL of cd7f107
+     - RTL of 4bde60a
+   * - sampled with a frame in the block
+     - 59
+     - 59
+   * - of these, with a beat on ``out_tvalid`` in the sampling cycle
+     - 7
+     - 7
+   * - of these, reading 1
+     - 3
+     - 0
+
+On the RTL of cd7f107 each of the three reads of 1 is sampled 11 cycles
+after a frame's beat was taken, in the cycle in which that beat stands on
+``out_tvalid``. They come from the single frame with a gap of 31 and from
+the second frame of the pairs followed after 9 and 10 idle cycles, both with
+a gap of 26. The long super-packet's first beat is then taken at the edge
+that ends the cycle before the sample (9) or the sampling cycle (10). After 8
+idle cycles it is taken one edge earlier and the ingress is busy in the cycle
+that the read stands for, so that read is 0. The final bench gives the same
+reads on the final RTL. The base bench prints::
+
+    BENCH FAIL status_idle: STATUS.idle read 1 in trial 11, sampled in cycle 1722 while a beat stood on out_tvalid (case status_idle, cycle 1778)
+
+With the segmenter's output register in its idle flag (4bde60a), all 59
+reads are 0.
+
+Runs of the three cases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases ran at 7640a93 with the working tree's bench, generator, cases and
+``eco/final_tb.patch``. The base RTL of 7640a93 is that of 4bde60a, and the
+final RTL was run with the ``eco/final_rtl.patch`` of both commits. The same
+bench and cases ran on the RTL of cd7f107 (its ``rtl/`` and
+``eco/final_rtl.patch``). The final sources were patched as ``make
+revision-sources REVISION=final`` patches them, and the window copies made
+as ``make final-window-bench`` makes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - RTL of cd7f107
+     - RTL of 4bde60a and 7640a93
+   * - base bench, ``+test=short``, simulator
+     - fails on ``close_mismatch`` (27 segments). With ``+max_failures``
+       raised, also on ``queued_pass`` (36 segments) and ``status_idle`` (3
+       reads)
+     - pass, 122,107 cycles (83,647 without the three cases)
+   * - final bench, ``+test=short``, simulator
+     - as for base
+     - pass, 122,627 cycles (84,027 without)
+   * - ``jumbo_window_256`` and ``jumbo_window_320``, simulator
+     - 63 segments above their bound in each, the 27 and 36 above and no
+       other
+     - pass, 33,877 and 49,517 cycles (17,057 and 32,687 without). At
+       7640a93 ``make final-window-bench`` and ``make
+       final-window-bench-fails`` pass
+   * - base bench, Verilator
+     - the same failures as in the simulator
+     - ``short`` passes in 1.9 to 2.6 s. Alone, ``close_mismatch``,
+       ``queued_pass`` and ``status_idle`` take 0.1, 0.2 and 0.3 s
+   * - the twelve runs of the base bench and of the final bench, simulator
+     - not run
+     - pass. ``workload`` prints ``segment_cycles`` 25 and
+       ``header_latency`` 8, in the final bench over ``workload`` and
+       ``jumbo_workload``, as on cd7f107
+
+Sign-off, coverage, mutants and gate-level runs were not run with these
+cases.
+
 Super-packets of more than 1,024 segments
 -----------------------------------------
 
@@ -839,9 +1104,9 @@ Verilator builds the testbench with the RTL, the macro and cell models in
     verilator --binary --timing --timescale 1ns/1ps --top-module tx_gso_tb -f FILES.f
     obj_dir/Vtx_gso_tb +test=workload
 
-``+test=backlog_header`` runs that case alone (about 25,000 cycles),
-``+test=mismatch_latency`` runs that case alone, and ``+test=many_segments``
-runs ``many_segments`` alone. ``+test=case +case=NAME`` runs any one case
+``+test=backlog_header`` runs that case alone (about 25,000 cycles), and
+``+test=mismatch_latency``, ``+test=close_mismatch``, ``+test=queued_pass``,
+``+test=status_idle`` and ``+test=many_segments`` run theirs alone. ``+test=case +case=NAME`` runs any one case
 alone, with the gaps of its ingress beats, and with ``out_tready`` high
 unless ``+ready=random`` is given. The
 bench's window is set at build time (``-GHDR_BYTES=256``), and the ``ID``
@@ -2684,7 +2949,8 @@ super-packets arrive.
        after the gap
      - 4, ``H`` from 196 to 236, TCP header from byte 140 to 176 (row 2)
      - 2 reference super-packets, an unflagged GENEVE chain with ``H`` = 256
-       with and without the gap
+       with and without the gap, the runs of ``close_mismatch`` and
+       ``queued_pass``
    * - ``jumbo_window_320``
      - 8, ``H`` from 164 to 320, 8 to 20 headers, ``mss`` 64 to 9,000, 6
        after the gap

@@ -1,6 +1,6 @@
 --- a/tb/tx_gso_tb.sv
 +++ b/tb/tx_gso_tb.sv
-@@ -26,7 +26,7 @@
+@@ -31,7 +31,7 @@
    localparam logic [9:0] ADDR_SCRATCH = 10'h005;
    localparam logic [9:0] ADDR_COUNTERS = 10'h010;
  
@@ -9,7 +9,7 @@
    localparam logic [31:0] TCP_FLAGS_RESET = 32'h007F_76F6;
    localparam logic [31:0] TCP_FLAGS_TEST = 32'h00A5_C3F0;
  
-@@ -717,6 +717,7 @@
+@@ -760,6 +760,7 @@
      end
      cases_sent++;
      core_reset(6);
@@ -17,7 +17,7 @@
      load_case(name);
      configure(ctrl, tcp_flags, inject);
      start_case();
-@@ -838,15 +839,23 @@
+@@ -881,15 +882,23 @@
  
    // every segment meets its bound while out_tready is high
    task automatic check_latency();
@@ -45,7 +45,7 @@
      measure(segment_max, segment_pairs, latency_max, latency_frames);
      $display("case %s: header latency at most %0d over %0d segments (frame %0d)", case_name,
               latency_max, latency_frames, latency_worst_frame);
-@@ -869,36 +878,56 @@
+@@ -912,36 +921,56 @@
          late++;
        end
      end
@@ -116,7 +116,7 @@
    endtask
  
    task automatic run_short();
-@@ -914,6 +943,7 @@
+@@ -1029,6 +1058,7 @@
      ready_random = 1'b1;
      run_case("random", 32'h0, TCP_FLAGS_RESET, 32'h0);
      run_case("stress_random", 32'h0, TCP_FLAGS_RESET, 32'h0);
@@ -124,7 +124,7 @@
    endtask
  
    task automatic run_parity();
-@@ -921,6 +951,18 @@
+@@ -1036,6 +1066,18 @@
      run_case("inject_bank", 32'h0, TCP_FLAGS_RESET, 32'h1);
      run_case("inject_tmpl", 32'h0, TCP_FLAGS_RESET, 32'h2);
      run_case("inject_rec", 32'h0, TCP_FLAGS_RESET, 32'h4);
@@ -143,7 +143,7 @@
    endtask
  
    task automatic check_register_resets();
-@@ -1384,9 +1426,14 @@
+@@ -1499,9 +1541,14 @@
               case_root);
  
      power_on_reset();
@@ -159,7 +159,7 @@
        "random":     run_random();
        "short":      run_short();
        "backlog_header": begin
-@@ -1396,12 +1443,25 @@
+@@ -1511,12 +1558,25 @@
        "passwhole": begin
          run_case("passwhole", 32'h0, TCP_FLAGS_RESET, 32'h0);
          run_case("passall", 32'h1, TCP_FLAGS_RESET, 32'h0);

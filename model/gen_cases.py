@@ -990,6 +990,101 @@ def add_dropped_run(case, run, seed, gap):
     case.add_reference(payload=DROPPED_NEXT_PAYLOAD, mss=REFERENCE_MSS, seed=seed + 1 + len(beats), gaps=gap)
 
 
+# segment 0 closed by the last beat of 30, 60 or 102, and 0, 30 or 63 bytes short of that beat's end
+CLOSE_BEATS = (30, 60, 102)
+CLOSE_SHORT = (0, 30, 63)
+HEADER_BEAT_SIZES = (1, 20, 36)
+
+
+def add_close_mismatch(case, seed):
+    """A reference super-packet of three segments whose in_tlast comes on the beat after the one that closes
+    segment 0, then at once a single segment of 1, 20 or 36 payload bytes ending in a header beat."""
+    for beats in CLOSE_BEATS:
+        for short in CLOSE_SHORT:
+            for size in HEADER_BEAT_SIZES:
+                mss = beats * model.LANES - REFERENCE_HEADER - short
+                data, desc = mismatch_packet(seed, mss, 3 * mss)
+                case.add(data[:(beats + 1) * model.LANES], desc, 40)
+                case.add_reference(payload=size, mss=9000, seed=seed + 1)
+                seed += 2
+
+
+def case_close_mismatch():
+    case = Case("close_mismatch", "Reference super-packets of three segments, mss 1,701 to 6,372, whose "
+                "in_tlast comes on the beat right after the one that closes segment 0 (beat 29, 59 or 101, "
+                "segment 0 ending 0, 30 or 63 bytes before that beat's end), each followed with no idle cycle "
+                "by a single segment of 1, 20 or 36 payload bytes ending in a header beat, held to its bound of "
+                "26 cycles from its first beat. The RTL of cd7f107 takes all 27 past their bound (tx_gso "
+                "verification, section Header latency behind a closing beat).", "test=short")
+    add_close_mismatch(case, 17000)
+    return case
+
+
+QUEUED_LAST_BEATS = (0, 1, 2)
+QUEUED_SIZES = tuple(range(1, 37))
+
+
+def pass_next_header_57(seed):
+    """The reference chain whose inner IPv6 next header is 57, which the walk passes whole."""
+    chain = pk.reference_chain(sequence=0x38000000 + 0x00010000 * (seed % 4096), sport=49152 + seed % 4096)
+    chain[-2]["next"] = 57
+    return chain
+
+
+def add_queued_pass(case, seed, hdr_bytes=model.HDR_BYTES):
+    """A reference super-packet whose last beat closes segment 0 and a 1-byte segment 1, so both payload banks
+    are taken, then at once a pass-whole frame of length HDR_BYTES + 200 cut by an in_tlast on beat 0, 1 or 2
+    with 56 bytes in that beat, then at once a single segment of 1 to 36 payload bytes."""
+    for last in QUEUED_LAST_BEATS:
+        for size in QUEUED_SIZES:
+            case.add_reference(payload=1757, mss=1756, seed=seed, gaps=40)
+            data, _ = pk.build(pass_next_header_57(seed + 1),
+                               pk.payload_bytes(hdr_bytes + 200 - REFERENCE_HEADER, seed + 1))
+            case.add(data[:(last + 1) * model.LANES - 8], Descriptor(mss=REFERENCE_MSS, length=len(data), tunnel=1))
+            case.add_reference(payload=size, mss=9000, seed=seed + 2)
+            seed += 3
+
+
+def case_queued_pass():
+    case = Case("queued_pass", "A reference super-packet of 1,913 bytes at mss 1,756, whose last beat closes "
+                "both segments, then with no idle cycle a pass-whole frame (inner IPv6 next header 57) of length "
+                "HDR_BYTES + 200 with in_tlast on beat 0, 1 or 2, which is accepted whole while no payload bank "
+                "is free, then with no idle cycle a single segment of 1 to 36 payload bytes ending in a header "
+                "beat, held to its bound of 26 cycles from its first beat. The RTL of cd7f107 takes the 36 "
+                "behind an in_tlast on beat 1 past their bound (tx_gso verification, section Header latency "
+                "behind a queued pass-whole frame).", "test=short")
+    add_queued_pass(case, 17500)
+    return case
+
+
+# the bench starts a trial at every first beat that follows at least this many idle cycles
+STATUS_TRIAL_GAP = 16
+STATUS_GAPS = tuple(range(20, 48))
+STATUS_IDLES = (8, 9, 10)
+
+
+def case_status_idle():
+    case = Case("status_idle", "Trials for STATUS.idle, each sent into an empty block with one STATUS read: a "
+                "pass-whole frame of one beat (length 40, outer Ethernet type 0x0806), and two such frames back "
+                "to back followed after 8, 9 or 10 idle cycles by a reference super-packet of 3 segments. Each "
+                "kind is sent 28 times, 20 to 47 idle cycles after the bench releases it, so that its frames pass "
+                "the cycle in which the core samples STATUS (tx_gso verification, section STATUS.idle at a "
+                "frame's last beat). The RTL of cd7f107 reads 1 in 3 of the 59 reads taken while a frame is in "
+                "the block.", "test=short")
+    data, _ = pk.build(pk.make_chain(outer_type=0x0806), b"")
+    desc = Descriptor(mss=REFERENCE_MSS, length=40, tunnel=1)
+    for gap in STATUS_GAPS:
+        case.add(data[:40], desc, gap)
+    seed = 18000
+    for idle in STATUS_IDLES:
+        for gap in STATUS_GAPS:
+            case.add(data[:40], desc, gap)
+            case.add(data[:40], desc)
+            case.add_reference(segments=3, seed=seed, gaps=idle)
+            seed += 1
+    return case
+
+
 def random_fitting_chain(generator, hdr_bytes, seed):
     while True:
         spec = random_chain_spec(generator)
@@ -1450,6 +1545,10 @@ def case_jumbo_window(hdr_bytes, summary):
     case.add_chain(plain, 2 * 1000 + 17, mss=1000, tunnel=2, seed=seed + 22)
     case.add_reference(segments=2, seed=seed + 23)
 
+    # the runs of close_mismatch and queued_pass at this window
+    add_close_mismatch(case, 17000 + hdr_bytes)
+    add_queued_pass(case, 17500 + hdr_bytes, hdr_bytes)
+
     # five header rows in the segments before a short super-packet held to its first-beat bound
     if hdr_bytes == 320:
         seed += 30
@@ -1479,7 +1578,8 @@ def case_jumbo_window_256():
                              "to 176, so the walk ends before that beat and template row 2 waits for it. Then the "
                              "reference jumbogram with the same gap before beat 2, an unflagged GENEVE chain whose "
                              "header ends at byte 256, with and without the gap, and a reference super-packet of 2 "
-                             "segments.")
+                             "segments. Then the runs of ``close_mismatch`` and ``queued_pass``, the pass-whole "
+                             "frames of length 456.")
 
 
 def case_jumbo_window_320():
@@ -1490,10 +1590,11 @@ def case_jumbo_window_320():
                              "row 3 waits for window row 4, and in one (H = 224) it starts at byte 164 and row 2 "
                              "waits for row 3. Then the reference jumbogram with the same gap before beat 2, an "
                              "unflagged GENEVE chain whose header ends at byte 320, with and without the gap, and a "
-                             "reference super-packet of 2 segments. Then a chain of H = 316 with two 80-byte outer "
-                             "destination options headers, at mss 330 with 661 payload bytes and at mss 200 with "
-                             "601, whose last two segments are closed by one beat, each followed after 0 to 2 idle "
-                             "cycles by a reference super-packet of 157 or 192 bytes, held to its bound of 26 "
+                             "reference super-packet of 2 segments. Then the runs of ``close_mismatch`` and "
+                             "``queued_pass``, the pass-whole frames of length 520. Then a chain of H = 316 with two "
+                             "80-byte outer destination options headers, at mss 330 with 661 payload bytes and at mss "
+                             "200 with 601, whose last two segments are closed by one beat, each followed after 0 to 2 "
+                             "idle cycles by a reference super-packet of 157 or 192 bytes, held to its bound of 26 "
                              "cycles from its first beat. Last, the 18 runs of ``mismatch_latency`` with two "
                              "dropped super-packets of length 9,156, and 24 random runs of a single segment of 40 "
                              "to 140 beats, two super-packets of 2 to 4 segments dropped whole by an in_tlast on one "
@@ -1529,6 +1630,9 @@ def all_cases():
         case_stress_short,
         case_backlog_header,
         case_mismatch_latency,
+        case_close_mismatch,
+        case_queued_pass,
+        case_status_idle,
         case_chains,
         case_random,
         case_stress_random,

@@ -12,6 +12,11 @@ module tx_gso_tb #(
   localparam int REG_WAIT_LIMIT = 64;
   localparam int IDLE_POLL_LIMIT = 64;
 
+  // a first beat after at least this many idle cycles starts a STATUS trial
+  localparam int STATUS_TRIAL_GAP = 16;
+  localparam int STATUS_SETTLE = 40;
+  localparam int STATUS_READ_EDGES = 3;
+
   localparam realtime REG_PERIOD = 10ns;
 
   // register port inputs change this long after a reg_clk edge, well inside its input budget
@@ -119,6 +124,7 @@ module tx_gso_tb #(
   bit           ingress_done = 1'b0;
   int           ingress_index = 0;
   int           gap_left = 0;
+  int           ingress_stop = INGRESS_DEPTH;
   int           accept_cycle [INGRESS_DEPTH];
   int           accept_sent [INGRESS_DEPTH];
 
@@ -130,6 +136,17 @@ module tx_gso_tb #(
   int           frame_beat = 0;
   int           frame_first_cycle [FRAME_DEPTH];
   int           frame_last_cycle [FRAME_DEPTH];
+
+  // STATUS reads judged against the ports
+  int           frames_in = 0;
+  bit           held_now = 1'b0;
+  bit           held_before = 1'b0;
+  bit           valid_before = 1'b0;
+  int           status_edges = 0;
+  int           status_cycle = 0;
+  bit           status_busy = 1'b0;
+  bit           status_on_port = 1'b0;
+  bit           status_held = 1'b0;
 
   // port and run supervision
   int           cycle = 0;
@@ -312,6 +329,8 @@ module tx_gso_tb #(
       in_tvalid <= 1'b0;
       ingress_active = 1'b0;
       ingress_done = 1'b1;
+    end else if (ingress_index >= ingress_stop) begin
+      in_tvalid <= 1'b0;
     end else if (gap_left > 0) begin
       in_tvalid <= 1'b0;
       gap_left--;
@@ -328,6 +347,7 @@ module tx_gso_tb #(
 
   task automatic start_ingress();
     ingress_index = 0;
+    frames_in = 0;
     ingress_done = 1'b0;
     gap_left = use_gaps ? int'(ingress_mem[0][719:712]) : 0;
     ingress_active = 1'b1;
@@ -497,11 +517,34 @@ module tx_gso_tb #(
     end
   endtask
 
+  // The core samples STATUS in the cycle that ends at the fourth clk edge after the reg_clk edge that raises
+  // its request, and the value was registered from the idle flags of the cycle before. A beat taken at the end
+  // of that cycle is not yet in any flag, so only frames held in it count, with out_tvalid in both cycles.
+  task automatic track_status();
+    if (status_edges > 0) begin
+      status_edges--;
+      if (status_edges == 0) begin
+        status_cycle = cycle;
+        status_held = held_before;
+        status_on_port = out_tvalid === 1'b1;
+        status_busy = held_before || valid_before || status_on_port;
+      end
+    end
+
+    while (frames_in < frame_count && int'(frame_mem[frames_in][19:0]) < ingress_index) begin
+      frames_in++;
+    end
+    held_before = held_now;
+    held_now = frames_in > frames_done;
+    valid_before = out_tvalid === 1'b1;
+  endtask
+
   always @(posedge clk) begin
     cycle++;
     watch_ports();
     check_egress();
     drive_ingress();
+    track_status();
     drive_out_ready();
   end
 
@@ -907,6 +950,78 @@ module tx_gso_tb #(
     run_case("stress_short", 32'h0, TCP_FLAGS_RESET, 32'h0);
     run_case("backlog_header", 32'h0, TCP_FLAGS_RESET, 32'h0);
     run_case("mismatch_latency", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_case("close_mismatch", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_case("queued_pass", 32'h0, TCP_FLAGS_RESET, 32'h0);
+    run_status("status_idle");
+  endtask
+
+  task automatic status_read(output logic [31:0] value);
+    reg_begin(1'b0, ADDR_STATUS, 32'h0);
+    @(posedge reg_clk);
+    status_edges = 4;
+    reg_finish(value);
+  endtask
+
+  // Each trial waits until the block has drained and is released on a reg_clk edge. Its STATUS read is raised
+  // STATUS_READ_EDGES reg_clk edges later, so the trial's gap places its frames against the sampling cycle.
+  task automatic run_status(input string name);
+    int starts [$];
+    int busy_reads;
+    int port_reads;
+    int idle_reads;
+    logic [31:0] value;
+    string reason;
+
+    if (cases_sent > 0) begin
+      restart_ready(cases_sent);
+    end
+    cases_sent++;
+    core_reset(6);
+    load_case(name);
+    for (int i = 0; i < ingress_count; i++) begin
+      if (i == 0 || (ingress_mem[i - 1][640] === 1'b1 && int'(ingress_mem[i][719:712]) >= STATUS_TRIAL_GAP)) begin
+        starts.push_back(i);
+      end
+    end
+    cycle_budget += 4 * starts.size() * (STATUS_SETTLE + 10 * STATUS_READ_EDGES + 100);
+
+    busy_reads = 0;
+    port_reads = 0;
+    idle_reads = 0;
+    ingress_stop = 0;
+    start_case();
+    foreach (starts[k]) begin
+      wait (ingress_index >= starts[k] && frames_done >= frames_in);
+      repeat (STATUS_SETTLE) @(posedge clk);
+      @(posedge reg_clk);
+      ingress_stop = k + 1 < starts.size() ? starts[k + 1] : ingress_count;
+      repeat (STATUS_READ_EDGES - 1) @(posedge reg_clk);
+      status_read(value);
+
+      busy_reads += status_busy;
+      port_reads += status_on_port;
+      idle_reads += value[0] === 1'b1;
+      if (status_busy && value[0] !== 1'b0) begin
+        if (status_on_port) begin
+          reason = "while a beat stood on out_tvalid";
+        end else if (status_held) begin
+          reason = "after a cycle with a frame in the block";
+        end else begin
+          reason = "after a cycle with out_tvalid high";
+        end
+        fail($sformatf("STATUS.idle read 1 in trial %0d, sampled in cycle %0d %s", k, status_cycle, reason));
+      end
+    end
+    ingress_stop = INGRESS_DEPTH;
+    finish_case();
+    check_latency();
+
+    $display("case %s: %0d STATUS reads, %0d with a frame in the block, %0d of them with a beat on out_tvalid",
+             name, starts.size(), busy_reads, port_reads);
+    $display("case %s: %0d STATUS reads of idle", name, idle_reads);
+    if (port_reads == 0) begin
+      fail("no STATUS read was sampled while a beat stood on out_tvalid");
+    end
   endtask
 
   task automatic run_random();
@@ -1410,6 +1525,18 @@ module tx_gso_tb #(
       "mismatch_latency": begin
         use_gaps = 1'b1;
         run_case("mismatch_latency", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      end
+      "close_mismatch": begin
+        use_gaps = 1'b1;
+        run_case("close_mismatch", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      end
+      "queued_pass": begin
+        use_gaps = 1'b1;
+        run_case("queued_pass", 32'h0, TCP_FLAGS_RESET, 32'h0);
+      end
+      "status_idle": begin
+        use_gaps = 1'b1;
+        run_status("status_idle");
       end
       "case": begin
         if (single_case == "") begin

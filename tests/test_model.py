@@ -500,6 +500,100 @@ def check_dropped_runs(case, result, spans, runs):
     assert position == len(spans)
 
 
+def frames_within(result, span):
+    return [frame for frame in result.frames if span[0] <= frame.ingress_beat <= span[1]]
+
+
+def check_close_mismatch(beats, result):
+    """Each run: three segments cut by an in_tlast on the beat after the one that closes segment 0, then at once a
+    single segment ending in a header beat."""
+    header = gen_cases.REFERENCE_HEADER
+    spans = packet_spans(beats)
+    runs = [(count, short, size) for count in gen_cases.CLOSE_BEATS for short in gen_cases.CLOSE_SHORT
+            for size in gen_cases.HEADER_BEAT_SIZES]
+    assert len(spans) == 2 * len(runs)
+    assert result.counters["DESC_ERR"] == len(runs) and result.counters["SP_IN"] == len(spans)
+    for number, (count, short, size) in enumerate(runs):
+        cut, single = spans[2 * number:2 * number + 2]
+        desc = Descriptor.decode(beats[cut[0]].desc)
+        assert desc.mss == count * model.LANES - header - short and desc.length == header + 3 * desc.mss
+        assert cut[1] - cut[0] == count and beats[cut[0]].gap == 40
+        assert [(frame.length, frame.ingress_beat - cut[0]) for frame in frames_within(result, cut)] \
+            == [(header + desc.mss, count - 1)]
+        assert single[0] == cut[1] + 1 and single[1] - single[0] == 2 and beats[single[0]].gap == 0
+        assert [(frame.header_beat, frame.headers, frame.length) for frame in frames_within(result, single)] \
+            == [(True, 7, header + size)]
+
+
+def check_queued_pass(beats, result, hdr_bytes):
+    """Each run: a super-packet whose last beat closes both its segments, at once a pass-whole frame of length
+    HDR_BYTES + 200 cut on beat 0, 1 or 2, and at once a single segment ending in a header beat."""
+    header = gen_cases.REFERENCE_HEADER
+    spans = packet_spans(beats)
+    runs = [(last, size) for last in gen_cases.QUEUED_LAST_BEATS for size in gen_cases.QUEUED_SIZES]
+    assert len(spans) == 3 * len(runs)
+    assert {result.counters[name] for name in ("PASS_WHOLE", "DESC_ERR", "POISONED")} == {len(runs)}
+    for number, (last, size) in enumerate(runs):
+        before, passed, single = spans[3 * number:3 * number + 3]
+        assert before[1] - before[0] == 29 and beats[before[0]].gap == 40
+        assert [(frame.length, frame.short_last, frame.ingress_beat) for frame in frames_within(result, before)] \
+            == [(1912, False, before[1]), (157, True, before[1])]
+        assert passed == (before[1] + 1, before[1] + 1 + last) and beats[passed[0]].gap == 0
+        assert Descriptor.decode(beats[passed[0]].desc).length == hdr_bytes + 200
+        assert bin(beats[passed[1]].keep).count("1") == 56
+        if last > 0:
+            # the inner IPv6 next header of the reference chain is byte 90
+            assert beats[passed[0] + 1].data[90 - model.LANES] == 57
+        assert [(frame.pass_whole, frame.length) for frame in frames_within(result, passed)] \
+            == [(True, (last + 1) * model.LANES - 8)]
+        assert single[0] == passed[1] + 1 and single[1] - single[0] == 2 and beats[single[0]].gap == 0
+        assert [(frame.header_beat, frame.headers, frame.length) for frame in frames_within(result, single)] \
+            == [(True, 7, header + size)]
+
+
+def test_close_mismatch_groups():
+    case = gen_cases.case_close_mismatch()
+    check_close_mismatch(case.beats, model.run_case(case.beats))
+
+
+def test_queued_pass_groups():
+    case = gen_cases.case_queued_pass()
+    check_queued_pass(case.beats, model.run_case(case.beats), model.HDR_BYTES)
+
+
+def test_status_idle_trials():
+    case = gen_cases.case_status_idle()
+    beats = case.beats
+    result = model.run_case(beats)
+    spans = packet_spans(beats)
+    gaps = gen_cases.STATUS_GAPS
+    assert min(gaps) >= gen_cases.STATUS_TRIAL_GAP > max(gen_cases.STATUS_IDLES)
+
+    # the trials as the bench finds them: a first beat after the trial gap
+    starts = [first for first, _ in spans if first == 0 or beats[first].gap >= gen_cases.STATUS_TRIAL_GAP]
+    assert len(starts) == (1 + len(gen_cases.STATUS_IDLES)) * len(gaps)
+
+    singles = [(gap, None) for gap in gaps] + [(gap, idle) for idle in gen_cases.STATUS_IDLES for gap in gaps]
+    position = 0
+    for gap, idle in singles:
+        first = spans[position][0]
+        assert first == starts[singles.index((gap, idle))] and beats[first].gap == gap
+        count = 1 if idle is None else 3
+        group = spans[position:position + count]
+        position += count
+        for number, (start, end) in enumerate(group[:2] if idle is not None else group):
+            assert start == end and bin(beats[start].keep).count("1") == 40
+            assert beats[start].data[12:14] == bytes([0x08, 0x06])
+            assert number == 0 or beats[start].gap == 0
+            assert [(frame.pass_whole, frame.length) for frame in frames_within(result, (start, end))] \
+                == [(True, 40)]
+        if idle is not None:
+            long = group[2]
+            assert long[0] == group[1][1] + 1 and beats[long[0]].gap == idle
+            assert [frame.pass_whole for frame in frames_within(result, long)] == [False] * 3
+    assert position == len(spans)
+
+
 def test_many_segments_beyond_1024():
     case = gen_cases.case_many_segments()
     result = model.run_case(case.beats)
@@ -1031,6 +1125,26 @@ def test_window_320_dropped_runs():
             assert desc.length > header + desc.mss and frames(span) == [] and case.beats[span[0]].gap in (0, 1)
         sent = frames(last)
         assert 2 <= len(sent) <= 4 and sent[0].length == 1520 and case.beats[last[0]].gap in (0, 1)
+
+
+@pytest.mark.parametrize("hdr_bytes", [256, 320])
+def test_window_latency_runs(hdr_bytes):
+    case = gen_cases.case_jumbo_window(hdr_bytes, "")
+    closing = gen_cases.Case("probe", "", "", revision="final", hdr_bytes=hdr_bytes)
+    gen_cases.add_close_mismatch(closing, 17000 + hdr_bytes)
+    queued = gen_cases.Case("probe", "", "", revision="final", hdr_bytes=hdr_bytes)
+    gen_cases.add_queued_pass(queued, 17500 + hdr_bytes, hdr_bytes)
+
+    # both sets of runs lie in the case in this order, each starting a super-packet
+    wanted = closing.beats + queued.beats
+    starts = [index for index, _ in packet_spans(case.beats)]
+    assert any(case.beats[start:start + len(wanted)] == wanted for start in starts)
+    for part, check in ((closing, check_close_mismatch), (queued, check_queued_pass)):
+        result = model.run_case(part.beats, hdr_bytes=hdr_bytes, revision="final")
+        if check is check_close_mismatch:
+            check(part.beats, result)
+        else:
+            check(part.beats, result, hdr_bytes)
 
 
 def test_window_320_five_header_rows():
