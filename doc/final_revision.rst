@@ -726,14 +726,14 @@ cells whose centre lies in the area.
      - 8,148 um\ :sup:`2`
      - 4,268 um\ :sup:`2`
      - 52.4 %
-   * - base-28, routed (x = 2.16 to 50.544 um, 158.22 um high)
+   * - base-29, routed (x = 2.16 to 50.544 um, 158.22 um high)
      - 7,655 um\ :sup:`2`
-     - 4,111 um\ :sup:`2`
-     - 53.7 %
-   * - final-6, routed, the same area
+     - 4,046 um\ :sup:`2`
+     - 52.8 %
+   * - final-8, routed, the same area
      - 7,655 um\ :sup:`2`
-     - 4,334 um\ :sup:`2`
-     - 56.6 %
+     - 4,305 um\ :sup:`2`
+     - 56.2 %
 
 The first row is measured on base-13's routed DEF (die 253.152 x 159.840 um).
 Below the columns the area stands at 61.0 %, and beside them at 60.2 %. The

@@ -52,10 +52,10 @@ count the flow repeats exactly.
      - 15,840.3 um\ :sup:`2`
    * - core less the macros
      - 24,624 um\ :sup:`2`
-   * - standard cells, base-28 routed, taps included
-     - 11,856 um\ :sup:`2`
+   * - standard cells, base-29 routed, taps included
+     - 11,758 um\ :sup:`2`
    * - utilization
-     - 48.15 %
+     - 47.75 %
    * - cell area that rounds to 48 % in this core
      - 11,696 to 11,942 um\ :sup:`2`
 
@@ -120,7 +120,7 @@ Band
 
 The band is the area below the columns, from the west edge of column 0 to the
 east edge of column 7 and from the core's south edge to the bottom of bank B.
-In run base-28 that is 50.544 to 257.668 um by 2.16 to 75.888 um. Its free
+In run base-29 that is 50.544 to 257.668 um by 2.16 to 75.888 um. Its free
 area is 12,071 um\ :sup:`2` once the template macros are taken out. Band
 density is the area of the cells whose centre lies in the band over that free
 area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
@@ -129,10 +129,10 @@ area. Design review item DR-8 holds it to 62 % for base and 68 % for final.
    :header-rows: 1
 
    * - figure
-     - base-28, routed
+     - base-29, routed
      - limit
    * - band density
-     - 51.0 % (6,152 of 12,071 um\ :sup:`2`)
+     - 50.2 % (6,064 of 12,071 um\ :sup:`2`)
      - 62 %
 
 Template site
@@ -237,7 +237,7 @@ SLVT, except the balancing pads, which are there for their delay.
        channel mouth, one for each side's port registers, one for the SRAMs
        of each channel and one for the template macros
 
-The ingress registers (3,517 in base-28, at the west edge) and the egress
+The ingress registers (3,517 in base-29, at the west edge) and the egress
 registers (651, at the east edge) are those that take a port's input or
 drive an output. Both groups hang on the hub through branches of equal
 length and depth, so that a change of corner moves them alike (design review
@@ -284,29 +284,29 @@ included.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-28, extracted)
+   * - figure (base-29, extracted)
      - slow
      - fast
      - limit
    * - largest insertion delay
-     - 328.0 ps
-     - 218.4 ps
+     - 332.1 ps
+     - 227.5 ps
      - 350 ps at the slow corner
    * - skew over 13,132 sinks
-     - 46.8 ps
-     - 35.2 ps
+     - 62.9 ps
+     - 49.8 ps
      - 80 ps
    * - ingress registers from their mean, largest
-     - 9.5 ps
-     - 5.7 ps
+     - 24.6 ps
+     - 14.2 ps
      - 40 ps
    * - egress registers from their mean, largest
-     - 13.1 ps
-     - 10.5 ps
+     - 14.6 ps
+     - 8.4 ps
      - 40 ps
    * - port registers from the mean of both groups, largest
-     - 10.5 ps
-     - 7.5 ps
+     - 23.0 ps
+     - 13.3 ps
      - 40 ps
    * - mean arrival, ingress and egress
      - 274.4 and 266.8 ps
@@ -393,7 +393,7 @@ project keeps no share of the 3 % for them as a target.
 .. list-table::
    :header-rows: 1
 
-   * - figure (base-28 sign-off run)
+   * - figure (base-29 sign-off run)
      - VDD
      - VSS
      - limit
@@ -402,15 +402,15 @@ project keeps no share of the 3 % for them as a target.
      - 1.90 % at the same SRAM
      - 3 %
    * - worst standard cell
-     - 2.13 % at the top of the core (x = 77.0 um, y = 158.5 um)
-     - 1.75 % in channel 4 (x = 239.7 um, y = 138.8 um)
+     - 2.41 % at the top of the core (x = 68.7 um, y = 157.9 um)
+     - 1.74 % in channel 4 (x = 239.6 um, y = 138.8 um)
      -
    * - mean over every supply pin
-     - 0.39 %
+     - 0.38 %
      - 0.28 %
      -
    * - power on the workload
-     - 144.9 mW
+     - 144.7 mW
      -
      -
 
@@ -510,7 +510,7 @@ Checks
 ``make check-floorplan`` holds the routed DEF (the placed one in CI) and the
 flow's settings to the figures of this document: the outline (at most
 43,614 um\ :sup:`2` at 1.6:1), utilization (48 % for base and 52 % for final,
-rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 53.7 % on base-28), the SLVT share of the
+rounded), band density (at most 62 % for base and 68 % for final), the density of the header window west of column 0 (at most 62 %, where the final revision's growth lands; 52.8 % on base-29), the SLVT share of the
 cells, the column order and orientation, the channel widths, the template site
 and orientation, the channel-mouth blockages, rows clear of macros, the pin
 sides and layers, the clock entry, the top routing layer (M7 for signals and

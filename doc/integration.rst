@@ -66,16 +66,16 @@ Clocks
      - entry
      - insertion delay, SS / FF
      - port registers' mean arrival, SS / FF
-   * - ``clk``, base-28
+   * - ``clk``, base-29
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 328.0 / 218.4 ps
-     - ingress 274.4 / 180.2 ps, egress 266.8 / 174.1 ps
-   * - ``clk``, final-6
+     - at most 332.1 / 227.5 ps
+     - ingress 271.6 / 177.6 ps, egress 261.5 / 171.8 ps
+   * - ``clk``, final-8
      - 1.0 ns (10 ns in shift)
      - first south pin from the southwest corner
-     - at most 309.0 / 206.0 ps
-     - ingress 275.8 / 178.2 ps, egress 261.9 / 169.7 ps
+     - at most 319.9 / 211.1 ps
+     - ingress 280.6 / 182.6 ps, egress 281.0 / 181.6 ps
    * - ``reg_clk``
      - 10 ns, asynchronous to ``clk``
      - south edge
@@ -84,8 +84,8 @@ Clocks
 
 The ingress and egress port registers are fed from one tap near mid-die by
 branches of equal length and depth, so that they move alike between corners.
-Each group lies within 13.1 ps (SS) and 10.5 ps (FF) of its own mean in
-base-28, and within 17.0 ps and 12.0 ps in final-6. The
+Each group lies within 24.6 ps (SS) and 14.2 ps (FF) of its own mean in
+base-29, and within 12.8 ps and 7.7 ps in final-8. The
 parent's DMA and MAC trees are to be matched to these arrivals.
 
 Port budgets
@@ -126,7 +126,7 @@ Supplies and drop
 -----------------
 
 The sign-off runs read a static drop of 2.47 % on VDD and 1.90 % on VSS for
-base-28, and 2.47 % and 1.89 % for final-6, against the specification's 3 %.
+base-29, and 2.47 % and 1.89 % for final-8, against the specification's 3 %.
 
 The supply pins are the block's M9 straps of VDD and VSS, 1.6 um wide and
 21.6 um apart for each net. The static drop was measured by sign-off with

@@ -1149,7 +1149,7 @@ the netlist and counts every flop but the reset synchronizer cells and the
 data synchronizers' first stages (``flops_in_one_chain``). On base-26, whose
 34 cleared flops stood outside the chains, the check reads ``MISS
 flops_in_one_chain 13127 of 13161 flops; 34 outside`` and the chain script
-refuses the netlist with the same 34 flops. On base-28 the check reads 13,186
+refuses the netlist with the same 34 flops. On base-29 the check reads 13,186
 of 13,186 flops.
 
 The cell models are written for each run by ``tb/gate_models.py`` into the
@@ -1168,7 +1168,7 @@ default::
 
 It ends with ``SCAN PASS`` and one line a chain, and any other ending fails
 the target. The log is ``build/scan/shift/shift.log``. The run takes a few
-seconds. On base-28's routed netlist (``make revision-signoff``) it gave:
+seconds. On base-29's routed netlist (``make revision-signoff``) it gave:
 
 .. list-table::
    :header-rows: 1

@@ -449,3 +449,52 @@ the workload stay 25 and 8. Synthesis of the base gave 25 more flops (the
 three masks of eight super-packets and the wider tags, less the old release
 registers). Base-27 and final-6 are laid out from this RTL with the register
 side's cleared flops in the scan chains (``signoff_dropped_runs.rst``).
+
+Holds behind a closing beat and a queued frame, and the idle flag
+-----------------------------------------------------------------
+
+Three faults were found at the ports of both revisions. Two were holes in the
+ingress's first-beat hold, through which a single segment ending in a header
+beat missed its bound of 26 cycles, and the third made ``STATUS.idle`` read 1
+while a frame's last beat stood on ``out_tvalid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - fault
+     - change
+     - test, before and after
+   * - a length-mismatch beat right behind the closing beat of a long segment
+       closes nothing, so the hold after a long segment was not armed and the
+       next short super-packet was taken before the closing beat's entries
+       reached the backlog flag
+     - ``gso_ingress``: the hold is armed by a closing beat of a long segment
+       as well as by a last beat
+     - ``close_mismatch``, 27 runs: all late, at 35, 65 or 107 cycles; all at
+       25
+   * - a short pass-whole frame with a length mismatch, taken whole while no
+       bank was free, kept its beats in the skid queue with no entry, so its
+       rows were not in the backlog count
+     - ``gso_ingress``: a first beat is held while a beat of the previous
+       super-packet taken two or more cycles before is still in the skid
+       queue
+     - ``queued_pass``, 108 runs: the 36 behind a frame cut on beat 1 late at
+       30 cycles; the largest 26
+   * - the segmenter's idle term left out its output register
+     - ``gso_segmenter``: ``w_valid`` is in the term
+     - ``status_idle``, 112 reads: 3 read 1 with a beat on ``out_tvalid``;
+       none of the 59 sampled with a frame in the block reads 1
+
+The changes are commit 4bde60a, and the final's patch carries them
+unaltered. The bench was run on the RTL of cd7f107 and of 4bde60a
+(doc/verification.rst, sections Header latency behind a closing beat, Header
+latency behind a queued pass-whole frame and STATUS.idle at a frame's last
+beat), with the same counts in the base bench, the final bench and both
+window cases. On 4bde60a every run of both benches passes, ``make
+final-window-bench`` passes at 256 and 320 bytes, random runs of seeds 2 to 9
+with random egress ready pass on both revisions, and ``segment_cycles`` and
+``header_latency`` stay 25 and 8. The final's ready flop then took a
+layout-driven change of form (commit 7640a93, doc/final_revision.rst), and
+base-29 and final-8 are laid out from this RTL
+(``signoff_ingress_runs.rst``).

@@ -405,6 +405,39 @@ them without taps.
      - 0
      - 12,443
      - 92,090
+   * - base-29
+     - 2026-12-23
+     - 4bde60a
+     - GDS, sign-off
+     - 7.6 (8.6 at sign-off)
+     - 0
+     - 28.6, 6.4 (28.3, 4.2 at sign-off)
+     - 0 (794)
+     - 0
+     - 11,758
+     - 85,595
+   * - final-7
+     - 2026-12-23
+     - 4bde60a (final)
+     - GDS, setup missed
+     - -14.9
+     - -14.9
+     - 27.0, 7.2
+     - 0 (not kept)
+     - 0
+     - 12,475
+     - 92,945
+   * - final-8
+     - 2026-12-23
+     - 7640a93 (final)
+     - GDS, sign-off
+     - 11.4 (12.5 at sign-off)
+     - 0
+     - 24.8, 9.1 (24.9, 5.8 at sign-off)
+     - 0 (869)
+     - 0
+     - 12,482
+     - 92,714
 
 Base-19 to base-25 are laid out from base-18's synthesized netlist in
 smaller 1.6:1 outlines, to bring the routed base to the specification's
@@ -432,6 +465,14 @@ which case analysis hid from the routed repair. Base-28 is base-27 again from
 the ECO stage on, with ``scan_en`` free for that repair. The same ECO stage
 found nothing to repair on final-6, whose routed DEF it left byte for byte
 the same. ``signoff_dropped_runs.rst`` records both sign-off runs.
+
+Base-29 and final-7 are laid out from the RTL whose ingress holds a first
+beat behind a long segment's closing beat and behind beats of an earlier
+super-packet left in the skid queue, and whose segmenter counts its output
+register as busy. Final-7 missed setup by 14.9 ps after the routed repair on
+the path from ``in_tvalid`` to the ready flop, and final-8 is laid out from
+the final's patch that selects that flop's input by the port's valid.
+``signoff_ingress_runs.rst`` records the runs and both sign-off runs.
 
 Base-14 on are laid out in the frozen outline (262.656 x 164.160 um), with
 the clock tree in SLVT. Base-14 and base-15 were synthesized from the frozen
@@ -495,3 +536,6 @@ something:
 - ``signoff_dropped_runs.rst``: base-27, base-28 and final-6, the release of
   dropped super-packets, the register side in scan, the slew of the
   ``scan_en`` tree and their sign-off.
+- ``signoff_ingress_runs.rst``: base-29, final-7 and final-8, the ingress
+  holds behind a closing beat and a queued frame, the idle flag, the final's
+  ready flop and their sign-off.

@@ -7,14 +7,14 @@ headers (outer Ethernet, IPv6 and its extension headers, UDP with VXLAN or
 GENEVE, inner Ethernet, IPv4 or IPv6, TCP or UDP), and sends one frame per MSS
 of payload to the MAC, with every length, sequence number, identifier and
 checksum rewritten. It is one hard block in ASAP7 at 1.0 GHz with 21 SRAM
-macros, about 62,000 cells after synthesis and 86,000 as placed and routed.
+macros, about 61,000 cells after synthesis and 86,000 as placed and routed.
 Two revisions share one outline (260.064 x 162.540 um) and one pin placement:
 base, and final, which adds inner BIG TCP as a patch on the frozen base RTL
 (`eco/`).
 
-![routed base layout, run base-28, cells coloured by unit](doc/layout.png)
+![routed base layout, run base-29, cells coloured by unit](doc/layout.png)
 
-Routed base layout of run base-28. Each standard cell is coloured by its unit
+Routed base layout of run base-29. Each standard cell is coloured by its unit
 (legend below the die); logic cells that lost their unit's name in synthesis
 take the unit of most of their neighbours, and buffers and the clock tree are
 grey. The SRAMs are outlined (payload banks A0 to A8 above B0 to B8, the
@@ -24,51 +24,53 @@ edge are the pins.
 ## Status
 
 Both revisions are signed off in one outline and pin placement, and every
-target below is met. The layouts are base-28 and final-6, laid out at
-14ea70a from the RTL whose segmenter frees a dropped super-packet's sets and
-record wherever its end entry stands in the queue (runs/rtl_freeze.rst,
-section Dropped super-packets in a row), with the register side's 34
-asynchronously cleared flops in scan chain 7 behind a scan multiplexer each.
-`make revision-signoff` read SIGNOFF PASS for tx_gso-base (28 passed, the
-lock included) and for tx_gso-final (29 passed, the lock and the final's
-frozen check included), every pin of the two revisions is in the same place,
-and `make handoff` wrote both revisions' views, whose SDCs matched the
-project's constraints on all 5,798 slacks in each mode. The first layout,
-base-27, failed sign-off on the slew of six pins of the `scan_en` tree, which
-case analysis had hidden from the routed repair; the ECO stage now lifts that
-case analysis for its repair, and base-28 is base-27 from the ECO stage on.
-`make signoff THREADS=8` then rebuilt both from a clean checkout of fdfa952,
-with the same routed DEFs byte for byte and SIGNOFF PASS for both, the
-record included. runs/signoff_dropped_runs.rst records the runs, and
-runs/signoff.csv holds their figures. The outline was resized at e7b80f6 so that the routed base
-stands at the specification's 48 % (runs/outline_resize.rst). The base RTL is
-the RTL frozen at 95cad5e with the changes recorded in runs/rtl_freeze.rst,
-each made for a failing test.
+target below is met. The layouts are base-29 and final-8, laid out from the
+RTL whose ingress holds a first beat behind a long segment's closing beat
+and behind beats of an earlier super-packet left in the skid queue, and
+whose segmenter counts its output register in the idle flag
+(runs/rtl_freeze.rst, section Holds behind a closing beat and a queued
+frame, and the idle flag). The first layout of the final, final-7, missed
+setup by 14.9 ps on the path from `in_tvalid` to the ingress ready flop, and
+final-8 is laid out from the final's patch that selects that flop's input by
+the port's valid. The equivalence checker proved final-8's placed netlist
+equal to the final RTL before that change (doc/final_revision.rst). `make
+signoff THREADS=8` from a clean checkout of 82021d6 rebuilt both revisions
+with routed DEFs byte for byte those of base-29 and final-8, and read
+SIGNOFF PASS for tx_gso-base (28 passed, the lock included). `make revision-
+signoff REVISION=final` on final-8 at the same commit read SIGNOFF PASS for
+tx_gso-final (29 passed, the lock and the final's frozen check included).
+Every pin of the two revisions is in the same place, and `make handoff`
+wrote both revisions' views, whose SDCs matched the project's constraints on
+all 5,798 slacks in each mode. runs/signoff_ingress_runs.rst records the
+runs, and runs/signoff.csv holds their figures. The outline was resized at
+e7b80f6 so that the routed base stands at the specification's 48 %
+(runs/outline_resize.rst). The base RTL is the RTL frozen at 95cad5e with
+the changes recorded in runs/rtl_freeze.rst, each made for a failing test.
 
-| target | limit | base (base-28) | final (final-6) | source |
+| target | limit | base (base-29) | final (final-8) | source |
 |---|---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +22.7 ps | +16.8 ps | sign-off |
-| hold at SS and FF, both modes | at least 0 | +27.2 ps at SS, +8.9 ps at FF | +27.6 ps at SS, +8.7 ps at FF | sign-off |
+| core clock, setup at SS (0.63 V, 100 C), both modes | 1.0 GHz, slack at least 0 | +8.6 ps | +12.5 ps | sign-off |
+| hold at SS and FF, both modes | at least 0 | +28.3 ps at SS, +4.2 ps at FF | +24.9 ps at SS, +5.8 ps at FF | sign-off |
 | `segment_cycles` | at most 25 | 25 | 25 (jumbo workload included) | bench, sign-off |
 | `header_latency` | at most 8 | 8 | 8 | bench, sign-off |
-| core insertion delay at SS, every sink | at most 350 ps | 328.0 ps (218.4 ps at FF) | 309.0 ps (206.0 ps at FF) | clock report |
-| skew over every sink, SRAM clock pins included | at most 80 ps | 46.8 ps at SS, 35.2 ps at FF | 41.7 ps at SS, 30.9 ps at FF | clock report |
-| port registers from their group's mean | at most 40 ps | 13.1 ps at SS, 10.5 ps at FF | 17.0 ps at SS, 12.0 ps at FF | clock report |
-| clock slew, port skew | sign-off's limits | 27.1 ps, 18.0 ps | 26.5 ps, 20.1 ps | sign-off |
+| core insertion delay at SS, every sink | at most 350 ps | 332.1 ps (227.5 ps at FF) | 319.9 ps (211.1 ps at FF) | clock report |
+| skew over every sink, SRAM clock pins included | at most 80 ps | 62.9 ps at SS, 49.8 ps at FF | 48.0 ps at SS, 30.9 ps at FF | clock report |
+| port registers from their group's mean | at most 40 ps | 24.6 ps at SS, 14.2 ps at FF | 12.8 ps at SS, 7.7 ps at FF | clock report |
+| clock slew, port skew | sign-off's limits | 27.8 ps, 35.9 ps | 28.1 ps, 20.0 ps | sign-off |
 | static IR drop per rail, 2.5 mW per SRAM | at most 3 % | 2.47 % VDD, 1.90 % VSS | 2.47 % VDD, 1.89 % VSS | sign-off |
 | full scan: every flop in a chain but the reset synchronizer cells and the data synchronizers' first stages | all | 13,186 of 13,186 | 13,431 of 13,431 | floorplan check, scan shift |
 | outline | 1.6:1, at most 43,614 um2 | 260.064 x 162.540 um, 42,271 um2 | the same (frozen check) | floorplan check, sign-off |
-| utilization (plan's definition) | 48 % base, 52 % final | 48.15 % | 50.53 % | floorplan check |
-| band density | at most 62 % base, 68 % final | 51.0 % | 52.2 % | floorplan check |
-| header window density (west of column 0) | at most 62 % | 53.7 % | 56.6 % | floorplan check |
-| SLVT share of cells | at most 32 % | 11.5 % | 11.7 % | floorplan check |
+| utilization (plan's definition) | 48 % base, 52 % final | 47.75 % | 50.69 % | floorplan check |
+| band density | at most 62 % base, 68 % final | 50.2 % | 52.1 % | floorplan check |
+| header window density (west of column 0) | at most 62 % | 52.8 % | 56.2 % | floorplan check |
+| SLVT share of cells | at most 32 % | 10.6 % | 9.0 % | floorplan check |
 | DRC, LVS, routing | clean | clean | clean | sign-off |
-| cells | plan about 50,000 (54,000 final) | 62,365 after synthesis, 80,259 placed | 67,732 after synthesis, 86,190 placed | sign-off |
-| power on the sustained workload | | 144.9 mW, 112.3 mW of it in the 21 SRAMs | 148.4 mW, 112.4 mW of it in the SRAMs | sign-off |
+| cells | plan about 50,000 (54,000 final) | 61,458 after synthesis, 79,695 placed | 67,900 after synthesis, 86,814 placed | sign-off |
+| power on the sustained workload | | 144.7 mW, 112.3 mW of it in the 21 SRAMs | 148.3 mW, 112.4 mW of it in the SRAMs | sign-off |
 
 The final's utilization lies below the plan's 52 %, because both revisions
 share the outline that puts the base at 48 %, and the final's logic measures
-5.0 % more routed cell area than the base's instead of the 8 % estimated.
+6.2 % more routed cell area than the base's instead of the 8 % estimated.
 Nothing was padded. The routed base's cell area moves by about 2 % between
 outlines with the hold buffers that the clock tree and global routing add,
 so the outline was found by laying the base out in six outlines
@@ -162,16 +164,18 @@ Sign-off runs the bench at 192 only.
 
 ## Releases
 
-The layouts base-28 and final-6 follow release 1.1 with the RTL changes for
-the port faults and for dropped super-packets in a row, the final's
-descriptor paths, the port-buffer step of the global route, the crossing
-entry of the register side, the hand-off SDC, the register side's flops in
-the scan chains and the ECO stage's repair of the `scan_en` tree's slew
-(runs/signoff_port_fixes.rst, runs/signoff_dropped_runs.rst). The outline,
-the pin placement and the sign-off limits are those of release 1.1. No
-script or patch of an earlier ECO is retired by these layouts: the ECO stage
-(`flow/eco.tcl`) is part of the flow and ran on both. The previous signed-off
-layouts, base-26 and final-5, were made at 193f1b8.
+The layouts base-29 and final-8 follow release 1.1 with the RTL changes for
+the port faults, for dropped super-packets in a row and for the ingress
+holds and the idle flag, the final's descriptor paths and its ready flop,
+the port-buffer step of the global route, the crossing entry of the
+register side, the hand-off SDC, the register side's flops in the scan
+chains and the ECO stage's repair of the `scan_en` tree's slew
+(runs/signoff_port_fixes.rst, runs/signoff_dropped_runs.rst,
+runs/signoff_ingress_runs.rst). The outline, the pin placement and the
+sign-off limits are those of release 1.1. No script or patch of an earlier
+ECO is retired by these layouts: the ECO stage (`flow/eco.tcl`) is part of
+the flow and ran on both. The previous signed-off layouts, base-28 and
+final-6, were made at 14ea70a, and base-26 and final-5 at 193f1b8.
 
 Release 1.1 is commit 4f9b0bc, on which `make signoff` read SIGNOFF PASS for
 both revisions in the resized outline and `make handoff` wrote their views
