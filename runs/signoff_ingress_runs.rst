@@ -83,9 +83,7 @@ final-8, and read for base-29:
    XCHECK PASS
    SIGNOFF PASS tx_gso-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``make revision-signoff REVISION=final SIGNOFF_RECORD=--record`` on final-8
-in the working checkout, whose tracked files were those of 82021d6 but for
-documents, then the pin comparison:
+and for final-8, then the pin comparison:
 
 .. code-block:: text
 
@@ -172,6 +170,6 @@ Timing, power and drop rest on the SRAMs' typical-only views, so they are
 estimates. The clock figures are those of ``make clock-report`` on the
 extracted routed design.
 
-The clean checkout's own sign-off run of final-8, which ``make signoff`` runs
-after the base, was still running when this record was written, so the
-final's result above is that of the working checkout, on the same DEF.
+``make revision-signoff REVISION=final`` on the same final-8 in the working
+checkout, whose tracked files were those of 82021d6 but for documents, read
+the same (29 passed) and wrote the same figures.

@@ -36,8 +36,7 @@ the port's valid. The equivalence checker proved final-8's placed netlist
 equal to the final RTL before that change (doc/final_revision.rst). `make
 signoff THREADS=8` from a clean checkout of 82021d6 rebuilt both revisions
 with routed DEFs byte for byte those of base-29 and final-8, and read
-SIGNOFF PASS for tx_gso-base (28 passed, the lock included). `make revision-
-signoff REVISION=final` on final-8 at the same commit read SIGNOFF PASS for
+SIGNOFF PASS for tx_gso-base (28 passed, the lock included) and for
 tx_gso-final (29 passed, the lock and the final's frozen check included).
 Every pin of the two revisions is in the same place, and `make handoff`
 wrote both revisions' views, whose SDCs matched the project's constraints on
@@ -234,7 +233,8 @@ the block's equivalence with the copy that reads the aligner's unit through
 its masks, the reset insensitivity of the template, payload buffer, merger,
 egress and register block, and its two twins), and runs `signoff --early` on
 the placed design. At fdfa952 it took 11 minutes on the present machine,
-with the default of eight threads. Yosys with SymbiYosys and Yices runs the open
+with the default of eight threads. At 82021d6 it passed all 25 steps in 30
+minutes while two sign-off runs shared the machine. Yosys with SymbiYosys and Yices runs the open
 proofs.
 
 `make signoff` builds both revisions from the checkout to GDS and, for each,
